@@ -1,0 +1,26 @@
+// Behavioural model of the kit's 256 x 64 SRAM macro
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0]  wd_in,
+  output logic [63:0]  rd_out
+);
+
+  logic [63:0] mem [256];
+
+  // A write cycle also reads the old word. Read data is unknown after a
+  // cycle with ce_in low, as on the macro, so nothing may rely on it holding.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
