@@ -2,8 +2,8 @@
 // one on the functional clock and one on scan_clk, feed one OR cell. In
 // functional mode only the functional gate is open. In test mode the scan-side
 // gate follows scan_en straight from the ports for shift, and each capture
-// request opens the functional gate for exactly two full-rate pulses once the
-// synchronized scan_en is low.
+// request opens the functional gate for exactly two full-rate pulses, but only
+// once the functional side has seen the scan-side enable low.
 module occ (
   input  logic clk_func,
   input  logic scan_clk,
@@ -19,7 +19,7 @@ module occ (
   logic       func_clk_gated;
   logic [1:0] capture_sync_q;
   logic       capture_seen_q;
-  logic [1:0] scan_en_sync_q;
+  logic [1:0] scan_gate_sync_q;
   logic       capture_start;
   logic [2:0] step_q;
   logic       func_en_q;
@@ -41,10 +41,10 @@ module occ (
   always_ff @(posedge clk_func) begin
     capture_sync_q <= {capture_sync_q[0], occ_capture};
     capture_seen_q <= capture_sync_q[1];
-    scan_en_sync_q <= {scan_en_sync_q[0], scan_en};
+    scan_gate_sync_q <= {scan_gate_sync_q[0], scan_gate_en};
   end
 
-  assign capture_start = capture_sync_q[1] & ~capture_seen_q & test_mode & occ_en & ~scan_en_sync_q[1];
+  assign capture_start = capture_sync_q[1] & ~capture_seen_q & test_mode & occ_en & ~scan_gate_sync_q[1];
 
   // Pulse sequencer
   // Steps 2 and 3 set func_en_q, so the gate passes the edges four and five
