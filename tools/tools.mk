@@ -1,0 +1,59 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools
+
+TOOLS_DIR := tools
+
+# Synthesis
+# Results are the same at any thread count, so the count only sets the speed.
+SYNTH_THREADS ?= 4
+
+define synthesize
+	rm -rf $(FLOW_DIR)/1_synth
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) N_REGIONS=$(N_REGIONS) \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_FILES="$(RTL_FILES)" \
+	gatesyn $(TOOLS_DIR)/synth.tcl > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(FLOW_DIR)/logs/1_synth.log || true
+endef
+
+# Layout stage: $(1) is the stage script without flow/ and .tcl
+define layout_stage
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	laypnr -exit -no_splash -threads $(THREADS) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+# Layout script on a finished database: $(1) is the script
+define layout_script
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) laypnr -exit -no_splash -threads $(THREADS) $(1)
+endef
+
+# Simulation: compiles and runs a file list at once, in four states
+SIMULATE = poppy sim
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved folder with every input in in/. The
+# scan outputs are taken off both designs, because the RTL ties them low
+# and the layout stitches the chains to them.
+EQUIV_BUDGET_S ?= 1800
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+              $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+            $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+define equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) -G N_REGIONS=$(N_REGIONS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	perl -0pe 's/(module $(TOP)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/; s/(module $(TOP)\s*\([^;]*?),\s*scan_out\s*\)/$$1)/; s/^(\s*)output\s+(\[\d+:0\]\s*)?scan_out\s*;/$$1wire $$2scan_out;/m' \
+	  $(FLOW_DIR)/7_place.v > $(EQUIV_DIR)/in/net.v
+	! grep -q 'output.*scan_out' $(EQUIV_DIR)/in/net.v
+	cp -r $(FLOW_DIR)/1_synth/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+	    $(TOOLS_DIR)/equivalence.yaml > $(EQUIV_DIR)/job.yaml
+	cd -P $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; echo "equivalence exit $$status"; test $$status -eq 0
+endef
