@@ -1,0 +1,732 @@
+=============================
+Tabouret-LRE specification
+=============================
+
+Tabouret-LRE is the log replication engine of our persistent-memory NIC. It
+watches the host's writes, keeps every write that lands in a log region in an
+on-chip buffer, and sends those lines to a replica over a 200G MAC. It also
+holds back each region's commit-word write until the replica has acknowledged
+every earlier line of that region, so software on the host sees a commit only
+once its log is safe on the replica. The NIC has one engine per 200G port, and
+this block is hardened once in ASAP7 and placed twice.
+
+The block is one flat level, ``lre``, with top module ``lre``. It has no
+partitions, because a flat layout of this size runs in minutes. What is seen
+at the ports and registers is given in the interface specification, and how
+the block is connected at the NIC top in the integration notes.
+
+Function and throughput
+=======================
+
+A write seen on the snoop channel carries a 42-bit line address and 64 bytes
+of data. The front end matches it against every log region. A region has a
+base and an exclusive limit (both line addresses) and a commit-word address.
+A line inside an enabled region's range is captured into a 256-line buffer
+and gets the next 16-bit sequence number of that region. A write to a
+region's commit word is held in a 16-entry commit queue and goes out on the
+commit channel once every line of that region accepted before it has been
+acknowledged.
+
+The sender packs up to four buffered lines behind a 32-byte header and ends
+the packet with a CRC-32 trailer beat. Lines stay in the buffer until the
+replica acknowledges their packet, so a NAK or a timeout can replay them. The
+ack receiver checks the CRC of each ACK or NAK frame and passes it to the core
+side, where the retire unit frees lines and advances each region's count of
+acknowledged lines.
+
+The throughput targets are one line per core cycle into the buffer, in
+bursts, and four lines per ten network cycles out, sustained, without MAC
+backpressure. A four-line packet is ten beats (one header, two per line, one
+trailer). At 781.25 MHz that is 312.5 million lines per second, or 160 Gb/s of
+line data on the 200 Gb/s stream, which is one line every 3.6 core cycles.
+
+The number of regions is the parameter ``N_REGIONS``. It is 8 as planned
+(4 to 16 are accepted), and the first synthesis confirms it. The cell count
+at eight regions is taken from that first synthesis run and kept in the run
+records with it.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 14 34
+
+   * - Clock
+     - Pin
+     - Period
+     - Uncertainty (setup / hold)
+     - Reaches
+   * - clk_core
+     - northeast corner
+     - 888.889 ps (1.125 GHz)
+     - 25 / 8 ps
+     - front end, capture, buffer, commit gate, scheduler, retire and the
+       core side of the crossings, through OCC_core
+   * - clk_net
+     - middle of the east edge
+     - 1280 ps (781.25 MHz)
+     - 40 / 8 ps
+     - packer, ack receiver and the net side of the crossings, through
+       OCC_net
+   * - clk_cfg
+     - north edge
+     - 10 ns
+     - 250 / 8 ps
+     - ring node and the cfg side of the register bridge, through the test
+       clock mux
+   * - scan_clk
+     - south edge
+     - 10 ns
+     - 250 / 8 ps
+     - every scan flop in shift, the slow side of both OCCs, and the cfg
+       domain whenever ``test_mode`` is high
+
+The three functional clocks are asynchronous to each other. Every SDC creates
+only these four clocks, on their ports, and no clock is generated inside the
+block. The logic runs on the gated clocks ``clk_core_g`` (output of
+``u_occ_core``), ``clk_net_g`` (output of ``u_occ_net``) and ``clk_cfg_g``
+(output of ``u_cfg_clock_mux``, which selects scan_clk when ``test_mode`` is
+high).
+
+The block has three modes. In func mode the functional clocks run. In shift
+mode scan_clk shifts 16 chains. In capture mode each OCC gives two pulses of
+its own functional clock per capture request. At the tester only one OCC is
+enabled per capture, but we time both domains in one capture mode because
+paths between the domains are asynchronous in every mode, so this is a
+superset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Mode
+     - Port settings
+     - Gate outputs held at 0
+     - What is timed
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - scan-side gate of each OCC
+     - clk_core, clk_net and clk_cfg at speed, scan_clk to the south ports
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - functional gate of each OCC
+     - scan_clk through both OCCs and the test clock mux to every scan flop
+   * - capture
+     - ``test_mode`` = 1, ``scan_en`` = 0, ``occ_core_en`` = 1,
+       ``occ_net_en`` = 1
+     - scan-side gate of each OCC
+     - clk_core and clk_net at full rate through the functional gates,
+       scan_clk to the cfg domain and the OCC controls
+
+A case-analysis constant does not pass through a clock gate's latch, so each
+mode's sign-off SDC sets case analysis 0 on the output pin of each gate that
+is off in that mode. The flow itself times one merged SDC in which
+``test_mode``, ``scan_en`` and the OCC enables are free and the two clocks at
+each OCC are physically exclusive. With a mode SDC the timer sees no edge
+through a gate whose enable is held constant, so the tree builder and the
+repair would skip the registers behind it.
+
+In capture mode the cfg domain runs on scan_clk, whose rate equals clk_cfg,
+so its capture is at speed too. The core and net domains get no scan_clk
+edge at all during capture, whichever OCC is enabled, because the scan-side
+gate follows ``scan_en`` alone. A domain that is not enabled is therefore not
+clocked, and no untimed scan_clk capture is left in it.
+
+OCC
+---
+
+Each OCC (module ``occ``) has two clock gates whose outputs meet in one OR
+cell, ``u_or``. Neither gate's test pin is used (it is tied low), and the
+OCC's flops are not scanned.
+
+The scan-side gate sits on scan_clk and is enabled by ``test_mode & scan_en``
+straight from the ports. The tester changes those two only while scan_clk is
+low, and the gate's latch holds while scan_clk is high, so no scan_clk edge is
+clipped, lost or added. A synchronizer here would pass two more slow edges
+after ``scan_en`` falls and would never close if the tester stops scan_clk.
+
+The functional-side gate sits on the functional clock and is enabled by the
+flop ``func_en_q`` on that clock. In func mode it is 1. In test mode it is 0
+except for two cycles per capture request. The rising edge of
+``occ_capture`` passes a two-flop synchronizer on the functional clock, and
+the gate then passes the fourth and fifth functional edges after the
+synchronized edge. A request starts pulses only if the OCC's enable
+(``occ_core_en`` or ``occ_net_en``) is 1 and the synchronized scan-side
+enable is 0. This is break-before-make on the functional side only.
+
+The tester must keep these rules, because the functional side sees the ports
+only through synchronizers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Reason
+   * - After any change of ``test_mode`` or ``scan_en`` that opens the
+       scan-side gate, scan_clk stays low for at least 8 cycles of the
+       functional clock.
+     - The functional gate closes only after its enable has been
+       synchronized. A scan_clk pulse before then would be ORed with
+       functional pulses.
+   * - ``scan_en`` rises no earlier than 16 functional cycles after
+       ``occ_capture`` rises.
+     - The two pulses end at most about 9 cycles after the request, and
+       ``scan_en`` opens the scan-side gate at once.
+   * - ``occ_capture`` returns low before the next request, and the OCC
+       enables are stable during a capture.
+     - A request is its rising edge.
+
+For clk_net, 16 cycles are 20.5 ns, so with a 10 ns scan_clk the tester
+raises ``scan_en`` no sooner than the third scan_clk period after it raises
+``occ_capture``.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 12 54
+
+   * - Unit
+     - Instance
+     - Domain
+     - What it does
+   * - snoop front end
+     - ``u_frontend``
+     - core
+     - registers the snoop channel at the west edge and matches the line
+       address against every region's range and commit-word line
+   * - region table
+     - ``u_regions``
+     - core
+     - holds the registers, runs the enable check, keeps each region's
+       sequence and acknowledged counts
+   * - capture
+     - ``u_capture``
+     - core
+     - assigns slot and sequence, stages buffer and order-table writes,
+       shares the buffer port with the scheduler
+   * - commit gate
+     - ``u_commit``
+     - core
+     - 16-entry queue of held commit writes
+   * - scheduler
+     - ``u_scheduler``
+     - core
+     - forms packets, writes the in-flight table, replays on NAK or timeout
+   * - retire
+     - ``u_retire``
+     - core
+     - takes ack events, frees lines, advances acknowledged counts
+   * - TX crossing
+     - ``u_tx_cross``
+     - core to net
+     - 12-entry asynchronous FIFO of lines with descriptors
+   * - ack crossing
+     - ``u_ack_cross``
+     - net to core
+     - 4-entry asynchronous FIFO of ack events
+   * - register bridge
+     - ``u_bridge``
+     - cfg and core
+     - moves one register access at a time between the ring and the region
+       table
+   * - packer
+     - ``u_packer``
+     - net
+     - builds header, line beats and CRC-32 trailer
+   * - ack receiver
+     - ``u_ack_rx``
+     - net
+     - parses ACK and NAK frames and checks their CRC-32
+   * - ring node
+     - ``u_ring``
+     - cfg
+     - forwards ring frames and serves its own
+
+The crossings use Gray-coded pointers through two-flop synchronizers
+(``sync_2ff``), and a crossing is held empty while either of its sides is in
+reset.
+
+Capture
+-------
+
+A write goes from acceptance to the order table in four core cycles when
+nothing contends. Each step is one register edge:
+
+========= ==============================================================
+Edge      What is registered
+========= ==============================================================
+E0        the snoop handshake completes, address and data enter the
+          west port flops
+E1        range match and commit-line match of every region
+E2        region, buffer slot, region sequence and commit wait
+E3        data and write controls in staging flops beside the macros
+E4        buffer and order table sample the write, the written-slot
+          pointer advances
+========= ==============================================================
+
+The scheduler sees a line only through the written-slot pointer, which moves
+at E4. The slot is claimed at E2, and counting from the claim would let the
+scheduler read an order-table entry two cycles before it is written.
+
+The buffer is a ring of 256 slots with three pointers: claimed (E2), written
+(E4) and freed (by the retire unit). Lines are freed in the order they were
+captured, because packets carry lines in buffer order and acknowledgements
+are cumulative.
+
+Regions and commits
+-------------------
+
+The range match and the commit-line match are separate results, and both
+need the region and the engine (``CTRL.enable``) to be enabled. The lowest
+region whose range holds the line captures it. The region whose commit word
+lies in the line sends that 64-bit word to the commit gate. A write that
+matches both is captured and also held. Enabled ranges never overlap and no
+two enabled regions share a commit-word line, because the region table
+refuses such an enable. Without the line check, two commits in one write
+would arrive together and the second would be lost.
+
+Sequences and commit waits are assigned in one stage (E2), in arrival order.
+A captured line takes its region's ``next_seq``, which then counts up. A held
+commit records ``need``, the ``next_seq`` of its region at that moment, so it
+waits for exactly the lines of its region accepted before it, including those
+still in the pipeline. When one write is both a line and the commit of the
+same region, the commit does not wait for that line.
+
+For example, let region 2 cover lines 0x1000 up to 0x1100 (exclusive) and
+have its commit word at word address 0x8800 (line 0x1100, word 0). Three
+writes to lines 0x1000, 0x1001 and 0x1100 then give the first two lines
+sequences 0 and 1, and the commit waits until region 2's acknowledged count
+reaches 2.
+
+Commit gate
+-----------
+
+An entry holds the region, the 64-bit commit word, ``need`` and a sticky
+reached bit. Every cycle each entry compares ``acked - need`` (modulo 2^16) of
+its region with 2^15 and sets its reached bit when the difference is below
+it. The sticky bit keeps an entry that waits behind a stalled head from being
+overtaken by a wrap of the 16-bit count. The head leaves on the commit channel
+once its bit is set, and entries leave in arrival order.
+
+The commit check fits in one core cycle: a select of the entry's region
+among the acknowledged counts, the 16-bit compare and the release into the
+``cm_valid`` register, which stays high until the handshake.
+
+Scheduler, in-flight table and retire
+-------------------------------------
+
+A packet carries min(4, unsent) lines in buffer order. Its in-flight entry,
+at index packet sequence modulo 256, holds these fields:
+
+==================== ====== ==============================================
+Field                Bits   Use
+==================== ====== ==============================================
+packet sequence      16     checks the entry against the window
+first slot           8      where a replay starts reading
+line count           3      1 to 4
+send time            16     timestamp in units of 64 core cycles
+retry count          4      compared with the retry limit
+line regions         16     4 bits for each of the four lines
+==================== ====== ==============================================
+
+That is 63 bits of the 64-bit word. At most 256 packets can be in flight,
+because each holds at least one of 256 lines, so the index never aliases.
+The scheduler owns the table's port and grants the retire unit's reads.
+
+The header and every ACK or NAK carry a 16-bit session number that software
+writes together with the engine enable. ACKs are cumulative, NAK(n) asks for
+a replay from packet n (go-back-N), and a timeout of the oldest packet replays
+from it. A packet whose retry count would pass the retry limit stops the
+scheduler and sets an error bit. The exact window, replay and timeout rules
+are in the interface specification, section ACK and NAK processing.
+
+On an ACK the retire unit reads the in-flight entry of each newly
+acknowledged packet, advances the freed pointer by its line count, and adds
+to each region's acknowledged count the number of that packet's lines in that
+region. This needs no order-table read. It is correct because lines retire in
+buffer order, which is their arrival order within every region.
+
+Port sharing and the TX crossing
+--------------------------------
+
+The four buffer macros and the order table are single-port and are read
+together for one slot. A capture write takes the port at E4. The scheduler
+learns of it at E0 and reads in every other port cycle while the TX crossing
+has room. Each read moves one line with its 62-bit descriptor
+(region, sequence, line address) into the crossing. The first entry of a
+packet also carries the packet fields (sequence, count, replay flag, session),
+so the 612-bit entry lets the net side build the header without another
+read.
+
+The packer starts a packet only when all of its entries are in the crossing,
+so ``tx_tvalid`` stays high from header to trailer. The crossing must keep the
+stream going through a 16-line capture burst, during which capture holds the
+port for 16 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - Core cycles
+     - Lines
+   * - stream drain during a 16-line burst
+     - 16
+     - 4.4
+   * - refill loop: read pointer into the core domain (3), port wait and
+       macro read (2), crossing write (1), write pointer into the net domain
+       (3 net cycles, 4.3)
+     - 10.3
+     - 2.9
+   * - one whole packet held for the start rule
+     -
+     - 4
+   * - total, rounded up
+     -
+     - 11.3, so 12
+
+In a longer burst, when the crossing falls below eight entries, the front end
+lowers ``sn_ready`` for one cycle. No write is then accepted in that cycle, so
+the port is free four cycles later and the scheduler refills the crossing
+before it runs dry. Eight is one packet plus the refill loop.
+
+The buffer covers 256 lines, or 819 ns of stream. The sustained rate holds as
+long as the replica's acknowledgement returns within 700 ns, which leaves
+about 120 ns for the refill loop and the start of the next packet.
+
+Packer and ack receiver
+-----------------------
+
+The packer reads the descriptors and packet fields of the first four
+available entries from the crossing, sends the header beat, two beats per
+line and a trailer beat with the CRC-32 in its low four bytes. The CRC is
+computed 32 bytes per net cycle over the header and line beats.
+
+The ack receiver takes two-beat frames on the 64-bit RX stream, checks their
+CRC-32 and pushes events (kind, session, packet number) into the ack
+crossing. It never holds the stream back. When the ack crossing is full the
+event is dropped. A dropped ACK is covered by the next one, since ACKs are
+cumulative, and a dropped NAK by the timeout.
+
+Register bridge and ring node
+-----------------------------
+
+The ring node sits on a 16-bit ring with a valid bit. It forwards every frame
+that is not a request for its own node id and serves its own requests, one at
+a time. The cfg side of the bridge holds a request toggle, address, write
+flag and write data, which stay stable while a request is pending. The core
+side holds an acknowledge toggle, read data and status. Both toggles cross
+through ``sync_2ff`` without reset.
+
+On the core side the bridge gives the region table a one-cycle ``reg_req``
+with ``reg_write``, ``reg_addr[7:0]`` and ``reg_wdata[31:0]``, and waits for a
+one-cycle ``reg_done`` with ``reg_rdata[31:0]`` and ``reg_status[1:0]``. An
+enable of a region takes one core cycle per region for the overlap and
+commit-line check, so ``reg_done`` can come up to ``N_REGIONS`` cycles later.
+
+While one side is in reset, the other side copies the synchronized toggle of
+the side in reset. Both toggles are then equal when the reset ends and no
+access is performed that nobody asked for. A toggle flop with a reset would
+otherwise leave the pair unequal after an odd number of accesses, and the
+core would repeat the last write (for example re-enable a region that a reset
+had cleared). While the core is in reset the cfg side answers ring requests
+with status BUSY itself.
+
+Resets
+======
+
+Each domain has its own active-low reset port. ``reset_sync`` asserts the
+internal reset asynchronously and releases it after two flops on the domain's
+own gated clock and, where needed, a stretch counter. Ordinary logic uses
+this internal ``rst_n`` as a synchronous reset, because the ASAP7 scan flop
+has no reset pin. The reset synchronizer flops are not scanned.
+
+======= ============= ========== ==========================================
+Domain  Synchronizer  Stretch    Internal reset ends after the port rises
+======= ============= ========== ==========================================
+core    2 flops       64 cycles  66 core edges (58.7 ns)
+net     2 flops       none       2 net edges (2.6 ns)
+cfg     2 flops       4 cycles   6 cfg edges (60 ns)
+======= ============= ========== ==========================================
+
+The counts are edges of the domain's clock from the first edge that sees the
+port high, so the real delay is up to one cycle longer.
+
+The core stretch is there for the register bridge. When the core leaves
+reset, the cfg side must already have seen the core in reset and copied its
+acknowledge toggle, which takes up to 30 ns (three cfg cycles). A one-cycle
+pulse on ``rst_core_n`` would otherwise release the core side after about
+2 ns, and the bridge would repeat its last access. With the stretch the core
+stays in reset for 66 cycles, 58.7 ns, whatever the length of the pulse.
+
+The cfg stretch outlasts a ring frame. If ``rst_cfg_n`` rises during a frame,
+the rest of that frame (three words at most) has passed before the ring node
+leaves reset, so it never starts in the middle of a frame.
+
+Every handshake output (``sn_ready``, ``cm_valid``, ``tx_tvalid``,
+``rx_tready`` and ``ring_out_valid``) is ANDed with its domain's internal
+reset, which is asserted asynchronously. A synchronous reset alone would still
+let one transfer complete at the first edge after the reset asserts. Each
+domain's internal reset also reaches the other two domains through
+``sync_2ff`` as a peer-in-reset flag.
+
+A reset of one domain alone is specified in the interface specification,
+section Resets. In short, a core reset clears all lines, commits, registers
+and the session, a net reset drops the frames on the wire and makes the core
+replay from the oldest unacknowledged packet, and a cfg reset drops the ring
+frame and the pending access.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 20 16 40
+
+   * - Memory
+     - Count
+     - Kit cell (size)
+     - Wrapper
+     - Use
+   * - line buffer
+     - 4
+     - fakeram_256x128 (16.72 by 84 um)
+     - ``sram_256x128``
+     - one line is the same address in all four, 128 bits each
+   * - order table
+     - 1
+     - fakeram_256x64 (16.72 by 42 um)
+     - ``sram_256x64``
+     - region, region sequence and line address of each slot (62 bits)
+   * - in-flight table
+     - 1
+     - fakeram_256x64 (16.72 by 42 um)
+     - ``sram_256x64``
+     - one entry per packet
+
+The kit cells appear only inside their wrappers, as ``u_macro``. The kit
+gives typical Liberty alone for these macros, so they carry a 10% derate at
+every corner, and every figure that depends on them is an estimate. Their pins
+are all on one vertical edge, on M4, they block M1 to M4 only, and their
+inputs need 50 ps of hold at every corner. For the IR-drop analysis we take
+4 mW per fakeram_256x128 and 2.5 mW per fakeram_256x64, 21 mW in all.
+
+Floorplan
+=========
+
+The outline is 1.5:1, width to height, at 53% utilization (standard cells and
+macros over the core area). Until RTL freeze it is recomputed from each
+synthesis, and it is then frozen. The first estimate is:
+
+============================== ==========
+Item                           Area
+============================== ==========
+standard cells (estimate)      8,500 um2
+macros (4 x 1,404 + 2 x 702)   7,022 um2
+core at 53%                    29,290 um2
+width by height at 1.5:1       210 by 140 um
+============================== ==========
+
+Data flows from west to east, and the floorplan follows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Area
+     - Place
+     - Contents
+   * - west strip
+     - x = 0 to 45 um, full height
+     - snoop and commit port flops at the edge, front end, region table,
+       commit gate
+   * - buffer macro pairs
+     - x = 47 to 160 um, flush with the south edge
+     - two facing pairs of fakeram_256x128, the left macro of each pair
+       mirrored, sharing a pin channel of about 20 um with the write staging
+       and read capture flops
+   * - north band
+     - above the buffer macros, same x range
+     - order table and in-flight table with their pins toward the capture
+       logic and scheduler, which sit here with the retire unit
+   * - east strip
+     - about 40 um wide, full height
+     - read side of the TX crossing, packer, CRC, ack receiver, OCC_net
+       beside the ``clk_net`` pin
+   * - north edge
+     - near the ``clk_cfg`` pin
+     - ring node, cfg side of the bridge, test clock mux
+
+The buffer macros are 84 um tall, so the north band is 56 um, enough for the
+42 um tables and the logic around them. A pair is two macros and a channel,
+about 53 um, and the two pairs fill the 113 um between the strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - ``sn_*``, ``cm_*``
+     - 626
+     - M4 and M6
+   * - east
+     - ``tx_*``, ``rx_*``, ``clk_net`` (middle)
+     - 367
+     - M4 and M6
+   * - north
+     - ``ring_*``, ``clk_cfg``, ``clk_core`` (east end)
+     - 40
+     - M5 and M7
+   * - south
+     - ``scan_*``, ``occ_*``, ``test_mode``, ``rst_*``, ``scan_clk``
+     - 41
+     - M5 and M7
+
+Pins are placed by script from the port list, in bit order. The west edge is
+the tight one: 313 pins per layer over 140 um are 0.45 um apart, about nine
+M4 tracks or seven M6 tracks.
+
+Signals route on M1 to M7. East-west wires cross the macros on M6 alone,
+because M5 and M7 run north-south, and the 522 bus wires would take most of
+M6 there. The buses are therefore split between M6 over the macros and the north
+band, and the macro straps keep clear of that M6 path.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 top
+straps, which are the block's supply pins. Each macro gets M5 straps across
+its M4 supply stripes.
+
+The ``clk_core`` tree is designed, not left to defaults. Its heaviest loads
+are the west-edge front end and region comparators, at the far side from the
+pin. OCC_core sits within 10 um of the pin at the northeast corner. The trunk
+runs westward along the north band on M6 and M7 with a double-width rule, and
+fingers drop southward between the macro pairs and down the west strip.
+OCC_net sits within 10 um of the ``clk_net`` pin, and its tree stays in the
+east strip and the east ends of the pin channels. The OCCs, the clock port
+buffers and the trees use LVT or SLVT cells.
+
+Budgets
+=======
+
+The limits are 350 ps insertion from the pin through the OCC and 80 ps skew,
+at the slow corner, for clk_core and clk_net alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Item
+     - Budget
+     - Derivation
+   * - clk_core insertion
+     - about 300 ps of 350
+     - port buffer 30, OCC 80 to 95, trunk and finger about 130, leaf 40 to
+       80 ps, in LVT
+   * - core register to register
+     - about 690 ps of logic and wire
+     - 888.9 less 25 uncertainty, 43 of 5% late derate, 95 clock-to-output
+       of an RVT flop and about 35 setup
+   * - west output
+     - about 35 ps after clock-to-output
+     - 888.9 less 25, less 360 outside, less 1.05 times 350 of latency
+       leaves 136 ps derated, 130 ps nominal, and an RVT flop takes 95
+   * - west input hold at FF
+     - 240 to 290 ps of added delay
+     - data may change at the pin's clock edge (0 ps minimum delay), while
+       the capture clock reaches the port flops 230 to 275 ps later at FF
+       with derate, plus 8 ps uncertainty and the flop's hold
+   * - east output
+     - about 125 ps after clock-to-output
+     - 1280 less 40, less 640 outside, less 1.05 times 350 of latency
+   * - macro read
+     - 240 ps clock to data (estimate)
+     - 218 ps typical plus the 10% derate
+   * - SLVT share
+     - 28% of cells at most
+     - leakage budget, spent on clock cells and west port cells first
+   * - IR drop
+     - 1.5% per rail (10.5 mV at 0.7 V)
+     - half of the required 3%, because the NIC top's drop to the block's
+       pins adds to the block's own
+
+The west output row is why the west port flops and port buffers are LVT or
+SLVT and why the tree keeps the west-edge latency under 330 ps. At 330 ps the
+path gets 150 ps nominal, which holds a fast flop, a port buffer and the wire.
+An RVT port buffer (BUFx2, about 38 ps) alone would not fit into 35 ps.
+
+Input hold is repaired with delay cells, and the HB delay cells are allowed
+for it. The locked IR limit stays the required 3%. The project's sign-off
+configuration tightens it to 1.5%.
+
+Test structures
+===============
+
+The design has full scan with 16 chains of equal length to within one flop.
+Scan flops are swapped in after the floorplan and the chains are stitched by
+location after the first global placement, so ``scan_in`` reads nothing and
+``scan_out`` is tied low in the RTL. A chain stays in one clock domain where
+it can and takes a lockup latch where it changes domain. The ASAP7 scan flop
+has only a QN output, so chains may invert. It also has no reset pin, which
+is why the RTL uses synchronous resets everywhere except the reset
+synchronizers. Power-saving clock gates take ``scan_en`` on their test pin,
+while the OCC gates have theirs tied low.
+
+Verification
+============
+
+This specification, the interface specification and a transaction-level
+reference model in SystemVerilog come before the RTL of the protocol units.
+Two Murphi models check the replication protocol at message level (with a
+core reset and stale ACKs in the channel) and the capture, commit, port and
+retire pipeline cycle by cycle. The model document describes both, what they
+leave out, and what their counterexamples became.
+
+The self-checking testbench is written from the two specifications by an
+engineer other than the RTL's author. It compares the ports with the
+reference model. These are its planned runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bench run
+     - What it covers
+   * - workload
+     - sustained traffic with 16-line capture bursts and acknowledgements at
+       700 ns (must pass) and 1,000 ns (recorded), printing
+       ``FIGURE tx_lines_per_10_cycles`` (at least 4.0) and
+       ``FIGURE capture_lines_per_cycle`` (at least 1.0), and the activity
+       for power
+   * - first line
+     - one line after idle, checking its header and descriptor
+   * - regions
+     - commit lines inside their own range and inside another region's
+       range, overlapping enables and shared commit lines refused, register
+       writes to enabled regions refused
+   * - commits
+     - release order, and ``cm_ready`` held low while more than 32,768 lines
+       of another region are acknowledged
+   * - acks
+     - ACK and NAK inside and outside the window and session, repeated
+       NAKs during a replay, timeouts and the retry limit, bad CRC frames
+   * - ring
+     - frames for other nodes, responses, a request while one is pending
+   * - resets
+     - each domain reset alone in mid-traffic, reset edges mid-cycle, the
+       shortest core reset after odd and even numbers of accesses, an access
+       in the first cycle after each reset ends
+
+Own scripts cover the rest: a simulation per OCC over a whole pattern
+(exactly two full-rate pulses per capture, one output edge per shift edge, no
+pulse narrower than half a period), a scan shift simulation through every
+chain, a four-state simulation in which no control output is unknown after
+reset, and the targets that the sign-off command does not measure
+(utilization, insertion delay, skew, SLVT share, IR share, floorplan and scan
+checks).
