@@ -1,0 +1,154 @@
+# Tabouret-LRE block flow
+
+TOP       := lre
+FLOW_DIR  ?= build/flow
+THREADS   ?= 4
+N_REGIONS ?= 8
+
+LOG_DIR   := $(FLOW_DIR)/logs
+HASH_DIR  := $(FLOW_DIR)/hash
+EQUIV_DIR := $(FLOW_DIR)/equivalence
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all synth floorplan pdn scan gpl stitch place eqcheck model early bench \
+        check-floorplan ci signoff clean FORCE
+
+all: place
+
+include tools/tools.mk
+
+# RTL sources
+# design.json lists them by pattern, package first. Without it every file
+# in rtl/ is read, the package first.
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import glob, json; files = []; \
+  [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; \
+  print(" ".join(files))')
+else
+RTL_FILES := $(wildcard rtl/lre_pkg.sv) $(filter-out rtl/lre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Constraints
+# Until the flow constraints exist, synthesis and layout get a clock on each
+# clock port, with the four clocks asynchronous to each other.
+FLOW_SDC := constraints/lre_flow.sdc
+ifeq ($(wildcard $(FLOW_SDC)),)
+FLOW_SDC := $(FLOW_DIR)/clocks.sdc
+endif
+SYNTH_SDC := $(FLOW_SDC)
+FLOW_CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
+
+$(FLOW_DIR)/clocks.sdc: | $(FLOW_DIR)
+	printf '%s\n' \
+	  'create_clock -name clk_core -period 888.889 [get_ports clk_core]' \
+	  'create_clock -name clk_net -period 1280 [get_ports clk_net]' \
+	  'create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]' \
+	  'create_clock -name scan_clk -period 10000 [get_ports scan_clk]' \
+	  'set_clock_groups -asynchronous -group clk_core -group clk_net -group clk_cfg -group scan_clk' > $@
+
+$(FLOW_DIR) $(LOG_DIR) $(HASH_DIR):
+	mkdir -p $@
+
+# Content hashes
+# A stage depends on a file holding the checksums of its inputs. The file is
+# rewritten only when a checksum changes, so a new date alone reruns nothing.
+# $(1) stage, $(2) input files, $(3) settings that are not files
+define input_hash
+$(HASH_DIR)/$(1).md5: $(2) FORCE | $(HASH_DIR) $(LOG_DIR)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+
+# Synthesis
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+$(eval $(call input_hash,1_synth,$(SYNTH_INPUTS),top=$(TOP) n_regions=$(N_REGIONS)))
+
+$(FLOW_DIR)/1_synth/lre.v: $(HASH_DIR)/1_synth.md5
+	$(synthesize)
+
+synth: $(FLOW_DIR)/1_synth/lre.v
+
+# Layout stages
+# Each stage script reads the database of the one before and writes its own.
+# $(1) stage target, $(2) saved database, $(3) database it reads
+STAGE_INPUTS = flow/$(1).tcl flow/settings.tcl $(FLOW_CONSTRAINTS) $(2)
+
+define layout
+$(eval $(call input_hash,$(2),$(call STAGE_INPUTS,$(1),$(3)) $($(1)_EXTRA)))
+
+$(FLOW_DIR)/$(2).odb: $(HASH_DIR)/$(2).md5
+	$$(call layout_stage,$(1))
+
+$(1): $(FLOW_DIR)/$(2).odb
+endef
+
+floorplan_EXTRA := $(wildcard flow/pins.tcl)
+
+$(eval $(call layout,floorplan,2_floorplan,$(FLOW_DIR)/1_synth/lre.v))
+$(eval $(call layout,pdn,3_pdn,$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call layout,scan,4_scan,$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call layout,gpl,5_gpl,$(FLOW_DIR)/4_scan.odb))
+$(eval $(call layout,stitch,6_stitch,$(FLOW_DIR)/5_gpl.odb))
+$(eval $(call layout,place,7_place,$(FLOW_DIR)/6_stitch.odb))
+
+$(FLOW_DIR)/7_place.def $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
+	test -f $@
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(FLOW_DIR)/7_place.v $(FLOW_DIR)/1_synth/lre.v
+	$(equivalence)
+
+# Protocol models
+ifneq ($(wildcard models/model.mk),)
+include models/model.mk
+else
+model:
+	@echo "model: models/model.mk is missing"; exit 1
+endif
+
+# Sign-off runs
+SIGNOFF_CONFIG := signoff/lre.toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+early: $(FLOW_DIR)/7_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place.def --out build/signoff-early
+
+check-floorplan: $(FLOW_DIR)/7_place.odb
+	$(call layout_script,scripts/check_floorplan.tcl)
+
+# The whole flow ends at placement for now
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
+
+# Continuous integration
+# Every step runs and is counted. A flow stage that fails blocks the steps
+# after it, which are counted as failed without being run.
+CI_STEPS := bench synth floorplan pdn scan gpl stitch place eqcheck early check-floorplan
+CI_FLOW  := synth floorplan pdn scan gpl stitch place eqcheck early check-floorplan
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; blocked=; \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$blocked" ] && echo " $(CI_FLOW) " | grep -q " $$step "; then \
+	    echo "CI $$step: FAIL (not run, $$blocked failed)"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    echo "CI $$step: PASS ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "CI $$step: FAIL ($$(( $$(date +%s) - start )) s), last lines of build/ci/$$step.log:"; \
+	    tail -12 build/ci/$$step.log | cut -c1-240 | sed 's/^/    /'; failed=$$((failed + 1)); \
+	    case " $(filter-out eqcheck early check-floorplan,$(CI_FLOW)) " in *" $$step "*) blocked=$$step;; esac; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(FLOW_DIR) build/signoff-bench build/signoff-early build/ci
