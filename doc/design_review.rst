@@ -1,0 +1,247 @@
+==========================
+Tabouret-LRE design review
+==========================
+
+The plan was reviewed against the requirements before design work started.
+Each finding is a fault shown with a concrete failing case. Findings R1 to R18
+came from the review of the first plan, and S1 to S5 from a second review of
+the refined plan. A serious finding breaks function, a target or sign-off,
+and a minor one costs margin or fails only in a corner case. Every fix is in
+the specification, and the table is kept current as the tests and runs that
+cover the findings land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 21 12
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix in the design
+     - Test or run
+     - Status
+   * - R1
+     - serious
+     - With the scan-side enable synchronized on scan_clk, two slow edges
+       still reach the registers after ``scan_en`` falls, and if the tester
+       stops scan_clk the gate never closes and no capture pulse arrives.
+     - The scan-side gate is enabled straight from ``test_mode`` and
+       ``scan_en``, which change only while scan_clk is low. Break-before-make
+       is on the functional side only, and the OCC gates have their test pin
+       tied low.
+     - OCC simulation of each OCC over a whole pattern
+     - open: test not yet run
+   * - R2
+     - serious
+     - Case analysis set on the OCC's select flops does not pass a clock
+       gate's latch, so both clocks reach every register and scan_clk is
+       timed against clk_core with edges 222 ps apart.
+     - Each mode's sign-off SDC sets case analysis 0 on the output pin of
+       the gate that is off, with a comment.
+     - early sign-off run in all three modes on the first netlist, with a
+       check for two clocks on one register
+     - open: test not yet run
+   * - R3
+     - serious
+     - With the mode SDCs in the flow, a gate whose enable is held constant
+       passes no edge in the timer, so the tree and repair skip the clk_core
+       registers in func and every shift path.
+     - The flow times one merged SDC with the mode pins free and the two
+       clocks at each OCC physically exclusive. The mode SDCs serve sign-off
+       only.
+     - clock tree run (unclocked check with the flow SDC), sign-off run
+       (shift hold at FF)
+     - open: test not yet run
+   * - R4
+     - serious
+     - The OCC takes 95 to 125 ps, and an RVT tree from the northeast corner
+       to the southwest corner comes to 381 to 419 ps against 350.
+     - The OCC is budgeted at 80 to 95 ps, the port buffer, OCC and tree use
+       LVT or SLVT cells, and the trunk is designed.
+     - clock tree run with the insertion-delay script at SS for clk_core and
+       clk_net
+     - open: test not yet run
+   * - R5
+     - serious
+     - At 350 ps of latency a west output has 33.5 ps left after
+       clock-to-output, and an RVT scan flop with a BUFx2 port buffer misses
+       by 2 to 17 ps before any wire.
+     - West port flops and buffers are LVT or SLVT, and the west-edge
+       latency stays under 330 ps.
+     - clock tree run (SS setup to the west outputs in func and capture),
+       sign-off run
+     - open: test not yet run
+   * - R6
+     - serious
+     - An 8-entry TX crossing refilled only below one packet starves during a
+       16-line capture burst. The next header starts 4 to 7 beats late, and
+       dropping ``sn_ready`` in the read cycle frees the port four cycles too
+       late.
+     - The crossing has 12 entries of a line with its descriptor, the header
+       is built on the net side, the scheduler reads in every port cycle that
+       capture leaves free (known four cycles ahead), and ``sn_ready`` drops
+       for a cycle below eight entries.
+     - bench run workload (idle beats between packets, both throughput
+       figures), pipeline model
+     - open: test not yet run
+   * - R7
+     - serious
+     - With one lowest-region match, a commit line inside another region's
+       range is captured as data and never held, and a region nested in
+       another gets no lines, so its commit leaves before its lines are
+       acknowledged.
+     - Range and commit-line matches are separate, a write matching both is
+       captured and held, and an enable whose range overlaps an enabled
+       region is refused.
+     - bench run regions, the bench's check that every release follows the
+       acknowledgement of its region's earlier lines, message model with two
+       regions
+     - open: test not yet run
+   * - R8
+     - serious
+     - After a core reset alone the packet sequence restarts at 0, so a stale
+       ACK(40) retires new packets, or the replica drops them as duplicates
+       until the retry limit, and a commit can be released for lines the
+       replica threw away.
+     - A 16-bit session number, written by software and cleared by a core
+       reset, is in every header, ACK and NAK. An ACK or NAK outside the
+       session or the window is dropped.
+     - message model with a core reset and ACKs still in the channel, bench
+       run resets (core reset with a delayed ACK)
+     - open: test not yet run
+   * - R9
+     - serious
+     - After an odd number of register accesses, a reset of one side of the
+       bridge leaves the toggles unequal, and the core performs a write that
+       nobody issued, such as re-enabling a cleared region.
+     - The bridge synchronizers have no reset, the side out of reset copies
+       the synchronized toggle of the side in reset, and ring accesses get
+       BUSY while the core is in reset.
+     - bench run resets (cfg alone and core alone after odd and even numbers
+       of accesses, reading back every region register)
+     - open: test not yet run
+   * - R10
+     - serious
+     - The block was given the whole 3% IR drop, but the NIC top's drop to
+       the block's pins adds to it.
+     - The block is designed to 1.5% per rail, and the project's sign-off
+       configuration tightens the limit to that.
+     - sign-off run (IR drop at 1.5%)
+     - open: test not yet run
+   * - R11
+     - serious
+     - The macro band, front end and net strip came to 205 to 217 um against
+       a 200 um core, and the ``clk_net`` pin fell beside a macro.
+     - The west strip is about 45 um, the macro pairs span about x = 47 to
+       160 um, the tables sit north of the pairs, and a 40 um east strip runs
+       full height beside ``clk_net``.
+     - floorplan run with the floorplan check, placement run
+     - open: test not yet run
+   * - R12
+     - minor
+     - A handshake output with a synchronous reset still completes one
+       transfer at the first edge after its reset asserts.
+     - Every handshake output is ANDed with the asynchronously asserted
+       internal reset.
+     - bench run resets (reset edges mid-cycle, with a check that no
+       handshake completes in reset)
+     - open: test not yet run
+   * - R13
+     - minor
+     - A commit waiting behind a stalled head while more than 32,768 of its
+       region's lines are acknowledged sees the 16-bit compare wrap and
+       waits forever.
+     - Each entry has a sticky reached bit, compared every cycle, and
+       ``cm_valid`` is held until the handshake.
+     - bench run commits (``cm_ready`` held low over 32,768 acknowledged
+       lines)
+     - open: test not yet run
+   * - R14
+     - minor
+     - The slot is chosen at E2 and written at E4, so the scheduler could
+       read a new line's order-table entry before it is written.
+     - Unsent lines are counted from the written-slot pointer, which
+       advances at E4.
+     - bench run first line, pipeline model
+     - open: test not yet run
+   * - R15
+     - minor
+     - 256 lines hold 819 ns of stream, so the sustained rate depends on how
+       fast the replica acknowledges.
+     - The rate is specified for acknowledgements within 700 ns.
+     - bench run workload at 700 ns (must pass) and 1,000 ns (recorded)
+     - open: test not yet run
+   * - R16
+     - minor
+     - Only M6 runs east-west over the macros, and the 522 bus wires would
+       take 62% of it.
+     - The buses are split between M6 over the macros and the band north of
+       them, and the macro straps keep clear of that path.
+     - global route run (congestion per layer over the macro band)
+     - open: test not yet run
+   * - R17
+     - minor
+     - Input hold at FF needs 240 to 290 ps of added delay, not 200, the
+       stock cell list bars the HB delay cells, and hold cells were
+       under-counted.
+     - The budget and cell estimate are restated, and the HB delay cells
+       are allowed.
+     - route run (hold repair at FF, inserted cells counted by type)
+     - open: test not yet run
+   * - R18
+     - minor
+     - The plan quoted the wrong size ceiling.
+     - The planned size is locked at 100,000 cells, so synthesis may hold up
+       to 150,000 logic cells.
+     - synthesis run (size check)
+     - open: test not yet run
+   * - S1
+     - serious
+     - Two enabled regions whose commit words lie in one 64-byte line get
+       both commits in one write, and only the lower region's is held, so
+       the other commit is lost.
+     - An enable is refused when its commit word shares a line with an
+       enabled region's commit word.
+     - bench run regions (shared commit line refused)
+     - open: test not yet run
+   * - S2
+     - serious
+     - One lost packet draws a NAK(n) for every packet behind it, and each
+       NAK counts a retry and restarts the replay, so the retry limit is used
+       up and the scheduler stops.
+     - While a replay started by NAK(n) is outstanding, further NAK(n) are
+       ignored until packet n is acknowledged or times out.
+     - bench run acks (one lost packet followed by repeated NAKs), message
+       model
+     - open: test not yet run
+   * - S3
+     - serious
+     - A core reset shorter than the 30 ns the cfg side needs to see it
+       resets the core's toggle before the cfg side copies it, so the bridge
+       repeats its last access.
+     - The core's internal reset is stretched by 64 core cycles, so it lasts
+       at least 58.7 ns whatever the pulse.
+     - bench run resets (one-cycle core reset after odd and even numbers of
+       accesses)
+     - open: test not yet run
+   * - S4
+     - serious
+     - With the scan-side gate open whenever a domain's OCC enable is low,
+       the domain that is not selected captures on scan_clk, which capture
+       sign-off (both OCCs enabled) never times.
+     - The scan-side gate follows ``test_mode & scan_en`` alone, so a domain
+       that is not selected gets no clock during capture.
+     - OCC simulation (no edge on the unselected domain), sign-off run in
+       capture mode
+     - open: test not yet run
+   * - S5
+     - serious
+     - The scan-side gate opens at once while the functional gate closes
+       only after its synchronizer, so a scan_clk edge soon after the change
+       is ORed with functional pulses and gives a narrow pulse.
+     - The tester keeps scan_clk low for 8 functional cycles after any change
+       that opens the scan-side gate, and raises ``scan_en`` no sooner than
+       16 functional cycles after ``occ_capture``.
+     - OCC simulation with the rules at their limits and a case that breaks
+       them (must fail)
+     - open: test not yet run
