@@ -1,0 +1,182 @@
+==============================
+Tabouret-LRE integration notes
+==============================
+
+The NIC has one log replication engine per 200G port. Block ``lre`` is
+hardened once and placed twice at the NIC top, each copy between the host
+coherence agent, which abuts its west edge, and its port's MAC, a channel
+away from its east edge. Its function, ports and registers are given in the
+specification and the interface specification. These notes cover what the
+chip team needs to place, connect, time and test the two copies.
+
+Deliverables
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - Content
+     - Status
+   * - GDS
+     - the routed block with its six macros merged in
+     - not yet delivered
+   * - LEF abstract
+     - outline, pins, M1 to M7 obstructions, M8 and M9 supply pins
+     - not yet delivered
+   * - Liberty
+     - one model per corner, SS (0.63 V, 100 C) and FF
+     - not yet delivered
+   * - netlist
+     - the routed Verilog netlist with the scan chains stitched
+     - not yet delivered
+   * - SPEF
+     - parasitics of the routed block at SS and FF
+     - not yet delivered
+   * - SDC
+     - one per mode: func, shift and capture
+     - not yet delivered
+
+None of these views exists yet. They come from the flow's later stages
+(routing, extraction and writing the views after sign-off), and the
+Makefile will build each of them from a clean checkout. The macros have
+typical Liberty only and carry a 10% derate at every corner, so any
+timing figure in these views that runs through a macro is an estimate.
+
+Each corner's Liberty is written on its own from the func constraints
+without the clock ports' driving cells, so the top's own clock drivers are
+not counted twice. The Liberty does not describe paths inside the block.
+Flat timing of the top reads the block's netlist and SPEF instead.
+
+Placement
+=========
+
+The outline is 1.5:1, width to height, and is frozen at RTL freeze. The
+current estimate is 210 by 140 um. Both copies use the same views. A copy
+can be placed as R0 or mirrored about the x axis (MX), which keeps the
+host agent to the west and the MAC to the east. It must not be rotated,
+because the pins of the west and east edges are on horizontal layers
+(M4 and M6) and those of the north and south edges on vertical layers (M5
+and M7).
+
+The block routes its signals on M1 to M7, and its abstract obstructs those
+layers over the whole outline. Its supply pins are the M8 and M9 straps of
+its power grid, to which the top connects its own grid.
+
+Each copy needs its own ``ring_node_id``, tied at the top, and a place on
+the register ring.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Clock
+     - Pin
+     - Source at the top
+   * - clk_core
+     - northeast corner
+     - host-fabric spine, 1.125 GHz, shared by both copies
+   * - clk_net
+     - middle of the east edge
+     - the client clock of the copy's own MAC, 781.25 MHz
+   * - clk_cfg
+     - north edge
+     - the register ring's clock, 100 MHz
+   * - scan_clk
+     - south edge
+     - the chip test controller, 100 MHz
+
+The block's clock trees start at these pins. From each pin through its OCC
+to the registers, clk_core and clk_net are designed for at most 350 ps of
+insertion delay and 80 ps of skew at the slow corner. The top does not need to
+balance anything inside the block. It must, however, count this latency
+when it balances the block against its neighbours (see Port budgets).
+
+The three reset ports are asynchronous and active low, and each may be
+asserted alone, in any order and for as little as one cycle of its clock.
+The clocks must run for the release to take effect. What a reset of each
+domain does is given in the interface specification, section Resets. Note
+that a net reset ends a TX frame without its trailer or ``tx_tlast``, so the
+MAC must drop a frame that its own client cut short.
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 14 22 16
+
+   * - Interface
+     - Edge
+     - Clock
+     - In / out
+     - Driver
+     - Load
+   * - snoop and commit
+     - west
+     - clk_core
+     - 360 / 360 ps
+     - BUFx2 (RVT)
+     - 3 fF
+   * - MAC TX and RX
+     - east
+     - clk_net
+     - 640 / 640 ps
+     - BUFx4 (RVT)
+     - 10 fF
+   * - register ring
+     - north
+     - clk_cfg
+     - 4 / 4 ns
+     - BUFx2 (RVT)
+     - 5 fF
+   * - test and reset
+     - south
+     - scan_clk
+     - 4 / 4 ns
+     - BUFx2 (RVT)
+     - 5 fF
+
+Each budget counts from the clock's edge at the block's clock pin, not from
+the clock at the registers, so the block's own tree latency is inside it.
+On the west edge, for example, the top must deliver ``sn_*`` and
+``cm_ready`` no later than 360 ps after the clk_core edge reaches the
+block's pin, and the block's outputs are valid no later than 528.9 ps after
+that edge (888.9 less 360), leaving 360 ps to the host agent. Any skew at the
+top between the host agent's clock and the block's clk_core pin comes out of
+the top's 360 ps. Every minimum delay is 0 ps, so the block holds its
+outputs past the edge at its pin and accepts inputs that change right at
+that edge. The clock ports assume a BUFx4 driver. In shift mode every port
+is held to 4 ns against scan_clk.
+
+Test
+====
+
+Each copy has 16 scan chains on ``scan_in`` and ``scan_out``, and two OCCs
+that give two full-rate pulses of clk_core or clk_net per capture. Only one
+OCC is enabled per capture. The chip test controller must keep the OCC rules
+of the specification, section OCC. In short, scan_clk stays low for at least
+8 functional cycles after any change of ``test_mode`` or ``scan_en`` that
+opens the scan path, and ``scan_en`` rises no sooner than 16 functional
+cycles after ``occ_capture`` rises. The cfg domain runs on scan_clk whenever
+``test_mode`` is high.
+
+IR drop
+=======
+
+The required limit of 3% static IR drop per rail is shared between the top
+and the block, because their drops add. The block is designed to 1.5% per
+rail (10.5 mV at 0.7 V), measured from its M8 and M9 supply pins, with 4 mW
+for each fakeram_256x128 and 2.5 mW for each fakeram_256x64. The top must
+therefore keep its own drop to those pins within the other 1.5%.
+
+System assumptions
+==================
+
+The sustained rate of four lines per ten network cycles holds while the
+replica acknowledges within 700 ns, because the 256-line buffer holds 819 ns
+of stream. Slower acknowledgements lower the rate but lose nothing.
