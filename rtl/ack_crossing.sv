@@ -1,3 +1,7 @@
+// Ack crossing: a four-entry asynchronous FIFO of ack events from clk_net to
+// clk_core, with Gray positions 0..7 through sync_2ff. A push into a full
+// FIFO is dropped. Each side empties the FIFO while it or its peer is in
+// reset, as the TX crossing does.
 module ack_crossing (
   // net side
   input  logic        clk_net,
@@ -15,5 +19,140 @@ module ack_crossing (
   output logic [32:0] pop_event,
   input  logic        pop_ready
 );
+
+  localparam logic [3:0] SettleCycles = 4'd15;
+
+  function automatic logic [2:0] to_gray(logic [2:0] position);
+    return position ^ (position >> 1);
+  endfunction
+
+  function automatic logic [2:0] from_gray(logic [2:0] gray);
+    logic [2:0] position;
+    position[2] = gray[2];
+    position[1] = position[2] ^ gray[1];
+    position[0] = position[1] ^ gray[0];
+    return position;
+  endfunction
+
+  logic [32:0] event_mem [4];
+
+  logic       net_clear;
+  logic       net_clear_q;
+  logic [3:0] net_settle;
+  logic       net_ready;
+  logic       push;
+  logic [2:0] wr_position;
+  logic [2:0] wr_gray;
+  logic [2:0] rd_gray_net;
+  logic [2:0] level_q;
+  logic       core_clear;
+  logic       core_clear_q;
+  logic [3:0] core_settle;
+  logic       core_ready;
+  logic       pop;
+  logic [2:0] rd_position;
+  logic [2:0] rd_gray;
+  logic [2:0] wr_gray_core;
+  logic [2:0] count_q;
+
+  // Net side
+  assign net_clear = !net_rst_n || !core_rst_in_net;
+
+  always_ff @(posedge clk_net) begin
+    net_clear_q <= net_clear;
+  end
+
+  always_ff @(posedge clk_net) begin
+    if (net_clear) begin
+      net_settle <= '0;
+    end else if (net_settle != SettleCycles) begin
+      net_settle <= net_settle + 4'd1;
+    end
+  end
+
+  assign net_ready = !net_clear && net_settle == SettleCycles;
+
+  // Write
+  assign push = push_valid && !push_full;
+
+  always_ff @(posedge clk_net) begin
+    if (push) begin
+      event_mem[wr_position[1:0]] <= push_event;
+    end
+  end
+
+  always_ff @(posedge clk_net) begin
+    if (net_clear_q) begin
+      wr_position <= '0;
+      wr_gray <= '0;
+    end else if (push) begin
+      wr_position <= wr_position + 3'd1;
+      wr_gray <= to_gray(wr_position + 3'd1);
+    end
+  end
+
+  // Level as seen from the net side
+  sync_2ff #(.WIDTH(3)) u_rd_gray_sync (
+    .clk (clk_net),
+    .d   (rd_gray),
+    .q   (rd_gray_net)
+  );
+
+  always_ff @(posedge clk_net) begin
+    if (net_clear) begin
+      level_q <= '0;
+    end else begin
+      level_q <= wr_position - from_gray(rd_gray_net) + {2'b0, push};
+    end
+  end
+
+  assign push_full = !net_ready || level_q == 3'd4;
+
+  // Core side
+  assign core_clear = !core_rst_n || !net_rst_in_core;
+
+  always_ff @(posedge clk_core) begin
+    core_clear_q <= core_clear;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      core_settle <= '0;
+    end else if (core_settle != SettleCycles) begin
+      core_settle <= core_settle + 4'd1;
+    end
+  end
+
+  assign core_ready = !core_clear && core_settle == SettleCycles;
+
+  // Read
+  assign pop = pop_valid && pop_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear_q) begin
+      rd_position <= '0;
+      rd_gray <= '0;
+    end else if (pop) begin
+      rd_position <= rd_position + 3'd1;
+      rd_gray <= to_gray(rd_position + 3'd1);
+    end
+  end
+
+  sync_2ff #(.WIDTH(3)) u_wr_gray_sync (
+    .clk (clk_core),
+    .d   (wr_gray),
+    .q   (wr_gray_core)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      count_q <= '0;
+    end else begin
+      count_q <= from_gray(wr_gray_core) - rd_position - {2'b0, pop};
+    end
+  end
+
+  assign pop_valid = core_ready && count_q != 3'd0;
+  assign pop_event = event_mem[rd_position[1:0]];
 
 endmodule

@@ -1,0 +1,40 @@
+# Unit tests of the edge units; run with make -C tests/unit/edge
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/rtl-edge
+VERILATOR ?= verilator
+SEEDS ?= 1 2 3 4
+
+crc32_FILES := rtl/crc32_update.sv
+crc32_SEEDS := 1
+tx_crossing_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/tx_crossing.sv
+ack_crossing_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ack_crossing.sv
+
+TESTS := crc32 tx_crossing ack_crossing
+
+# Every unit is linted on its own with all warnings
+LINT := crc32_update tx_crossing ack_crossing sync_2ff
+crc32_update_LINT := rtl/crc32_update.sv
+tx_crossing_LINT := rtl/tx_crossing.sv rtl/sync_2ff.sv
+ack_crossing_LINT := rtl/ack_crossing.sv rtl/sync_2ff.sv
+sync_2ff_LINT := rtl/sync_2ff.sv
+
+.PHONY: all lint $(TESTS) $(addprefix lint-,$(LINT))
+
+all: lint $(TESTS)
+
+lint: $(addprefix lint-,$(LINT))
+
+$(addprefix lint-,$(LINT)): lint-%:
+	cd $(ROOT) && $(VERILATOR) --lint-only -Wall --quiet --top-module $* $($*_LINT)
+
+# A test passes when every seed prints PASS within 10 s
+$(TESTS): %:
+	mkdir -p $(BUILD)
+	cd $(ROOT) && $(VERILATOR) --binary --timing -Wno-fatal -j 4 --Mdir $(BUILD)/$* --top-module $*_tb \
+	  $($*_FILES) tests/unit/edge/$*_tb.sv -o tb > $(BUILD)/$*.build.log 2>&1
+	for seed in $(or $($*_SEEDS),$(SEEDS)); do \
+	  timeout 10 $(BUILD)/$*/tb +seed=$$seed > $(BUILD)/$*.seed$$seed.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(BUILD)/$*.seed$$seed.log; \
+	  grep -q '^PASS' $(BUILD)/$*.seed$$seed.log && [ $$status -eq 0 ] || exit 1; \
+	done
