@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work started.
 Each finding is a fault shown with a concrete failing case. Findings R1 to R18
 came from the review of the first plan, and S1 to S5 from a second review of
 the refined plan. A serious finding breaks function, a target or sign-off,
-and a minor one costs margin or fails only in a corner case. Every fix is in
+and a minor one costs margin or fails only in a corner case. Each fix is in
 the specification, and the table is kept current as the tests and runs that
 cover the findings land.
 
@@ -24,7 +24,7 @@ cover the findings land.
      - serious
      - With the scan-side enable synchronized on scan_clk, two slow edges
        still reach the registers after ``scan_en`` falls, and if the tester
-       stops scan_clk the gate never closes and no capture pulse arrives.
+       stops scan_clk the gate stays open and no capture pulse arrives.
      - The scan-side gate is enabled straight from ``test_mode`` and
        ``scan_en``, which change only while scan_clk is low. Break-before-make
        is on the functional side only, and the OCC gates have their test pin
@@ -34,7 +34,7 @@ cover the findings land.
    * - R2
      - serious
      - Case analysis set on the OCC's select flops does not pass a clock
-       gate's latch, so both clocks reach every register and scan_clk is
+       gate's latch, so both clocks reach all registers and scan_clk is
        timed against clk_core with edges 222 ps apart.
      - Each mode's sign-off SDC sets case analysis 0 on the output pin of
        the gate that is off, with a comment.
@@ -45,7 +45,7 @@ cover the findings land.
      - serious
      - With the mode SDCs in the flow, a gate whose enable is held constant
        passes no edge in the timer, so the tree and repair skip the clk_core
-       registers in func and every shift path.
+       registers in func and all shift paths.
      - The flow times one merged SDC with the mode pins free and the two
        clocks at each OCC physically exclusive. The mode SDCs serve sign-off
        only.
@@ -78,7 +78,7 @@ cover the findings land.
        dropping ``sn_ready`` in the read cycle frees the port four cycles too
        late.
      - The crossing has 12 entries of a line with its descriptor, the header
-       is built on the net side, the scheduler reads in every port cycle that
+       is built on the net side, the scheduler reads in each port cycle that
        capture leaves free (known four cycles ahead), and ``sn_ready`` drops
        for a cycle below eight entries.
      - bench run workload (idle beats between packets, both throughput
@@ -87,13 +87,13 @@ cover the findings land.
    * - R7
      - serious
      - With one lowest-region match, a commit line inside another region's
-       range is captured as data and never held, and a region nested in
+       range is captured as data and not held, and a region nested in
        another gets no lines, so its commit leaves before its lines are
        acknowledged.
      - Range and commit-line matches are separate, a write matching both is
        captured and held, and an enable whose range overlaps an enabled
        region is refused.
-     - bench run regions, the bench's check that every release follows the
+     - bench run regions, the bench's check that each release follows the
        acknowledgement of its region's earlier lines, message model with two
        regions
      - open: test not yet run
@@ -104,7 +104,7 @@ cover the findings land.
        until the retry limit, and a commit can be released for lines the
        replica threw away.
      - A 16-bit session number, written by software and cleared by a core
-       reset, is in every header, ACK and NAK. An ACK or NAK outside the
+       reset, is in each header, ACK and NAK. An ACK or NAK outside the
        session or the window is dropped.
      - message model with a core reset and ACKs still in the channel, bench
        run resets (core reset with a delayed ACK)
@@ -113,12 +113,12 @@ cover the findings land.
      - serious
      - After an odd number of register accesses, a reset of one side of the
        bridge leaves the toggles unequal, and the core performs a write that
-       nobody issued, such as re-enabling a cleared region.
+       nobody asked for, such as re-enabling a cleared region.
      - The bridge synchronizers have no reset, the side out of reset copies
        the synchronized toggle of the side in reset, and ring accesses get
        BUSY while the core is in reset.
      - bench run resets (cfg alone and core alone after odd and even numbers
-       of accesses, reading back every region register)
+       of accesses, reading back all region registers)
      - open: test not yet run
    * - R10
      - serious
@@ -141,7 +141,7 @@ cover the findings land.
      - minor
      - A handshake output with a synchronous reset still completes one
        transfer at the first edge after its reset asserts.
-     - Every handshake output is ANDed with the asynchronously asserted
+     - Each handshake output is ANDed with the asynchronously asserted
        internal reset.
      - bench run resets (reset edges mid-cycle, with a check that no
        handshake completes in reset)
@@ -202,11 +202,12 @@ cover the findings land.
        the other commit is lost.
      - An enable is refused when its commit word shares a line with an
        enabled region's commit word.
-     - bench run regions (shared commit line refused)
+     - bench run regions (enable with a commit word in another region's
+       commit line refused)
      - open: test not yet run
    * - S2
      - serious
-     - One lost packet draws a NAK(n) for every packet behind it, and each
+     - One lost packet draws a NAK(n) for each packet behind it, and each
        NAK counts a retry and restarts the replay, so the retry limit is used
        up and the scheduler stops.
      - While a replay started by NAK(n) is outstanding, further NAK(n) are

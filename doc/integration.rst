@@ -41,11 +41,11 @@ Deliverables
 None of these views exists yet. They come from the flow's later stages
 (routing, extraction and writing the views after sign-off), and the
 Makefile will build each of them from a clean checkout. The macros have
-typical Liberty only and carry a 10% derate at every corner, so any
+typical Liberty only and carry a 10% derate at all corners, so any
 timing figure in these views that runs through a macro is an estimate.
 
-Each corner's Liberty is written on its own from the func constraints
-without the clock ports' driving cells, so the top's own clock drivers are
+Each corner's Liberty is written separately from the func constraints
+without the clock ports' driving cells, so the top's clock drivers are
 not counted twice. The Liberty does not describe paths inside the block.
 Flat timing of the top reads the block's netlist and SPEF instead.
 
@@ -62,9 +62,9 @@ and M7).
 
 The block routes its signals on M1 to M7, and its abstract obstructs those
 layers over the whole outline. Its supply pins are the M8 and M9 straps of
-its power grid, to which the top connects its own grid.
+its power grid, to which the top connects its grid.
 
-Each copy needs its own ``ring_node_id``, tied at the top, and a place on
+Each copy needs a distinct ``ring_node_id``, tied at the top, and a place on
 the register ring.
 
 Clocks and resets
@@ -79,7 +79,7 @@ Clocks and resets
      - Source at the top
    * - clk_core
      - northeast corner
-     - host-fabric spine, 1.125 GHz, shared by both copies
+     - host-fabric spine, 1.125 GHz, common to both copies
    * - clk_net
      - middle of the east edge
      - the client clock of the copy's own MAC, 781.25 MHz
@@ -101,7 +101,7 @@ asserted alone, in any order and for as little as one cycle of its clock.
 The clocks must run for the release to take effect. What a reset of each
 domain does is given in the interface specification, section Resets. Note
 that a net reset ends a TX frame without its trailer or ``tx_tlast``, so the
-MAC must drop a frame that its own client cut short.
+MAC must drop a frame that its client cut short.
 
 Port budgets
 ============
@@ -142,16 +142,16 @@ Port budgets
      - 5 fF
 
 Each budget counts from the clock's edge at the block's clock pin, not from
-the clock at the registers, so the block's own tree latency is inside it.
+the clock at the registers, so the block's tree latency is inside it.
 On the west edge, for example, the top must deliver ``sn_*`` and
 ``cm_ready`` no later than 360 ps after the clk_core edge reaches the
 block's pin, and the block's outputs are valid no later than 528.9 ps after
 that edge (888.9 less 360), leaving 360 ps to the host agent. Any skew at the
 top between the host agent's clock and the block's clk_core pin comes out of
-the top's 360 ps. Every minimum delay is 0 ps, so the block holds its
+the top's 360 ps. All minimum delays are 0 ps, so the block holds its
 outputs past the edge at its pin and accepts inputs that change right at
-that edge. The clock ports assume a BUFx4 driver. In shift mode every port
-is held to 4 ns against scan_clk.
+that edge. The clock ports assume a BUFx4 driver. In shift mode all ports
+are held to 4 ns against scan_clk.
 
 Test
 ====
@@ -168,7 +168,7 @@ cycles after ``occ_capture`` rises. The cfg domain runs on scan_clk whenever
 IR drop
 =======
 
-The required limit of 3% static IR drop per rail is shared between the top
+The required limit of 3% static IR drop per rail is split between the top
 and the block, because their drops add. The block is designed to 1.5% per
 rail (10.5 mV at 0.7 V), measured from its M8 and M9 supply pins, with 4 mW
 for each fakeram_256x128 and 2.5 mW for each fakeram_256x64. The top must

@@ -3,7 +3,7 @@ Tabouret-LRE interface specification
 ====================================
 
 The engine talks to four neighbours. On the west edge the host coherence
-agent shows it every write (the snoop channel) and takes back the commit
+agent shows it each write (the snoop channel) and takes back the commit
 writes that the engine has held (the commit channel). On the east edge it
 sends packets to the MAC on a 256-bit AXI4-Stream and receives ACK and NAK
 frames on a 64-bit one. On the north edge a 16-bit register ring reaches the
@@ -253,21 +253,21 @@ Ports
      - 4 ns
 
 The budget is the maximum input or output delay outside the block, counted
-from the clock's edge at its pin, so the block's own clock tree latency is
-spent inside the budget. Every minimum delay is 0 ps. In shift mode every
-port is held to 4 ns against scan_clk. The reset ports are asynchronous in
+from the clock's edge at its pin, so the block's clock tree latency is
+spent inside the budget. All minimum delays are 0 ps. In shift mode all
+ports are held to 4 ns against scan_clk. The reset ports are asynchronous in
 function and are timed against scan_clk for test. ``ring_node_id`` is a
 static strap and must not change while ``rst_cfg_n`` is high.
 
 Snoop and commit channels
 =========================
 
-Every write of the host appears once on the snoop channel with its line
+Each write of the host appears once on the snoop channel with its line
 address (``sn_addr``) and 64 bytes of data (``sn_data``, byte i of the line in
 byte i of the bus). The block has no rule for ``sn_valid``. A write that is
 offered and withdrawn before it is accepted has no effect.
 
-An accepted write is matched against the regions, and it is never dropped.
+An accepted write is matched against the regions and is not dropped.
 With the engine enabled (``CTRL.enable``) it is treated as follows:
 
 * It is captured as a line of the lowest enabled region r for which
@@ -275,10 +275,10 @@ With the engine enabled (``CTRL.enable``) it is treated as follows:
   sequence number, and the region's ``RSTAT`` next sequence counts up.
 * If ``sn_addr`` equals ``COMMIT(r) >> 3`` of an enabled region r, the 64-bit
   word ``sn_data[64w+63:64w]`` with ``w = COMMIT(r)[2:0]`` is held for region
-  r in the commit queue. It waits for every line of region r accepted before
+  r in the commit queue. It waits for the lines of region r accepted before
   it.
 * A write that matches both is captured and held.
-* A write that matches nothing, and every write while the engine is
+* A write that matches nothing, and any write while the engine is
   disabled, is accepted and ignored.
 
 ``sn_ready`` is low during a core reset. Out of reset it can be low in two
@@ -287,11 +287,11 @@ full that a write already in the capture pipeline might not fit. It can also
 drop for single cycles, never two in a row, while buffered lines are waiting
 to be sent, because the block frees a buffer port cycle this way. Apart from
 those single cycles it is high while at least 8 buffer slots and 8 commit
-entries are free, counting every accepted line or commit that has not yet
+entries are free, counting each accepted line or commit that has not yet
 been freed or released. With the buffer empty, a burst of 16 writes is
 accepted at one per cycle.
 
-A held commit leaves on the commit channel once every line of its region
+A held commit leaves on the commit channel once all lines of its region
 accepted before it has been acknowledged, and commits leave in the order they
 were accepted. Acknowledged means covered by an ACK or NAK frame that the
 block has accepted (section ACK and NAK processing). ``cm_region`` gives the
@@ -389,7 +389,7 @@ example, word 5 of line 0x1100 is commit word address 0x8805.
 Access results
 --------------
 
-Every access gets one of three results: OK (0), BUSY (1) or ERROR (2). BUSY
+An access gets one of three results: OK (0), BUSY (1) or ERROR (2). BUSY
 means that the core domain was in reset and the access was not performed.
 ERROR means that the access had no effect, and a read returns 0 with it.
 
@@ -426,8 +426,8 @@ buffered are still sent and retired and held commits are still released. The
 packet sequence is not restarted by either write. It starts at 0 only after a
 core reset.
 
-The session field is used when it is needed: every packet takes the session
-current when it is written toward the MAC (a replay too), and every ACK or
+The session field is used when it is needed: each packet takes the session
+current when it is written toward the MAC (a replay too), and each ACK or
 NAK is compared with the current session. Software should therefore change
 the session only while ``LEVEL`` shows no buffered lines, or after a core
 reset. Otherwise packets already sent carry the old number, their ACKs are
@@ -436,7 +436,7 @@ dropped, and those packets are recovered only by timeout replay.
 Region enable and region writes
 -------------------------------
 
-Writing ``RCTRL.enable`` = 1 to a disabled region checks it against every
+Writing ``RCTRL.enable`` = 1 to a disabled region checks it against each
 enabled region, one region per core cycle. The enable is refused if
 ``BASE >= LIMIT``, if its range overlaps an enabled region's range (two
 ranges [b1, l1) and [b2, l2) overlap when b1 < l2 and b2 < l1), or if its
@@ -511,7 +511,7 @@ request and words 2 and 3 of a read request are ignored. The response starts
 within 32 cfg cycles after the last word of the request, plus any delay from
 frames being forwarded.
 
-Every other frame is forwarded unchanged: frames for other nodes, and
+All other frames are forwarded unchanged: frames for other nodes, and
 responses for any node. A request for this node that arrives while an
 earlier request of this node has not yet been answered is also forwarded
 unchanged, so it goes round to the master, which retries it.
@@ -522,7 +522,7 @@ own response is delayed by at most 8 cycles. Frames on ``ring_out`` are never
 interleaved and are separated by at least 4 idle cycles. ``ring_out_data`` is
 0 while ``ring_out_valid`` is 0.
 
-A burst shorter than four words is not a frame and is never served. Because
+A burst shorter than four words is not a frame and is not served. Because
 forwarding starts before the burst ends, a short burst for another node is
 passed on as it came and the next node drops it. Bursts longer than four
 words are outside this specification.
@@ -587,7 +587,7 @@ number of cycles, and the other TX outputs have no meaning while it is low.
 
 A packet takes min(4, unsent) lines when it is formed, so its line count
 depends on timing, and a testbench must accept any count from 1 to 4. With
-four or more lines waiting every packet is full. A new packet has the next
+four or more lines waiting, packets are full. A new packet has the next
 packet sequence (16 bits, 0 for the first packet after a core reset). A
 replay resends a packet with the same sequence and the same lines and sets
 the replay flag.
@@ -625,7 +625,7 @@ ACK and NAK frames
      - 1
 
 ``rx_tready`` is high whenever the net domain is out of reset, so the block
-never holds the stream back. A frame with another number of beats, another
+does not hold the stream back. A frame with another number of beats, another
 ``rx_tkeep`` on either beat, or a CRC that does not match is dropped without
 a trace. Bits [63:33] of beat 0 and bits [63:32] of beat 1 are not checked.
 
@@ -647,7 +647,7 @@ ACK and NAK processing
 Let ``base`` be the oldest unacknowledged packet and ``next`` the sequence of
 the next new packet. Both are 0 after a core reset. An ACK or NAK is accepted
 only if its session equals ``CTRL.session`` and n lies in the window
-``(n - base) mod 2^16 < (next - base) mod 2^16``. Every other frame is
+``(n - base) mod 2^16 < (next - base) mod 2^16``. Other frames are
 dropped with no effect.
 
 ========== ================================================================
@@ -671,7 +671,7 @@ follows the packet's previous header by (``TIMEOUT`` - 1) times 64 to
 
 Once NAK(n) has started a replay, further NAK(n) are ignored until packet n
 is acknowledged or times out. This keeps one lost packet from using up the
-retry limit through the NAKs that every following packet draws from the
+retry limit through the NAKs that the following packets draw from the
 replica. A NAK(m) with m above n is accepted as usual during that replay.
 
 A packet is sent at most one time plus the retry limit. With the reset limit
@@ -750,7 +750,7 @@ Resets
 
 Each reset port is active low and may be asserted at any time, alone or with
 others. Its assertion takes effect at once, and its release passes a
-synchronizer and a stretch in the domain's own clock, which must be running.
+synchronizer and a stretch in the domain's clock, which must be running.
 A low pulse of one cycle of the domain's clock is enough. While a domain is
 in reset, no port of that domain completes a transfer: ``sn_ready``,
 ``cm_valid``, ``tx_tvalid``, ``rx_tready`` and ``ring_out_valid`` fall at
@@ -766,7 +766,7 @@ once with the reset.
    * - core
      - 66 core cycles after ``rst_core_n`` rises, however short the pulse
      - ``sn_ready`` is high and a write offered then is accepted (and
-       ignored, since every region is disabled). Ring requests may still get
+       ignored, since all regions are disabled). Ring requests may still get
        BUSY for up to 3 cfg cycles, and the next request is served normally.
    * - net
      - 2 net cycles after ``rst_net_n`` rises
@@ -783,7 +783,7 @@ in the clock period.
 Core reset alone
 ----------------
 
-All buffered lines, held commits, register values (every region disabled,
+All buffered lines, held commits, register values (all regions disabled,
 ``CTRL`` 0, ``TIMEOUT`` back to its reset value), the session and the packet
 sequence are cleared. Both crossings are emptied and ack events in them are
 lost. On the TX side, a packet in progress is closed early: within 8 net
@@ -797,7 +797,7 @@ Ring requests that arrive while the core is in reset are answered with BUSY
 and are not performed. A request pending when the reset begins is answered
 with OK or BUSY, and whatever it wrote is cleared by the reset. The core is
 in reset for at least 66 core cycles (58.7 ns), and that is long
-enough for the cfg side to see it, so a register access is never performed
+enough for the cfg side to see it, so no register access is performed
 twice, whatever the length of the reset pulse and whatever number of
 accesses came before it. The ring node itself keeps forwarding frames.
 

@@ -3,7 +3,7 @@ Tabouret-LRE specification
 =============================
 
 Tabouret-LRE is the log replication engine of our persistent-memory NIC. It
-watches the host's writes, keeps every write that lands in a log region in an
+watches the host's writes, keeps each write that lands in a log region in an
 on-chip buffer, and sends those lines to a replica over a 200G MAC. It also
 holds back each region's commit-word write until the replica has acknowledged
 every earlier line of that region, so software on the host sees a commit only
@@ -19,12 +19,12 @@ Function and throughput
 =======================
 
 A write seen on the snoop channel carries a 42-bit line address and 64 bytes
-of data. The front end matches it against every log region. A region has a
+of data. The front end matches it against all log regions. A region has a
 base and an exclusive limit (both line addresses) and a commit-word address.
 A line inside an enabled region's range is captured into a 256-line buffer
 and gets the next 16-bit sequence number of that region. A write to a
 region's commit word is held in a 16-entry commit queue and goes out on the
-commit channel once every line of that region accepted before it has been
+commit channel once all lines of that region accepted before it have been
 acknowledged.
 
 The sender packs up to four buffered lines behind a 32-byte header and ends
@@ -79,7 +79,7 @@ Clocks and modes
      - south edge
      - 10 ns
      - 250 / 8 ps
-     - every scan flop in shift, the slow side of both OCCs, and the cfg
+     - all scan flops in shift, the slow side of both OCCs, and the cfg
        domain whenever ``test_mode`` is high
 
 The three functional clocks are asynchronous to each other. Every SDC creates
@@ -91,9 +91,9 @@ high).
 
 The block has three modes. In func mode the functional clocks run. In shift
 mode scan_clk shifts 16 chains. In capture mode each OCC gives two pulses of
-its own functional clock per capture request. At the tester only one OCC is
+its functional clock per capture request. At the tester only one OCC is
 enabled per capture, but we time both domains in one capture mode because
-paths between the domains are asynchronous in every mode, so this is a
+paths between the domains are asynchronous in all modes, so this is a
 superset.
 
 .. list-table::
@@ -111,7 +111,7 @@ superset.
    * - shift
      - ``test_mode`` = 1, ``scan_en`` = 1
      - functional gate of each OCC
-     - scan_clk through both OCCs and the test clock mux to every scan flop
+     - scan_clk through both OCCs and the test clock mux to all scan flops
    * - capture
      - ``test_mode`` = 1, ``scan_en`` = 0, ``occ_core_en`` = 1,
        ``occ_net_en`` = 1
@@ -144,7 +144,7 @@ The scan-side gate sits on scan_clk and is enabled by ``test_mode & scan_en``
 straight from the ports. The tester changes those two only while scan_clk is
 low, and the gate's latch holds while scan_clk is high, so no scan_clk edge is
 clipped, lost or added. A synchronizer here would pass two more slow edges
-after ``scan_en`` falls and would never close if the tester stops scan_clk.
+after ``scan_en`` falls and would stay open if the tester stops scan_clk.
 
 The functional-side gate sits on the functional clock and is enabled by the
 flop ``func_en_q`` on that clock. In func mode it is 1. In test mode it is 0
@@ -197,7 +197,7 @@ Units and pipeline
      - ``u_frontend``
      - core
      - registers the snoop channel at the west edge and matches the line
-       address against every region's range and commit-word line
+       address against each region's range and commit-word line
    * - region table
      - ``u_regions``
      - core
@@ -261,7 +261,7 @@ Edge      What is registered
 ========= ==============================================================
 E0        the snoop handshake completes, address and data enter the
           west port flops
-E1        range match and commit-line match of every region
+E1        range match and commit-line match of each region
 E2        region, buffer slot, region sequence and commit wait
 E3        data and write controls in staging flops beside the macros
 E4        buffer and order table sample the write, the written-slot
@@ -272,8 +272,9 @@ The scheduler sees a line only through the written-slot pointer, which moves
 at E4. The slot is claimed at E2, and counting from the claim would let the
 scheduler read an order-table entry two cycles before it is written.
 
-The buffer is a ring of 256 slots with three pointers: claimed (E2), written
-(E4) and freed (by the retire unit). Lines are freed in the order they were
+The buffer is a ring of 256 slots with four pointers: claimed (E2), written
+(E4), sent (the scheduler's next read, moved back by a replay) and freed (by
+the retire unit). Lines are freed in the order they were
 captured, because packets carry lines in buffer order and acknowledgements
 are cumulative.
 
@@ -284,9 +285,9 @@ The range match and the commit-line match are separate results, and both
 need the region and the engine (``CTRL.enable``) to be enabled. The lowest
 region whose range holds the line captures it. The region whose commit word
 lies in the line sends that 64-bit word to the commit gate. A write that
-matches both is captured and also held. Enabled ranges never overlap and no
-two enabled regions share a commit-word line, because the region table
-refuses such an enable. Without the line check, two commits in one write
+matches both is captured and also held. The region table refuses an enable
+that would make two enabled ranges overlap or put two commit words of enabled
+regions in one line. Without the line check, two commits in one write
 would arrive together and the second would be lost.
 
 Sequences and commit waits are assigned in one stage (E2), in arrival order.
@@ -334,10 +335,11 @@ line regions         16     4 bits for each of the four lines
 ==================== ====== ==============================================
 
 That is 63 bits of the 64-bit word. At most 256 packets can be in flight,
-because each holds at least one of 256 lines, so the index never aliases.
-The scheduler owns the table's port and grants the retire unit's reads.
+because each holds at least one of 256 lines, so two packets in flight do
+not share an index. The scheduler owns the table's port and grants the
+retire unit's reads.
 
-The header and every ACK or NAK carry a 16-bit session number that software
+The header and each ACK or NAK carry a 16-bit session number that software
 writes together with the engine enable. ACKs are cumulative, NAK(n) asks for
 a replay from packet n (go-back-N), and a timeout of the oldest packet replays
 from it. A packet whose retry count would pass the retry limit stops the
@@ -348,14 +350,14 @@ On an ACK the retire unit reads the in-flight entry of each newly
 acknowledged packet, advances the freed pointer by its line count, and adds
 to each region's acknowledged count the number of that packet's lines in that
 region. This needs no order-table read. It is correct because lines retire in
-buffer order, which is their arrival order within every region.
+buffer order, which is their arrival order within each region.
 
 Port sharing and the TX crossing
 --------------------------------
 
 The four buffer macros and the order table are single-port and are read
 together for one slot. A capture write takes the port at E4. The scheduler
-learns of it at E0 and reads in every other port cycle while the TX crossing
+learns of it at E0 and reads in the remaining port cycles while the TX crossing
 has room. Each read moves one line with its 62-bit descriptor
 (region, sequence, line address) into the crossing. The first entry of a
 packet also carries the packet fields (sequence, count, replay flag, session),
@@ -408,15 +410,15 @@ computed 32 bytes per net cycle over the header and line beats.
 
 The ack receiver takes two-beat frames on the 64-bit RX stream, checks their
 CRC-32 and pushes events (kind, session, packet number) into the ack
-crossing. It never holds the stream back. When the ack crossing is full the
+crossing. It does not hold the stream back. When the ack crossing is full the
 event is dropped. A dropped ACK is covered by the next one, since ACKs are
 cumulative, and a dropped NAK by the timeout.
 
 Register bridge and ring node
 -----------------------------
 
-The ring node sits on a 16-bit ring with a valid bit. It forwards every frame
-that is not a request for its own node id and serves its own requests, one at
+The ring node sits on a 16-bit ring with a valid bit. It forwards all frames
+that are not a request for its node id and serves those requests, one at
 a time. The cfg side of the bridge holds a request toggle, address, write
 flag and write data, which stay stable while a request is pending. The core
 side holds an acknowledge toggle, read data and status. Both toggles cross
@@ -439,9 +441,9 @@ with status BUSY itself.
 Resets
 ======
 
-Each domain has its own active-low reset port. ``reset_sync`` asserts the
+Each domain has an active-low reset port. ``reset_sync`` asserts the
 internal reset asynchronously and releases it after two flops on the domain's
-own gated clock and, where needed, a stretch counter. Ordinary logic uses
+gated clock and, where needed, a stretch counter. Ordinary logic uses
 this internal ``rst_n`` as a synchronous reset, because the ASAP7 scan flop
 has no reset pin. The reset synchronizer flops are not scanned.
 
@@ -465,7 +467,7 @@ stays in reset for 66 cycles, 58.7 ns, whatever the length of the pulse.
 
 The cfg stretch outlasts a ring frame. If ``rst_cfg_n`` rises during a frame,
 the rest of that frame (three words at most) has passed before the ring node
-leaves reset, so it never starts in the middle of a frame.
+leaves reset, so the node does not start in the middle of a frame.
 
 Every handshake output (``sn_ready``, ``cm_valid``, ``tx_tvalid``,
 ``rx_tready`` and ``ring_out_valid``) is ANDed with its domain's internal
@@ -510,7 +512,7 @@ Memories
 
 The kit cells appear only inside their wrappers, as ``u_macro``. The kit
 gives typical Liberty alone for these macros, so they carry a 10% derate at
-every corner, and every figure that depends on them is an estimate. Their pins
+every corner, and figures that depend on them are estimates. Their pins
 are all on one vertical edge, on M4, they block M1 to M4 only, and their
 inputs need 50 ps of hold at every corner. For the IR-drop analysis we take
 4 mW per fakeram_256x128 and 2.5 mW per fakeram_256x64, 21 mW in all.
@@ -554,7 +556,7 @@ Data flows from west to east, and the floorplan follows it:
      - order table and in-flight table with their pins toward the capture
        logic and scheduler, which sit here with the retire unit
    * - east strip
-     - about 40 um wide, full height
+     - x = 170 to 210 um, full height
      - read side of the TX crossing, packer, CRC, ack receiver, OCC_net
        beside the ``clk_net`` pin
    * - north edge
@@ -591,13 +593,13 @@ about 53 um, and the two pairs fill the 113 um between the strips.
      - M5 and M7
 
 Pins are placed by script from the port list, in bit order. The west edge is
-the tight one: 313 pins per layer over 140 um are 0.45 um apart, about nine
-M4 tracks or seven M6 tracks.
+the tight one. Its 313 pins per layer over 140 um are 0.45 um apart, about
+nine M4 tracks or seven M6 tracks.
 
 Signals route on M1 to M7. East-west wires cross the macros on M6 alone,
 because M5 and M7 run north-south, and the 522 bus wires would take most of
-M6 there. The buses are therefore split between M6 over the macros and the north
-band, and the macro straps keep clear of that M6 path.
+M6 there. The buses are therefore split between M6 over the macros and the
+north band, and the macro straps keep clear of that M6 path.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 top
 straps, which are the block's supply pins. Each macro gets M5 straps across
@@ -615,8 +617,9 @@ buffers and the trees use LVT or SLVT cells.
 Budgets
 =======
 
-The limits are 350 ps insertion from the pin through the OCC and 80 ps skew,
-at the slow corner, for clk_core and clk_net alike.
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV in all three modes, and
+hold at SS and FF. The clock limits are 350 ps insertion from the pin through
+the OCC and 80 ps skew, at the slow corner, for clk_core and clk_net alike.
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +648,7 @@ at the slow corner, for clk_core and clk_net alike.
    * - east output
      - about 125 ps after clock-to-output
      - 1280 less 40, less 640 outside, less 1.05 times 350 of latency
+       leaves 232 ps derated, 221 ps nominal, and an RVT flop takes 95
    * - macro read
      - 240 ps clock to data (estimate)
      - 218 ps typical plus the 10% derate
@@ -708,8 +712,8 @@ reference model. These are its planned runs:
      - one line after idle, checking its header and descriptor
    * - regions
      - commit lines inside their own range and inside another region's
-       range, overlapping enables and shared commit lines refused, register
-       writes to enabled regions refused
+       range, refused enables (overlapping ranges, commit words in one
+       line) and refused writes to enabled regions
    * - commits
      - release order, and ``cm_ready`` held low while more than 32,768 lines
        of another region are acknowledged
@@ -723,10 +727,10 @@ reference model. These are its planned runs:
        shortest core reset after odd and even numbers of accesses, an access
        in the first cycle after each reset ends
 
-Own scripts cover the rest: a simulation per OCC over a whole pattern
-(exactly two full-rate pulses per capture, one output edge per shift edge, no
-pulse narrower than half a period), a scan shift simulation through every
-chain, a four-state simulation in which no control output is unknown after
-reset, and the targets that the sign-off command does not measure
-(utilization, insertion delay, skew, SLVT share, IR share, floorplan and scan
-checks).
+Short scripts of the project cover the rest: a simulation per OCC over a
+whole pattern (exactly two full-rate pulses per capture, one output edge per
+shift edge, no pulse narrower than half a period), a scan shift simulation
+through all chains, a four-state simulation in which no control output is
+unknown after reset, and the targets that the sign-off command does not
+measure (utilization, insertion delay, skew, SLVT share, IR share, floorplan
+and scan checks).
