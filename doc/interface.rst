@@ -292,7 +292,7 @@ been freed or released. With the buffer empty, a burst of 16 writes is
 accepted at one per cycle.
 
 A held commit leaves on the commit channel once all lines of its region
-accepted before it has been acknowledged, and commits leave in the order they
+accepted before it have been acknowledged, and commits leave in the order they
 were accepted. Acknowledged means covered by an ACK or NAK frame that the
 block has accepted (section ACK and NAK processing). ``cm_region`` gives the
 region and ``cm_data`` the word. ``cm_valid`` stays high, with ``cm_region``
@@ -391,7 +391,8 @@ Access results
 
 An access gets one of three results: OK (0), BUSY (1) or ERROR (2). BUSY
 means that the core domain was in reset and the access was not performed.
-ERROR means that the access had no effect, and a read returns 0 with it.
+ERROR means that the access changed no register other than ``STATUS``, and
+a read returns 0 with it.
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +427,9 @@ buffered are still sent and retired and held commits are still released. The
 packet sequence is not restarted by either write. It starts at 0 only after a
 core reset.
 
-The session field is used when it is needed: each packet takes the session
-current when it is written toward the MAC (a replay too), and each ACK or
-NAK is compared with the current session. Software should therefore change
+The session is read when it is used. Each packet carries the session that
+is current when the packet is written toward the MAC (a replay too), and each
+ACK or NAK is compared with the current session. Software should therefore change
 the session only while ``LEVEL`` shows no buffered lines, or after a core
 reset. Otherwise packets already sent carry the old number, their ACKs are
 dropped, and those packets are recovered only by timeout replay.
@@ -672,10 +673,11 @@ follows the packet's previous header by (``TIMEOUT`` - 1) times 64 to
 Once NAK(n) has started a replay, further NAK(n) are ignored until packet n
 is acknowledged or times out. This keeps one lost packet from using up the
 retry limit through the NAKs that the following packets draw from the
-replica. A NAK(m) with m above n is accepted as usual during that replay.
+replica. A NAK(m) with m later than n in the window is accepted as usual during that
+replay.
 
 A packet is sent at most one time plus the retry limit. With the reset limit
-of 4, the fifth NAK or timeout of the same packet stops the scheduler instead
+of 4, the fifth accepted NAK or timeout of the same packet stops the scheduler instead
 of replaying. Once stopped, the block sends nothing more and sets
 ``STATUS[1]``. ACKs are still accepted and retire lines, so held commits can
 still be released, and a NAK(n) still acknowledges the packets before n but
@@ -685,7 +687,8 @@ restarts the engine.
 Packets already written toward the MAC are sent even when an ACK or NAK
 overtakes them: after NAK(n), new packets already queued are sent first and
 the replay follows, and a packet acknowledged while queued is still sent.
-The replica recognizes both as duplicates by their sequence.
+The replica discards such packets by their sequence, as out of order or as
+duplicates.
 
 Where requests meet
 ===================
