@@ -427,9 +427,9 @@ buffered are still sent and retired and held commits are still released. The
 packet sequence is not restarted by either write. It starts at 0 only after a
 core reset.
 
-The session is read when it is used. Each packet carries the session that
-is current when the packet is written toward the MAC (a replay too), and each
-ACK or NAK is compared with the current session. Software should therefore change
+The session is read when it is used. Each packet carries the session that is
+current when the packet is written toward the MAC (a replay too), and each ACK
+or NAK is compared with the current session. Software should therefore change
 the session only while ``LEVEL`` shows no buffered lines, or after a core
 reset. Otherwise packets already sent carry the old number, their ACKs are
 dropped, and those packets are recovered only by timeout replay.
@@ -670,15 +670,15 @@ the TX port, with no backpressure and no other traffic, the replay's header
 follows the packet's previous header by (``TIMEOUT`` - 1) times 64 to
 (``TIMEOUT`` + 2) times 64 core cycles. ``TIMEOUT[15:0]`` must not be 0.
 
-Once NAK(n) has started a replay, further NAK(n) are ignored until packet n
-is acknowledged or times out. This keeps one lost packet from using up the
-retry limit through the NAKs that the following packets draw from the
-replica. A NAK(m) with m later than n in the window is accepted as usual during that
+Once NAK(n) has started a replay, further NAK(n) are ignored until packet n is
+acknowledged or times out. This keeps one lost packet from using up the retry
+limit through the NAKs that the following packets draw from the replica. A
+NAK(m) with m later than n in the window is accepted as usual during that
 replay.
 
 A packet is sent at most one time plus the retry limit. With the reset limit
-of 4, the fifth accepted NAK or timeout of the same packet stops the scheduler instead
-of replaying. Once stopped, the block sends nothing more and sets
+of 4, the fifth accepted NAK or timeout of the same packet stops the scheduler
+instead of replaying. Once stopped, the block sends nothing more and sets
 ``STATUS[1]``. ACKs are still accepted and retire lines, so held commits can
 still be released, and a NAK(n) still acknowledges the packets before n but
 starts no replay. Capture goes on until the buffer is full. Only a core reset
