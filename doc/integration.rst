@@ -46,8 +46,8 @@ timing figure in these views that runs through a macro is an estimate.
 
 Each corner's Liberty is written separately from the func constraints
 without the clock ports' driving cells, so the top's clock drivers are
-not counted twice. The Liberty does not describe paths inside the block.
-Flat timing of the top reads the block's netlist and SPEF instead.
+not counted twice. The Liberty covers the paths from and to the ports
+only, so flat timing of the top reads the block's netlist and SPEF instead.
 
 Placement
 =========
@@ -55,7 +55,9 @@ Placement
 The outline is 1.5:1, width to height, and is frozen at RTL freeze. The
 current estimate is 210 by 140 um. Both copies use the same views. A copy
 can be placed as R0 or mirrored about the x axis (MX), which keeps the
-host agent to the west and the MAC to the east. It must not be rotated,
+host agent to the west and the MAC to the east but moves the ring and the
+clk_core pin to the south edge and the test pins to the north. It must not
+be rotated,
 because the pins of the west and east edges are on horizontal layers
 (M4 and M6) and those of the north and south edges on vertical layers (M5
 and M7).
