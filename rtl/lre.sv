@@ -165,6 +165,7 @@ module lre
   logic [N_REGIONS-1:0][ADDR_W-1:0]      region_base;
   logic [N_REGIONS-1:0][ADDR_W-1:0]      region_limit;
   logic [N_REGIONS-1:0][COMMIT_ADDR_W-1:0] region_commit;
+  logic [N_REGIONS-1:0][ADDR_W-1:0]      commit_line;
   logic [N_REGIONS-1:0][2:0]             commit_word_index;
   logic [N_REGIONS-1:0]                  region_enable;
   logic                                  engine_enable;
@@ -210,7 +211,9 @@ module lre
     .retry_failed  (retry_failed)
   );
 
-  for (genvar r = 0; r < N_REGIONS; r++) begin : g_word_index
+  // Commit-word address split into its line and word index
+  for (genvar r = 0; r < N_REGIONS; r++) begin : g_commit_split
+    assign commit_line[r] = region_commit[r][COMMIT_ADDR_W-1:3];
     assign commit_word_index[r] = region_commit[r][2:0];
   end
 
@@ -235,7 +238,7 @@ module lre
     .sn_data       (sn_data),
     .region_base   (region_base),
     .region_limit  (region_limit),
-    .region_commit (region_commit),
+    .commit_line   (commit_line),
     .region_enable (region_enable),
     .engine_enable (engine_enable),
     .buffer_used   (buffer_used),
@@ -425,6 +428,7 @@ module lre
     .tx_level          (tx_level),
     .tx_full           (tx_full),
     .pkt_base          (pkt_base),
+    .release_ptr       (release_ptr),
     .pkt_next          (pkt_next),
     .replay_valid      (replay_valid),
     .replay_from       (replay_from),

@@ -47,7 +47,6 @@ package lre_pkg;
     tx_header_t        header;
   } tx_entry_t;
 
-  localparam int TX_ENTRY_W = 612;
 
   // Event from the ack receiver
   typedef struct packed {
