@@ -1,41 +1,367 @@
+// Register file of the engine. An access from the bridge is latched, decoded
+// in the next cycle and answered with a reg_done pulse in the cycle after.
+// Enabling a region first runs a check that compares it with one region per
+// cycle and refuses an empty range, an overlap with an enabled range, or the
+// commit-word line of an enabled region. The per-region line and
+// acknowledge counts are kept here too.
 module region_table
   import lre_pkg::*;
 #(
   parameter int N_REGIONS = 8
 ) (
-  input  logic                                  clk,
-  input  logic                                  rst_n,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
 
   // register access from the bridge
-  input  logic                                  reg_req,
-  input  logic                                  reg_write,
-  input  logic [7:0]                            reg_addr,
-  input  logic [31:0]                           reg_wdata,
-  output logic                                  reg_done,
-  output logic [31:0]                           reg_rdata,
-  output logic [1:0]                            reg_status,
+  input  logic                                    reg_req,
+  input  logic                                    reg_write,
+  input  logic [7:0]                              reg_addr,
+  input  logic [31:0]                             reg_wdata,
+  output logic                                    reg_done,
+  output logic [31:0]                             reg_rdata,
+  output logic [1:0]                              reg_status,
 
   // settings
-  output logic [N_REGIONS-1:0][ADDR_W-1:0]      region_base,
-  output logic [N_REGIONS-1:0][ADDR_W-1:0]      region_limit,
+  output logic [N_REGIONS-1:0][ADDR_W-1:0]        region_base,
+  output logic [N_REGIONS-1:0][ADDR_W-1:0]        region_limit,
   output logic [N_REGIONS-1:0][COMMIT_ADDR_W-1:0] region_commit,
-  output logic [N_REGIONS-1:0]                  region_enable,
-  output logic                                  engine_enable,
-  output logic [SESSION_W-1:0]                  session,
-  output logic [TIME_W-1:0]                     timeout,
-  output logic [RETRY_W-1:0]                    retry_limit,
+  output logic [N_REGIONS-1:0]                    region_enable,
+  output logic                                    engine_enable,
+  output logic [SESSION_W-1:0]                    session,
+  output logic [TIME_W-1:0]                       timeout,
+  output logic [RETRY_W-1:0]                      retry_limit,
 
   // per-region counts
-  output logic [N_REGIONS-1:0][SEQ_W-1:0]       next_seq,
-  output logic [N_REGIONS-1:0][SEQ_W-1:0]       acked,
-  input  logic                                  seq_valid,
-  input  logic [REGION_W-1:0]                   seq_region,
-  input  logic [N_REGIONS-1:0][2:0]             acked_add,
+  output logic [N_REGIONS-1:0][SEQ_W-1:0]         next_seq,
+  output logic [N_REGIONS-1:0][SEQ_W-1:0]         acked,
+  input  logic                                    seq_valid,
+  input  logic [REGION_W-1:0]                     seq_region,
+  input  logic [N_REGIONS-1:0][2:0]               acked_add,
 
   // status sources
-  input  logic [POINTER_W-1:0]                  buffer_used,
-  input  logic [4:0]                            commit_used,
-  input  logic                                  retry_failed
+  input  logic [POINTER_W-1:0]                    buffer_used,
+  input  logic [4:0]                              commit_used,
+  input  logic                                    retry_failed
 );
+
+  localparam int PROBE_W = (N_REGIONS > 8) ? 4 : 3;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DECODE,
+    CHECK
+  } state_t;
+
+  state_t               state_q;
+  logic                 write_q;
+  logic [7:0]           addr_q;
+  logic [31:0]          wdata_q;
+  logic [PROBE_W-1:0]   probe_q;
+  logic                 refuse_q;
+  logic                 refused_q;
+  logic                 locked_q;
+
+  // Access latch
+  always_ff @(posedge clk) begin
+    if (reg_req && state_q == IDLE) begin
+      write_q <= reg_write;
+      addr_q <= reg_addr;
+      wdata_q <= reg_wdata;
+    end
+  end
+
+  // Address decode
+  logic [4:0]           block;
+  logic                 in_regions;
+  logic                 in_globals;
+  logic [N_REGIONS-1:0] region_hit;
+  logic                 region_present;
+  logic [2:0]           offset;
+  logic                 region_enabled;
+
+  // Region blocks span 0x10 to 0x8F, sixteen regions whatever N_REGIONS is
+  assign block = addr_q[7:3] - REG_REGION_FIRST[7:3];
+  assign in_regions = (addr_q[7:4] != 4'd0) & (addr_q[7:4] <= 4'd8);
+  assign in_globals = addr_q[7:4] == 4'd0;
+  assign offset = addr_q[2:0];
+
+  for (genvar r = 0; r < N_REGIONS; r++) begin : g_hit
+    assign region_hit[r] = in_regions & (block == 5'(r));
+  end
+
+  assign region_present = |region_hit;
+  assign region_enabled = |(region_hit & region_enable);
+
+  // Region read mux
+  logic [31:0] region_word;
+
+  always_comb begin
+    region_word = '0;
+    for (int r = 0; r < N_REGIONS; r++) begin
+      logic [31:0] word;
+      case (offset)
+        REG_BASE_LO:   word = region_base[r][31:0];
+        REG_BASE_HI:   word = {22'd0, region_base[r][41:32]};
+        REG_LIMIT_LO:  word = region_limit[r][31:0];
+        REG_LIMIT_HI:  word = {22'd0, region_limit[r][41:32]};
+        REG_COMMIT_LO: word = region_commit[r][31:0];
+        REG_COMMIT_HI: word = {19'd0, region_commit[r][44:32]};
+        REG_RCTRL:     word = {31'd0, region_enable[r]};
+        default:       word = {acked[r], next_seq[r]};
+      endcase
+      region_word = region_word | (word & {32{region_hit[r]}});
+    end
+  end
+
+  // Access result
+  logic [31:0] read_word;
+  logic [1:0]  access_status;
+  logic        field_write;
+  logic        field_refused;
+  logic        enable_request;
+  logic        disable_request;
+
+  always_comb begin
+    read_word = '0;
+    access_status = ACCESS_OK;
+    field_write = 1'b0;
+    field_refused = 1'b0;
+    enable_request = 1'b0;
+    disable_request = 1'b0;
+
+    if (in_regions) begin
+      if (!write_q) begin
+        read_word = region_word;
+      end else if (!region_present || offset == REG_RSTAT) begin
+        access_status = ACCESS_ERROR;
+      end else if (offset == REG_RCTRL) begin
+        enable_request = wdata_q[0] & ~region_enabled;
+        disable_request = ~wdata_q[0];
+      end else if (region_enabled) begin
+        access_status = ACCESS_ERROR;
+        field_refused = 1'b1;
+      end else begin
+        field_write = 1'b1;
+      end
+    end else if (!in_globals) begin
+      access_status = ACCESS_ERROR;
+    end else begin
+      case (addr_q[3:0])
+        REG_ID[3:0]: begin
+          read_word = {ID_CODE, ID_VERSION, 8'(N_REGIONS)};
+          access_status = write_q ? ACCESS_ERROR : ACCESS_OK;
+        end
+        REG_CTRL[3:0]: begin
+          read_word = {session, 15'd0, engine_enable};
+        end
+        REG_STATUS[3:0]: begin
+          read_word = {29'd0, locked_q, retry_failed, refused_q};
+        end
+        REG_TIMEOUT[3:0]: begin
+          read_word = {12'd0, retry_limit, timeout};
+        end
+        REG_LEVEL[3:0]: begin
+          read_word = {11'd0, commit_used, 7'd0, buffer_used};
+          access_status = write_q ? ACCESS_ERROR : ACCESS_OK;
+        end
+        default: begin
+          access_status = ACCESS_ERROR;
+        end
+      endcase
+    end
+  end
+
+  // Enable check
+  // One probe region per cycle against the candidate. When the probe is the
+  // candidate itself, the same comparator tests for an empty range.
+  logic [N_REGIONS-1:0]     probe_hit;
+  logic [ADDR_W-1:0]        candidate_base;
+  logic [ADDR_W-1:0]        candidate_limit;
+  logic [ADDR_W-1:0]        candidate_line;
+  logic [ADDR_W-1:0]        probe_base;
+  logic [ADDR_W-1:0]        probe_limit;
+  logic [ADDR_W-1:0]        probe_line;
+  logic                     probe_enabled;
+  logic                     probe_self;
+  logic                     probe_conflict;
+  logic                     probe_last;
+
+  always_comb begin
+    candidate_base = '0;
+    candidate_limit = '0;
+    candidate_line = '0;
+    probe_base = '0;
+    probe_limit = '0;
+    probe_line = '0;
+    for (int r = 0; r < N_REGIONS; r++) begin
+      probe_hit[r] = probe_q == PROBE_W'(r);
+      candidate_base = candidate_base | (region_base[r] & {ADDR_W{region_hit[r]}});
+      candidate_limit = candidate_limit | (region_limit[r] & {ADDR_W{region_hit[r]}});
+      candidate_line = candidate_line | (region_commit[r][44:3] & {ADDR_W{region_hit[r]}});
+      probe_base = probe_base | (region_base[r] & {ADDR_W{probe_hit[r]}});
+      probe_limit = probe_limit | (region_limit[r] & {ADDR_W{probe_hit[r]}});
+      probe_line = probe_line | (region_commit[r][44:3] & {ADDR_W{probe_hit[r]}});
+    end
+  end
+
+  assign probe_enabled = |(probe_hit & region_enable);
+  assign probe_self = |(probe_hit & region_hit);
+  assign probe_last = probe_q == PROBE_W'(N_REGIONS - 1);
+
+  always_comb begin
+    if (probe_self) begin
+      probe_conflict = ~(probe_base < candidate_limit);
+    end else begin
+      probe_conflict = probe_enabled & (((candidate_base < probe_limit) & (probe_base < candidate_limit)) | (candidate_line == probe_line));
+    end
+  end
+
+  logic check_done;
+  logic check_refused;
+
+  assign check_done = state_q == CHECK && probe_last;
+  assign check_refused = refuse_q | probe_conflict;
+
+  // Access sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      probe_q <= '0;
+      refuse_q <= 1'b0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (reg_req) begin
+            state_q <= DECODE;
+          end
+        end
+        DECODE: begin
+          probe_q <= '0;
+          refuse_q <= 1'b0;
+          state_q <= enable_request ? CHECK : IDLE;
+        end
+        default: begin
+          probe_q <= probe_q + 1'b1;
+          refuse_q <= check_refused;
+          if (probe_last) begin
+            state_q <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Answer
+  logic decode_done;
+
+  assign decode_done = state_q == DECODE && !enable_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_done <= 1'b0;
+    end else begin
+      reg_done <= decode_done | check_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_done) begin
+      reg_rdata <= read_word;
+      reg_status <= access_status;
+    end else if (check_done) begin
+      reg_rdata <= '0;
+      reg_status <= check_refused ? ACCESS_ERROR : ACCESS_OK;
+    end
+  end
+
+  // Engine settings and status
+  logic global_write;
+
+  assign global_write = state_q == DECODE && write_q && in_globals;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_enable <= 1'b0;
+      session <= '0;
+      timeout <= TIMEOUT_RESET;
+      retry_limit <= RETRY_LIMIT_RESET;
+      refused_q <= 1'b0;
+      locked_q <= 1'b0;
+    end else begin
+      if (global_write && addr_q[3:0] == REG_CTRL[3:0]) begin
+        engine_enable <= wdata_q[0];
+        session <= wdata_q[31:16];
+      end
+      if (global_write && addr_q[3:0] == REG_TIMEOUT[3:0]) begin
+        timeout <= wdata_q[15:0];
+        retry_limit <= wdata_q[19:16];
+      end
+      if (check_done && check_refused) begin
+        refused_q <= 1'b1;
+      end else if (global_write && addr_q[3:0] == REG_STATUS[3:0] && wdata_q[0]) begin
+        refused_q <= 1'b0;
+      end
+      if (state_q == DECODE && field_refused) begin
+        locked_q <= 1'b1;
+      end else if (global_write && addr_q[3:0] == REG_STATUS[3:0] && wdata_q[2]) begin
+        locked_q <= 1'b0;
+      end
+    end
+  end
+
+  // Region registers
+  for (genvar r = 0; r < N_REGIONS; r++) begin : g_region
+    logic selected;
+    logic restart;
+
+    assign selected = state_q == DECODE && region_hit[r];
+    assign restart = check_done && !check_refused && region_hit[r];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        region_base[r] <= '0;
+        region_limit[r] <= '0;
+        region_commit[r] <= '0;
+      end else if (selected && field_write) begin
+        case (offset)
+          REG_BASE_LO:   region_base[r][31:0] <= wdata_q;
+          REG_BASE_HI:   region_base[r][41:32] <= wdata_q[9:0];
+          REG_LIMIT_LO:  region_limit[r][31:0] <= wdata_q;
+          REG_LIMIT_HI:  region_limit[r][41:32] <= wdata_q[9:0];
+          REG_COMMIT_LO: region_commit[r][31:0] <= wdata_q;
+          default:       region_commit[r][44:32] <= wdata_q[12:0];
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        region_enable[r] <= 1'b0;
+      end else if (restart) begin
+        region_enable[r] <= 1'b1;
+      end else if (selected && disable_request) begin
+        region_enable[r] <= 1'b0;
+      end
+    end
+
+    // Counts restart when the region is enabled
+    always_ff @(posedge clk) begin
+      if (!rst_n || restart) begin
+        next_seq[r] <= '0;
+        acked[r] <= '0;
+      end else begin
+        if (seq_valid && seq_region == REGION_W'(r)) begin
+          next_seq[r] <= next_seq[r] + 1'b1;
+        end
+        acked[r] <= acked[r] + SEQ_W'(acked_add[r]);
+      end
+    end
+  end
+
+  // Accesses are serial, so no request arrives while one is being answered
+  assert property (@(posedge clk) disable iff (!rst_n) reg_req |-> state_q == IDLE);
+
+  // Only an enabled region takes lines
+  assert property (@(posedge clk) disable iff (!rst_n) seq_valid |-> |(region_enable & (N_REGIONS'(1) << seq_region)));
 
 endmodule
