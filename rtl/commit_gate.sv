@@ -1,3 +1,8 @@
+// Commit gate. A held commit waits in a 16-entry queue until its region's
+// acknowledged count reaches the number of the region's lines accepted
+// before it. Every entry compares in every cycle and keeps a sticky reached
+// bit, so an entry stuck behind the head cannot miss its moment when the
+// count wraps. Entries leave in arrival order through the cm_valid register.
 module commit_gate
   import lre_pkg::*;
 #(
@@ -21,5 +26,105 @@ module commit_gate
   output logic [REGION_W-1:0]                   cm_region,
   output logic [WORD_W-1:0]                     cm_data
 );
+
+  localparam int ENTRIES = COMMIT_ENTRIES;
+
+  logic [ENTRIES-1:0][REGION_W-1:0] region_q;
+  logic [ENTRIES-1:0][WORD_W-1:0]   word_q;
+  logic [ENTRIES-1:0][SEQ_W-1:0]    need_q;
+  logic [ENTRIES-1:0]               reached_q;
+  logic [ENTRIES-1:0]               reached_now;
+  logic [3:0]                       head_q;
+  logic [3:0]                       tail_q;
+  logic                             out_valid_q;
+
+  assign cm_valid = out_valid_q & rst_n;
+
+  // Release compare
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
+    logic [SEQ_W-1:0] region_acked;
+    logic [SEQ_W-1:0] distance;
+
+    always_comb begin
+      region_acked = '0;
+      for (int r = 0; r < N_REGIONS; r++) begin
+        region_acked = region_acked | (acked[r] & {SEQ_W{region_q[i] == REGION_W'(r)}});
+      end
+    end
+
+    assign distance = region_acked - need_q[i];
+    assign reached_now[i] = reached_q[i] | ~distance[SEQ_W-1];
+  end
+
+  // Head release
+  logic [4:0] queued;
+  logic       head_ready;
+  logic       handshake;
+  logic       load;
+
+  assign queued = commit_used - {4'd0, out_valid_q};
+  assign head_ready = (queued != 5'd0) & reached_now[head_q];
+  assign handshake = out_valid_q & cm_ready;
+  assign load = head_ready & (~out_valid_q | cm_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      head_q <= '0;
+    end else begin
+      out_valid_q <= load | (out_valid_q & ~cm_ready);
+      if (load) begin
+        head_q <= head_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      cm_region <= region_q[head_q];
+      cm_data <= word_q[head_q];
+    end
+  end
+
+  // Queue fill
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_q <= '0;
+      commit_used <= '0;
+    end else begin
+      if (push_valid) begin
+        tail_q <= tail_q + 1'b1;
+      end
+      commit_used <= commit_used + {4'd0, push_valid} - {4'd0, handshake};
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic written;
+
+    assign written = push_valid && tail_q == 4'(i);
+
+    always_ff @(posedge clk) begin
+      if (written) begin
+        region_q[i] <= push_region;
+        word_q[i] <= push_word;
+        need_q[i] <= push_need;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || written) begin
+        reached_q[i] <= 1'b0;
+      end else begin
+        reached_q[i] <= reached_now[i];
+      end
+    end
+  end
+
+  // The front end leaves room for every commit in the pipeline
+  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> commit_used < 5'(ENTRIES));
+
+  // The channel holds its word until the handshake
+  assert property (@(posedge clk) disable iff (!rst_n) out_valid_q && !cm_ready |=> out_valid_q && $stable(cm_data));
 
 endmodule
