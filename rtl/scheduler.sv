@@ -1,3 +1,10 @@
+// Scheduler. A new packet takes min(4, unsent) lines in buffer order, except
+// that it waits while lines that would complete it are still in the capture
+// pipeline. Once the TX crossing has room for the whole packet, its lines
+// are read in free port cycles and pushed into the crossing, and the
+// packet's in-flight entry is written when the last line returns. A replay
+// (NAK, timeout or the net side leaving reset) resends packets from an
+// in-flight entry onward with their recorded composition.
 module scheduler
   import lre_pkg::*;
 (
@@ -33,6 +40,7 @@ module scheduler
 
   // retire side
   input  logic [SEQ_W-1:0]                      pkt_base,
+  input  logic [POINTER_W-1:0]                  release_ptr,
   output logic [SEQ_W-1:0]                      pkt_next,
   input  logic                                  replay_valid,
   input  logic [SEQ_W-1:0]                      replay_from,
@@ -50,5 +58,471 @@ module scheduler
   output logic [WORD_W-1:0]                     inflight_wdata,
   input  logic [WORD_W-1:0]                     inflight_rdata
 );
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ENTRY,
+    READY,
+    ISSUE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    OWNER_NONE,
+    OWNER_SCHEDULER,
+    OWNER_RETIRE
+  } owner_t;
+
+  typedef struct packed {
+    logic                drop;
+    logic                first;
+    logic                last;
+    logic [1:0]          index;
+    logic [SEQ_W-1:0]    seq;
+    logic [2:0]          count;
+    logic                replay;
+    logic [RETRY_W-1:0]  retry;
+    logic [SLOT_W-1:0]   slot;
+  } tag_t;
+
+  state_t               state_q;
+  logic                 entry_timeout_q;
+  logic [SEQ_W-1:0]     entry_seq_q;
+  logic                 restart_q;
+  logic [SEQ_W-1:0]     cur_seq_q;
+  logic [POINTER_W-1:0] cur_first_q;
+  logic [2:0]           cur_count_q;
+  logic                 cur_replay_q;
+  logic [RETRY_W-1:0]   cur_retry_q;
+  logic [1:0]           issued_q;
+  logic [POINTER_W-1:0] send_ptr_q;
+  logic [SEQ_W-1:0]     pkt_assign_q;
+  logic [3:0]           reserved_q;
+  logic                 replay_pending_q;
+  logic [SEQ_W-1:0]     cursor_q;
+  logic                 bump_q;
+  logic [SEQ_W-1:0]     target_q;
+  logic                 net_down_q;
+  logic                 net_drop_q;
+  logic [2:0]           tag_valid_q;
+  tag_t                 tag_q [3];
+
+  // Time base, one tick per 64 cycles
+  logic [5:0]        prescale_q;
+  logic [TIME_W-1:0] now_q;
+  logic              check_due_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale_q <= '0;
+      now_q <= '0;
+    end else begin
+      prescale_q <= prescale_q + 1'b1;
+      if (prescale_q == 6'd63) begin
+        now_q <= now_q + 1'b1;
+      end
+    end
+  end
+
+  // Window arithmetic
+  logic                 net_up;
+  logic                 outstanding;
+  logic [SEQ_W-1:0]     span;
+  logic                 cursor_behind;
+  logic [SEQ_W-1:0]     cursor;
+  logic                 replay_done;
+  logic                 tags_busy;
+
+  assign net_up = net_rst_in_core;
+  assign outstanding = pkt_next != pkt_base;
+  assign span = pkt_next - pkt_base;
+  assign cursor_behind = (cursor_q - pkt_base) > span;
+  assign cursor = cursor_behind ? pkt_base : cursor_q;
+  assign replay_done = cursor == pkt_next;
+  assign tags_busy = |tag_valid_q;
+
+  // New packet
+  logic [POINTER_W-1:0] unsent;
+  logic [POINTER_W-1:0] unsent_soon;
+  logic [2:0]           new_count;
+  logic                 waiting_lines;
+  logic [4:0]           room;
+  logic                 new_ready;
+
+  assign unsent = written_ptr - send_ptr_q;
+  assign unsent_soon = unsent + {7'd0, lines_pending};
+  assign new_count = (unsent >= 9'd4) ? 3'd4 : unsent[2:0];
+  assign waiting_lines = (unsent < 9'd4) & (unsent_soon >= 9'd4);
+  assign room = 5'(TX_ENTRIES) - {1'b0, tx_level} - {1'b0, reserved_q};
+  assign new_ready = (unsent != 9'd0) & ~waiting_lines & (room >= {2'd0, new_count});
+
+  // Returning lines
+  tag_t                               ret;
+  logic                               ret_valid;
+  logic                               drop_q;
+  logic                               drop;
+  logic [PACKET_LINES*REGION_W-1:0]   regions_q;
+  logic [PACKET_LINES*REGION_W-1:0]   regions;
+  logic                               entry_write;
+  inflight_t                          written_entry;
+
+  assign ret = tag_q[2];
+  assign ret_valid = tag_valid_q[2];
+  assign drop = ret.drop | ~net_up | (~ret.first & drop_q);
+  assign entry_write = ret_valid & ret.last;
+
+  always_comb begin
+    regions = ret.first ? '0 : regions_q;
+    regions[REGION_W*ret.index +: REGION_W] = line_desc.region;
+  end
+
+  assign written_entry = '{
+    spare: 1'b0,
+    regions: regions,
+    retry: ret.retry,
+    sent: now_q,
+    count: ret.count,
+    first: ret.slot,
+    pkt_seq: ret.seq
+  };
+
+  // Lines of a packet that lost one line to a net reset are all dropped, so
+  // the crossing never holds the tail of a packet without its head. Packets
+  // read while the net side was down are dropped whole, so the first packet
+  // after a net reset is the replay of the oldest one.
+  always_ff @(posedge clk) begin
+    if (ret_valid) begin
+      drop_q <= drop;
+      regions_q <= regions;
+    end
+  end
+
+  assign tx_wr_valid = ret_valid & ~drop;
+  assign tx_wr_entry.line = line_data;
+  assign tx_wr_entry.header = '{
+    desc: line_desc,
+    first: ret.first,
+    last: ret.last,
+    pkt_seq: ret.seq,
+    count: ret.count,
+    replay: ret.replay,
+    session: session
+  };
+
+  // Packet control
+  logic       idle;
+  logic       replay_step;
+  logic       check_step;
+  logic       entry_read;
+  logic [SLOT_W-1:0] entry_index;
+  logic       new_step;
+  logic       entry_back;
+  // A replay needs the entry's slot, count, retry count and send time. The
+  // line regions come back from the order table with the lines.
+  /* verilator lint_off UNUSEDSIGNAL */
+  inflight_t  entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       entry_stale;
+  logic [RETRY_W:0] retry_next;
+  logic       retry_over;
+  logic       bump;
+  logic       timed_out;
+  logic       timeout_step;
+  logic       replay_setup;
+  logic       request_in;
+  logic       net_returned;
+  logic       cur_stale;
+  logic       ready_go;
+  logic       replay_finished;
+  logic       issue;
+  logic       issue_last;
+  logic [POINTER_W-1:0] entry_first;
+
+  assign idle = state_q == IDLE && !retry_failed && net_up;
+  assign replay_step = idle && replay_pending_q && !replay_done && !tags_busy;
+  assign check_step = idle && !replay_pending_q && check_due_q && outstanding && !entry_write;
+  assign entry_read = replay_step | check_step;
+  assign entry_index = replay_step ? cursor[SLOT_W-1:0] : pkt_base[SLOT_W-1:0];
+  assign new_step = idle && !replay_pending_q && !(check_due_q && outstanding) && new_ready;
+
+  assign entry = inflight_data;
+  assign entry_stale = (entry_seq_q - pkt_base) >= span;
+  assign bump = bump_q && entry_seq_q == target_q;
+  assign retry_next = {1'b0, entry.retry} + {4'd0, bump};
+  assign retry_over = retry_next > {1'b0, retry_limit};
+  assign timed_out = (now_q - entry.sent) > timeout;
+  assign request_in = replay_valid | net_returned;
+  assign timeout_step = entry_back && entry_timeout_q && !entry_stale && timed_out && !restart_q && !request_in;
+  assign replay_setup = entry_back && !entry_timeout_q && !entry_stale && !restart_q && !request_in;
+  assign cur_stale = (cur_seq_q - pkt_base) >= span;
+  assign ready_go = state_q == READY && !restart_q && !request_in && !cur_stale && net_up && room >= {2'd0, cur_count_q};
+  assign entry_first = release_ptr + {1'b0, entry.first - release_ptr[SLOT_W-1:0]};
+
+  assign issue = state_q == ISSUE && port_free;
+  assign issue_last = {1'b0, issued_q} == cur_count_q - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      issued_q <= '0;
+      send_ptr_q <= '0;
+      pkt_assign_q <= '0;
+      retry_failed <= 1'b0;
+      restart_q <= 1'b0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          restart_q <= 1'b0;
+          if (entry_read) begin
+            state_q <= ENTRY;
+          end else if (new_step) begin
+            send_ptr_q <= send_ptr_q + {6'd0, new_count};
+            pkt_assign_q <= pkt_assign_q + 1'b1;
+            state_q <= ISSUE;
+          end
+        end
+        ENTRY: begin
+          restart_q <= restart_q | request_in;
+          if (entry_back) begin
+            if (replay_setup && retry_over) begin
+              retry_failed <= 1'b1;
+              state_q <= IDLE;
+            end else if (replay_setup) begin
+              state_q <= READY;
+            end else begin
+              state_q <= IDLE;
+            end
+          end
+        end
+        READY: begin
+          restart_q <= restart_q | request_in;
+          if (restart_q || request_in || cur_stale) begin
+            state_q <= IDLE;
+          end else if (ready_go) begin
+            state_q <= ISSUE;
+          end
+        end
+        default: begin
+          if (issue) begin
+            issued_q <= issue_last ? 2'd0 : issued_q + 1'b1;
+            if (issue_last) begin
+              state_q <= IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Current packet
+  always_ff @(posedge clk) begin
+    if (entry_read) begin
+      entry_timeout_q <= check_step;
+      entry_seq_q <= replay_step ? cursor : pkt_base;
+    end
+    if (new_step) begin
+      cur_seq_q <= pkt_assign_q;
+      cur_first_q <= send_ptr_q;
+      cur_count_q <= new_count;
+      cur_replay_q <= 1'b0;
+      cur_retry_q <= '0;
+    end else if (replay_setup && !retry_over) begin
+      cur_seq_q <= entry_seq_q;
+      cur_first_q <= entry_first;
+      cur_count_q <= entry.count;
+      cur_replay_q <= 1'b1;
+      cur_retry_q <= retry_next[RETRY_W-1:0];
+    end
+  end
+
+  // Replay requests
+  // A NAK or a timeout bumps the retry count of the packet it names. The net
+  // side leaving reset replays without counting a retry.
+  assign net_returned = net_up & net_down_q;
+  assign replay_finished = idle && replay_pending_q && replay_done && !tags_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_pending_q <= 1'b0;
+      bump_q <= 1'b0;
+      net_down_q <= 1'b0;
+      net_drop_q <= 1'b0;
+      check_due_q <= 1'b0;
+      timeout_replay <= 1'b0;
+    end else begin
+      net_down_q <= ~net_up;
+      if (!net_up) begin
+        net_drop_q <= 1'b1;
+      end else if (new_step || ready_go) begin
+        net_drop_q <= 1'b0;
+      end
+      timeout_replay <= timeout_step;
+
+      if (prescale_q == 6'd63) begin
+        check_due_q <= 1'b1;
+      end else if (check_step || (idle && !outstanding)) begin
+        check_due_q <= 1'b0;
+      end
+
+      if (replay_valid || timeout_step) begin
+        replay_pending_q <= 1'b1;
+        bump_q <= 1'b1;
+      end else if (net_returned) begin
+        replay_pending_q <= 1'b1;
+        bump_q <= 1'b0;
+      end else if (replay_setup && !retry_over) begin
+        bump_q <= 1'b0;
+      end else if (replay_finished) begin
+        replay_pending_q <= 1'b0;
+        bump_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_valid) begin
+      cursor_q <= replay_from;
+      target_q <= replay_from;
+    end else if (timeout_step) begin
+      cursor_q <= pkt_base;
+      target_q <= pkt_base;
+    end else if (net_returned) begin
+      cursor_q <= pkt_base;
+    end else if (replay_setup && !retry_over) begin
+      cursor_q <= entry_seq_q + 1'b1;
+    end else if (replay_step) begin
+      cursor_q <= cursor;
+    end
+  end
+
+  // Line reads
+  tag_t issue_tag;
+
+  assign read_valid = issue;
+  assign read_slot = cur_first_q[SLOT_W-1:0] + {6'd0, issued_q};
+  assign hold_valid = state_q == READY || state_q == ISSUE;
+  assign hold_ptr = cur_first_q;
+
+  assign issue_tag = '{
+    drop: net_drop_q | ~net_up,
+    first: issued_q == 2'd0,
+    last: issue_last,
+    index: issued_q,
+    seq: cur_seq_q,
+    count: cur_count_q,
+    replay: cur_replay_q,
+    retry: cur_retry_q,
+    slot: cur_first_q[SLOT_W-1:0]
+  };
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid_q <= '0;
+    end else begin
+      tag_valid_q <= {tag_valid_q[1:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_q[0] <= issue_tag;
+    tag_q[1] <= tag_q[0];
+    tag_q[2] <= tag_q[1];
+  end
+
+  // Crossing room taken by packets not yet pushed
+  logic [2:0] reserve;
+
+  assign reserve = ready_go ? cur_count_q : (new_step ? new_count : 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved_q <= '0;
+    end else begin
+      reserved_q <= reserved_q + {1'b0, reserve} - {3'd0, ret_valid};
+    end
+  end
+
+  // Published packet count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pkt_next <= '0;
+    end else if (entry_write && !ret.replay) begin
+      pkt_next <= pkt_next + 1'b1;
+    end
+  end
+
+  // In-flight table port
+  // The entry write of a returning packet cannot wait, so it goes first,
+  // then the scheduler's own entry reads, then the retire unit.
+  owner_t owner;
+  owner_t owner_q [2];
+  owner_t data_owner_q;
+
+  assign retire_read_grant = retire_read_valid & ~entry_write & ~entry_read;
+  assign owner = entry_read ? OWNER_SCHEDULER : (retire_read_grant ? OWNER_RETIRE : OWNER_NONE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inflight_ce <= 1'b0;
+      inflight_we <= 1'b0;
+      owner_q[0] <= OWNER_NONE;
+      owner_q[1] <= OWNER_NONE;
+      data_owner_q <= OWNER_NONE;
+    end else begin
+      inflight_ce <= entry_write | entry_read | retire_read_grant;
+      inflight_we <= entry_write;
+      owner_q[0] <= owner;
+      owner_q[1] <= owner_q[0];
+      data_owner_q <= owner_q[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_write) begin
+      inflight_addr <= ret.seq[SLOT_W-1:0];
+    end else if (entry_read) begin
+      inflight_addr <= entry_index;
+    end else begin
+      inflight_addr <= retire_read_index;
+    end
+    inflight_wdata <= written_entry;
+    inflight_data <= inflight_rdata;
+  end
+
+  assign entry_back = state_q == ENTRY && data_owner_q == OWNER_SCHEDULER;
+  assign retire_data_valid = data_owner_q == OWNER_RETIRE;
+
+  // Port release
+  // The crossing falling below eight entries while lines are being captured
+  // drops sn_ready for one cycle, which frees one port cycle four cycles
+  // later. Twelve entries hold about 14 ns of stream, so a 16-line burst
+  // (14.2 ns of port) that starts with a full crossing does not reach this.
+  logic below_q;
+  logic below;
+
+  assign below = tx_level < 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      below_q <= 1'b0;
+    end else begin
+      below_q <= below;
+    end
+  end
+
+  assign port_release = below & ~below_q & capture_valid;
+
+  // Returning lines follow their read tags exactly
+  assert property (@(posedge clk) disable iff (!rst_n) line_valid == ret_valid);
+
+  // Room is reserved before a packet's lines are read
+  assert property (@(posedge clk) disable iff (!rst_n) tx_wr_valid |-> !tx_full);
+
+  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, tx_level} + {1'b0, reserved_q} <= 5'(TX_ENTRIES));
+
+  // An entry read back belongs to the packet that was asked for
+  assert property (@(posedge clk) disable iff (!rst_n) entry_back |-> entry.pkt_seq == entry_seq_q);
+
+  // Unsent lines never pass the written-slot pointer
+  assert property (@(posedge clk) disable iff (!rst_n) unsent <= 9'd256);
 
 endmodule
