@@ -1,3 +1,8 @@
+// Packer: sends each packet from the TX crossing as a header beat, two beats
+// per line and a CRC-32 trailer. A packet starts only when all its entries are
+// in the crossing, so tx_tvalid stays high from header to trailer. Every beat
+// passes a prepare register and then the output register, and the whole
+// pipeline stalls while the MAC holds tx_tready low.
 module packer (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,5 +24,175 @@ module packer (
   output logic [31:0]  tx_tkeep,
   output logic         tx_tlast
 );
+
+  localparam logic [31:0] CrcInit = 32'hFFFFFFFF;
+
+  typedef enum logic [1:0] {
+    Header,
+    LineLow,
+    LineHigh,
+    Trailer
+  } step_t;
+
+  step_t        step_q;
+  logic [1:0]   lines_left_q;
+  logic         abort_q;
+  logic         prep_valid_q;
+  logic         prep_trailer_q;
+  logic [255:0] prep_data_q;
+  logic         out_valid_q;
+  logic         out_trailer_q;
+  logic [255:0] out_data_q;
+  logic [31:0]  part_q;
+  logic [31:0]  crc_q;
+
+  logic         advance;
+  logic         core_up;
+  logic [2:0]   head_count;
+  logic         start;
+  logic [255:0] header_beat;
+  logic [31:0]  beat_part;
+  logic [31:0]  crc_shifted;
+  logic [31:0]  crc_through;
+  logic [31:0]  trailer_crc;
+
+  // Line sequence numbers, last flags and later entries' packet fields are not sent
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [99:0]  head [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign advance = !out_valid_q || tx_tready;
+  assign core_up = core_rst_in_net;
+
+  // Header beat
+  assign head[0] = rd_hdr0;
+  assign head[1] = rd_hdr1;
+  assign head[2] = rd_hdr2;
+  assign head[3] = rd_hdr3;
+  assign head_count = rd_hdr0[19:17];
+
+  always_comb begin
+    header_beat = '0;
+    header_beat[15:0] = rd_hdr0[15:0];
+    header_beat[31:16] = rd_hdr0[35:20];
+    header_beat[34:32] = head_count;
+    header_beat[39] = rd_hdr0[16];
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < head_count) begin
+        header_beat[64 + 48 * k +: 42] = head[k][79:38];
+        header_beat[106 + 48 * k +: 4] = head[k][99:96];
+      end
+    end
+  end
+
+  // Start rule
+  assign start = core_up && rd_hdr0[37] && head_count != 3'd0 && {1'b0, head_count} <= rd_count;
+
+  // Beat sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_q <= Header;
+      lines_left_q <= '0;
+      prep_valid_q <= 1'b0;
+      prep_trailer_q <= 1'b0;
+      prep_data_q <= '0;
+    end else if (advance) begin
+      case (step_q)
+        Header: begin
+          prep_valid_q <= start;
+          prep_trailer_q <= 1'b0;
+          prep_data_q <= header_beat;
+          if (start) begin
+            step_q <= LineLow;
+            lines_left_q <= 2'(head_count - 3'd1);
+          end
+        end
+        LineLow: begin
+          prep_valid_q <= 1'b1;
+          prep_trailer_q <= !core_up;
+          prep_data_q <= rd_line[255:0];
+          if (!core_up) begin
+            step_q <= Header;
+          end else begin
+            step_q <= LineHigh;
+          end
+        end
+        LineHigh: begin
+          prep_valid_q <= 1'b1;
+          prep_trailer_q <= !core_up;
+          prep_data_q <= rd_line[511:256];
+          if (!core_up) begin
+            step_q <= Header;
+          end else if (lines_left_q == 2'd0) begin
+            step_q <= Trailer;
+          end else begin
+            lines_left_q <= lines_left_q - 2'd1;
+            step_q <= LineLow;
+          end
+        end
+        default: begin
+          prep_valid_q <= 1'b1;
+          prep_trailer_q <= 1'b1;
+          step_q <= Header;
+        end
+      endcase
+    end
+  end
+
+  assign rd_pop = advance && step_q == LineHigh && core_up;
+
+  // A core reset during a frame cuts it short, and its trailer then carries
+  // the CRC uninverted so the receiver must drop it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_q <= 1'b0;
+    end else if (advance && step_q == Header && start) begin
+      abort_q <= 1'b0;
+    end else if (!core_up) begin
+      abort_q <= 1'b1;
+    end
+  end
+
+  // The CRC is split by linearity. The beat's own term is taken from the
+  // prepare register a cycle ahead, and the running value is advanced over
+  // 32 zero bytes and XORed with it while the beat is on the port.
+  crc32_update #(.WIDTH(256)) u_crc_part (
+    .crc_in  (32'h0),
+    .data    (prep_data_q),
+    .crc_out (beat_part)
+  );
+
+  crc32_update #(.WIDTH(256)) u_crc_shift (
+    .crc_in  (crc_q),
+    .data    (256'h0),
+    .crc_out (crc_shifted)
+  );
+
+  assign crc_through = crc_shifted ^ part_q;
+  assign trailer_crc = (abort_q || !core_up) ? crc_through : ~crc_through;
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_trailer_q <= 1'b0;
+      out_data_q <= '0;
+      part_q <= '0;
+      crc_q <= CrcInit;
+    end else if (advance) begin
+      out_valid_q <= prep_valid_q;
+      out_trailer_q <= prep_trailer_q;
+      out_data_q <= prep_trailer_q ? {224'h0, trailer_crc} : prep_data_q;
+      part_q <= beat_part;
+      if (out_valid_q) begin
+        crc_q <= out_trailer_q ? CrcInit : crc_through;
+      end
+    end
+  end
+
+  assign tx_tvalid = out_valid_q && rst_n;
+  assign tx_tdata = out_data_q;
+  assign tx_tkeep = {{28{!out_trailer_q}}, 4'hF};
+  assign tx_tlast = out_trailer_q;
 
 endmodule
