@@ -1,0 +1,58 @@
+# lre block, merged constraints for synthesis, placement, clock trees and repair.
+# test_mode, scan_en and the OCC enables are left free, so every register
+# sees its functional clock and scan_clk, and the flow times all three modes
+# at once. Sign-off uses the mode files instead.
+
+set sdc_dir [file dirname [info script]]
+source $sdc_dir/clocks.sdc
+source $sdc_dir/scan_clock.sdc
+
+# Each OCC output and the test clock mux carry either the functional clock
+# or scan_clk, never both at once, so the pairs are physically exclusive.
+# This keeps the timer from pairing a scan_clk edge with a functional edge
+# on the same register, while both trees are still built and timed.
+set_clock_groups -physically_exclusive -group [get_clocks clk_core] -group [get_clocks scan_clk]
+# Same at the net OCC
+set_clock_groups -physically_exclusive -group [get_clocks clk_net] -group [get_clocks scan_clk]
+# Same at the test clock mux of the cfg domain
+set_clock_groups -physically_exclusive -group [get_clocks clk_cfg] -group [get_clocks scan_clk]
+
+# Functional budgets, the worst driver and load of any mode
+# West, east and south as in func and capture. Data inputs take the BUFx2
+# driver of shift mode, and outputs the larger of the two loads.
+source $sdc_dir/interfaces.sdc
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 $west_outputs
+
+# North: register ring, clk_cfg
+set north_inputs [get_ports {ring_in_valid ring_in_data* ring_node_id*}]
+set north_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay -clock clk_cfg -max 4000 $north_inputs
+set_input_delay -clock clk_cfg -min 0 $north_inputs
+set_output_delay -clock clk_cfg -max 4000 $north_outputs
+set_output_delay -clock clk_cfg -min 0 $north_outputs
+set_load 5 $north_outputs
+
+# Shift budgets
+# In shift every port counts 4 ns from scan_clk. These delays are added to
+# the functional ones, so the shift paths through the port registers get
+# repaired as well.
+set functional_inputs [concat $west_inputs $east_inputs $north_inputs]
+set functional_outputs [concat $west_outputs $east_outputs $north_outputs]
+set_input_delay -clock scan_clk -max 4000 -add_delay $functional_inputs
+set_input_delay -clock scan_clk -min 0 -add_delay $functional_inputs
+set_output_delay -clock scan_clk -max 4000 -add_delay $functional_outputs
+set_output_delay -clock scan_clk -min 0 -add_delay $functional_outputs
+
+# Hold of the asynchronous south inputs
+# The clock groups hide the paths from the south ports, which count from
+# scan_clk, to the functional clocks. The minimum delays below bring back
+# their hold side, which sign-off checks, for repair. They set no maximum.
+set core_async_inputs [get_ports {test_mode scan_en occ_capture occ_core_en rst_core_n}]
+set net_async_inputs [get_ports {test_mode scan_en occ_capture occ_net_en rst_net_n}]
+set_input_delay -clock clk_core -min 0 -add_delay $core_async_inputs
+set_input_delay -clock clk_net -min 0 -add_delay $net_async_inputs
+set_input_delay -clock clk_cfg -min 0 -add_delay [get_ports rst_cfg_n]
+
+source $sdc_dir/crossings.sdc
+source $sdc_dir/derates.sdc
