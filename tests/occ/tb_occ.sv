@@ -70,8 +70,8 @@ module tb;
     return count;
   endfunction
 
-  task automatic fail(input string pattern, input string message);
-    $error("OCC %s %s: %s", Domain, pattern, message);
+  task automatic fail(input string where, input string message);
+    $error("OCC %s %s: %s", Domain, where, message);
     errors++;
   endtask
 
