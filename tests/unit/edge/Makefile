@@ -9,15 +9,17 @@ crc32_SEEDS := 1
 tx_crossing_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/tx_crossing.sv
 ack_crossing_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ack_crossing.sv
 packer_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/tx_crossing.sv rtl/crc32_update.sv rtl/packer.sv
+ack_receiver_FILES := rtl/reset_sync.sv rtl/crc32_update.sv rtl/ack_receiver.sv
 
-TESTS := crc32 tx_crossing ack_crossing packer
+TESTS := crc32 tx_crossing ack_crossing packer ack_receiver
 
 # Every unit is linted on its own with all warnings
-LINT := crc32_update tx_crossing ack_crossing packer sync_2ff
+LINT := crc32_update tx_crossing ack_crossing packer ack_receiver sync_2ff
 crc32_update_LINT := rtl/crc32_update.sv
 tx_crossing_LINT := rtl/tx_crossing.sv rtl/sync_2ff.sv
 ack_crossing_LINT := rtl/ack_crossing.sv rtl/sync_2ff.sv
 packer_LINT := rtl/packer.sv rtl/crc32_update.sv
+ack_receiver_LINT := rtl/ack_receiver.sv rtl/crc32_update.sv
 sync_2ff_LINT := rtl/sync_2ff.sv
 
 .PHONY: all lint $(TESTS) $(addprefix lint-,$(LINT))
