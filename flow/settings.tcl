@@ -1,0 +1,136 @@
+# Layout settings of the lre block, read by every stage script
+
+# Run
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+set design lre
+
+# Kit
+set flow_home /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)]} {
+  set flow_home $::env(FLOW_HOME)
+}
+set platform_dir $flow_home/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $lef_dir/$master.lef
+}
+
+# Liberty per corner
+# The SRAM macros have a typical view only, so both corners read it and the
+# constraints derate it.
+set corners {slow fast}
+set corner_code(slow) SS
+set corner_code(fast) FF
+foreach corner $corners {
+  set code $corner_code($corner)
+  set libs($corner) {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs($corner) {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_2\[12\]*.lib.gz]
+    }
+    lappend libs($corner) $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend libs($corner) $lib_dir/$master.lib
+  }
+}
+
+# Rows, tracks and layers
+# Signals keep to M2..M7 (M1 carries only cell pins). M8 and M9 hold the top
+# supply straps alone.
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set track_script $platform_dir/openRoad/make_tracks.tcl
+set rc_script $platform_dir/setRC.tcl
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set tap_master TAPCELL_ASAP7_75t_R
+
+proc read_kit {} {
+  global tech_lef cell_lefs macro_lefs corners libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc save_stage {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+  write_def $flow_dir/$name.def
+}
+
+# Floorplan
+# The core holds the cells and macros at the starting utilization; the die
+# keeps the outline ratio with a margin all round for pins and grid ends.
+set target_utilization 0.53
+set aspect_ratio 1.5
+set core_margin 4.32
+set west_strip 45.0
+set pair_channel 20.0
+set macro_halo 2.0
+set min_row_width 14.0
+set tap_distance 25.0
+
+# Pins
+set pin_layers(west) {M4 M6}
+set pin_layers(east) {M4 M6}
+set pin_layers(north) {M5 M7}
+set pin_layers(south) {M5 M7}
+set pin_end_clearance 2.0
+
+# Power grid
+set rail_width 0.018
+set strap_width(M5) 0.120
+set strap_pitch(M5) 5.400
+set strap_width(M6) 0.288
+set strap_pitch(M6) 10.800
+set strap_width(M8) 1.600
+set strap_pitch(M8) 21.600
+set strap_width(M9) 1.600
+set strap_pitch(M9) 21.600
+set macro_strap_width 0.120
+set macro_strap_pitch 2.160
+
+# Scan
+set scan_chains 16
+set scan_swap {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_exclude {u_occ_core.* u_occ_net.* u_rst_core.* u_rst_net.* u_rst_cfg.*}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_enable_port scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 36
+
+# Placement
+set flow_sdc constraints/lre_flow.sdc
+set place_density 0.65
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
