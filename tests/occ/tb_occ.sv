@@ -205,6 +205,11 @@ module tb;
       if (second - first > FuncPeriod + 1.0 || second - first < FuncPeriod - 1.0) begin
         fail(name, $sformatf("capture pulses %0.1f ps apart", second - first));
       end
+
+      // Two edges into the synchronizer, then four more to the first pulse
+      if (count_in(func_rise, t_capture, first + 1.0) != 6) begin
+        fail(name, $sformatf("first capture pulse on functional edge %0d after the request", count_in(func_rise, t_capture, first + 1.0)));
+      end
     end
 
     // Functional mode again: every edge after the first two passes
