@@ -1,0 +1,85 @@
+# Timing-driven placement, design repair and the placed timing report
+
+source flow/settings.tcl
+read_kit
+read_db $flow_dir/6_stitch.odb
+
+# Until the flow constraints exist, the clock-only file of the flow folder stands in
+set sdc $flow_sdc
+if {![file exists $sdc]} {
+  set sdc $flow_dir/clocks.sdc
+}
+read_sdc $sdc
+
+source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+# Placement and repair
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Utilization: cells, taps and macros over the core
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set used 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set used [expr {$used + [$box getDX] * double([$box getDY])}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {100.0 * $used / $core_area}]
+
+# Timing per clock at the slow corner
+set report [open $flow_dir/7_place.timing.rpt w]
+puts $report "Placed timing of $design at the slow corner ($sdc)"
+puts $report [format "utilization %.1f%% (cells, taps and macros over the core)" $utilization]
+puts $report ""
+puts $report [format "%-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+
+set worst_paths {}
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set worst [find_timing_paths -path_group $name -group_path_count 1 -corner slow]
+  if {![llength $worst]} {
+    puts $report [format "%-10s %10s %12s %10s" $name - - -]
+    continue
+  }
+  set failing [find_timing_paths -path_group $name -sort_by_slack -corner slow \
+                 -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set tns 0.0
+  foreach path $failing {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  set wns [get_property [lindex $worst 0] slack]
+  puts $report [format "%-10s %10.1f %12.1f %10d" $name $wns $tns [llength $failing]]
+  lappend worst_paths {*}[lrange $failing 0 9]
+}
+
+# Worst paths with their logic depth (cells between the two registers)
+puts $report ""
+puts $report [format "%8s %6s  %-50s %s" "slack" depth startpoint endpoint]
+foreach path $worst_paths {
+  set depth 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property [get_cells -of_objects $pin] is_sequential]} {
+      incr depth
+    }
+  }
+  puts $report [format "%8.1f %6d  %-50s %s" [get_property $path slack] $depth \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
+foreach clock [get_clocks *] {
+  report_checks -path_delay max -path_group [get_name $clock] -corner slow -fields {fanout} \
+    -format full_clock_expanded >> $flow_dir/7_place.timing.rpt
+}
+
+save_stage 7_place
+write_verilog -remove_cells [list $tap_master] $flow_dir/7_place.v
