@@ -26,11 +26,14 @@ module reset_sync #(
     logic                  release_q;
 
     // Stretch counter
-    always_ff @(posedge clk or negedge rst_in_n) begin
-      if (!rst_in_n) begin
+    // Only the two synchronizer flops take the raw reset. The counter clears
+    // while sync_q[1] is low, and sync_q[1] also gates the output, so rst_n
+    // still asserts at once.
+    always_ff @(posedge clk) begin
+      if (!sync_q[1]) begin
         count_q   <= '0;
         release_q <= 1'b0;
-      end else if (sync_q[1] && !release_q) begin
+      end else if (!release_q) begin
         count_q <= count_q + 1'b1;
         if (count_q == CountWidth'(STRETCH - 1)) begin
           release_q <= 1'b1;
@@ -38,7 +41,7 @@ module reset_sync #(
       end
     end
 
-    assign rst_n = release_q;
+    assign rst_n = sync_q[1] & release_q;
   end
 
 endmodule
