@@ -10,16 +10,21 @@ tx_crossing_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/tx_crossing.sv
 ack_crossing_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ack_crossing.sv
 packer_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/tx_crossing.sv rtl/crc32_update.sv rtl/packer.sv
 ack_receiver_FILES := rtl/reset_sync.sv rtl/crc32_update.sv rtl/ack_receiver.sv
+ring_bridge_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ring_node.sv rtl/reg_bridge.sv
 
-TESTS := crc32 tx_crossing ack_crossing packer ack_receiver
+TESTS := crc32 tx_crossing ack_crossing packer ack_receiver ring_bridge
 
 # Every unit is linted on its own with all warnings
-LINT := crc32_update tx_crossing ack_crossing packer ack_receiver sync_2ff
+LINT := crc32_update tx_crossing ack_crossing packer ack_receiver ring_node reg_bridge sync_2ff sram_256x128 sram_256x64
 crc32_update_LINT := rtl/crc32_update.sv
 tx_crossing_LINT := rtl/tx_crossing.sv rtl/sync_2ff.sv
 ack_crossing_LINT := rtl/ack_crossing.sv rtl/sync_2ff.sv
 packer_LINT := rtl/packer.sv rtl/crc32_update.sv
 ack_receiver_LINT := rtl/ack_receiver.sv rtl/crc32_update.sv
+ring_node_LINT := rtl/ring_node.sv
+reg_bridge_LINT := rtl/reg_bridge.sv rtl/sync_2ff.sv
+sram_256x128_LINT := rtl/sram_256x128.sv tb/macros/fakeram_256x128.sv
+sram_256x64_LINT := rtl/sram_256x64.sv tb/macros/fakeram_256x64.sv
 sync_2ff_LINT := rtl/sync_2ff.sv
 
 .PHONY: all lint $(TESTS) $(addprefix lint-,$(LINT))
