@@ -1,7 +1,7 @@
 // Scheduler. A new packet takes min(4, unsent) lines in buffer order, except
 // that it waits while lines that would complete it are still in the capture
-// pipeline. Once the TX crossing has room for the whole packet, its lines
-// are read in free port cycles and pushed into the crossing, and the
+// pipeline. Its lines are read in free port cycles while the TX crossing
+// has room, each one pushed into the crossing as it returns, and the
 // packet's in-flight entry is written when the last line returns. A replay
 // (NAK, timeout or the net side leaving reset) resends packets from an
 // in-flight entry onward with their recorded composition.
@@ -145,15 +145,17 @@ module scheduler
   logic [POINTER_W-1:0] unsent_soon;
   logic [2:0]           new_count;
   logic                 waiting_lines;
-  logic [4:0]           room;
+  logic [4:0]           crossing_used;
+  logic                 has_room;
   logic                 new_ready;
 
   assign unsent = written_ptr - send_ptr_q;
   assign unsent_soon = unsent + {7'd0, lines_pending};
   assign new_count = (unsent >= 9'd4) ? 3'd4 : unsent[2:0];
   assign waiting_lines = (unsent < 9'd4) & (unsent_soon >= 9'd4);
-  assign room = 5'(TX_ENTRIES) - {1'b0, tx_level} - {1'b0, reserved_q};
-  assign new_ready = (unsent != 9'd0) & ~waiting_lines & (room >= {2'd0, new_count});
+  assign crossing_used = {1'b0, tx_level} + {1'b0, reserved_q};
+  assign has_room = crossing_used < 5'(TX_ENTRIES);
+  assign new_ready = (unsent != 9'd0) & ~waiting_lines & has_room;
 
   // Returning lines
   tag_t                               ret;
@@ -167,7 +169,7 @@ module scheduler
 
   assign ret = tag_q[2];
   assign ret_valid = tag_valid_q[2];
-  assign drop = ret.drop | ~net_up | (~ret.first & drop_q);
+  assign drop = ret.drop | ~net_up | tx_full | (~ret.first & drop_q);
   assign entry_write = ret_valid & ret.last;
 
   always_comb begin
@@ -188,7 +190,9 @@ module scheduler
   // Lines of a packet that lost one line to a net reset are all dropped, so
   // the crossing never holds the tail of a packet without its head. Packets
   // read while the net side was down are dropped whole, so the first packet
-  // after a net reset is the replay of the oldest one.
+  // after a net reset is the replay of the oldest one. The crossing stays
+  // full for a while after a reset ends, and a line that meets it full is
+  // dropped in the same way.
   always_ff @(posedge clk) begin
     if (ret_valid) begin
       drop_q <= drop;
@@ -248,16 +252,16 @@ module scheduler
   assign entry_stale = (entry_seq_q - pkt_base) >= span;
   assign bump = bump_q && entry_seq_q == target_q;
   assign retry_next = {1'b0, entry.retry} + {4'd0, bump};
-  assign retry_over = retry_next > {1'b0, retry_limit};
+  assign retry_over = bump && retry_next > {1'b0, retry_limit};
   assign timed_out = (now_q - entry.sent) > timeout;
   assign request_in = replay_valid | net_returned;
   assign timeout_step = entry_back && entry_timeout_q && !entry_stale && timed_out && !restart_q && !request_in;
   assign replay_setup = entry_back && !entry_timeout_q && !entry_stale && !restart_q && !request_in;
   assign cur_stale = (cur_seq_q - pkt_base) >= span;
-  assign ready_go = state_q == READY && !restart_q && !request_in && !cur_stale && net_up && room >= {2'd0, cur_count_q};
+  assign ready_go = state_q == READY && !restart_q && !request_in && !cur_stale && net_up;
   assign entry_first = release_ptr + {1'b0, entry.first - release_ptr[SLOT_W-1:0]};
 
-  assign issue = state_q == ISSUE && port_free;
+  assign issue = state_q == ISSUE && port_free && has_room;
   assign issue_last = {1'b0, issued_q} == cur_count_q - 3'd1;
 
   always_ff @(posedge clk) begin
@@ -428,16 +432,13 @@ module scheduler
     tag_q[2] <= tag_q[1];
   end
 
-  // Crossing room taken by packets not yet pushed
-  logic [2:0] reserve;
-
-  assign reserve = ready_go ? cur_count_q : (new_step ? new_count : 3'd0);
+  // Crossing room taken by lines read but not yet pushed
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved_q <= '0;
     end else begin
-      reserved_q <= reserved_q + {1'b0, reserve} - {3'd0, ret_valid};
+      reserved_q <= reserved_q + {3'd0, issue} - {3'd0, ret_valid};
     end
   end
 
@@ -492,32 +493,35 @@ module scheduler
   assign retire_data_valid = data_owner_q == OWNER_RETIRE;
 
   // Port release
-  // The crossing falling below eight entries while lines are being captured
-  // drops sn_ready for one cycle, which frees one port cycle four cycles
-  // later. Twelve entries hold about 14 ns of stream, so a 16-line burst
-  // (14.2 ns of port) that starts with a full crossing does not reach this.
-  logic below_q;
-  logic below;
-
-  assign below = tx_level < 4'd8;
+  // Once capture has held the port for 16 cycles in a row, a burst is longer
+  // than the crossing was sized for. Then, while the crossing is below eight
+  // entries, sn_ready drops on every other cycle, and each drop leaves a free
+  // port cycle four cycles later. Those free cycles do not end the run.
+  logic [4:0] busy_run_q;
+  logic [3:0] release_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      below_q <= 1'b0;
+      busy_run_q <= '0;
+      release_q <= '0;
     end else begin
-      below_q <= below;
+      release_q <= {release_q[2:0], port_release};
+      if (!capture_valid && !release_q[3]) begin
+        busy_run_q <= '0;
+      end else if (busy_run_q != 5'd16) begin
+        busy_run_q <= busy_run_q + 1'b1;
+      end
     end
   end
 
-  assign port_release = below & ~below_q & capture_valid;
+  assign port_release = busy_run_q == 5'd16 && crossing_used < 5'd8 && !release_q[0];
 
   // Returning lines follow their read tags exactly
   assert property (@(posedge clk) disable iff (!rst_n) line_valid == ret_valid);
 
-  // Room is reserved before a packet's lines are read
-  assert property (@(posedge clk) disable iff (!rst_n) tx_wr_valid |-> !tx_full);
-
-  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, tx_level} + {1'b0, reserved_q} <= 5'(TX_ENTRIES));
+  // Room is reserved before a line is read, so only a net reset can make a
+  // line meet a full crossing
+  assert property (@(posedge clk) disable iff (!rst_n) ret_valid && !ret.drop && tx_full |-> net_drop_q || !net_up);
 
   // An entry read back belongs to the packet that was asked for
   assert property (@(posedge clk) disable iff (!rst_n) entry_back |-> entry.pkt_seq == entry_seq_q);
