@@ -1,4 +1,4 @@
-# Port budgets of the functional interfaces, for the func and capture modes.
+# Port budgets of the functional interfaces, for func, capture and the flow.
 # Delays count from the clock edge at its pin, so the tree's latency is spent
 # inside the block. Every minimum delay is 0.
 
