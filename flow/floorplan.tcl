@@ -138,6 +138,35 @@ place_fixed $inflight_table [expr {$macro_band_east - $table_width}] $table_y R0
 set east_strip [expr {$m + $core_width - $macro_band_east - $macro_halo}]
 puts [format "floorplan: west strip %.1f um, east strip %.1f um, passage %.1f um" $west_strip $east_strip $passage]
 
+# Clock controllers
+# Each OCC must sit within 10 um of its clock pin, so its cells are held in
+# a 5 um square at the core edge beside the pin. With the core margin no
+# cell of it is then more than about 9.7 um from the pin. clk_core enters
+# the north edge above the northeast corner square, clk_net the middle of
+# the east edge.
+proc keep_near_pin {prefix x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $prefix]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $prefix.* [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "floorplan: %d cells of %s held in (%.1f, %.1f) to (%.1f, %.1f)" $members $prefix $x0 $y0 $x1 $y1]
+}
+
+set core_east [expr {$m + $core_width}]
+set core_north [expr {$m + $core_height}]
+set occ_reach 5.0
+keep_near_pin u_occ_core [expr {$core_east - $occ_reach}] [expr {$core_north - $occ_reach}] $core_east $core_north
+keep_near_pin u_occ_net [expr {$core_east - $occ_reach}] [expr {$die_height / 2 - $occ_reach / 2}] \
+  $core_east [expr {$die_height / 2 + $occ_reach / 2}]
+
 # Rows and taps
 # Row pieces under the minimum width would get no tap, so they are dropped.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -74,14 +74,14 @@ spread_pins east {rx_tvalid rx_tready rx_tlast rx_tkeep rx_tdata} [expr {$middle
   $pin_end_clearance
 
 # North: ring node pins in the middle, clk_cfg beside them, clk_core at the
-# northeast corner
+# northeast corner above the region of its clock controller
 set ring_ports {ring_in_valid ring_in_data ring_node_id ring_out_valid ring_out_data}
 set ring_pitch 0.96
 set ring_span [expr {[llength [ports_in_order $ring_ports]] * $ring_pitch}]
 set ring_start [expr {($die_width - $ring_span) / 2}]
 spread_pins north $ring_ports $ring_start [expr {$ring_start + $ring_span}]
 place_edge_pin north clk_cfg M7 [expr {$ring_start + $ring_span + $ring_pitch}]
-place_edge_pin north clk_core M7 $right
+place_edge_pin north clk_core M7 [expr {$core_east - $occ_reach / 2}]
 
 # South: scan inputs and resets below the front end, test controls and scan
 # outputs below the net strip, clear of the line buffers
