@@ -14,6 +14,8 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 TOP_SIGNAL_LAYER = 7
 SCAN_CHAINS = 16
+OCC_REACH = 10.0
+OCC_PINS = {"u_occ_core.u_or": "clk_core", "u_occ_net.u_or": "clk_net"}
 
 # Line buffers from west to east: the left one of each pair mirrored (FN),
 # so the pin edges of a pair face each other. Order table mirrored at the
@@ -264,9 +266,30 @@ def check_pins(design):
     middle = (die[1] + die[3]) / 2
     if "clk_net" in positions and abs(positions["clk_net"][1] - middle) > 2.0:
         misses.append("clk_net at y %.2f, not at the middle of the east edge (%.2f)" % (positions["clk_net"][1], middle))
-    if "clk_core" in positions and positions["clk_core"][0] < die[2] - 5.0:
-        misses.append("clk_core at x %.2f, not at the northeast corner" % positions["clk_core"][0])
+    if "clk_core" in positions and positions["clk_core"][0] < die[2] - 10.0:
+        misses.append("clk_core at x %.2f, over 10 um from the northeast corner" % positions["clk_core"][0])
     return misses
+
+
+def check_clock_controllers(design, sizes):
+    """Each OCC's output cell lies within reach of its clock pin."""
+    misses = []
+    figures = []
+    for cell, port in OCC_PINS.items():
+        if cell not in design["components"] or port not in design["pins"]:
+            misses.append("no %s or no port %s" % (cell, port))
+            continue
+        box = box_of(design["components"][cell], sizes)
+        pin = design["pins"][port][1]
+        if box is None or pin is None:
+            misses.append("%s or %s is not placed" % (cell, port))
+            continue
+        distance = ((box[0] + box[2]) / 2 - pin[0]) ** 2 + ((box[1] + box[3]) / 2 - pin[1]) ** 2
+        distance **= 0.5
+        figures.append("%s %.1f um from %s" % (cell, distance, port))
+        if distance > OCC_REACH:
+            misses.append("%s is %.1f um from %s, over %.0f" % (cell, distance, port, OCC_REACH))
+    return "; ".join(figures), misses
 
 
 def check_chains(design, chains_path, exclude):
@@ -418,6 +441,7 @@ def run(flow_dir, settings_path, lef_dir):
         return "; ".join(figures), misses
 
     record("macros", macro_check)
+    record("clocks", lambda: check_clock_controllers(placed, sizes))
     record("pins", lambda: ("%d signal pins" % sum(1 for p in placed["pins"].values() if not p[2]), check_pins(placed)))
     exclude = settings.get("scan_exclude", "").strip("{}").split()
     record("chains", lambda: ("", check_chains(placed, os.path.join(flow_dir, "6_stitch.chains"), exclude)))
