@@ -9,15 +9,29 @@ module crc32_update #(
 
   localparam logic [31:0] Polynomial = 32'hEDB88320;
 
-  logic feedback;
-
-  // Bit-serial form, unrolled into an XOR network
-  always_comb begin
-    crc_out = crc_in;
-    for (int i = 0; i < WIDTH; i++) begin
-      feedback = crc_out[0] ^ data[i];
-      crc_out = {1'b0, crc_out[31:1]} ^ ({32{feedback}} & Polynomial);
+  // Inputs that reach one output bit, found by running the bit-serial
+  // register on input masks. Writing each bit as a single reduction lets
+  // synthesis build a balanced XOR tree; the serial loop in logic gave a
+  // chain of one XOR per data bit.
+  function automatic logic [WIDTH+31:0] term_mask(logic [4:0] bit_index);
+    logic [WIDTH+31:0] state [32];
+    logic [WIDTH+31:0] feedback;
+    for (int i = 0; i < 32; i++) begin
+      state[i] = (WIDTH + 32)'(1) << i;
     end
+    for (int n = 0; n < WIDTH; n++) begin
+      feedback = state[0] ^ ((WIDTH + 32)'(1) << (32 + n));
+      for (int i = 0; i < 31; i++) begin
+        state[i] = state[i + 1] ^ (Polynomial[i] ? feedback : '0);
+      end
+      state[31] = Polynomial[31] ? feedback : '0;
+    end
+    return state[bit_index];
+  endfunction
+
+  for (genvar j = 0; j < 32; j++) begin : g_bit
+    localparam logic [WIDTH+31:0] Mask = term_mask(5'(j));
+    assign crc_out[j] = ^({data, crc_in} & Mask);
   end
 
 endmodule

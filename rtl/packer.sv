@@ -1,8 +1,8 @@
 // Packer: sends each packet from the TX crossing as a header beat, two beats
 // per line and a CRC-32 trailer. A packet starts only when all its entries are
 // in the crossing, so tx_tvalid stays high from header to trailer. Every beat
-// passes a prepare register and then the output register, and the whole
-// pipeline stalls while the MAC holds tx_tready low.
+// passes a prepare register and then a two-slot output buffer, which lets the
+// prepare side run from registered state while tx_tready only moves a pointer.
 module packer (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,13 +40,19 @@ module packer (
   logic         prep_valid_q;
   logic         prep_trailer_q;
   logic [255:0] prep_data_q;
-  logic         out_valid_q;
-  logic         out_trailer_q;
-  logic [255:0] out_data_q;
+  logic [255:0] slot_data_q [2];
+  logic         slot_trailer_q [2];
+  logic         write_slot_q;
+  logic         read_slot_q;
+  logic [1:0]   slot_count_q;
+  logic         last_valid_q;
+  logic         last_trailer_q;
   logic [31:0]  part_q;
   logic [31:0]  crc_q;
 
   logic         advance;
+  logic         push;
+  logic         pop;
   logic         core_up;
   logic [2:0]   head_count;
   logic         start;
@@ -61,7 +67,10 @@ module packer (
   logic [99:0]  head [4];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign advance = !out_valid_q || tx_tready;
+  // The prepare register moves on whenever a slot is free
+  assign push = prep_valid_q && slot_count_q != 2'd2;
+  assign advance = !prep_valid_q || slot_count_q != 2'd2;
+  assign pop = slot_count_q != 2'd0 && tx_tready;
   assign core_up = core_rst_in_net;
 
   // Header beat
@@ -153,9 +162,10 @@ module packer (
     end
   end
 
-  // The CRC is split by linearity. The beat's own term is taken from the
-  // prepare register a cycle ahead, and the running value is advanced over
-  // 32 zero bytes and XORed with it while the beat is on the port.
+  // The CRC is split by linearity. Each beat's own term is taken from the
+  // prepare register as it is pushed, and the running value is advanced over
+  // 32 zero bytes and XORed with it one push later. So crc_q holds the CRC up
+  // to the last pushed beat and part_q holds that beat's term.
   crc32_update #(.WIDTH(256)) u_crc_part (
     .crc_in  (32'h0),
     .data    (prep_data_q),
@@ -171,28 +181,52 @@ module packer (
   assign crc_through = crc_shifted ^ part_q;
   assign trailer_crc = (abort_q || !core_up) ? crc_through : ~crc_through;
 
-  // Output register
+  // CRC state in push order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-      out_trailer_q <= 1'b0;
-      out_data_q <= '0;
+      last_valid_q <= 1'b0;
+      last_trailer_q <= 1'b0;
       part_q <= '0;
       crc_q <= CrcInit;
-    end else if (advance) begin
-      out_valid_q <= prep_valid_q;
-      out_trailer_q <= prep_trailer_q;
-      out_data_q <= prep_trailer_q ? {224'h0, trailer_crc} : prep_data_q;
+    end else if (push) begin
+      last_valid_q <= 1'b1;
+      last_trailer_q <= prep_trailer_q;
       part_q <= beat_part;
-      if (out_valid_q) begin
-        crc_q <= out_trailer_q ? CrcInit : crc_through;
+      if (last_valid_q) begin
+        crc_q <= last_trailer_q ? CrcInit : crc_through;
       end
     end
   end
 
-  assign tx_tvalid = out_valid_q && rst_n;
-  assign tx_tdata = out_data_q;
-  assign tx_tkeep = {{28{!out_trailer_q}}, 4'hF};
-  assign tx_tlast = out_trailer_q;
+  // Output slots
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot_data_q[write_slot_q] <= prep_trailer_q ? {224'h0, trailer_crc} : prep_data_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot_q <= 1'b0;
+      read_slot_q <= 1'b0;
+      slot_count_q <= '0;
+      slot_trailer_q[0] <= 1'b0;
+      slot_trailer_q[1] <= 1'b0;
+    end else begin
+      if (push) begin
+        write_slot_q <= !write_slot_q;
+        slot_trailer_q[write_slot_q] <= prep_trailer_q;
+      end
+      if (pop) begin
+        read_slot_q <= !read_slot_q;
+      end
+      slot_count_q <= slot_count_q + {1'b0, push} - {1'b0, pop};
+    end
+  end
+
+  assign tx_tvalid = slot_count_q != 2'd0 && rst_n;
+  assign tx_tdata = slot_data_q[read_slot_q];
+  assign tx_tkeep = {{28{!slot_trailer_q[read_slot_q]}}, 4'hF};
+  assign tx_tlast = slot_trailer_q[read_slot_q];
 
 endmodule

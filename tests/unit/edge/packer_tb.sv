@@ -200,6 +200,7 @@ module packer_tb;
   int          beat_index;
   logic [7:0]  frame_bytes [$];
   bit          flag_low_in_frame;
+  int          beats_after_flag;
   bit          core_flag_before = 1'b1;
   bit          reset_since_frame = 1'b0;
   int          last_number = 0;
@@ -246,11 +247,15 @@ module packer_tb;
       if (in_frame && !tx_tvalid) begin
         fail("tx_tvalid low inside a frame");
       end
-      // The trailer's CRC is fixed at the edge before it first shows, so a
-      // core reset seen after that leaves it intact
-      if (new_beat) begin
-        flag_low_in_frame = (in_frame ? flag_low_in_frame : 1'b0) || !core_flag_before;
-      end else if (in_frame && !tx_tlast) begin
+      // Beats shown after the core reset flag fell inside the frame
+      if (new_beat && !in_frame) begin
+        flag_low_in_frame = 1'b0;
+        beats_after_flag = 0;
+      end
+      if (in_frame || new_beat) begin
+        if (flag_low_in_frame && new_beat) begin
+          beats_after_flag++;
+        end
         flag_low_in_frame = flag_low_in_frame || !core_flag_before;
       end
 
@@ -295,11 +300,17 @@ module packer_tb;
           if (tx_tkeep !== 32'h0000000F || tx_tdata[255:32] !== '0) begin
             fail("trailer layout");
           end
-          if (flag_low_in_frame) begin
+          // A frame that a core reset touched may end early and must then
+          // carry the inverted CRC; whole frames may carry either
+          if (flag_low_in_frame && beats_after_flag > 4) begin
+            fail($sformatf("frame went on for %0d beats after the core reset", beats_after_flag));
+          end
+          if (flag_low_in_frame && tx_tdata[31:0] === ~expected_crc) begin
             cut_frames++;
-            if (tx_tdata[31:0] !== ~expected_crc) begin
-              fail("frame cut by a core reset without an inverted CRC");
-            end
+          end else if (flag_low_in_frame && tx_tdata[31:0] === expected_crc && beat_index == 2 * p.count + 1) begin
+            frames++;
+          end else if (flag_low_in_frame) begin
+            fail("frame cut by a core reset without an inverted CRC");
           end else begin
             frames++;
             if (tx_tdata[31:0] !== expected_crc) begin
