@@ -23,12 +23,3 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_
 # Cfg to core: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
-# Net to cfg: reset flags, bound by the net period
-set_max_delay 1280 -ignore_clock_latency -from [get_clocks clk_net] -to [get_clocks clk_cfg]
-# Net to cfg: asynchronous, no hold relation
-set_false_path -hold -from [get_clocks clk_net] -to [get_clocks clk_cfg]
-
-# Cfg to net: reset flags, bound by the net period
-set_max_delay 1280 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_net]
-# Cfg to net: asynchronous, no hold relation
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_net]

@@ -75,16 +75,6 @@ if {[llength $cfg_registers] > 0} {
   set_max_delay 888.889 -ignore_clock_latency -from $cfg_registers -to [get_clocks clk_core]
   # Cfg to core: asynchronous, no hold relation
   set_false_path -hold -from $cfg_registers -to [get_clocks clk_core]
-
-  # Net to cfg: reset flags, bound by the net period
-  set_max_delay 1280 -ignore_clock_latency -from [get_clocks clk_net] -to $cfg_registers
-  # Net to cfg: asynchronous, no hold relation
-  set_false_path -hold -from [get_clocks clk_net] -to $cfg_registers
-
-  # Cfg to net: reset flags, bound by the net period
-  set_max_delay 1280 -ignore_clock_latency -from $cfg_registers -to [get_clocks clk_net]
-  # Cfg to net: asynchronous, no hold relation
-  set_false_path -hold -from $cfg_registers -to [get_clocks clk_net]
 }
 
 # Asynchronous south inputs
