@@ -41,6 +41,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
+# The TX crossing keeps its 12 lines in flops, above the default limit of 4096 bits.
+set_memory_limit 16384
 read_rtl -top $env(SYNTH_TOP) -parameter N_REGIONS=$env(N_REGIONS) $env(SYNTH_FILES)
 link_design
 
@@ -68,19 +70,22 @@ report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_check_types > $out_dir/electrical.rpt
 
 # Cell counts
-# logic_cells leaves out buffers and tie cells, as the sign-off size check does.
-set total 0
+# Counted as the sign-off size check counts them: macros aside, and
+# logic_cells also without buffers and tie cells.
+set cells 0
 set buffers 0
 set ties 0
 set macros 0
 set registers 0
 set slvt 0
 foreach cell [get_cells *] {
-  incr total
   set master [get_property $cell ref_name]
   if {[get_property $cell is_macro]} {
     incr macros
-  } elseif {[get_property $cell is_buffer]} {
+    continue
+  }
+  incr cells
+  if {[get_property $cell is_buffer]} {
     incr buffers
   } elseif {[string match TIE* $master]} {
     incr ties
@@ -94,8 +99,8 @@ foreach cell [get_cells *] {
 }
 set counts [open $out_dir/counts.txt w]
 puts $counts "n_regions $env(N_REGIONS)"
-puts $counts "synth_cells $total"
-puts $counts "logic_cells [expr {$total - $buffers - $ties}]"
+puts $counts "synth_cells $cells"
+puts $counts "logic_cells [expr {$cells - $buffers - $ties}]"
 puts $counts "buffers $buffers"
 puts $counts "ties $ties"
 puts $counts "macros $macros"

@@ -34,7 +34,9 @@ SIMULATE = poppy sim
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved folder with every input in in/. The
 # scan outputs are taken off both designs, because the RTL ties them low
-# and the layout stitches the chains to them.
+# and the layout stitches the chains to them. Where the reference holds x
+# (a read past the end of a 12-entry FIFO, say), the netlist may take any
+# value there, as synthesis may.
 EQUIV_BUDGET_S ?= 1800
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
@@ -43,7 +45,7 @@ SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
 
 define equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(TOP) -G N_REGIONS=$(N_REGIONS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	gatesyn ref --threads $(SYNTH_THREADS) --top $(TOP) -G N_REGIONS=$(N_REGIONS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
@@ -51,7 +53,12 @@ define equivalence
 	  $(FLOW_DIR)/7_place.v > $(EQUIV_DIR)/in/net.v
 	! grep -q 'output.*scan_out' $(EQUIV_DIR)/in/net.v
 	cp -r $(FLOW_DIR)/1_synth/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@TOP@|$(TOP)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+	golden_x=free; \
+	if grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' $(EQUIV_DIR)/in/ref.findings; then \
+	  golden_x=dont_care; echo "x in the RTL, so golden_x is dont_care:"; \
+	  grep '^\(x\|undriven\|full_case\|parallel_case\) ' $(EQUIV_DIR)/in/ref.findings | head -20; \
+	fi; \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
 	    $(TOOLS_DIR)/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	cd -P $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
