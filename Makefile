@@ -12,7 +12,7 @@ EQUIV_DIR := $(FLOW_DIR)/equivalence
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all synth floorplan pdn scan gpl stitch place eqcheck model early bench \
-        check-floorplan ci signoff clean FORCE
+        check-floorplan picture ci signoff clean FORCE
 
 all: place
 
@@ -37,7 +37,10 @@ ifeq ($(wildcard $(FLOW_SDC)),)
 FLOW_SDC := $(FLOW_DIR)/clocks.sdc
 endif
 SYNTH_SDC := $(FLOW_SDC)
-FLOW_CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
+
+# The flow constraints may source shared files from constraints/. All of them
+# count as inputs, except the sign-off mode files (lre_MODE.sdc).
+FLOW_CONSTRAINTS := $(FLOW_SDC) $(filter-out constraints/lre_%.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))
 
 $(FLOW_DIR)/clocks.sdc: | $(FLOW_DIR)
 	printf '%s\n' \
@@ -63,7 +66,7 @@ endef
 FORCE:
 
 # Synthesis
-SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(FLOW_CONSTRAINTS)
 $(eval $(call input_hash,1_synth,$(SYNTH_INPUTS),top=$(TOP) n_regions=$(N_REGIONS)))
 
 $(FLOW_DIR)/1_synth/lre.v: $(HASH_DIR)/1_synth.md5
@@ -73,29 +76,35 @@ synth: $(FLOW_DIR)/1_synth/lre.v
 
 # Layout stages
 # Each stage script reads the database of the one before and writes its own.
-# $(1) stage target, $(2) saved database, $(3) database it reads
-STAGE_INPUTS = flow/$(1).tcl flow/settings.tcl $(FLOW_CONSTRAINTS) $(2)
+# Files that a script sources from flow/ count as its inputs too.
+# $(1) target, $(2) script in flow/, $(3) saved database, $(4) input it reads
+stage_sources = $(filter-out flow/settings.tcl,$(wildcard $(shell sed -n 's|^ *source \(flow/[A-Za-z0-9_]*\.tcl\).*|\1|p' flow/$(1).tcl 2>/dev/null)))
 
 define layout
-$(eval $(call input_hash,$(2),$(call STAGE_INPUTS,$(1),$(3)) $($(1)_EXTRA)))
+$(eval $(call input_hash,$(3),flow/$(2).tcl $(call stage_sources,$(2)) flow/settings.tcl $(FLOW_CONSTRAINTS) $(4)))
 
-$(FLOW_DIR)/$(2).odb: $(HASH_DIR)/$(2).md5
-	$$(call layout_stage,$(1))
+$(FLOW_DIR)/$(3).odb: $(HASH_DIR)/$(3).md5
+	$$(call layout_stage,$(2))
 
-$(1): $(FLOW_DIR)/$(2).odb
+$(1): $(FLOW_DIR)/$(3).odb
 endef
 
-floorplan_EXTRA := $(wildcard flow/pins.tcl)
-
-$(eval $(call layout,floorplan,2_floorplan,$(FLOW_DIR)/1_synth/lre.v))
-$(eval $(call layout,pdn,3_pdn,$(FLOW_DIR)/2_floorplan.odb))
-$(eval $(call layout,scan,4_scan,$(FLOW_DIR)/3_pdn.odb))
-$(eval $(call layout,gpl,5_gpl,$(FLOW_DIR)/4_scan.odb))
-$(eval $(call layout,stitch,6_stitch,$(FLOW_DIR)/5_gpl.odb))
-$(eval $(call layout,place,7_place,$(FLOW_DIR)/6_stitch.odb))
+$(eval $(call layout,floorplan,floorplan,2_floorplan,$(FLOW_DIR)/1_synth/lre.v))
+$(eval $(call layout,pdn,pdn,3_pdn,$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call layout,scan,scan_swap,4_scan,$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call layout,gpl,global_place,5_gpl,$(FLOW_DIR)/4_scan.odb))
+$(eval $(call layout,stitch,scan_stitch,6_stitch,$(FLOW_DIR)/5_gpl.odb))
+$(eval $(call layout,place,place,7_place,$(FLOW_DIR)/6_stitch.odb))
 
 $(FLOW_DIR)/7_place.def $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
 	test -f $@
+
+# Layout picture of a stage, drawn by OpenROAD
+PICTURE_STAGE ?= 7_place
+
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
+	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl
 
 # Equivalence of the placed netlist with the RTL
 eqcheck: $(FLOW_DIR)/7_place.v $(FLOW_DIR)/1_synth/lre.v
@@ -118,8 +127,10 @@ bench:
 early: $(FLOW_DIR)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place.def --out build/signoff-early
 
-check-floorplan: $(FLOW_DIR)/7_place.odb
-	$(call layout_script,scripts/check_floorplan.tcl)
+# Floorplan and scan targets, with the check's own failing case first
+check-floorplan: $(FLOW_DIR)/7_place.def
+	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR)
 
 # The whole flow ends at placement for now
 signoff: place
