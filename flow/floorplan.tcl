@@ -1,4 +1,4 @@
-# Floorplan: outline, macros, rows, taps and pins
+# Floorplan of the lre block
 
 source flow/settings.tcl
 read_kit
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 # and a die of width r*H, (r*H - 2m)(H - 2m) = A gives
 # H = (m(r + 1) + sqrt(m^2 (r - 1)^2 + r A)) / r.
 # The core height is then rounded to an even number of rows and the core
-# width down to whole sites; the die keeps the ratio exactly.
+# width down to whole sites. The die keeps the ratio exactly.
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 set m $core_margin
 set r $aspect_ratio
@@ -109,8 +109,8 @@ set macro_band_east [expr {$x - 2 * $macro_halo}]
 # Order and in-flight tables
 # They stand against the north edge at the two ends of the buffer span, pins
 # facing each other across the capture and scheduler logic between them. The
-# order table is at the west end, near the front end that feeds it; the
-# in-flight table is at the east end, near the acknowledgements.
+# order table is at the west end, near the front end that feeds it, and the
+# in-flight table at the east end, near the acknowledgements.
 set tables [macros_of fakeram_256x64]
 set order_table {}
 set inflight_table {}

@@ -62,19 +62,19 @@ set top [expr {$die_height - $pin_end_clearance}]
 set right [expr {$die_width - $pin_end_clearance}]
 set middle [expr {$die_height / 2}]
 
-# West: commit channel to the north, snoop channel below it
+# West edge, commit channel above the snoop channel
 spread_pins west {cm_valid cm_ready cm_region cm_data sn_valid sn_ready sn_addr sn_data} \
   $top $pin_end_clearance
 
-# East: TX above clk_net, RX below it
+# East edge, TX above clk_net and RX below it
 set clock_gap 1.0
 place_edge_pin east clk_net M6 $middle
 spread_pins east {tx_tvalid tx_tready tx_tlast tx_tkeep tx_tdata} $top [expr {$middle + $clock_gap}]
 spread_pins east {rx_tvalid rx_tready rx_tlast rx_tkeep rx_tdata} [expr {$middle - $clock_gap}] \
   $pin_end_clearance
 
-# North: ring node pins in the middle, clk_cfg beside them, clk_core at the
-# northeast corner above the region of its clock controller
+# North edge, ring pins in the middle with clk_cfg beside them, and clk_core
+# at the northeast corner above the region of its clock controller
 set ring_ports {ring_in_valid ring_in_data ring_node_id ring_out_valid ring_out_data}
 set ring_pitch 0.96
 set ring_span [expr {[llength [ports_in_order $ring_ports]] * $ring_pitch}]
@@ -83,8 +83,8 @@ spread_pins north $ring_ports $ring_start [expr {$ring_start + $ring_span}]
 place_edge_pin north clk_cfg M7 [expr {$ring_start + $ring_span + $ring_pitch}]
 place_edge_pin north clk_core M7 [expr {$core_east - $occ_reach / 2}]
 
-# South: scan inputs and resets below the front end, test controls and scan
-# outputs below the net strip, clear of the line buffers
+# South edge, scan inputs and resets below the front end, and test controls
+# and scan outputs below the net strip, clear of the line buffers
 set west_end [expr {$core_margin + $west_strip}]
 set east_start [expr {$macro_band_east + $macro_halo}]
 spread_pins south {scan_in rst_core_n rst_net_n rst_cfg_n} $pin_end_clearance $west_end

@@ -23,7 +23,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Utilization: cells, taps and macros over the core
+# Utilization of cells, taps and macros over the core
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set used 0.0

@@ -24,7 +24,7 @@ proc is_sequential {base} {
 
 # Clock ports behind a net
 # Walks back through combinational cells and through the clock pin of clock
-# gates; registers end the walk.
+# gates. A register ends the walk.
 proc clock_sources {net} {
   global source_cache
   if {[info exists source_cache($net)]} {
@@ -67,7 +67,7 @@ proc clock_sources {net} {
   return $found
 }
 
-# Domain of a register: its functional clock, else scan_clk alone
+# Domain of a register, which is its functional clock or else scan_clk
 set domain_order {clk_core clk_net clk_cfg scan_clk}
 proc domain_of {inst} {
   set sources [clock_sources [[$inst findITerm CLK] getNet]]
@@ -79,9 +79,9 @@ proc domain_of {inst} {
   return none
 }
 
-# First stage of a synchronizer: a flop named as the first stage of sync_2ff,
-# or one whose D comes, through buffers and inverters only, from a register
-# of another domain
+# First stage of a synchronizer
+# That is the first flop of a sync_2ff, or a flop whose D comes from a
+# register of another domain through buffers and inverters only.
 proc first_stage {inst domain} {
   if {[string match *.meta* [$inst getName]]} {
     return 1
@@ -97,7 +97,7 @@ proc first_stage {inst domain} {
     if {[is_sequential $base]} {
       return [expr {[domain_of $source] ne $domain}]
     }
-    if {![regexp {^(BUF|INV|HB)} $base]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} $base]} {
       return 0
     }
     set net [[$source findITerm A] getNet]

@@ -86,7 +86,7 @@ proc save_stage {name} {
 }
 
 # Floorplan
-# The core holds the cells and macros at the starting utilization; the die
+# The core holds the cells and macros at the starting utilization. The die
 # keeps the outline ratio with a margin all round for pins and grid ends.
 set target_utilization 0.53
 set aspect_ratio 1.5

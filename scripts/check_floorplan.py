@@ -17,7 +17,7 @@ SCAN_CHAINS = 16
 OCC_REACH = 10.0
 OCC_PINS = {"u_occ_core.u_or": "clk_core", "u_occ_net.u_or": "clk_net"}
 
-# Line buffers from west to east: the left one of each pair mirrored (FN),
+# Line buffers from west to east. The left one of each pair is mirrored (FN),
 # so the pin edges of a pair face each other. Order table mirrored at the
 # west end, in-flight table plain at the east end.
 BUFFER_ORIENTATIONS = ["FN", "N", "FN", "N"]
@@ -208,7 +208,7 @@ def check_macros(design, sizes, halo):
         if buffers and place[1] < max(box_of(macros[n], sizes)[3] for _, n in buffers):
             misses.append("%s is not north of the line buffers" % name)
 
-    # Keep-outs: no standard cell may overlap a macro or its halo
+    # No standard cell may overlap a macro or its halo
     keepouts = []
     for name, component in macros.items():
         box = box_of(component, sizes)
