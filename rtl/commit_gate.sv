@@ -34,7 +34,7 @@ module commit_gate
   logic [ENTRIES-1:0][SEQ_W-1:0]    need_q;
   logic [ENTRIES-1:0]               reached_q;
   logic [ENTRIES-1:0]               reached_now;
-  logic [3:0]                       head_q;
+  logic [ENTRIES-1:0]               head_q;
   logic [3:0]                       tail_q;
   logic                             out_valid_q;
 
@@ -62,31 +62,55 @@ module commit_gate
   logic       handshake;
   logic       load;
 
+  // The head pointer is one-hot, and the output flops take the head entry
+  // whenever they are empty, whether it is released or not. Only cm_valid
+  // and the head pointer wait for the compare. The output is refilled one
+  // cycle after a handshake, which keeps cm_ready off the wide load enable
+  // (it arrives 360 ps into the cycle).
+  logic [REGION_W-1:0] head_region;
+  logic [WORD_W-1:0]   head_word;
+
   assign queued = commit_used - {4'd0, out_valid_q};
-  assign head_ready = (queued != 5'd0) & reached_now[head_q];
+  assign head_ready = (queued != 5'd0) & |(reached_now & head_q);
   assign handshake = out_valid_q & cm_ready;
-  assign load = head_ready & (~out_valid_q | cm_ready);
+  assign load = head_ready & ~out_valid_q;
+
+  always_comb begin
+    head_region = '0;
+    head_word = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_region = head_region | (region_q[i] & {REGION_W{head_q[i]}});
+      head_word = head_word | (word_q[i] & {WORD_W{head_q[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      head_q <= '0;
+      head_q <= ENTRIES'(1);
     end else begin
       out_valid_q <= load | (out_valid_q & ~cm_ready);
       if (load) begin
-        head_q <= head_q + 1'b1;
+        head_q <= {head_q[ENTRIES-2:0], head_q[ENTRIES-1]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      cm_region <= region_q[head_q];
-      cm_data <= word_q[head_q];
+    if (!out_valid_q) begin
+      cm_region <= head_region;
+      cm_data <= head_word;
     end
   end
 
   // Queue fill
+  // Both counts are formed ahead, so the late cm_ready only selects one
+  logic [4:0] used_pushed;
+  logic [4:0] used_left;
+
+  assign used_pushed = commit_used + {4'd0, push_valid};
+  assign used_left = used_pushed - 5'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_q <= '0;
@@ -95,7 +119,7 @@ module commit_gate
       if (push_valid) begin
         tail_q <= tail_q + 1'b1;
       end
-      commit_used <= commit_used + {4'd0, push_valid} - {4'd0, handshake};
+      commit_used <= handshake ? used_left : used_pushed;
     end
   end
 

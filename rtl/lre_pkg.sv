@@ -92,7 +92,6 @@ package lre_pkg;
 
   // Access status
   localparam logic [1:0] ACCESS_OK = 2'd0;
-  localparam logic [1:0] ACCESS_BUSY = 2'd1;
   localparam logic [1:0] ACCESS_ERROR = 2'd2;
 
   // Reset values

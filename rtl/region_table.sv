@@ -44,19 +44,19 @@ module region_table
   input  logic                                    retry_failed
 );
 
-  localparam int PROBE_W = (N_REGIONS > 8) ? 4 : 3;
-
   typedef enum logic [1:0] {
     IDLE,
     DECODE,
-    CHECK
+    CHECK,
+    FINISH
   } state_t;
 
   state_t               state_q;
   logic                 write_q;
   logic [7:0]           addr_q;
   logic [31:0]          wdata_q;
-  logic [PROBE_W-1:0]   probe_q;
+  logic [N_REGIONS-1:0] probe_q;
+  logic [N_REGIONS-1:0] candidate_q;
   logic                 refuse_q;
   logic                 refused_q;
   logic                 locked_q;
@@ -173,8 +173,8 @@ module region_table
 
   // Enable check
   // One probe region per cycle against the candidate. When the probe is the
-  // candidate itself, the same comparator tests for an empty range.
-  logic [N_REGIONS-1:0]     probe_hit;
+  // candidate itself, the same comparator tests for an empty range. Probe
+  // and candidate are held one-hot, so no decode sits on this path.
   logic [ADDR_W-1:0]        candidate_base;
   logic [ADDR_W-1:0]        candidate_limit;
   logic [ADDR_W-1:0]        candidate_line;
@@ -194,19 +194,18 @@ module region_table
     probe_limit = '0;
     probe_line = '0;
     for (int r = 0; r < N_REGIONS; r++) begin
-      probe_hit[r] = probe_q == PROBE_W'(r);
-      candidate_base = candidate_base | (region_base[r] & {ADDR_W{region_hit[r]}});
-      candidate_limit = candidate_limit | (region_limit[r] & {ADDR_W{region_hit[r]}});
-      candidate_line = candidate_line | (region_commit[r][44:3] & {ADDR_W{region_hit[r]}});
-      probe_base = probe_base | (region_base[r] & {ADDR_W{probe_hit[r]}});
-      probe_limit = probe_limit | (region_limit[r] & {ADDR_W{probe_hit[r]}});
-      probe_line = probe_line | (region_commit[r][44:3] & {ADDR_W{probe_hit[r]}});
+      candidate_base = candidate_base | (region_base[r] & {ADDR_W{candidate_q[r]}});
+      candidate_limit = candidate_limit | (region_limit[r] & {ADDR_W{candidate_q[r]}});
+      candidate_line = candidate_line | (region_commit[r][44:3] & {ADDR_W{candidate_q[r]}});
+      probe_base = probe_base | (region_base[r] & {ADDR_W{probe_q[r]}});
+      probe_limit = probe_limit | (region_limit[r] & {ADDR_W{probe_q[r]}});
+      probe_line = probe_line | (region_commit[r][44:3] & {ADDR_W{probe_q[r]}});
     end
   end
 
-  assign probe_enabled = |(probe_hit & region_enable);
-  assign probe_self = |(probe_hit & region_hit);
-  assign probe_last = probe_q == PROBE_W'(N_REGIONS - 1);
+  assign probe_enabled = |(probe_q & region_enable);
+  assign probe_self = |(probe_q & candidate_q);
+  assign probe_last = probe_q[N_REGIONS-1];
 
   always_comb begin
     if (probe_self) begin
@@ -216,11 +215,12 @@ module region_table
     end
   end
 
+  // The result is applied one cycle after the last probe
   logic check_done;
   logic check_refused;
 
-  assign check_done = state_q == CHECK && probe_last;
-  assign check_refused = refuse_q | probe_conflict;
+  assign check_done = state_q == FINISH;
+  assign check_refused = refuse_q;
 
   // Access sequence
   always_ff @(posedge clk) begin
@@ -228,6 +228,7 @@ module region_table
       state_q <= IDLE;
       probe_q <= '0;
       refuse_q <= 1'b0;
+      candidate_q <= '0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -236,16 +237,20 @@ module region_table
           end
         end
         DECODE: begin
-          probe_q <= '0;
+          probe_q <= N_REGIONS'(1);
           refuse_q <= 1'b0;
+          candidate_q <= region_hit;
           state_q <= enable_request ? CHECK : IDLE;
         end
-        default: begin
-          probe_q <= probe_q + 1'b1;
-          refuse_q <= check_refused;
+        CHECK: begin
+          probe_q <= probe_q << 1;
+          refuse_q <= refuse_q | probe_conflict;
           if (probe_last) begin
-            state_q <= IDLE;
+            state_q <= FINISH;
           end
+        end
+        default: begin
+          state_q <= IDLE;
         end
       endcase
     end

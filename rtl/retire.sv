@@ -41,6 +41,7 @@ module retire
   typedef enum logic [1:0] {
     IDLE,
     CHECK,
+    DECIDE,
     WALK
   } state_t;
 
@@ -49,28 +50,38 @@ module retire
   logic [SEQ_W-1:0] end_q;
   logic [SEQ_W-1:0] issue_q;
   logic             nak_q;
+  logic             accept_q;
   logic             hold_valid_q;
   logic [SEQ_W-1:0] hold_q;
 
   assign event_ready = state_q == IDLE;
 
-  always_ff @(posedge clk) begin
-    if (event_valid && event_ready) begin
-      event_q <= event_data;
-    end
-  end
-
   // Session and window check
   // NAK(n) acknowledges up to n - 1. A NAK repeated while the replay it
-  // started is still outstanding is dropped.
+  // started is still outstanding is dropped. The base does not move while
+  // an event is checked, and the window end is taken a cycle late, which
+  // can only miss a packet too new to be acknowledged.
+  ack_event_t       event_in;
+  logic [SEQ_W-1:0] offset_q;
+  logic [SEQ_W-1:0] span_q;
   logic             session_match;
   logic             in_window;
   logic             repeated;
   logic             accept;
   logic [SEQ_W-1:0] event_end;
 
+  assign event_in = event_data;
+
+  always_ff @(posedge clk) begin
+    if (event_valid && event_ready) begin
+      event_q <= event_in;
+      offset_q <= event_in.n - pkt_base;
+    end
+    span_q <= pkt_next - pkt_base;
+  end
+
   assign session_match = event_q.session == session;
-  assign in_window = (event_q.n - pkt_base) < (pkt_next - pkt_base);
+  assign in_window = offset_q < span_q;
   assign repeated = event_q.nak & hold_valid_q & (event_q.n == hold_q);
   assign accept = session_match & in_window & ~repeated;
   assign event_end = event_q.nak ? event_q.n : event_q.n + 1'b1;
@@ -93,7 +104,10 @@ module retire
           end
         end
         CHECK: begin
-          state_q <= accept ? WALK : IDLE;
+          state_q <= DECIDE;
+        end
+        DECIDE: begin
+          state_q <= accept_q ? WALK : IDLE;
         end
         default: begin
           if (walk_done) begin
@@ -106,6 +120,7 @@ module retire
 
   always_ff @(posedge clk) begin
     if (state_q == CHECK) begin
+      accept_q <= accept;
       end_q <= event_end;
       nak_q <= event_q.nak;
       issue_q <= pkt_base;

@@ -59,8 +59,9 @@ module scheduler
   input  logic [WORD_W-1:0]                     inflight_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    REQUEST,
     ENTRY,
     READY,
     ISSUE
@@ -124,25 +125,25 @@ module scheduler
   end
 
   // Window arithmetic
+  // The timeout check takes the outstanding flag a cycle late. A check of
+  // a packet acknowledged meanwhile finds its entry stale and is dropped.
   logic                 net_up;
   logic                 outstanding;
+  logic                 outstanding_q;
   logic [SEQ_W-1:0]     span;
-  logic                 cursor_behind;
-  logic [SEQ_W-1:0]     cursor;
+  logic [SEQ_W-1:0]     base_next;
   logic                 replay_done;
   logic                 tags_busy;
 
   assign net_up = net_rst_in_core;
   assign outstanding = pkt_next != pkt_base;
   assign span = pkt_next - pkt_base;
-  assign cursor_behind = (cursor_q - pkt_base) > span;
-  assign cursor = cursor_behind ? pkt_base : cursor_q;
-  assign replay_done = cursor == pkt_next;
+  assign base_next = pkt_base + {15'd0, retire_data_valid};
+  assign replay_done = cursor_q == pkt_next;
   assign tags_busy = |tag_valid_q;
 
   // New packet
   logic [POINTER_W-1:0] unsent;
-  logic [POINTER_W-1:0] unsent_soon;
   logic [2:0]           new_count;
   logic                 waiting_lines;
   logic [4:0]           crossing_used;
@@ -150,9 +151,8 @@ module scheduler
   logic                 new_ready;
 
   assign unsent = written_ptr - send_ptr_q;
-  assign unsent_soon = unsent + {7'd0, lines_pending};
   assign new_count = (unsent >= 9'd4) ? 3'd4 : unsent[2:0];
-  assign waiting_lines = (unsent < 9'd4) & (unsent_soon >= 9'd4);
+  assign waiting_lines = (unsent < 9'd4) & (({1'b0, unsent[1:0]} + {1'b0, lines_pending}) > 3'd3);
   assign crossing_used = {1'b0, tx_level} + {1'b0, reserved_q};
   assign has_room = crossing_used < 5'(TX_ENTRIES);
   assign new_ready = (unsent != 9'd0) & ~waiting_lines & has_room;
@@ -216,6 +216,7 @@ module scheduler
   logic       idle;
   logic       replay_step;
   logic       check_step;
+  logic       entry_step;
   logic       entry_read;
   logic [SLOT_W-1:0] entry_index;
   logic       new_step;
@@ -243,10 +244,11 @@ module scheduler
 
   assign idle = state_q == IDLE && !retry_failed && net_up;
   assign replay_step = idle && replay_pending_q && !replay_done && !tags_busy;
-  assign check_step = idle && !replay_pending_q && check_due_q && outstanding && !entry_write;
-  assign entry_read = replay_step | check_step;
-  assign entry_index = replay_step ? cursor[SLOT_W-1:0] : pkt_base[SLOT_W-1:0];
-  assign new_step = idle && !replay_pending_q && !(check_due_q && outstanding) && new_ready;
+  assign check_step = idle && !replay_pending_q && check_due_q && outstanding_q;
+  assign entry_step = replay_step | check_step;
+  assign entry_read = state_q == REQUEST && !entry_write;
+  assign entry_index = entry_seq_q[SLOT_W-1:0];
+  assign new_step = idle && !replay_pending_q && !(check_due_q && outstanding_q) && new_ready;
 
   assign entry = inflight_data;
   assign entry_stale = (entry_seq_q - pkt_base) >= span;
@@ -276,12 +278,18 @@ module scheduler
       case (state_q)
         IDLE: begin
           restart_q <= 1'b0;
-          if (entry_read) begin
-            state_q <= ENTRY;
+          if (entry_step) begin
+            state_q <= REQUEST;
           end else if (new_step) begin
             send_ptr_q <= send_ptr_q + {6'd0, new_count};
             pkt_assign_q <= pkt_assign_q + 1'b1;
             state_q <= ISSUE;
+          end
+        end
+        REQUEST: begin
+          restart_q <= restart_q | request_in;
+          if (entry_read) begin
+            state_q <= ENTRY;
           end
         end
         ENTRY: begin
@@ -319,9 +327,9 @@ module scheduler
 
   // Current packet
   always_ff @(posedge clk) begin
-    if (entry_read) begin
+    if (entry_step) begin
       entry_timeout_q <= check_step;
-      entry_seq_q <= replay_step ? cursor : pkt_base;
+      entry_seq_q <= replay_step ? cursor_q : pkt_base;
     end
     if (new_step) begin
       cur_seq_q <= pkt_assign_q;
@@ -349,11 +357,13 @@ module scheduler
       replay_pending_q <= 1'b0;
       bump_q <= 1'b0;
       net_down_q <= 1'b0;
+      outstanding_q <= 1'b0;
       net_drop_q <= 1'b0;
       check_due_q <= 1'b0;
       timeout_replay <= 1'b0;
     end else begin
       net_down_q <= ~net_up;
+      outstanding_q <= outstanding;
       if (!net_up) begin
         net_drop_q <= 1'b1;
       end else if (new_step || ready_go) begin
@@ -363,7 +373,7 @@ module scheduler
 
       if (prescale_q == 6'd63) begin
         check_due_q <= 1'b1;
-      end else if (check_step || (idle && !outstanding)) begin
+      end else if (check_step || (idle && !outstanding_q)) begin
         check_due_q <= 1'b0;
       end
 
@@ -382,19 +392,27 @@ module scheduler
     end
   end
 
+  // The retire unit moves the base by one packet per entry it reads back, so
+  // a cursor that sits on the base moves with it and never falls behind.
   always_ff @(posedge clk) begin
-    if (replay_valid) begin
+    if (!rst_n) begin
+      cursor_q <= '0;
+    end else if (replay_valid) begin
       cursor_q <= replay_from;
-      target_q <= replay_from;
-    end else if (timeout_step) begin
-      cursor_q <= pkt_base;
-      target_q <= pkt_base;
-    end else if (net_returned) begin
-      cursor_q <= pkt_base;
+    end else if (timeout_step || net_returned) begin
+      cursor_q <= base_next;
     end else if (replay_setup && !retry_over) begin
       cursor_q <= entry_seq_q + 1'b1;
-    end else if (replay_step) begin
-      cursor_q <= cursor;
+    end else if (retire_data_valid && cursor_q == pkt_base) begin
+      cursor_q <= base_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_valid) begin
+      target_q <= replay_from;
+    end else if (timeout_step) begin
+      target_q <= pkt_base;
     end
   end
 
@@ -458,7 +476,7 @@ module scheduler
   owner_t owner_q [2];
   owner_t data_owner_q;
 
-  assign retire_read_grant = retire_read_valid & ~entry_write & ~entry_read;
+  assign retire_read_grant = retire_read_valid & ~entry_write & (state_q != REQUEST);
   assign owner = entry_read ? OWNER_SCHEDULER : (retire_read_grant ? OWNER_RETIRE : OWNER_NONE);
 
   always_ff @(posedge clk) begin
@@ -525,6 +543,9 @@ module scheduler
 
   // An entry read back belongs to the packet that was asked for
   assert property (@(posedge clk) disable iff (!rst_n) entry_back |-> entry.pkt_seq == entry_seq_q);
+
+  // A replay cursor stays inside the window or just past its end
+  assert property (@(posedge clk) disable iff (!rst_n) cursor_q - pkt_base <= span);
 
   // Unsent lines never pass the written-slot pointer
   assert property (@(posedge clk) disable iff (!rst_n) unsent <= 9'd256);
