@@ -359,7 +359,7 @@ module core_tb;
       net_cycles++;
       if (beat != 0) busy_cycles++;
     end
-    if (!net_rst_n) begin
+    if (!net_rst_n || !core_rst_in_net) begin
       beat <= 0;
     end else if (beat == 0) begin
       if (rd_count != 0 && rd_count >= 4'(rd_hdr[0].count)) begin
@@ -656,6 +656,54 @@ module core_tb;
     if (packets[0].sends != 3) fail($sformatf("packet 0 sent %0d times, expected 3", packets[0].sends));
     reg_expect(0, REG_STATUS, 0, ACCESS_OK, 32'h2);
     $display("timeout: packet 0 sent %0d times", packets[0].sends);
+    // A stopped scheduler still retires acknowledged lines
+    acks.push_back('{due: cycle, nak: 1'b0, n: 16'd0});
+    wait_cycles(20);
+    reg_expect(0, 8'h17, 0, ACCESS_OK, {16'd1, 16'd1});
+    reg_expect(0, REG_LEVEL, 0, ACCESS_OK, 0);
+  endtask
+
+  // Two regions with interleaved lines and commits, commit lines inside
+  // the own range and inside the other region's range
+  task automatic test_commits();
+    core_reset();
+    set_region(1, 42'h20000, 42'h21000, 45'h100803);
+    set_region(4, 42'h30000, 42'h31000, 45'h100FFF);
+    enable_region(1, ACCESS_OK);
+    enable_region(4, ACCESS_OK);
+    start_engine(16'h0B0B);
+    ack_delay = 150;
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 3 + round; i++) begin
+        snoop(42'h20000 + 42'(16 * round + i));
+        snoop(42'h30000 + 42'(16 * round + i));
+      end
+      // Region 1's commit word lies in region 1's own range
+      commits_expected.push_back(line_of(42'h20100)[255:192]);
+      commit_needs.push_back(region_seq[1]);
+      snoop(42'h20100);
+      // Region 4's commit word lies in region 1's range as well
+      commits_expected.push_back(line_of(42'h201FF)[511:448]);
+      commit_needs.push_back(region_seq[4]);
+      snoop(42'h201FF);
+    end
+    wait_drained(4000);
+    wait_cycles(10);
+    if (commits_expected.size() != 0) fail($sformatf("%0d commits not released", commits_expected.size()));
+  endtask
+
+  // A core reset in the middle of traffic, then normal operation again
+  task automatic test_core_reset();
+    core_reset();
+    set_region(0, 42'hB000, 42'hC000, 45'h80000);
+    enable_region(0, ACCESS_OK);
+    start_engine(16'h0C0C);
+    ack_delay = 400;
+    for (int i = 0; i < 40; i++) begin
+      snoop(42'hB000 + 42'(i));
+    end
+    wait_cycles(30);
+    test_basic();
   endtask
 
   task automatic test_net_reset();
@@ -700,6 +748,8 @@ module core_tb;
     test_nak();
     test_timeout();
     test_net_reset();
+    test_commits();
+    test_core_reset();
     if (errors == 0) begin
       $display("PASS");
     end else begin
