@@ -44,10 +44,11 @@ module region_table
   input  logic                                    retry_failed
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DECODE,
     CHECK,
+    DRAIN,
     FINISH
   } state_t;
 
@@ -174,17 +175,31 @@ module region_table
   // Enable check
   // One probe region per cycle against the candidate. When the probe is the
   // candidate itself, the same comparator tests for an empty range. Probe
-  // and candidate are held one-hot, so no decode sits on this path.
+  // and candidate are held one-hot, and each 42-bit compare is registered
+  // in two halves and joined in the next cycle, to fit the cycle.
   logic [ADDR_W-1:0]        candidate_base;
   logic [ADDR_W-1:0]        candidate_limit;
   logic [ADDR_W-1:0]        candidate_line;
   logic [ADDR_W-1:0]        probe_base;
   logic [ADDR_W-1:0]        probe_limit;
   logic [ADDR_W-1:0]        probe_line;
-  logic                     probe_enabled;
-  logic                     probe_self;
-  logic                     probe_conflict;
   logic                     probe_last;
+  logic                     compared_q;
+  logic                     self_q;
+  logic                     enabled_q;
+  logic [2:0]               base_below_q;
+  logic [2:0]               limit_above_q;
+  logic [1:0]               line_equal_q;
+  logic                     conflict;
+
+  // Halves of a < b: high below, high equal, low below
+  function automatic logic [2:0] split_below(logic [ADDR_W-1:0] a, logic [ADDR_W-1:0] b);
+    return {a[ADDR_W-1:21] < b[ADDR_W-1:21], a[ADDR_W-1:21] == b[ADDR_W-1:21], a[20:0] < b[20:0]};
+  endfunction
+
+  function automatic logic join_below(logic [2:0] parts);
+    return parts[2] | (parts[1] & parts[0]);
+  endfunction
 
   always_comb begin
     candidate_base = '0;
@@ -203,19 +218,25 @@ module region_table
     end
   end
 
-  assign probe_enabled = |(probe_q & region_enable);
-  assign probe_self = |(probe_q & candidate_q);
   assign probe_last = probe_q[N_REGIONS-1];
 
+  always_ff @(posedge clk) begin
+    self_q <= |(probe_q & candidate_q);
+    enabled_q <= |(probe_q & region_enable);
+    base_below_q <= split_below(candidate_base, probe_limit);
+    limit_above_q <= split_below(probe_base, candidate_limit);
+    line_equal_q <= {candidate_line[ADDR_W-1:21] == probe_line[ADDR_W-1:21], candidate_line[20:0] == probe_line[20:0]};
+  end
+
   always_comb begin
-    if (probe_self) begin
-      probe_conflict = ~(probe_base < candidate_limit);
+    if (self_q) begin
+      conflict = ~join_below(limit_above_q);
     end else begin
-      probe_conflict = probe_enabled & (((candidate_base < probe_limit) & (probe_base < candidate_limit)) | (candidate_line == probe_line));
+      conflict = enabled_q & ((join_below(base_below_q) & join_below(limit_above_q)) | (&line_equal_q));
     end
   end
 
-  // The result is applied one cycle after the last probe
+  // The result is applied two cycles after the last probe
   logic check_done;
   logic check_refused;
 
@@ -229,7 +250,12 @@ module region_table
       probe_q <= '0;
       refuse_q <= 1'b0;
       candidate_q <= '0;
+      compared_q <= 1'b0;
     end else begin
+      compared_q <= state_q == CHECK;
+      if (compared_q) begin
+        refuse_q <= refuse_q | conflict;
+      end
       case (state_q)
         IDLE: begin
           if (reg_req) begin
@@ -244,10 +270,12 @@ module region_table
         end
         CHECK: begin
           probe_q <= probe_q << 1;
-          refuse_q <= refuse_q | probe_conflict;
           if (probe_last) begin
-            state_q <= FINISH;
+            state_q <= DRAIN;
           end
+        end
+        DRAIN: begin
+          state_q <= FINISH;
         end
         default: begin
           state_q <= IDLE;
