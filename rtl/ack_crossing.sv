@@ -39,20 +39,22 @@ module ack_crossing (
   logic       net_clear;
   logic       net_clear_q;
   logic [3:0] net_settle;
-  logic       net_ready;
+  logic       net_ready_q;
   logic       push;
   logic [2:0] wr_position;
   logic [2:0] wr_gray;
   logic [2:0] rd_gray_net;
+  logic [2:0] used_net;
   logic [2:0] level_q;
   logic       core_clear;
   logic       core_clear_q;
   logic [3:0] core_settle;
-  logic       core_ready;
+  logic       core_ready_q;
   logic       pop;
   logic [2:0] rd_position;
   logic [2:0] rd_gray;
   logic [2:0] wr_gray_core;
+  logic [2:0] available;
   logic [2:0] count_q;
 
   // Net side
@@ -65,12 +67,14 @@ module ack_crossing (
   always_ff @(posedge clk_net) begin
     if (net_clear) begin
       net_settle <= '0;
-    end else if (net_settle != SettleCycles) begin
-      net_settle <= net_settle + 4'd1;
+      net_ready_q <= 1'b0;
+    end else begin
+      if (net_settle != SettleCycles) begin
+        net_settle <= net_settle + 4'd1;
+      end
+      net_ready_q <= net_settle == SettleCycles;
     end
   end
-
-  assign net_ready = !net_clear && net_settle == SettleCycles;
 
   // Write
   assign push = push_valid && !push_full;
@@ -98,15 +102,17 @@ module ack_crossing (
     .q   (rd_gray_net)
   );
 
+  assign used_net = wr_position - from_gray(rd_gray_net);
+
   always_ff @(posedge clk_net) begin
     if (net_clear) begin
       level_q <= '0;
     end else begin
-      level_q <= wr_position - from_gray(rd_gray_net) + {2'b0, push};
+      level_q <= push ? used_net + 3'd1 : used_net;
     end
   end
 
-  assign push_full = !net_ready || level_q == 3'd4;
+  assign push_full = !net_ready_q || level_q == 3'd4;
 
   // Core side
   assign core_clear = !core_rst_n || !net_rst_in_core;
@@ -118,12 +124,14 @@ module ack_crossing (
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       core_settle <= '0;
-    end else if (core_settle != SettleCycles) begin
-      core_settle <= core_settle + 4'd1;
+      core_ready_q <= 1'b0;
+    end else begin
+      if (core_settle != SettleCycles) begin
+        core_settle <= core_settle + 4'd1;
+      end
+      core_ready_q <= core_settle == SettleCycles;
     end
   end
-
-  assign core_ready = !core_clear && core_settle == SettleCycles;
 
   // Read
   assign pop = pop_valid && pop_ready;
@@ -144,15 +152,17 @@ module ack_crossing (
     .q   (wr_gray_core)
   );
 
+  assign available = from_gray(wr_gray_core) - rd_position;
+
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       count_q <= '0;
     end else begin
-      count_q <= from_gray(wr_gray_core) - rd_position - {2'b0, pop};
+      count_q <= pop ? available - 3'd1 : available;
     end
   end
 
-  assign pop_valid = core_ready && count_q != 3'd0;
+  assign pop_valid = core_ready_q && count_q != 3'd0;
   assign pop_event = event_mem[rd_position[1:0]];
 
 endmodule

@@ -180,7 +180,7 @@ module reg_bridge (
   end
 
   always_ff @(posedge clk_core) begin
-    if (busy_q && reg_done) begin
+    if (reg_done) begin
       result_rdata_q <= reg_rdata;
       result_status_q <= reg_status;
     end

@@ -57,32 +57,31 @@ module tx_crossing (
     return (ahead >= behind) ? 4'(ahead - behind) : 4'(ahead + 5'd24 - behind);
   endfunction
 
-  function automatic logic [3:0] index_plus(logic [3:0] index, logic [1:0] step);
-    logic [4:0] sum;
-    sum = {1'b0, index} + {3'b0, step};
-    return (sum >= 5'd12) ? 4'(sum - 5'd12) : sum[3:0];
-  endfunction
-
-  logic [LineWidth-1:0]   line_mem   [Depth];
-  logic [HeaderWidth-1:0] header_mem [Depth];
+  logic [LineWidth-1:0]   line_q   [Depth];
+  logic [HeaderWidth-1:0] header_q [Depth];
 
   logic       core_clear;
   logic       core_clear_q;
   logic [3:0] core_settle;
-  logic       core_ready;
+  logic       core_ready_q;
   logic       push;
+  logic       room;
+  logic [Depth-1:0] wr_select_q;
   logic [3:0] wr_index;
   logic       wr_wrap;
   logic [4:0] wr_position;
   logic [4:0] wr_gray;
   logic [4:0] rd_gray_core;
+  logic [4:0] rd_position_core;
   logic [3:0] used_core;
+  logic [3:0] used_after_push;
   logic [3:0] level_q;
   logic       net_clear;
   logic       net_clear_q;
   logic [3:0] net_settle;
-  logic       net_ready;
+  logic       net_ready_q;
   logic       pop;
+  logic [Depth-1:0] rd_select_q;
   logic [3:0] rd_index;
   logic       rd_wrap;
   logic [4:0] rd_position;
@@ -102,24 +101,42 @@ module tx_crossing (
 
   // Stay blocked for 15 cycles after a clear, until the peer has cleared its
   // own pointer and that has crossed. The peer is sure to see the clear
-  // because a net reset lasts longer than one core cycle.
+  // because a net reset lasts longer than one core cycle. The ready flag is
+  // a register, to keep the reset flags off the wide enables, so a write or
+  // read can still happen in the first cycle of a clear. The pointer clear
+  // one cycle later undoes it.
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       core_settle <= '0;
-    end else if (core_settle != SettleCycles) begin
-      core_settle <= core_settle + 4'd1;
+      core_ready_q <= 1'b0;
+    end else begin
+      if (core_settle != SettleCycles) begin
+        core_settle <= core_settle + 4'd1;
+      end
+      core_ready_q <= core_settle == SettleCycles;
     end
   end
 
-  assign core_ready = !core_clear && core_settle == SettleCycles;
+  assign room = core_ready_q && level_q != 4'(Depth);
+  assign push = wr_valid && room;
 
-  // Write
-  assign push = wr_valid && !full;
+  // The free entry at the write pointer takes wr_entry in every cycle with
+  // room, and a push then keeps it. This leaves wr_valid off the enables of
+  // 612 registers; the reader never looks past the entries it has counted.
+  for (genvar i = 0; i < Depth; i++) begin : g_entry
+    always_ff @(posedge clk_core) begin
+      if (room && wr_select_q[i]) begin
+        line_q[i] <= wr_entry[611:100];
+        header_q[i] <= wr_entry[99:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk_core) begin
-    if (push) begin
-      line_mem[wr_index] <= wr_entry[611:100];
-      header_mem[wr_index] <= wr_entry[99:0];
+    if (core_clear_q) begin
+      wr_select_q <= Depth'(1);
+    end else if (push) begin
+      wr_select_q <= {wr_select_q[Depth-2:0], wr_select_q[Depth-1]};
     end
   end
 
@@ -148,18 +165,21 @@ module tx_crossing (
     .q   (rd_gray_core)
   );
 
-  assign used_core = distance(wr_position, from_gray(rd_gray_core));
+  // Both outcomes are formed from registers, so the late push only selects
+  assign rd_position_core = from_gray(rd_gray_core);
+  assign used_core = distance(wr_position, rd_position_core);
+  assign used_after_push = distance(wr_position == 5'd23 ? 5'd0 : wr_position + 5'd1, rd_position_core);
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       level_q <= '0;
     end else begin
-      level_q <= used_core + {3'b0, push};
+      level_q <= push ? used_after_push : used_core;
     end
   end
 
-  assign full = !core_ready || level_q == 4'(Depth);
-  assign level_core = core_ready ? level_q : 4'(Depth);
+  assign full = !room;
+  assign level_core = core_ready_q ? level_q : 4'(Depth);
 
   // Net side
   assign net_clear = !net_rst_n || !core_rst_in_net;
@@ -171,15 +191,25 @@ module tx_crossing (
   always_ff @(posedge clk_net) begin
     if (net_clear) begin
       net_settle <= '0;
-    end else if (net_settle != SettleCycles) begin
-      net_settle <= net_settle + 4'd1;
+      net_ready_q <= 1'b0;
+    end else begin
+      if (net_settle != SettleCycles) begin
+        net_settle <= net_settle + 4'd1;
+      end
+      net_ready_q <= net_settle == SettleCycles;
     end
   end
 
-  assign net_ready = !net_clear && net_settle == SettleCycles;
-
   // Read
-  assign pop = rd_pop && rd_count != 4'd0;
+  assign pop = rd_pop && net_ready_q && count_q != 4'd0;
+
+  always_ff @(posedge clk_net) begin
+    if (net_clear_q) begin
+      rd_select_q <= Depth'(1);
+    end else if (pop) begin
+      rd_select_q <= {rd_select_q[Depth-2:0], rd_select_q[Depth-1]};
+    end
+  end
 
   always_ff @(posedge clk_net) begin
     if (net_clear_q) begin
@@ -212,17 +242,27 @@ module tx_crossing (
     if (net_clear) begin
       count_q <= '0;
     end else begin
-      count_q <= available - {3'b0, pop};
+      count_q <= pop ? available - 4'd1 : available;
     end
   end
 
-  assign rd_count = net_ready ? count_q : 4'd0;
+  assign rd_count = net_ready_q ? count_q : 4'd0;
 
-  // Head entries
-  assign rd_line = line_mem[rd_index];
-  assign rd_hdr0 = header_mem[rd_index];
-  assign rd_hdr1 = header_mem[index_plus(rd_index, 2'd1)];
-  assign rd_hdr2 = header_mem[index_plus(rd_index, 2'd2)];
-  assign rd_hdr3 = header_mem[index_plus(rd_index, 2'd3)];
+  // Head entries, selected AND-OR by the one-hot pointer; the k-th entry
+  // after the head uses the pointer rotated by k
+  always_comb begin
+    rd_line = '0;
+    rd_hdr0 = '0;
+    rd_hdr1 = '0;
+    rd_hdr2 = '0;
+    rd_hdr3 = '0;
+    for (int i = 0; i < Depth; i++) begin
+      rd_line = rd_line | ({LineWidth{rd_select_q[i]}} & line_q[i]);
+      rd_hdr0 = rd_hdr0 | ({HeaderWidth{rd_select_q[i]}} & header_q[i]);
+      rd_hdr1 = rd_hdr1 | ({HeaderWidth{rd_select_q[(i + Depth - 1) % Depth]}} & header_q[i]);
+      rd_hdr2 = rd_hdr2 | ({HeaderWidth{rd_select_q[(i + Depth - 2) % Depth]}} & header_q[i]);
+      rd_hdr3 = rd_hdr3 | ({HeaderWidth{rd_select_q[(i + Depth - 3) % Depth]}} & header_q[i]);
+    end
+  end
 
 endmodule

@@ -72,6 +72,7 @@ module ack_crossing_tb;
   int  write_number = 0;
   int  writes = 0;
   bit  net_was_clear = 1'b1;
+  bit  net_rst_before = 1'b0;
 
   always @(posedge clk_net) begin
     if (dut.net_clear) begin
@@ -87,9 +88,11 @@ module ack_crossing_tb;
         writes++;
       end
     end
-    if (!net_rst_n && !push_full) begin
+    // Room and events may show in the first cycle of a reset, not after
+    if (!net_rst_n && !net_rst_before && !push_full) begin
       $error("net side takes events while the net is in reset");
     end
+    net_rst_before = net_rst_n;
     push_valid <= traffic_on && ($urandom_range(99) < write_percent);
     push_event <= {9'(write_epoch), 24'(write_number)};
   end
@@ -100,17 +103,19 @@ module ack_crossing_tb;
   int  read_number = -1;
   int  reads = 0;
   bit  core_cleared = 1'b0;
+  bit  core_rst_before = 1'b0;
   int  errors = 0;
 
   always @(posedge clk_core) begin
     int epoch;
     int number;
-    if (dut.core_clear) begin
+    if (dut.core_clear_q) begin
       core_cleared = 1'b1;
     end
-    if (!core_rst_n && pop_valid) begin
+    if (!core_rst_n && !core_rst_before && pop_valid) begin
       $error("event shown while the core is in reset");
     end
+    core_rst_before = core_rst_n;
     if (pop_valid && pop_ready) begin
       epoch = int'(pop_event[32:24]);
       number = int'(pop_event[23:0]);

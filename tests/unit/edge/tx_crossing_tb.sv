@@ -92,6 +92,7 @@ module tx_crossing_tb;
   int  write_number = 0;
   int  writes = 0;
   bit  core_was_clear = 1'b1;
+  bit  core_rst_before = 1'b0;
 
   always @(posedge clk_core) begin
     if (dut.core_clear) begin
@@ -107,9 +108,11 @@ module tx_crossing_tb;
         writes++;
       end
     end
-    if (!core_rst_n && (!full || level_core != 4'd12)) begin
+    // Room and entries may show in the first cycle of a reset, not after
+    if (!core_rst_n && !core_rst_before && (!full || level_core != 4'd12)) begin
       $error("core side shows room while the core is in reset");
     end
+    core_rst_before = core_rst_n;
     if (level_core > 4'd12) begin
       $error("level %0d above twelve", level_core);
     end
@@ -124,17 +127,19 @@ module tx_crossing_tb;
   int  read_number = -1;
   int  reads = 0;
   bit  net_cleared = 1'b0;
+  bit  net_rst_before = 1'b0;
   int  errors = 0;
 
   always @(posedge clk_net) begin
     int epoch;
     int number;
-    if (dut.net_clear) begin
+    if (dut.net_clear_q) begin
       net_cleared = 1'b1;
     end
-    if (!net_rst_n && rd_count != 4'd0) begin
+    if (!net_rst_n && !net_rst_before && rd_count != 4'd0) begin
       $error("entries shown while the net side is in reset");
     end
+    net_rst_before = net_rst_n;
     for (int k = 1; k < 4; k++) begin
       if (k < int'(rd_count) && rd_hdr[k] !== header_of(int'(rd_hdr[0][63:32]), int'(rd_hdr[0][31:0]) + k)) begin
         $display("FAIL head entry %0d: %x", k, rd_hdr[k]);
