@@ -404,7 +404,7 @@ module scheduler
     end else if (replay_setup && !retry_over) begin
       cursor_q <= entry_seq_q + 1'b1;
     end else if (retire_data_valid && cursor_q == pkt_base) begin
-      cursor_q <= base_next;
+      cursor_q <= cursor_q + 1'b1;
     end
   end
 
