@@ -94,8 +94,9 @@ module packer (
     end
   end
 
-  // Start rule
-  assign start = core_up && rd_hdr0[37] && head_count != 3'd0 && {1'b0, head_count} <= rd_count;
+  // Start rule. The rd_count term comes first so that a head entry never
+  // written since power-up cannot make start unknown in simulation.
+  assign start = rd_count != 4'd0 && core_up && rd_hdr0[37] && head_count != 3'd0 && {1'b0, head_count} <= rd_count;
 
   // Beat sequence
   always_ff @(posedge clk) begin
