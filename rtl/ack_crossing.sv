@@ -60,10 +60,12 @@ module ack_crossing (
   // Net side
   assign net_clear = !net_rst_n || !core_rst_in_net;
 
+  // Delayed pointer clear
   always_ff @(posedge clk_net) begin
     net_clear_q <= net_clear;
   end
 
+  // Settle time after a clear
   always_ff @(posedge clk_net) begin
     if (net_clear) begin
       net_settle <= '0;
@@ -117,10 +119,12 @@ module ack_crossing (
   // Core side
   assign core_clear = !core_rst_n || !net_rst_in_core;
 
+  // Delayed pointer clear
   always_ff @(posedge clk_core) begin
     core_clear_q <= core_clear;
   end
 
+  // Settle time after a clear
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       core_settle <= '0;

@@ -1,6 +1,6 @@
 // Ack receiver: registers the RX stream and checks each two-beat ACK or NAK
 // frame. A frame of the right length, tkeep and CRC-32 gives one event
-// {kind, session, n}; any other frame is dropped up to its tlast.
+// {kind, session, n}, and any other frame is dropped up to its tlast.
 module ack_receiver (
   input  logic        clk,
   input  logic        rst_n,

@@ -10,9 +10,9 @@ module crc32_update #(
   localparam logic [31:0] Polynomial = 32'hEDB88320;
 
   // Inputs that reach one output bit, found by running the bit-serial
-  // register on input masks. Writing each bit as a single reduction lets
-  // synthesis build a balanced XOR tree; the serial loop in logic gave a
-  // chain of one XOR per data bit.
+  // register on input masks. Each bit is then written as one reduction, so
+  // synthesis builds a balanced XOR tree. A serial loop in the logic itself
+  // was synthesized as a chain of one XOR per data bit.
   function automatic logic [WIDTH+31:0] term_mask(logic [4:0] bit_index);
     logic [WIDTH+31:0] state [32];
     logic [WIDTH+31:0] feedback;

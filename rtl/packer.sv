@@ -152,7 +152,7 @@ module packer (
   assign rd_pop = advance && step_q == LineHigh && core_up;
 
   // A core reset during a frame cuts it short, and its trailer then carries
-  // the CRC uninverted so the receiver must drop it.
+  // the bitwise inverse of the correct CRC, so the receiver drops it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_q <= 1'b0;

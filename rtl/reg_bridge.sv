@@ -1,6 +1,6 @@
 // Register bridge from the ring node (clk_cfg) to the register file
 // (clk_core). The cfg side holds the access stable and flips a request
-// toggle; the core side performs the access and flips an acknowledge toggle
+// toggle. The core side performs the access and flips an acknowledge toggle
 // once read data and status are held. While one side is in reset the other
 // copies its synchronized toggle, so no access is made that nobody asked for.
 module reg_bridge (

@@ -122,7 +122,7 @@ module tx_crossing (
 
   // The free entry at the write pointer takes wr_entry in every cycle with
   // room, and a push then keeps it. This leaves wr_valid off the enables of
-  // 612 registers; the reader never looks past the entries it has counted.
+  // 612 registers. The reader never looks past the entries it has counted.
   for (genvar i = 0; i < Depth; i++) begin : g_entry
     always_ff @(posedge clk_core) begin
       if (room && wr_select_q[i]) begin
@@ -248,8 +248,8 @@ module tx_crossing (
 
   assign rd_count = net_ready_q ? count_q : 4'd0;
 
-  // Head entries, selected AND-OR by the one-hot pointer; the k-th entry
-  // after the head uses the pointer rotated by k
+  // Head entries through AND-OR selects. The k-th entry after the head uses
+  // the one-hot pointer rotated by k.
   always_comb begin
     rd_line = '0;
     rd_hdr0 = '0;
