@@ -65,7 +65,8 @@ module ack_crossing (
     net_clear_q <= net_clear;
   end
 
-  // Settle time after a clear
+  // Settle time after a clear, until the core side's cleared read pointer
+  // has crossed
   always_ff @(posedge clk_net) begin
     if (net_clear) begin
       net_settle <= '0;
@@ -78,7 +79,10 @@ module ack_crossing (
     end
   end
 
-  // Write
+  // Write. Events are taken from the first cycle after a clear, so an ACK
+  // that arrives just after a net reset is kept. A clear lasts at least two
+  // cycles, because rst_n is held low over two edges of its synchronizer, so
+  // the delayed clear has already zeroed the pointer by then.
   assign push = push_valid && !push_full;
 
   always_ff @(posedge clk_net) begin
@@ -88,23 +92,24 @@ module ack_crossing (
   end
 
   always_ff @(posedge clk_net) begin
-    if (net_clear_q) begin
-      wr_position <= '0;
-      wr_gray <= '0;
-    end else if (push) begin
+    if (push) begin
       wr_position <= wr_position + 3'd1;
       wr_gray <= to_gray(wr_position + 3'd1);
+    end else if (net_clear_q) begin
+      wr_position <= '0;
+      wr_gray <= '0;
     end
   end
 
-  // Level as seen from the net side
+  // Level as seen from the net side. Until the read pointer has settled the
+  // level counts the events pushed since the clear, as if none were read.
   sync_2ff #(.WIDTH(3)) u_rd_gray_sync (
     .clk (clk_net),
     .d   (rd_gray),
     .q   (rd_gray_net)
   );
 
-  assign used_net = wr_position - from_gray(rd_gray_net);
+  assign used_net = net_ready_q ? wr_position - from_gray(rd_gray_net) : wr_position;
 
   always_ff @(posedge clk_net) begin
     if (net_clear) begin
@@ -114,7 +119,7 @@ module ack_crossing (
     end
   end
 
-  assign push_full = !net_ready_q || level_q == 3'd4;
+  assign push_full = net_clear || level_q == 3'd4;
 
   // Core side
   assign core_clear = !core_rst_n || !net_rst_in_core;

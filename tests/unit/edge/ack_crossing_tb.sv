@@ -82,6 +82,9 @@ module ack_crossing_tb;
       end
       net_was_clear = 1'b1;
     end else begin
+      if (net_was_clear && push_full) begin
+        $error("event refused in the first cycle after a clear");
+      end
       net_was_clear = 1'b0;
       if (push_valid && !push_full) begin
         write_number++;
