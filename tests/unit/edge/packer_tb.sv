@@ -216,6 +216,10 @@ module packer_tb;
   task automatic fail(string text);
     $display("FAIL %s (frame %0d beat %0d)", text, frame_number, beat_index);
     errors++;
+    if (errors == 20) begin
+      $error("packer: stopped after 20 errors");
+      $finish;
+    end
   endtask
 
   always @(posedge clk_net) begin

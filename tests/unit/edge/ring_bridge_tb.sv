@@ -107,6 +107,10 @@ module ring_bridge_tb;
   task automatic fail(string text);
     $display("FAIL %s at %0t", text, $time);
     errors++;
+    if (errors == 20) begin
+      $error("ring_bridge: stopped after 20 errors");
+      $finish;
+    end
   endtask
 
   // Register file model: 64 registers, the rest of the map answers ERROR
@@ -366,7 +370,7 @@ module ring_bridge_tb;
   end
 
   // Master
-  task automatic send(logic [15:0] words [$], int gap);
+  task automatic send(logic [15:0] words [$], int gap, bit at_once = 1'b0);
     frame_t f;
     f.words = words;
     f.sent_at = -1;
@@ -374,24 +378,27 @@ module ring_bridge_tb;
     f.resolved = 1'b0;
     f.performed = 1'b0;
     frames.push_back(f);
+    // Inputs change on the falling edge, away from the node's sampling edge
     foreach (words[i]) begin
-      @(posedge clk_cfg);
-      ring_in_valid <= 1'b1;
-      ring_in_data <= words[i];
+      if (!(at_once && i == 0)) begin
+        @(negedge clk_cfg);
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data = words[i];
     end
-    @(posedge clk_cfg);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= 16'($urandom());
-    repeat (gap - 1) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'($urandom());
+    repeat (gap - 1) @(negedge clk_cfg);
   endtask
 
-  task automatic request(bit write, logic [15:0] addr, int gap);
+  task automatic request(bit write, logic [15:0] addr, int gap, bit at_once = 1'b0);
     logic [15:0] words [$];
     words.push_back({NodeId, 4'd0, 1'b0, write, 2'b00, 4'($urandom())});
     words.push_back(addr);
     words.push_back(16'($urandom()));
     words.push_back(16'($urandom()));
-    send(words, gap);
+    send(words, gap, at_once);
   endtask
 
   task automatic other_traffic(int gap);
@@ -431,11 +438,11 @@ module ring_bridge_tb;
     #(length);
     raw_cfg_rst_n = 1'b1;
     wait (cfg_rst_n);
+    @(negedge clk_cfg);
     foreach (frames[i]) begin
       frames[i].resolved = 1'b1;
     end
     access_log.delete();
-    repeat (5) @(posedge clk_cfg);
   endtask
 
   task automatic core_reset(int length);
@@ -476,9 +483,13 @@ module ring_bridge_tb;
       end
       repeat (60) @(posedge clk_cfg);
 
-      // A reset of one side alone, after an odd or even number of accesses
+      // A reset of one side alone, after an odd or even number of accesses,
+      // with the next request in the first cycle after a cfg reset
       case (round % 4)
-        0: cfg_reset($urandom_range(30000, 100));
+        0: begin
+          cfg_reset($urandom_range(30000, 100));
+          request(1'b1, 16'($urandom_range(63)), 4, 1'b1);
+        end
         1: begin
           request(1'b1, 16'($urandom_range(63)), 4);
           core_reset($urandom_range(20000, 100));
@@ -486,6 +497,7 @@ module ring_bridge_tb;
         2: begin
           request(1'b1, 16'($urandom_range(63)), $urandom_range(12, 4));
           cfg_reset($urandom_range(30000, 100));
+          request(1'b0, 16'($urandom_range(63)), 4, 1'b1);
         end
         default: begin
           fork
@@ -496,7 +508,7 @@ module ring_bridge_tb;
       endcase
       repeat (100) @(posedge clk_cfg);
 
-      // An access in the first cycles after the reset, then a read-back
+      // Another access, then a read-back
       request(1'b1, 16'($urandom_range(63)), 4);
       read_back();
       repeat (60) @(posedge clk_cfg);
