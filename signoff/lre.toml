@@ -1,0 +1,36 @@
+# Sign-off configuration of the lre block
+include = "signoff/lre.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth/lre.v"
+def = "build/flow/7_place.def"
+
+# The NIC top's drop to the block's pins adds to the block's own, so the block keeps to half of the required 3%
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lre_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lre_capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after the first global placement"
