@@ -131,10 +131,14 @@ foreach domain [concat $domain_order none] {
 # Shift order
 # Each domain is cut into vertical strips about one chain wide, and the
 # strips are walked up and down in turn. The domains follow one another,
-# so a chain changes domain only where one domain ends.
+# so a chain changes domain only where one domain ends. The core domain
+# stands between the other two, because the constraints bound only the
+# core-net and core-cfg crossings. Strips run from east to west, so the
+# chains leave the net strip into the nearest core strip.
+set chain_order {clk_net clk_core clk_cfg scan_clk none}
 set order {}
-foreach domain [concat $domain_order none] {
-  set members [lsort -integer -index 2 $flops($domain)]
+foreach domain $chain_order {
+  set members [lsort -integer -decreasing -index 2 $flops($domain)]
   set count [llength $members]
   if {!$count} {
     continue
@@ -232,7 +236,7 @@ foreach members $chains {
     lassign $member inst domain x y
     if {$previous ne "" && [lindex $previous 1] ne $domain} {
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$chain_lockups]
-      set latch_net [odb::dbNet_create $block scan_lockup_${chain}_$chain_lockups]
+      set latch_net [odb::dbNet_create $block scan_lockup_${chain}_${chain_lockups}_q]
       set source [lindex $previous 0]
       [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
       [$latch findITerm D] connect $previous_net
