@@ -387,6 +387,7 @@ module lre
   tx_entry_t            tx_wr_entry;
   logic [3:0]           tx_level;
   logic                 tx_full;
+  logic [SEQ_W-1:0]     ack_end;
   logic [SEQ_W-1:0]     pkt_base;
   logic [SEQ_W-1:0]     pkt_next;
   logic                 replay_valid;
@@ -427,6 +428,7 @@ module lre
     .tx_wr_entry       (tx_wr_entry),
     .tx_level          (tx_level),
     .tx_full           (tx_full),
+    .ack_end           (ack_end),
     .pkt_base          (pkt_base),
     .release_ptr       (release_ptr),
     .pkt_next          (pkt_next),
@@ -475,6 +477,7 @@ module lre
     .read_grant     (retire_read_grant),
     .data_valid     (retire_data_valid),
     .inflight_data  (inflight_data),
+    .ack_end        (ack_end),
     .pkt_base       (pkt_base),
     .release_ptr    (release_ptr),
     .acked_add      (acked_add),

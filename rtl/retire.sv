@@ -1,8 +1,9 @@
-// Retire unit. An ack event is checked against the session and the window
-// of outstanding packets, and every packet it acknowledges is then read back
-// from the in-flight table in order. Each packet releases its lines and
-// adds its lines of each region to that region's acknowledged count. A NAK
-// then asks the scheduler to replay from the packet it names.
+// Retire unit. Ack events are checked against the session and the window
+// of unacknowledged packets, two cycles per event, and an accepted event
+// moves the acknowledged end forward at once. A walker behind it reads each
+// acknowledged packet's in-flight entry in order, releases its lines and
+// adds them to the acknowledged count of their regions. A NAK waits until
+// the walk has reached the packet it names and then asks for the replay.
 module retire
   import lre_pkg::*;
 #(
@@ -31,6 +32,7 @@ module retire
   /* verilator lint_on UNUSEDSIGNAL */
 
   // results
+  output logic [SEQ_W-1:0]                      ack_end,
   output logic [SEQ_W-1:0]                      pkt_base,
   output logic [POINTER_W-1:0]                  release_ptr,
   output logic [N_REGIONS-1:0][2:0]             acked_add,
@@ -38,92 +40,71 @@ module retire
   output logic [SEQ_W-1:0]                      replay_from
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    CHECK,
-    DECIDE,
-    WALK
-  } state_t;
-
-  state_t           state_q;
-  ack_event_t       event_q;
-  logic [SEQ_W-1:0] end_q;
-  logic [SEQ_W-1:0] issue_q;
-  logic             nak_q;
-  logic             accept_q;
-  logic             hold_valid_q;
-  logic [SEQ_W-1:0] hold_q;
-
-  assign event_ready = state_q == IDLE;
-
-  // Session and window check
-  // NAK(n) acknowledges up to n - 1. A NAK repeated while the replay it
-  // started is still outstanding is dropped. The base does not move while
-  // an event is checked, and the window end is taken a cycle late, which
-  // can only miss a packet too new to be acknowledged.
+  // Event stage
+  // An event is taken when the stage is empty and no NAK waits for the walk.
+  // Its offset from the acknowledged end is formed at the pop, and the window
+  // end a cycle late, which can only miss a packet too new to be
+  // acknowledged. A NAK repeated while the replay it started is still
+  // outstanding is dropped.
   ack_event_t       event_in;
+  ack_event_t       event_q;
+  logic             event_valid_q;
   logic [SEQ_W-1:0] offset_q;
   logic [SEQ_W-1:0] span_q;
-  logic             session_match;
-  logic             in_window;
+  logic             nak_pending_q;
+  logic [SEQ_W-1:0] nak_q;
+  logic             hold_valid_q;
+  logic [SEQ_W-1:0] hold_q;
   logic             repeated;
   logic             accept;
-  logic [SEQ_W-1:0] event_end;
+  logic             nak_reached;
 
   assign event_in = event_data;
+  assign event_ready = ~event_valid_q & ~nak_pending_q;
 
   always_ff @(posedge clk) begin
     if (event_valid && event_ready) begin
       event_q <= event_in;
-      offset_q <= event_in.n - pkt_base;
+      offset_q <= event_in.n - ack_end;
     end
-    span_q <= pkt_next - pkt_base;
+    span_q <= pkt_next - ack_end;
   end
 
-  assign session_match = event_q.session == session;
-  assign in_window = offset_q < span_q;
   assign repeated = event_q.nak & hold_valid_q & (event_q.n == hold_q);
-  assign accept = session_match & in_window & ~repeated;
-  assign event_end = event_q.nak ? event_q.n : event_q.n + 1'b1;
+  assign accept = event_valid_q & (event_q.session == session) & (offset_q < span_q) & ~repeated;
+
+  // NAK(n) acknowledges up to n - 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid_q <= 1'b0;
+      ack_end <= '0;
+      nak_pending_q <= 1'b0;
+    end else begin
+      event_valid_q <= event_valid & event_ready;
+      if (accept) begin
+        ack_end <= event_q.nak ? event_q.n : event_q.n + 1'b1;
+        nak_pending_q <= event_q.nak;
+      end else if (nak_reached) begin
+        nak_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && event_q.nak) begin
+      nak_q <= event_q.n;
+    end
+  end
 
   // Walk over the acknowledged packets
-  logic walk_done;
+  logic [SEQ_W-1:0] issue_q;
 
-  assign read_valid = state_q == WALK && issue_q != end_q;
+  assign read_valid = issue_q != ack_end;
   assign read_index = issue_q[SLOT_W-1:0];
-  assign walk_done = state_q == WALK && pkt_base == end_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q <= IDLE;
-    end else begin
-      case (state_q)
-        IDLE: begin
-          if (event_valid) begin
-            state_q <= CHECK;
-          end
-        end
-        CHECK: begin
-          state_q <= DECIDE;
-        end
-        DECIDE: begin
-          state_q <= accept_q ? WALK : IDLE;
-        end
-        default: begin
-          if (walk_done) begin
-            state_q <= IDLE;
-          end
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state_q == CHECK) begin
-      accept_q <= accept;
-      end_q <= event_end;
-      nak_q <= event_q.nak;
-      issue_q <= pkt_base;
+      issue_q <= '0;
     end else if (read_valid && read_grant) begin
       issue_q <= issue_q + 1'b1;
     end
@@ -158,13 +139,16 @@ module retire
   end
 
   // Replay request and NAK hold
+  // The replay is asked for once every packet before the NAK's is walked.
+  assign nak_reached = nak_pending_q & (pkt_base == nak_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_valid <= 1'b0;
       hold_valid_q <= 1'b0;
     end else begin
-      replay_valid <= walk_done & nak_q;
-      if (walk_done && nak_q) begin
+      replay_valid <= nak_reached;
+      if (nak_reached) begin
         hold_valid_q <= 1'b1;
       end else if (timeout_replay || (data_valid && pkt_base == hold_q)) begin
         hold_valid_q <= 1'b0;
@@ -173,15 +157,15 @@ module retire
   end
 
   always_ff @(posedge clk) begin
-    if (walk_done && nak_q) begin
-      hold_q <= end_q;
+    if (nak_reached) begin
+      hold_q <= nak_q;
     end
   end
 
   assign replay_from = hold_q;
 
   // Packets retire in order and their lines are contiguous
-  assert property (@(posedge clk) disable iff (!rst_n) data_valid |-> state_q == WALK);
+  assert property (@(posedge clk) disable iff (!rst_n) data_valid |-> pkt_base != ack_end);
 
   assert property (@(posedge clk) disable iff (!rst_n) data_valid |-> inflight_data.pkt_seq == pkt_base);
 

@@ -39,6 +39,7 @@ module scheduler
   input  logic                                  tx_full,
 
   // retire side
+  input  logic [SEQ_W-1:0]                      ack_end,
   input  logic [SEQ_W-1:0]                      pkt_base,
   input  logic [POINTER_W-1:0]                  release_ptr,
   output logic [SEQ_W-1:0]                      pkt_next,
@@ -131,14 +132,14 @@ module scheduler
   logic                 outstanding;
   logic                 outstanding_q;
   logic [SEQ_W-1:0]     span;
-  logic [SEQ_W-1:0]     base_next;
+  logic [SEQ_W-1:0]     open_span;
   logic                 replay_done;
   logic                 tags_busy;
 
   assign net_up = net_rst_in_core;
-  assign outstanding = pkt_next != pkt_base;
+  assign outstanding = pkt_next != ack_end;
   assign span = pkt_next - pkt_base;
-  assign base_next = pkt_base + {15'd0, retire_data_valid};
+  assign open_span = pkt_next - ack_end;
   assign replay_done = cursor_q == pkt_next;
   assign tags_busy = |tag_valid_q;
 
@@ -152,7 +153,11 @@ module scheduler
 
   assign unsent = written_ptr - send_ptr_q;
   assign new_count = (unsent >= 9'd4) ? 3'd4 : unsent[2:0];
-  assign waiting_lines = (unsent < 9'd4) & (({1'b0, unsent[1:0]} + {1'b0, lines_pending}) > 3'd3);
+  // A short packet also waits while eight or more entries are queued for
+  // the stream. Its header and trailer would cost a full packet's share of
+  // the stream, and lines arriving meanwhile can still fill it.
+  assign waiting_lines = (unsent < 9'd4)
+                         & ((({1'b0, unsent[1:0]} + {1'b0, lines_pending}) > 3'd3) | (crossing_used >= 5'd8));
   assign crossing_used = {1'b0, tx_level} + {1'b0, reserved_q};
   assign has_room = crossing_used < 5'(TX_ENTRIES);
   assign new_ready = (unsent != 9'd0) & ~waiting_lines & has_room;
@@ -251,7 +256,7 @@ module scheduler
   assign new_step = idle && !replay_pending_q && !(check_due_q && outstanding_q) && new_ready;
 
   assign entry = inflight_data;
-  assign entry_stale = (entry_seq_q - pkt_base) >= span;
+  assign entry_stale = (entry_seq_q - ack_end) >= open_span;
   assign bump = bump_q && entry_seq_q == target_q;
   assign retry_next = {1'b0, entry.retry} + {4'd0, bump};
   assign retry_over = bump && retry_next > {1'b0, retry_limit};
@@ -259,7 +264,7 @@ module scheduler
   assign request_in = replay_valid | net_returned;
   assign timeout_step = entry_back && entry_timeout_q && !entry_stale && timed_out && !restart_q && !request_in;
   assign replay_setup = entry_back && !entry_timeout_q && !entry_stale && !restart_q && !request_in;
-  assign cur_stale = (cur_seq_q - pkt_base) >= span;
+  assign cur_stale = (cur_seq_q - ack_end) >= open_span;
   assign ready_go = state_q == READY && !restart_q && !request_in && !cur_stale && net_up;
   assign entry_first = release_ptr + {1'b0, entry.first - release_ptr[SLOT_W-1:0]};
 
@@ -326,10 +331,13 @@ module scheduler
   end
 
   // Current packet
+  // A replay entry is loaded whenever it returns, and the state machine
+  // drops it when it turns out stale, which keeps the staleness compare off
+  // the load enable.
   always_ff @(posedge clk) begin
     if (entry_step) begin
       entry_timeout_q <= check_step;
-      entry_seq_q <= replay_step ? cursor_q : pkt_base;
+      entry_seq_q <= replay_step ? cursor_q : ack_end;
     end
     if (new_step) begin
       cur_seq_q <= pkt_assign_q;
@@ -337,7 +345,7 @@ module scheduler
       cur_count_q <= new_count;
       cur_replay_q <= 1'b0;
       cur_retry_q <= '0;
-    end else if (replay_setup && !retry_over) begin
+    end else if (entry_back && !entry_timeout_q) begin
       cur_seq_q <= entry_seq_q;
       cur_first_q <= entry_first;
       cur_count_q <= entry.count;
@@ -392,15 +400,19 @@ module scheduler
     end
   end
 
-  // The retire unit moves the base by one packet per entry it reads back, so
-  // a cursor that sits on the base moves with it and never falls behind.
+  // The retire unit moves the walked base by one packet per entry it reads
+  // back, so a cursor that sits on it moves with it and never falls behind.
+  // A cursor on a packet acknowledged but not yet walked reads a stale entry
+  // and tries again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cursor_q <= '0;
     end else if (replay_valid) begin
       cursor_q <= replay_from;
-    end else if (timeout_step || net_returned) begin
-      cursor_q <= base_next;
+    end else if (timeout_step) begin
+      cursor_q <= entry_seq_q;
+    end else if (net_returned) begin
+      cursor_q <= ack_end;
     end else if (replay_setup && !retry_over) begin
       cursor_q <= entry_seq_q + 1'b1;
     end else if (retire_data_valid && cursor_q == pkt_base) begin
@@ -412,7 +424,7 @@ module scheduler
     if (replay_valid) begin
       target_q <= replay_from;
     end else if (timeout_step) begin
-      target_q <= pkt_base;
+      target_q <= entry_seq_q;
     end
   end
 

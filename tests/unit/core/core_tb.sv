@@ -153,6 +153,7 @@ module core_tb;
   tx_entry_t        tx_wr_entry;
   logic [3:0]       tx_level;
   logic             tx_full;
+  logic [SEQ_W-1:0] ack_end;
   logic [SEQ_W-1:0] pkt_base;
   logic [SEQ_W-1:0] pkt_next;
   logic             replay_valid;
@@ -175,7 +176,7 @@ module core_tb;
     .written_ptr, .lines_pending, .capture_valid, .port_free, .read_valid, .read_slot,
     .hold_valid, .hold_ptr, .line_valid, .line_data, .line_desc, .port_release,
     .tx_wr_valid, .tx_wr_entry, .tx_level, .tx_full,
-    .pkt_base, .release_ptr, .pkt_next, .replay_valid, .replay_from, .timeout_replay,
+    .ack_end, .pkt_base, .release_ptr, .pkt_next, .replay_valid, .replay_from, .timeout_replay,
     .retire_read_valid, .retire_read_index, .retire_read_grant, .retire_data_valid, .inflight_data,
     .inflight_ce, .inflight_we, .inflight_addr, .inflight_wdata, .inflight_rdata
   );
@@ -190,7 +191,7 @@ module core_tb;
     .event_valid, .event_data, .event_ready, .session, .pkt_next, .timeout_replay,
     .read_valid (retire_read_valid), .read_index (retire_read_index), .read_grant (retire_read_grant),
     .data_valid (retire_data_valid), .inflight_data,
-    .pkt_base, .release_ptr, .acked_add, .replay_valid, .replay_from
+    .ack_end, .pkt_base, .release_ptr, .acked_add, .replay_valid, .replay_from
   );
 
   logic [3:0]       rd_count;
@@ -724,7 +725,7 @@ module core_tb;
         net_rst_n = 1'b0;
         acks.delete();
         repeat (10) @(negedge clk_net);
-        first_replay_seq = int'(pkt_base);
+        first_replay_seq = int'(ack_end);
         expect_replay_first = 1'b1;
         net_rst_n = 1'b1;
       end
