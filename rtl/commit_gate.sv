@@ -29,7 +29,7 @@ module commit_gate
 
   localparam int ENTRIES = COMMIT_ENTRIES;
 
-  logic [ENTRIES-1:0][REGION_W-1:0] region_q;
+  logic [ENTRIES-1:0][N_REGIONS-1:0] select_q;
   logic [ENTRIES-1:0][WORD_W-1:0]   word_q;
   logic [ENTRIES-1:0][SEQ_W-1:0]    need_q;
   logic [ENTRIES-1:0]               reached_q;
@@ -41,6 +41,8 @@ module commit_gate
   assign cm_valid = out_valid_q & rst_n;
 
   // Release compare
+  // Each entry keeps its region one-hot, so the select of its acknowledged
+  // count needs no decode.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
     logic [SEQ_W-1:0] region_acked;
     logic [SEQ_W-1:0] distance;
@@ -48,7 +50,7 @@ module commit_gate
     always_comb begin
       region_acked = '0;
       for (int r = 0; r < N_REGIONS; r++) begin
-        region_acked = region_acked | (acked[r] & {SEQ_W{region_q[i] == REGION_W'(r)}});
+        region_acked = region_acked | (acked[r] & {SEQ_W{select_q[i][r]}});
       end
     end
 
@@ -67,8 +69,9 @@ module commit_gate
   // and the head pointer wait for the compare. The output is refilled one
   // cycle after a handshake, which keeps cm_ready off the wide load enable
   // (it arrives 360 ps into the cycle).
-  logic [REGION_W-1:0] head_region;
-  logic [WORD_W-1:0]   head_word;
+  logic [N_REGIONS-1:0] head_select;
+  logic [REGION_W-1:0]  head_region;
+  logic [WORD_W-1:0]    head_word;
 
   assign queued = commit_used - {4'd0, out_valid_q};
   assign head_ready = (queued != 5'd0) & |(reached_now & head_q);
@@ -76,11 +79,15 @@ module commit_gate
   assign load = head_ready & ~out_valid_q;
 
   always_comb begin
-    head_region = '0;
+    head_select = '0;
     head_word = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      head_region = head_region | (region_q[i] & {REGION_W{head_q[i]}});
+      head_select = head_select | (select_q[i] & {N_REGIONS{head_q[i]}});
       head_word = head_word | (word_q[i] & {WORD_W{head_q[i]}});
+    end
+    head_region = '0;
+    for (int r = 0; r < N_REGIONS; r++) begin
+      head_region = head_region | (REGION_W'(r) & {REGION_W{head_select[r]}});
     end
   end
 
@@ -130,7 +137,7 @@ module commit_gate
 
     always_ff @(posedge clk) begin
       if (written) begin
-        region_q[i] <= push_region;
+        select_q[i] <= N_REGIONS'(1) << push_region;
         word_q[i] <= push_word;
         need_q[i] <= push_need;
       end

@@ -65,8 +65,28 @@ module snoop_frontend
   end
 
   // Range and commit-line compare
+  // Each 42-bit compare is formed from two 21-bit halves side by side, which
+  // keeps synthesis from building one long carry chain.
+  localparam int HALF = ADDR_W / 2;
+
   for (genvar r = 0; r < N_REGIONS; r++) begin : g_match
-    assign range_hit[r] = region_enable[r] & (port_addr_q >= region_base[r]) & (port_addr_q < region_limit[r]);
+    logic high_equal_base;
+    logic high_above_base;
+    logic low_at_base;
+    logic high_equal_limit;
+    logic high_below_limit;
+    logic low_below_limit;
+
+    assign high_equal_base = port_addr_q[ADDR_W-1:HALF] == region_base[r][ADDR_W-1:HALF];
+    assign high_above_base = port_addr_q[ADDR_W-1:HALF] > region_base[r][ADDR_W-1:HALF];
+    assign low_at_base = port_addr_q[HALF-1:0] >= region_base[r][HALF-1:0];
+    assign high_equal_limit = port_addr_q[ADDR_W-1:HALF] == region_limit[r][ADDR_W-1:HALF];
+    assign high_below_limit = port_addr_q[ADDR_W-1:HALF] < region_limit[r][ADDR_W-1:HALF];
+    assign low_below_limit = port_addr_q[HALF-1:0] < region_limit[r][HALF-1:0];
+
+    assign range_hit[r] = region_enable[r]
+                          & (high_above_base | (high_equal_base & low_at_base))
+                          & (high_below_limit | (high_equal_limit & low_below_limit));
     assign commit_hit[r] = region_enable[r] & (port_addr_q == commit_line[r]);
   end
 
