@@ -1,0 +1,22 @@
+# Murphi models of the replication protocol and the core pipeline
+
+MODELS := replication
+
+.PHONY: model model-mutants
+
+model:
+	@status=0; \
+	for name in $(MODELS); do \
+	  sh models/run_model.sh $$name || status=1; \
+	done; \
+	exit $$status
+
+# Each mutant breaks one rule of the design and must be caught.
+model-mutants:
+	@status=0; \
+	grep -v '^#' models/mutants.txt | { \
+	  while IFS='	' read -r name expected mutation; do \
+	    sh models/run_model.sh $$name "$$mutation" "$$expected" || status=1; \
+	  done; \
+	  exit $$status; \
+	}
