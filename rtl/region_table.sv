@@ -377,9 +377,10 @@ module region_table
       end
     end
 
-    // Counts restart when the region is enabled
+    // Counts survive a disable and a new enable, so that lines and commits
+    // held from an earlier enable still wait for the right acknowledgements
     always_ff @(posedge clk) begin
-      if (!rst_n || restart) begin
+      if (!rst_n) begin
         next_seq[r] <= '0;
         acked[r] <= '0;
       end else begin
