@@ -3,7 +3,7 @@
 TOP       := lre
 FLOW_DIR  ?= build/flow
 THREADS   ?= 4
-N_REGIONS ?= 8
+N_REGIONS ?= 4
 
 LOG_DIR   := $(FLOW_DIR)/logs
 HASH_DIR  := $(FLOW_DIR)/hash

@@ -2,7 +2,7 @@
 module lre
   import lre_pkg::*;
 #(
-  parameter int N_REGIONS = 8
+  parameter int N_REGIONS = 4
 ) (
   // clocks
   input  logic         clk_core,
