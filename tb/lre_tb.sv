@@ -1,0 +1,2479 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of lre
+module lre_tb;
+  import lre_model_pkg::*;
+
+  localparam real NET_PERIOD  = 1.28;
+  localparam real CFG_PERIOD  = 10.0;
+  localparam real SCAN_PERIOD = 10.0;
+
+  localparam int ITEM_IDLE     = -1;
+  localparam int ITEM_SINGLE   = -2;
+  localparam int ITEM_WITHDRAW = -3;
+
+  localparam int FORM_GOOD       = 0;
+  localparam int FORM_BAD_CRC    = 1;
+  localparam int FORM_KEEP0      = 2;
+  localparam int FORM_ONE_BEAT   = 3;
+  localparam int FORM_THREE_BEAT = 4;
+  localparam int FORM_KEEP1      = 5;
+
+  localparam logic [41:0] NOISE_BASE = 42'h3F0_0000_0000;
+
+  string   test_name = "workload";
+  int      seed = 1;
+  real     core_period = 0.888889;
+  int      error_count = 0;
+  lre_model model;
+  bit      bench_ready = 0;
+
+  // ------------------------------------------------------------------
+  // Clocks, resets and the design
+
+  logic clk_core = 0;
+  logic clk_net = 0;
+  logic clk_cfg = 0;
+  logic scan_clk = 0;
+
+  logic rst_core_n = 0;
+  logic rst_net_n = 0;
+  logic rst_cfg_n = 0;
+
+  logic         sn_valid = 0;
+  logic         sn_ready;
+  logic [41:0]  sn_addr = '0;
+  logic [511:0] sn_data = '0;
+  logic         cm_valid;
+  logic         cm_ready = 0;
+  logic [3:0]   cm_region;
+  logic [63:0]  cm_data;
+  logic         tx_tvalid;
+  logic         tx_tready = 0;
+  logic [255:0] tx_tdata;
+  logic [31:0]  tx_tkeep;
+  logic         tx_tlast;
+  logic         rx_tvalid = 0;
+  logic         rx_tready;
+  logic [63:0]  rx_tdata = '0;
+  logic [7:0]   rx_tkeep = '0;
+  logic         rx_tlast = 0;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic [3:0]   ring_node_id = 4'h5;
+  logic [15:0]  scan_out;
+
+  initial begin : clocks
+    int core_high_ps;
+    int core_low_ps;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.888889;
+    core_high_ps = $rtoi(core_period * 1000.0 + 0.5) / 2;
+    core_low_ps = $rtoi(core_period * 1000.0 + 0.5) - core_high_ps;
+    fork
+      forever begin
+        #(real'(core_high_ps) / 1000.0) clk_core = 1;
+        #(real'(core_low_ps) / 1000.0) clk_core = 0;
+      end
+      begin
+        #0.31;
+        forever #(NET_PERIOD / 2.0) clk_net = ~clk_net;
+      end
+      begin
+        #1.7;
+        forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+      end
+      begin
+        #2.3;
+        forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+      end
+    join_none
+  end
+
+  lre dut (
+    .clk_core       (clk_core),
+    .clk_net        (clk_net),
+    .clk_cfg        (clk_cfg),
+    .scan_clk       (scan_clk),
+    .sn_valid       (sn_valid),
+    .sn_ready       (sn_ready),
+    .sn_addr        (sn_addr),
+    .sn_data        (sn_data),
+    .cm_valid       (cm_valid),
+    .cm_ready       (cm_ready),
+    .cm_region      (cm_region),
+    .cm_data        (cm_data),
+    .tx_tvalid      (tx_tvalid),
+    .tx_tready      (tx_tready),
+    .tx_tdata       (tx_tdata),
+    .tx_tkeep       (tx_tkeep),
+    .tx_tlast       (tx_tlast),
+    .rx_tvalid      (rx_tvalid),
+    .rx_tready      (rx_tready),
+    .rx_tdata       (rx_tdata),
+    .rx_tkeep       (rx_tkeep),
+    .rx_tlast       (rx_tlast),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (ring_node_id),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out),
+    .occ_capture    (1'b0),
+    .occ_core_en    (1'b0),
+    .occ_net_en     (1'b0),
+    .rst_core_n     (rst_core_n),
+    .rst_net_n      (rst_net_n),
+    .rst_cfg_n      (rst_cfg_n)
+  );
+
+  ring_master u_ring (
+    .clk       (clk_cfg),
+    .rst_n     (rst_cfg_n),
+    .node_id   (ring_node_id),
+    .in_valid  (ring_in_valid),
+    .in_data   (ring_in_data),
+    .out_valid (ring_out_valid),
+    .out_data  (ring_out_data)
+  );
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  function automatic void error(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("[%0t] BENCH ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic void info(string message);
+    $display("[%0t] %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    while (model.errors.size() > 0)
+      error(model.errors.pop_front());
+    total = error_count + u_ring.errors;
+    info($sformatf("lines %0d, commits %0d released, packets %0d new and %0d replayed, ACK/NAK accepted %0d",
+                   model.lines_captured, model.commits_released, model.packets_new,
+                   model.packets_replayed, model.acks_accepted));
+    info($sformatf("ring accesses %0d, retried %0d, BUSY %0d, longest response %0d cycles",
+                   u_ring.accesses, u_ring.retries, u_ring.busy_results, u_ring.max_response_cycles));
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Cycle counts and reset windows
+
+  int core_cycle = 0;
+  int net_cycle = 0;
+  int cfg_cycle = 0;
+  int core_since_release = 0;
+  int net_since_release = 0;
+  int cfg_since_release = 0;
+  bit checks_on = 0;
+
+  always @(posedge clk_cfg) begin
+    cfg_cycle++;
+    if (rst_cfg_n !== 1'b1)
+      cfg_since_release = 0;
+    else if (cfg_since_release < 1000000)
+      cfg_since_release++;
+
+    // no transfer while the cfg domain is in reset
+    if (checks_on && (rst_cfg_n !== 1'b1 || cfg_since_release <= 5) && ring_out_valid !== 1'b0)
+      error($sformatf("ring_out_valid is %b while the cfg domain is in reset", ring_out_valid));
+  end
+
+  // ------------------------------------------------------------------
+  // Snoop channel
+
+  logic [41:0]  item_addr [$];
+  logic [511:0] item_data [$];
+  int           item_kind [$];
+  int           queued_lines = 0;
+  bit           sn_presented = 0;
+  bit           sn_fired = 0;
+  int           snoop_accepted = 0;
+  realtime      last_accept_time = 0;
+
+  int           burst_offered [int];
+  int           burst_done [int];
+  int           burst_lines [int];
+  int           bursts_issued = 0;
+
+  bit           first_snoop_pending = 0;
+  int           first_snoop_index = -1;
+  int           ready_low_run = 0;
+  bit           ready_rule_on = 0;
+  int           ready_rule_holdoff = 0;
+  int           burst_room [int];
+
+  // Lines freed by the bench's count as it stood 200 core cycles ago. The
+  // block frees a line only after the ACK has crossed to the core, so its own
+  // count of buffered lines is never below this lagged one.
+  localparam int FREE_LAG = 200;
+  int           freed_history [256];
+
+  function automatic int lagged_lines();
+    return model.lines_captured - freed_history[(core_cycle - FREE_LAG) & 255];
+  endfunction
+
+  function automatic void restart_freed_history();
+    for (int i = 0; i < 256; i++)
+      freed_history[i] = model.lines_captured - model.lines.size();
+  endfunction
+
+  // producer settings
+  bit          producer_on = 0;
+  int          producer_regions [$];
+  int          producer_lines_left = 0;
+  int          producer_burst_min = 16;
+  int          producer_burst_max = 16;
+  int          producer_gap_min = 20;
+  int          producer_gap_max = 32;
+  int          producer_commit_every = 4;
+  int          producer_noise = 30;
+  int          producer_withdraw = 0;
+  int          producer_admit = 240;
+  bit          producer_cheap_data = 0;
+  logic [41:0] log_next [16];
+  int          region_bursts [16];
+
+  function automatic void push_item(logic [41:0] addr, logic [511:0] data, int kind);
+    item_addr.push_back(addr);
+    item_data.push_back(data);
+    item_kind.push_back(kind);
+    if (kind >= 0)
+      queued_lines++;
+  endfunction
+
+  function automatic void push_idle(int cycles);
+    for (int i = 0; i < cycles; i++)
+      push_item('0, '0, ITEM_IDLE);
+  endfunction
+
+  function automatic void pop_item();
+    if (item_kind[0] >= 0)
+      queued_lines--;
+    void'(item_addr.pop_front());
+    void'(item_data.pop_front());
+    void'(item_kind.pop_front());
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] data;
+    for (int i = 0; i < 16; i++)
+      data[32*i +: 32] = $urandom;
+    return data;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (sn_presented && item_kind.size() > 0 && (sn_fired || item_kind[0] == ITEM_WITHDRAW))
+      pop_item();
+    sn_presented = 0;
+    if (item_kind.size() > 0 && item_kind[0] == ITEM_IDLE) begin
+      pop_item();
+      sn_valid = 0;
+      sn_addr = model.base[0] + 42'($urandom_range(0, 15));
+    end else if (item_kind.size() > 0) begin
+      sn_valid = 1;
+      sn_addr = item_addr[0];
+      sn_data = item_data[0];
+      sn_presented = 1;
+      if (item_kind[0] >= 0 && !burst_offered.exists(item_kind[0])) begin
+        burst_offered[item_kind[0]] = core_cycle + 1;
+        burst_room[item_kind[0]] = BUFFER_LINES - lagged_lines();
+      end
+    end else begin
+      sn_valid = 0;
+      sn_addr = model.base[0] + 42'($urandom_range(0, 15));
+    end
+  end
+
+  always @(posedge clk_core) begin
+    int range_region;
+    int commit_region;
+
+    core_cycle++;
+    if (rst_core_n !== 1'b1)
+      core_since_release = 0;
+    else if (core_since_release < 1000000)
+      core_since_release++;
+
+    // snoop transfer
+    sn_fired = sn_valid === 1'b1 && sn_ready === 1'b1;
+    if (sn_fired) begin
+      model.snoop(sn_addr, sn_data, range_region, commit_region);
+      snoop_accepted++;
+      last_accept_time = $realtime;
+      if (item_kind.size() > 0 && item_kind[0] >= 0) begin
+        if (burst_lines.exists(item_kind[0]))
+          burst_lines[item_kind[0]]++;
+        else
+          burst_lines[item_kind[0]] = 1;
+        burst_done[item_kind[0]] = core_cycle;
+      end
+      if (first_snoop_pending) begin
+        first_snoop_pending = 0;
+        first_snoop_index = core_since_release;
+      end
+    end
+
+    // commit transfer
+    commit_monitor();
+
+    while (model.errors.size() > 0)
+      error(model.errors.pop_front());
+
+    // no transfer while the core domain is in reset
+    if (checks_on && (rst_core_n !== 1'b1 || core_since_release <= 65)) begin
+      if (sn_ready !== 1'b0)
+        error($sformatf("sn_ready is %b while the core domain is in reset", sn_ready));
+      if (cm_valid !== 1'b0)
+        error($sformatf("cm_valid is %b while the core domain is in reset", cm_valid));
+    end
+    if (checks_on && rst_core_n === 1'b1 && core_since_release > 70 && $isunknown({sn_ready, cm_valid}))
+      error("sn_ready or cm_valid unknown");
+
+    // sn_ready may drop for single cycles only, unless the buffer or the commit queue is nearly full
+    freed_history[core_cycle & 255] = model.lines_captured - model.lines.size();
+    if (ready_rule_holdoff > 0)
+      ready_rule_holdoff--;
+    if (checks_on && ready_rule_on && ready_rule_holdoff == 0 && rst_core_n === 1'b1
+        && core_since_release > 70 && sn_ready === 1'b0) begin
+      ready_low_run++;
+      if (ready_low_run == 2 && lagged_lines() <= BUFFER_LINES - 8 && model.commits.size() <= COMMIT_ENTRIES - 8)
+        error($sformatf("sn_ready low for two cycles with %0d lines (%0d counted %0d cycles late) and %0d commits held",
+                        model.lines.size(), lagged_lines(), FREE_LAG, model.commits.size()));
+    end else begin
+      ready_low_run = 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Commit channel
+
+  int   cm_mode = 0;
+  int   cm_low_percent = 50;
+  bit   cm_stalled = 0;
+  logic [3:0]  cm_region_held;
+  logic [63:0] cm_data_held;
+  int   cm_released = 0;
+  realtime cm_last_release = 0;
+
+  always @(negedge clk_core) begin
+    case (cm_mode)
+      0: cm_ready = 1;
+      1: cm_ready = $urandom_range(0, 99) >= cm_low_percent;
+      default: cm_ready = 0;
+    endcase
+  end
+
+  function automatic void commit_monitor();
+    string message;
+    if (rst_core_n !== 1'b1) begin
+      cm_stalled = 0;
+      return;
+    end
+    if (cm_stalled) begin
+      if (cm_valid !== 1'b1)
+        error("cm_valid dropped before cm_ready");
+      else if (cm_region !== cm_region_held || cm_data !== cm_data_held)
+        error("cm_region or cm_data changed while cm_ready was low");
+    end
+    if (cm_valid === 1'b1 && cm_ready === 1'b1) begin
+      message = model.commit_release(cm_region, cm_data);
+      if (message != "")
+        error(message);
+      cm_released++;
+      cm_last_release = $realtime;
+    end
+    cm_stalled = cm_valid === 1'b1 && cm_ready !== 1'b1;
+    cm_region_held = cm_region;
+    cm_data_held = cm_data;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Replica and its ACK and NAK frames
+
+  logic [15:0] replica_session = '0;
+  logic [15:0] replica_expected = '0;
+  bit          replica_synced = 0;
+  real         replica_latency_min = 100.0;
+  real         replica_latency_max = 150.0;
+  bit          replica_nak = 0;
+  bit          replica_deaf = 0;
+  bit          replica_hold = 0;
+  bit          replica_drop_armed = 0;
+  logic [15:0] replica_drop_seq = '0;
+  int          replica_drop_every = 0;
+  int          replica_corrupt_every = 0;
+  int          replica_lost = 0;
+  int          replica_naks = 0;
+  int          replica_packets = 0;
+  realtime     replica_last_due = 0;
+
+  realtime     response_due [$];
+  bit          response_nak [$];
+  logic [15:0] response_session [$];
+  logic [15:0] response_n [$];
+  int          response_form [$];
+  bit          response_force [$];
+
+  function automatic void respond(bit nak, logic [15:0] n);
+    realtime due;
+    int form;
+    if (replica_deaf)
+      return;
+    due = $realtime + replica_latency_min
+          + (replica_latency_max - replica_latency_min) * real'($urandom_range(0, 1000)) / 1000.0;
+    if (due < replica_last_due)
+      due = replica_last_due;
+    replica_last_due = due;
+    form = FORM_GOOD;
+    if (replica_corrupt_every > 0 && $urandom_range(1, replica_corrupt_every) == 1)
+      form = FORM_BAD_CRC;
+    response_due.push_back(due);
+    response_nak.push_back(nak);
+    response_session.push_back(replica_session);
+    response_n.push_back(n);
+    response_form.push_back(form);
+    response_force.push_back(0);
+  endfunction
+
+  // A frame that goes out now, ahead of held responses
+  function automatic void inject(bit nak, logic [15:0] session, logic [15:0] n, int form);
+    response_due.push_front(0);
+    response_nak.push_front(nak);
+    response_session.push_front(session);
+    response_n.push_front(n);
+    response_form.push_front(form);
+    response_force.push_front(1);
+  endfunction
+
+  function automatic void replica_receive(packet_rec packet);
+    if (!replica_synced || packet.session != replica_session) begin
+      replica_session = packet.session;
+      replica_expected = packet.seq;
+      replica_synced = 1;
+    end
+    replica_packets++;
+    if (replica_drop_armed && packet.seq == replica_drop_seq) begin
+      replica_drop_armed = 0;
+      replica_lost++;
+      return;
+    end
+    if (replica_drop_every > 0 && packet.seq == replica_expected
+        && $urandom_range(1, replica_drop_every) == 1) begin
+      replica_lost++;
+      return;
+    end
+    if (packet.seq == replica_expected) begin
+      replica_expected++;
+      respond(0, packet.seq);
+    end else if (16'(packet.seq - replica_expected) < 16'h8000) begin
+      if (replica_nak) begin
+        replica_naks++;
+        respond(1, replica_expected);
+      end
+    end else begin
+      respond(0, 16'(replica_expected - 1));
+    end
+  endfunction
+
+  logic [63:0] rx_beat_data [$];
+  logic [7:0]  rx_beat_keep [$];
+  bit          rx_beat_last [$];
+  bit          rx_frame_nak = 0;
+  logic [15:0] rx_frame_session = '0;
+  logic [15:0] rx_frame_n = '0;
+  bit          rx_frame_good = 0;
+  bit          rx_frame_broken = 0;
+  bit          rx_frame_started = 0;
+  bit          rx_fired = 0;
+  int          rx_frames_sent = 0;
+  int          rx_frames_accepted = 0;
+  bit          first_rx_pending = 0;
+  int          first_rx_index = -1;
+
+  function automatic void load_response();
+    logic [63:0] beat0;
+    logic [31:0] crc;
+    int form;
+    beat0 = {31'd0, response_nak[0], response_n[0], response_session[0]};
+    crc = crc32_ack(beat0);
+    form = response_form[0];
+    rx_frame_nak = response_nak[0];
+    rx_frame_session = response_session[0];
+    rx_frame_n = response_n[0];
+    rx_frame_good = form == FORM_GOOD;
+    rx_frame_started = 0;
+    void'(response_due.pop_front());
+    void'(response_nak.pop_front());
+    void'(response_session.pop_front());
+    void'(response_n.pop_front());
+    void'(response_form.pop_front());
+    void'(response_force.pop_front());
+
+    if (form == FORM_BAD_CRC)
+      crc = crc ^ 32'h0000_0100;
+    rx_beat_data.push_back(beat0);
+    rx_beat_keep.push_back(form == FORM_KEEP0 ? 8'h0F : 8'hFF);
+    rx_beat_last.push_back(form == FORM_ONE_BEAT);
+    if (form == FORM_ONE_BEAT)
+      return;
+    if (form == FORM_THREE_BEAT) begin
+      rx_beat_data.push_back({32'd0, crc});
+      rx_beat_keep.push_back(8'hFF);
+      rx_beat_last.push_back(0);
+    end
+    rx_beat_data.push_back({32'd0, crc});
+    rx_beat_keep.push_back(form == FORM_KEEP1 ? 8'hFF : 8'h0F);
+    rx_beat_last.push_back(1);
+  endfunction
+
+  always @(negedge clk_net) begin
+    if (rx_tvalid === 1'b1 && rx_fired) begin
+      void'(rx_beat_data.pop_front());
+      void'(rx_beat_keep.pop_front());
+      void'(rx_beat_last.pop_front());
+    end
+    if (rx_beat_data.size() == 0 && response_due.size() > 0
+        && (response_force[0] || !replica_hold) && response_due[0] <= $realtime)
+      load_response();
+    if (rx_beat_data.size() > 0) begin
+      rx_tvalid = 1;
+      rx_tdata = rx_beat_data[0];
+      rx_tkeep = rx_beat_keep[0];
+      rx_tlast = rx_beat_last[0];
+    end else begin
+      rx_tvalid = 0;
+      rx_tdata = {$urandom, $urandom};
+      rx_tkeep = 8'($urandom);
+      rx_tlast = 1'($urandom);
+    end
+  end
+
+  always @(posedge clk_net) begin
+    rx_fired = rx_tvalid === 1'b1 && rx_tready === 1'b1;
+    if (rst_net_n !== 1'b1 && rx_frame_started)
+      rx_frame_broken = 1;
+    if (rx_fired) begin
+      if (!rx_frame_started) begin
+        rx_frame_started = 1;
+        rx_frame_broken = 0;
+        if (first_rx_pending) begin
+          first_rx_pending = 0;
+          first_rx_index = net_since_release;
+        end
+      end
+      if (rx_beat_data.size() == 1) begin
+        rx_frames_sent++;
+        if (rx_frame_good && !rx_frame_broken
+            && model.ack_event(rx_frame_nak, rx_frame_session, rx_frame_n))
+          rx_frames_accepted++;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // MAC TX
+
+  int       tx_ready_mode = 0;
+  int       tx_low_percent = 20;
+  logic [255:0] frame_data [$];
+  logic [31:0]  frame_keep [$];
+  bit       tx_in_frame = 0;
+  bit       tx_stalled = 0;
+  logic [255:0] tx_data_held;
+  logic [31:0]  tx_keep_held;
+  logic     tx_last_held;
+  bit       tx_frame_flush = 0;
+  bit       tx_flush_armed = 0;
+  int       tx_flush_until = 0;
+  int       tx_close_count = 0;
+  int       frames_flushed = 0;
+  int       frames_inverted = 0;
+
+  int       packet_start_cycle = 0;
+  realtime  packet_start_time = 0;
+  int       packet_cycle [$];
+  int       packet_lines [$];
+  realtime  packet_time [$];
+  realtime  last_header_time [int];
+  int       frames_seen = 0;
+  bit       scheduler_stopped = 0;
+  bit       first_tx_pending = 0;
+  bit       first_tx_replay = 0;
+  logic [15:0] first_tx_seq;
+  bit       timeout_check_on = 0;
+  int       timeout_units = 32;
+  int       replay_gap_min = 1 << 30;
+  int       replay_gap_max = 0;
+
+  always @(negedge clk_net) begin
+    case (tx_ready_mode)
+      0: tx_tready = 1;
+      1: tx_tready = tx_tready ? $urandom_range(0, 99) >= tx_low_percent : $urandom_range(0, 99) < 50;
+      default: tx_tready = 0;
+    endcase
+  end
+
+  function automatic void tx_frame_done();
+    int beats;
+    logic [255:0] header;
+    logic [255:0] trailer;
+    logic [31:0] crc;
+    packet_rec packet;
+    string message;
+    int count;
+
+    beats = frame_data.size();
+    header = frame_data[0];
+    trailer = frame_data[beats - 1];
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < beats - 1; i++)
+      crc = crc32_word(crc, frame_data[i], 32);
+    crc = ~crc;
+    frames_seen++;
+
+    for (int i = 0; i < beats - 1; i++)
+      if (frame_keep[i] !== 32'hFFFF_FFFF)
+        error($sformatf("tx_tkeep 0x%h on beat %0d of a packet", frame_keep[i], i));
+    if (frame_keep[beats - 1] !== 32'h0000_000F)
+      error($sformatf("tx_tkeep 0x%h on the trailer beat", frame_keep[beats - 1]));
+    if (trailer[255:32] !== '0)
+      error("trailer beat carries data above the CRC");
+
+    // packet met by a core reset
+    if (tx_frame_flush) begin
+      frames_flushed++;
+      if (trailer[31:0] === ~crc)
+        frames_inverted++;
+      else if (trailer[31:0] !== crc || tx_close_count > 3)
+        error($sformatf("packet cut by a core reset ends with CRC 0x%h, inverse of the CRC is 0x%h",
+                        trailer[31:0], ~crc));
+      tx_frame_flush = 0;
+      return;
+    end
+
+    if (trailer[31:0] !== crc) begin
+      error($sformatf("packet CRC 0x%h, computed 0x%h (%0d beats)", trailer[31:0], crc, beats));
+      return;
+    end
+    if (scheduler_stopped)
+      error("packet sent after the scheduler stopped");
+
+    packet = new;
+    packet.session = header[15:0];
+    packet.seq = header[31:16];
+    count = int'(header[34:32]);
+    packet.count = count;
+    packet.replay = header[39];
+    if (header[38:35] !== '0 || header[63:40] !== '0)
+      error($sformatf("header reserved bits set: byte 4 0x%h, bytes 5-7 0x%h", header[39:32], header[63:40]));
+    if (beats != 2 + 2 * count) begin
+      error($sformatf("packet %0d has %0d beats for %0d lines", packet.seq, beats, count));
+      return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [47:0] descriptor;
+      descriptor = header[64 + 48 * k +: 48];
+      if (k >= count) begin
+        if (descriptor !== '0)
+          error($sformatf("packet %0d descriptor %0d of an absent line is 0x%h", packet.seq, k, descriptor));
+        continue;
+      end
+      if (descriptor[47:46] !== '0)
+        error($sformatf("packet %0d descriptor %0d has bits 47:46 set", packet.seq, k));
+      packet.addr[k] = descriptor[41:0];
+      packet.region[k] = descriptor[45:42];
+      packet.data[k] = {frame_data[2 + 2 * k], frame_data[1 + 2 * k]};
+    end
+
+    if (first_tx_pending) begin
+      first_tx_pending = 0;
+      first_tx_replay = packet.replay;
+      first_tx_seq = packet.seq;
+    end
+
+    // replay spacing after a timeout
+    if (packet.replay && timeout_check_on && last_header_time.exists(int'(packet.seq))) begin
+      int gap;
+      gap = $rtoi((packet_start_time - last_header_time[int'(packet.seq)]) / core_period);
+      if (gap < replay_gap_min)
+        replay_gap_min = gap;
+      if (gap > replay_gap_max)
+        replay_gap_max = gap;
+      if (gap < (timeout_units - 1) * 64 - 8 || gap > (timeout_units + 2) * 64 + 16)
+        error($sformatf("replay of packet %0d follows its previous header by %0d core cycles, TIMEOUT is %0d",
+                        packet.seq, gap, timeout_units));
+    end
+    last_header_time[int'(packet.seq)] = packet_start_time;
+
+    message = model.tx_packet(packet);
+    if (message != "") begin
+      error(message);
+      return;
+    end
+    packet_cycle.push_back(packet_start_cycle);
+    packet_lines.push_back(packet.replay && packet.sends == 0 ? 0 : (packet.sends == 1 ? count : 0));
+    packet_time.push_back(packet_start_time);
+    replica_receive(packet);
+  endfunction
+
+  // net cycles with no beat while lines wait, and how many were waiting
+  int       idle_cycle [$];
+  int       idle_unsent [$];
+
+  always @(posedge clk_net) begin
+    net_cycle++;
+    if (rst_net_n !== 1'b1)
+      net_since_release = 0;
+    else if (net_since_release < 1000000)
+      net_since_release++;
+
+    // no transfer while the net domain is in reset
+    if (checks_on && (rst_net_n !== 1'b1 || net_since_release <= 1)) begin
+      if (tx_tvalid !== 1'b0)
+        error($sformatf("tx_tvalid is %b while the net domain is in reset", tx_tvalid));
+      if (rx_tready !== 1'b0)
+        error($sformatf("rx_tready is %b while the net domain is in reset", rx_tready));
+    end
+    if (checks_on && rst_net_n === 1'b1 && net_since_release >= 4 && rx_tready !== 1'b1)
+      error($sformatf("rx_tready is %b with the net domain out of reset", rx_tready));
+
+    if (rst_net_n !== 1'b1) begin
+      frame_data.delete();
+      frame_keep.delete();
+      tx_in_frame = 0;
+      tx_stalled = 0;
+      tx_frame_flush = 0;
+    end else if (checks_on) begin
+      if (tx_stalled && (tx_tvalid !== 1'b1 || tx_tdata !== tx_data_held || tx_tkeep !== tx_keep_held
+                         || tx_tlast !== tx_last_held))
+        error("TX beat changed or withdrawn while tx_tready was low");
+      if (tx_in_frame && tx_tvalid !== 1'b1)
+        error("tx_tvalid low inside a packet");
+      if (tx_tvalid === 1'b1 && $isunknown({tx_tdata, tx_tkeep, tx_tlast}))
+        error("TX beat has unknown bits");
+      if (tx_tvalid !== 1'b0 && tx_tvalid !== 1'b1 && net_since_release > 4)
+        error("tx_tvalid is unknown");
+
+      if (tx_in_frame && tx_frame_flush && tx_tready === 1'b1)
+        tx_close_count++;
+      if (tx_in_frame && tx_frame_flush && tx_close_count > 9) begin
+        error("packet not closed within 8 net cycles of a core reset");
+        tx_frame_flush = 0;
+      end
+
+      if (tx_tvalid === 1'b1 && tx_tready === 1'b1) begin
+        if (!tx_in_frame) begin
+          packet_start_cycle = net_cycle;
+          packet_start_time = $realtime;
+          tx_frame_flush = tx_flush_armed && net_cycle <= tx_flush_until;
+        end
+        frame_data.push_back(tx_tdata);
+        frame_keep.push_back(tx_tkeep);
+        tx_in_frame = 1;
+        if (tx_tlast === 1'b1) begin
+          tx_in_frame = 0;
+          tx_frame_done();
+          frame_data.delete();
+          frame_keep.delete();
+        end
+      end
+      if (!tx_in_frame && tx_tvalid !== 1'b1) begin
+        idle_cycle.push_back(net_cycle);
+        idle_unsent.push_back(model.unsent);
+      end
+      tx_stalled = tx_tvalid === 1'b1 && tx_tready !== 1'b1;
+      tx_data_held = tx_tdata;
+      tx_keep_held = tx_tkeep;
+      tx_last_held = tx_tlast;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  // Reset edges fall inside the clock period, away from the edges
+  task automatic assert_core_reset();
+    @(posedge clk_core);
+    #(core_period * 0.37);
+    rst_core_n = 0;
+    model.core_reset();
+    restart_freed_history();
+    ready_rule_holdoff = 300;
+    producer_on = 0;
+    tx_flush_armed = 1;
+    tx_flush_until = net_cycle + 6;
+    tx_close_count = 0;
+    if (tx_in_frame)
+      tx_frame_flush = 1;
+    #0.01;
+    if (sn_ready !== 1'b0 || cm_valid !== 1'b0)
+      error("sn_ready or cm_valid did not fall with rst_core_n");
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk_core);
+    #(core_period * 0.61);
+    rst_core_n = 1;
+  endtask
+
+  task automatic assert_net_reset();
+    @(posedge clk_net);
+    #(NET_PERIOD * 0.42);
+    rst_net_n = 0;
+    #0.01;
+    if (tx_tvalid !== 1'b0 || rx_tready !== 1'b0)
+      error("tx_tvalid or rx_tready did not fall with rst_net_n");
+  endtask
+
+  task automatic release_net_reset();
+    @(posedge clk_net);
+    #(NET_PERIOD * 0.55);
+    model.replay_first_allowed = 1;
+    rst_net_n = 1;
+  endtask
+
+  task automatic assert_cfg_reset();
+    @(posedge clk_cfg);
+    #(CFG_PERIOD * 0.3);
+    rst_cfg_n = 0;
+    #0.01;
+    if (ring_out_valid !== 1'b0)
+      error("ring_out_valid did not fall with rst_cfg_n");
+  endtask
+
+  task automatic release_cfg_reset();
+    @(posedge clk_cfg);
+    #(CFG_PERIOD * 0.6);
+    rst_cfg_n = 1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register access through the ring
+
+  // One process serves every register access, so the ring access is expanded
+  // once. Tasks that wait are expanded at each call, and a bench that called
+  // the access directly from every test became too large to compile.
+  localparam int ACCESS_WRITE = 0;
+  localparam int ACCESS_READ  = 1;
+  localparam int ACCESS_PEEK  = 2;
+  localparam int ACCESS_RAW_READ  = 3;
+  localparam int ACCESS_RAW_WRITE = 4;
+
+  int          access_mode [$];
+  logic [15:0] access_addr [$];
+  logic [31:0] access_data [$];
+  int          accesses_posted = 0;
+  int          accesses_done = 0;
+  logic [1:0]  access_result = '0;
+  logic [31:0] access_value = '0;
+
+  initial begin : register_server
+    int mode;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [1:0] result;
+    logic [1:0] expected_result;
+    logic [31:0] value;
+    logic [31:0] expected;
+    forever begin
+      @(posedge clk_cfg);
+      while (access_mode.size() > 0) begin
+        mode = access_mode.pop_front();
+        addr = access_addr.pop_front();
+        data = access_data.pop_front();
+        u_ring.access(mode == ACCESS_WRITE || mode == ACCESS_RAW_WRITE, addr, data, result, value);
+        if (result != 2'd3 && mode == ACCESS_WRITE) begin
+          expected_result = model.reg_write(addr, data);
+          if (result !== expected_result)
+            error($sformatf("write 0x%h to register 0x%h: result %0d, expected %0d",
+                            data, addr, result, expected_result));
+        end
+        if (result != 2'd3 && mode == ACCESS_READ) begin
+          expected_result = model.reg_read(addr, expected);
+          if (result !== expected_result || value !== expected)
+            error($sformatf("read of register 0x%h: 0x%h result %0d, expected 0x%h result %0d",
+                            addr, value, result, expected, expected_result));
+        end
+        access_result = result;
+        access_value = value;
+        accesses_done++;
+      end
+    end
+  end
+
+  task automatic post_access(input int mode, input logic [15:0] addr, input logic [31:0] data);
+    int ticket;
+    ticket = accesses_posted;
+    accesses_posted++;
+    access_mode.push_back(mode);
+    access_addr.push_back(addr);
+    access_data.push_back(data);
+    while (accesses_done <= ticket)
+      @(posedge clk_cfg);
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    post_access(ACCESS_WRITE, addr, data);
+  endtask
+
+  // A write whose result the test states, as a check of the test itself
+  task automatic reg_write_expect(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] result);
+    if (model.predict_write(addr, data) !== result)
+      error($sformatf("test expects result %0d from writing 0x%h to 0x%h, the model disagrees",
+                      result, data, addr));
+    post_access(ACCESS_WRITE, addr, data);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] value);
+    post_access(ACCESS_PEEK, addr, 32'd0);
+    value = access_value;
+  endtask
+
+  task automatic reg_check(input logic [15:0] addr);
+    post_access(ACCESS_READ, addr, 32'd0);
+  endtask
+
+  task automatic set_region(input int region, input logic [41:0] base, input logic [41:0] limit,
+                            input logic [44:0] commit);
+    reg_write(region_addr(region, FIELD_BASE_LO), base[31:0]);
+    if (model.base[region][41:32] != base[41:32])
+      reg_write(region_addr(region, FIELD_BASE_HI), {22'd0, base[41:32]});
+    reg_write(region_addr(region, FIELD_LIMIT_LO), limit[31:0]);
+    if (model.limit[region][41:32] != limit[41:32])
+      reg_write(region_addr(region, FIELD_LIMIT_HI), {22'd0, limit[41:32]});
+    reg_write(region_addr(region, FIELD_COMMIT_LO), commit[31:0]);
+    if (model.commit_word[region][44:32] != commit[44:32])
+      reg_write(region_addr(region, FIELD_COMMIT_HI), {19'd0, commit[44:32]});
+  endtask
+
+  task automatic enable_region(input int region);
+    reg_write_expect(region_addr(region, FIELD_RCTRL), 32'd1, RESULT_OK);
+  endtask
+
+  task automatic enable_engine(input logic [15:0] session);
+    reg_write({8'd0, ADDR_CTRL}, {session, 16'd1});
+  endtask
+
+  // Regions used by most runs: a low one, one above 2^32 lines, and one
+  // whose commit line lies in its own range
+  task automatic standard_regions(input int count);
+    set_region(0, 42'h000_0001_0000, 42'h000_0001_4000, {42'h000_0000_F000, 3'd3});
+    enable_region(0);
+    if (count > 1) begin
+      set_region(1, 42'h155_0000_0000, 42'h155_0000_4000, {42'h155_0000_8000, 3'd6});
+      enable_region(1);
+    end
+    if (count > 2) begin
+      set_region(2, 42'h000_0040_0000, 42'h000_0040_1000, {42'h000_0040_0800, 3'd0});
+      enable_region(2);
+    end
+    for (int r = 0; r < count; r++)
+      log_next[r] = model.base[r];
+  endtask
+
+  // ------------------------------------------------------------------
+  // Traffic
+
+  function automatic logic [511:0] line_data(logic [41:0] addr);
+    if (producer_cheap_data)
+      return {16{addr[31:0] ^ 32'h5EED_0000}};
+    return random_line();
+  endfunction
+
+  function automatic logic [41:0] advance_log(int region);
+    logic [41:0] addr;
+    addr = log_next[region];
+    log_next[region] = addr + 1;
+    if (log_next[region] >= model.limit[region])
+      log_next[region] = model.base[region];
+    return addr;
+  endfunction
+
+  function automatic void push_lines(int region, int count, int burst);
+    for (int i = 0; i < count; i++) begin
+      logic [41:0] addr;
+      addr = advance_log(region);
+      push_item(addr, line_data(addr), burst);
+    end
+  endfunction
+
+  function automatic void push_commit(int region);
+    push_item(model.commit_word[region][44:3], random_line(), ITEM_SINGLE);
+  endfunction
+
+  function automatic void push_noise();
+    push_item(NOISE_BASE | 42'($urandom), random_line(), ITEM_SINGLE);
+  endfunction
+
+  task automatic producer();
+    forever begin
+      int region;
+      int count;
+      @(posedge clk_core);
+      if (!producer_on || producer_lines_left <= 0 || producer_regions.size() == 0)
+        continue;
+      if (item_kind.size() > 2)
+        continue;
+      if (model.lines.size() + queued_lines + producer_burst_max > producer_admit)
+        continue;
+
+      region = producer_regions[$urandom_range(0, producer_regions.size() - 1)];
+      count = $urandom_range(producer_burst_min, producer_burst_max);
+      if (count > producer_lines_left)
+        count = producer_lines_left;
+      push_lines(region, count, bursts_issued);
+      bursts_issued++;
+      producer_lines_left -= count;
+      region_bursts[region]++;
+      if (producer_commit_every > 0 && region_bursts[region] % producer_commit_every == 0)
+        push_commit(region);
+      if ($urandom_range(0, 99) < producer_noise)
+        push_noise();
+      if ($urandom_range(0, 99) < producer_withdraw)
+        push_item(log_next[region], random_line(), ITEM_WITHDRAW);
+      push_idle($urandom_range(producer_gap_min, producer_gap_max));
+    end
+  endtask
+
+  task automatic run_traffic(input int lines);
+    producer_lines_left = lines;
+    producer_on = 1;
+    wait (producer_lines_left == 0);
+    wait (item_kind.size() == 0);
+    producer_on = 0;
+  endtask
+
+  task automatic wait_ns(input real ns);
+    #(ns);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_cfg(input int cycles);
+    repeat (cycles) @(posedge clk_cfg);
+  endtask
+
+  task automatic wait_snoop_idle();
+    wait (item_kind.size() == 0);
+    wait_core(8);
+  endtask
+
+  // Wait until every line is acknowledged and every commit released
+  task automatic drain(input real limit_ns);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    while (item_kind.size() > 0 || !model.idle() || response_due.size() > 0 || rx_beat_data.size() > 0) begin
+      @(posedge clk_core);
+      if ($realtime > give_up) begin
+        error($sformatf("not drained after %0.0f ns: %0d lines buffered (%0d unsent), %0d commits held, packets %0d to %0d unacknowledged",
+                        limit_ns, model.lines.size(), model.unsent, model.commits.size(),
+                        model.base_packet, model.next_packet));
+        return;
+      end
+    end
+    wait_ns(200);
+  endtask
+
+  task automatic check_quiet_registers();
+    reg_check({8'd0, ADDR_LEVEL});
+    reg_check({8'd0, ADDR_STATUS});
+    reg_check({8'd0, ADDR_CTRL});
+    for (int r = 0; r < model.n_regions; r++)
+      if (model.region_on[r] || model.next_seq[r] != 0)
+        reg_check(region_addr(r, FIELD_RSTAT));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Figures
+
+  function automatic real tx_figure(int first, int last);
+    int lines;
+    lines = 0;
+    if (last <= first || last >= packet_cycle.size())
+      return 0.0;
+    for (int i = first; i < last; i++)
+      lines += packet_lines[i];
+    return 10.0 * real'(lines) / real'(packet_cycle[last] - packet_cycle[first]);
+  endfunction
+
+  // Idle beats and short packets in a window, with the lines that were waiting
+  function automatic void report_idle(int from_cycle, int to_cycle, int first_packet, int last_packet);
+    int idle;
+    int idle_waiting;
+    int short_packets;
+    int histogram [5];
+    idle = 0;
+    idle_waiting = 0;
+    short_packets = 0;
+    for (int i = 0; i < 5; i++)
+      histogram[i] = 0;
+    foreach (idle_cycle[i]) begin
+      if (idle_cycle[i] < from_cycle || idle_cycle[i] >= to_cycle)
+        continue;
+      idle++;
+      if (idle_unsent[i] >= 24)
+        idle_waiting++;
+    end
+    for (int i = first_packet; i < last_packet; i++) begin
+      histogram[packet_lines[i]]++;
+      if (packet_lines[i] < 4)
+        short_packets++;
+    end
+    info($sformatf("window: %0d idle net cycles, %0d of them with 24 or more captured lines unsent; packets of 0 to 4 lines: %0d %0d %0d %0d %0d",
+                   idle, idle_waiting, histogram[0], histogram[1], histogram[2], histogram[3], histogram[4]));
+  endfunction
+
+  // Bursts offered with fewer free slots than their lines plus 8 may meet flow
+  // control, and are left out.
+  int bursts_counted = 0;
+
+  function automatic real capture_figure(int first, int last);
+    int lines;
+    int cycles;
+    lines = 0;
+    cycles = 0;
+    bursts_counted = 0;
+    for (int b = first; b < last; b++) begin
+      if (!burst_done.exists(b) || !burst_offered.exists(b) || burst_room[b] < burst_lines[b] + 8)
+        continue;
+      bursts_counted++;
+      lines += burst_lines[b];
+      cycles += burst_done[b] - burst_offered[b] + 1;
+    end
+    return cycles == 0 ? 0.0 : real'(lines) / real'(cycles);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Start of every run
+
+  // The bench's own encoders against the worked examples of the interface specification
+  task automatic self_test();
+    logic [255:0] header;
+    logic [31:0] crc;
+    string digits;
+    digits = "123456789";
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 9; i++)
+      crc = crc32_byte(crc, digits[i]);
+    if (~crc !== 32'hCBF4_3926)
+      error($sformatf("bench CRC of \"123456789\" is 0x%h", ~crc));
+
+    header = '0;
+    header[63:0] = {24'd0, 8'h01, 16'd7, 16'h1234};
+    header[64 +: 48] = {2'b00, 4'd3, 42'h12_3456};
+    crc = crc32_word(32'hFFFF_FFFF, header, 32);
+    for (int i = 0; i < 64; i++)
+      crc = crc32_byte(crc, 8'(i));
+    if (~crc !== 32'h4771_EDE6)
+      error($sformatf("bench CRC of the one-line example packet is 0x%h", ~crc));
+    if (crc32_ack(64'h0000_0000_0005_1234) !== 32'hC429_9EBA)
+      error("bench CRC of the ACK(5) example is wrong");
+  endtask
+
+  task automatic start_bench();
+    logic [31:0] id;
+    self_test();
+    rst_core_n = 0;
+    rst_net_n = 0;
+    rst_cfg_n = 0;
+    tx_tready = 1;
+    wait_ns(40);
+    checks_on = 1;
+    u_ring.checks_on = 1;
+    release_cfg_reset();
+    release_net_reset();
+    model.replay_first_allowed = 0;
+    release_core_reset();
+    while (core_since_release < 70)
+      @(posedge clk_core);
+    wait_cfg(2);
+
+    reg_read({8'd0, ADDR_ID}, id);
+    if (id[31:8] !== 24'h4C52_01 || id[7:0] < 4 || id[7:0] > 16)
+      error($sformatf("ID reads 0x%h", id));
+    else
+      model.n_regions = int'(id[7:0]);
+    reg_check({8'd0, ADDR_ID});
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Waits with a limit; each reports what it waited for
+  task automatic wait_packets(input int target, input real limit_ns, input string what);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    while (model.packets_new < target) begin
+      @(posedge clk_net);
+      if ($realtime > give_up) begin
+        error($sformatf("%s: %0d new packets after %0.0f ns, expected %0d", what, model.packets_new,
+                        limit_ns, target));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_releases(input int target, input real limit_ns, input string what);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    while (cm_released < target) begin
+      @(posedge clk_core);
+      if ($realtime > give_up) begin
+        error($sformatf("%s: %0d commits released after %0.0f ns, expected %0d", what, cm_released,
+                        limit_ns, target));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_items();
+    while (item_kind.size() > 0)
+      @(posedge clk_core);
+    wait_core(8);
+  endtask
+
+  task automatic wait_tx_inside_packet();
+    while (!(tx_in_frame && frame_data.size() >= 2))
+      @(posedge clk_net);
+  endtask
+
+  // ------------------------------------------------------------------
+  // workload and ack1000: sustained traffic and the throughput figures
+
+  task automatic test_workload(input real latency_min, input real latency_max, input string suffix);
+    int first_packet;
+    int last_packet;
+    real tx_rate;
+    real capture_rate;
+
+    standard_regions(3);
+    enable_engine(16'h5A17);
+    replica_latency_min = latency_min;
+    replica_latency_max = latency_max;
+    producer_regions = '{0, 1, 2};
+    producer_burst_min = 16;
+    producer_burst_max = 16;
+    producer_gap_min = 16;
+    producer_gap_max = 28;
+    producer_commit_every = 4;
+    producer_noise = 30;
+    producer_admit = BUFFER_LINES;
+    ready_rule_on = 1;
+    run_traffic(2560);
+    drain(20_000);
+    check_quiet_registers();
+    if (model.packets_replayed != 0)
+      error($sformatf("%0d packets replayed with no loss", model.packets_replayed));
+
+    // Window: from the 48th packet on the port to the 48th before the last,
+    // where the producer keeps the stream busy. Bursts: all but the first
+    // and last four.
+    first_packet = 48;
+    last_packet = packet_cycle.size() - 48;
+    tx_rate = tx_figure(first_packet, last_packet);
+    capture_rate = capture_figure(4, bursts_issued - 4);
+    info($sformatf("TX window packets %0d to %0d (%0.1f to %0.1f ns), capture over %0d of bursts 4 to %0d",
+                   first_packet, last_packet, packet_time[first_packet], packet_time[last_packet],
+                   bursts_counted, bursts_issued - 4));
+    report_idle(packet_cycle[first_packet], packet_cycle[last_packet], first_packet, last_packet);
+    $display("FIGURE tx_lines_per_10_cycles%s %0.3f", suffix, tx_rate);
+    $display("FIGURE capture_lines_per_cycle%s %0.3f", suffix, capture_rate);
+    if (suffix == "") begin
+      $display("FIGURE workload_window_start_ns %0.1f", packet_time[first_packet]);
+      $display("FIGURE workload_window_end_ns %0.1f", packet_time[last_packet]);
+      if (tx_rate < 4.0)
+        error($sformatf("TX rate %0.3f lines per 10 net cycles, below 4.0", tx_rate));
+      if (capture_rate < 1.0)
+        error($sformatf("capture rate %0.3f lines per core cycle in 16-line bursts, below 1.0", capture_rate));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // oneline: a single line after idle, and commit lines in their own range
+
+  task automatic test_oneline();
+    int packets_before;
+    int released_before;
+    realtime accepted_at;
+
+    standard_regions(3);
+    enable_engine(16'h0001);
+    replica_latency_min = 80;
+    replica_latency_max = 120;
+
+    // one line after idle, into each region in turn
+    for (int i = 0; i < 6; i++) begin
+      wait_ns(150 + 100 * i);
+      packets_before = model.packets_new;
+      push_lines(i % 3, 1, bursts_issued);
+      bursts_issued++;
+      wait_items();
+      accepted_at = last_accept_time;
+      wait_packets(packets_before + 1, 400, "one line after idle");
+      if (packet_lines[packet_lines.size() - 1] != 1)
+        error($sformatf("one line after idle went out in a packet of %0d lines",
+                        packet_lines[packet_lines.size() - 1]));
+      info($sformatf("one line after idle: header %0.1f ns after the snoop transfer",
+                     packet_time[packet_time.size() - 1] - accepted_at));
+      drain(2000);
+    end
+
+    // two and three lines after idle
+    for (int count = 2; count <= 4; count++) begin
+      push_lines(0, count, bursts_issued);
+      bursts_issued++;
+      drain(2000);
+      wait_ns(300);
+    end
+
+    // the commit line of region 2 lies in its range and waits only for earlier lines
+    push_lines(2, 3, bursts_issued);
+    bursts_issued++;
+    drain(2000);
+    replica_hold = 1;
+    released_before = cm_released;
+    push_commit(2);
+    wait_releases(released_before + 1, 300, "commit line inside its own range, earlier lines acknowledged");
+
+    push_lines(2, 1, bursts_issued);
+    bursts_issued++;
+    push_commit(2);
+    wait_ns(1000);
+    if (cm_released != released_before + 1)
+      error("commit released before its region's earlier line was acknowledged");
+    replica_hold = 0;
+    wait_releases(released_before + 2, 2000, "commit after its line was acknowledged");
+    drain(2000);
+    check_quiet_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // regions: range ends, commit lines, refused enables and refused writes
+
+  task automatic refuse_enable(input int region, input logic [41:0] base, input logic [41:0] limit,
+                               input logic [44:0] commit);
+    set_region(region, base, limit, commit);
+    reg_write_expect(region_addr(region, FIELD_RCTRL), 32'd1, RESULT_ERROR);
+    reg_check(region_addr(region, FIELD_RCTRL));
+    reg_check({8'd0, ADDR_STATUS});
+    reg_write({8'd0, ADDR_STATUS}, 32'd1);
+  endtask
+
+  task automatic read_back_regions();
+    for (int r = 0; r < model.n_regions; r++)
+      for (int field = 0; field < 8; field++)
+        reg_check(region_addr(r, field));
+  endtask
+
+  task automatic test_regions();
+    int released_before;
+
+    enable_engine(16'h0002);
+    replica_latency_min = 80;
+    replica_latency_max = 120;
+
+    set_region(0, 42'h1000, 42'h1100, {42'h5000, 3'd2});
+    enable_region(0);
+
+    // overlapping, empty and reversed ranges, and a shared commit line
+    refuse_enable(1, 42'h10FF, 42'h1200, {42'h6000, 3'd0});
+    refuse_enable(1, 42'h0F00, 42'h1001, {42'h6000, 3'd0});
+    refuse_enable(1, 42'h0F00, 42'h1200, {42'h6000, 3'd0});
+    refuse_enable(1, 42'h1010, 42'h1020, {42'h6000, 3'd0});
+    refuse_enable(1, 42'h2000, 42'h2000, {42'h6000, 3'd0});
+    refuse_enable(1, 42'h2001, 42'h2000, {42'h6000, 3'd0});
+    refuse_enable(1, 42'h2000, 42'h2100, {42'h5000, 3'd5});
+
+    // an adjacent range whose commit line lies in region 0's range
+    set_region(1, 42'h1100, 42'h1200, {42'h1080, 3'd7});
+    enable_region(1);
+
+    // above 2^32 lines, commit line in its own range
+    set_region(2, 42'h002_0000_1000, 42'h002_0000_1040, {42'h002_0000_1020, 3'd1});
+    enable_region(2);
+    for (int r = 0; r < 3; r++)
+      log_next[r] = model.base[r];
+
+    // writes to enabled regions
+    reg_write_expect(region_addr(0, FIELD_BASE_LO), 32'h0000_0800, RESULT_ERROR);
+    reg_write_expect(region_addr(1, FIELD_LIMIT_HI), 32'h0000_0001, RESULT_ERROR);
+    reg_write_expect(region_addr(2, FIELD_COMMIT_HI), 32'h0000_0000, RESULT_ERROR);
+    reg_write_expect(region_addr(2, FIELD_COMMIT_LO), 32'h0000_0000, RESULT_ERROR);
+    reg_check({8'd0, ADDR_STATUS});
+    reg_write({8'd0, ADDR_STATUS}, 32'h0000_0004);
+    reg_check({8'd0, ADDR_STATUS});
+    reg_write_expect(region_addr(0, FIELD_RCTRL), 32'd1, RESULT_OK);
+    read_back_regions();
+
+    // range ends
+    push_item(42'h1000, random_line(), ITEM_SINGLE);
+    push_item(42'h10FF, random_line(), ITEM_SINGLE);
+    push_item(42'h0FFF, random_line(), ITEM_SINGLE);
+    push_item(42'h1100, random_line(), ITEM_SINGLE);
+    push_item(42'h11FF, random_line(), ITEM_SINGLE);
+    push_item(42'h1200, random_line(), ITEM_SINGLE);
+    push_item(42'h002_0000_0FFF, random_line(), ITEM_SINGLE);
+    push_item(42'h002_0000_1000, random_line(), ITEM_SINGLE);
+    push_item(42'h002_0000_103F, random_line(), ITEM_SINGLE);
+    push_item(42'h002_0000_1040, random_line(), ITEM_SINGLE);
+    push_item(42'h000_0000_1000, random_line(), ITEM_SINGLE);
+    drain(3000);
+    check_quiet_registers();
+
+    // region 1's commit line lies in region 0's range: captured there, held for region 1
+    push_lines(1, 4, bursts_issued);
+    bursts_issued++;
+    drain(3000);
+    replica_hold = 1;
+    released_before = cm_released;
+    push_commit(1);
+    wait_releases(released_before + 1, 300, "commit of region 1 inside region 0, region 1 acknowledged");
+    wait_ns(200);
+    reg_check({8'd0, ADDR_LEVEL});
+
+    push_lines(1, 1, bursts_issued);
+    bursts_issued++;
+    push_commit(1);
+    wait_ns(1000);
+    if (cm_released != released_before + 1)
+      error("commit of region 1 released before region 1's line was acknowledged");
+    replica_hold = 0;
+    drain(3000);
+
+    // region 2's commit line in its own range
+    push_lines(2, 2, bursts_issued);
+    bursts_issued++;
+    drain(3000);
+    replica_hold = 1;
+    released_before = cm_released;
+    push_commit(2);
+    wait_releases(released_before + 1, 300, "commit line of region 2 inside its own range");
+    replica_hold = 0;
+    drain(3000);
+
+    // mixed traffic over all three
+    producer_regions = '{0, 1, 2};
+    producer_burst_min = 1;
+    producer_burst_max = 12;
+    producer_gap_min = 0;
+    producer_gap_max = 30;
+    producer_commit_every = 2;
+    run_traffic(600);
+    drain(10_000);
+    check_quiet_registers();
+    read_back_regions();
+  endtask
+
+  // ------------------------------------------------------------------
+  // ring: every register, forwarding, a request while one is pending
+
+  task automatic expect_burst(input logic [63:0] words, input int length, input int sent_cycle,
+                              input int most_cycles, input string what);
+    logic [63:0] got;
+    int got_length;
+    int start;
+    bit timed_out;
+    u_ring.next_burst(got, got_length, start, most_cycles + 20, timed_out);
+    if (timed_out) begin
+      error($sformatf("%s: nothing on ring_out", what));
+      return;
+    end
+    if (got !== words || got_length != length)
+      error($sformatf("%s: ring_out carries 0x%h (%0d words), expected 0x%h (%0d words)",
+                      what, got, got_length, words, length));
+    else if (start - sent_cycle > most_cycles || start - sent_cycle < 2)
+      error($sformatf("%s: forwarded after %0d cycles", what, start - sent_cycle));
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [63:0] frame;
+    logic [63:0] second;
+    logic [63:0] words;
+    logic [1:0] result;
+    int length;
+    int start;
+    int first_start;
+    int sent;
+    bit timed_out;
+    bit forwarded;
+
+    // engine and status registers
+    reg_check({8'd0, ADDR_CTRL});
+    reg_check({8'd0, ADDR_TIMEOUT});
+    reg_check({8'd0, ADDR_LEVEL});
+    reg_write({8'd0, ADDR_CTRL}, 32'hABCD_FFFE);
+    reg_check({8'd0, ADDR_CTRL});
+    reg_write({8'd0, ADDR_CTRL}, 32'h0000_0000);
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'hFFFF_FFFF);
+    reg_check({8'd0, ADDR_TIMEOUT});
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0004_0020);
+    reg_check({8'd0, ADDR_TIMEOUT});
+    reg_write({8'd0, ADDR_STATUS}, 32'hFFFF_FFFF);
+    reg_check({8'd0, ADDR_STATUS});
+    reg_write_expect({8'd0, ADDR_ID}, 32'h0000_0000, RESULT_ERROR);
+    reg_write_expect({8'd0, ADDR_LEVEL}, 32'h0000_0001, RESULT_ERROR);
+    reg_check({8'd0, ADDR_ID});
+
+    // every register of every present region
+    for (int r = 0; r < model.n_regions; r++) begin
+      for (int field = 0; field <= FIELD_COMMIT_HI; field++)
+        reg_write(region_addr(r, field), (r == 0) ? 32'hFFFF_FFFF : $urandom);
+      reg_write(region_addr(r, FIELD_RCTRL), 32'hFFFF_FFFE);
+      reg_write_expect(region_addr(r, FIELD_RSTAT), 32'h1234_5678, RESULT_ERROR);
+      for (int field = 0; field < 8; field++)
+        reg_check(region_addr(r, field));
+    end
+    for (int field = 0; field <= FIELD_COMMIT_HI; field++) begin
+      reg_write(region_addr(0, field), 32'h0000_0000);
+      reg_check(region_addr(0, field));
+    end
+
+    // absent regions, unused addresses, high address bits
+    for (int r = model.n_regions; r < 16; r += 3) begin
+      reg_check(region_addr(r, FIELD_BASE_LO));
+      reg_check(region_addr(r, FIELD_RSTAT));
+      reg_write_expect(region_addr(r, FIELD_LIMIT_LO), 32'h0000_1000, RESULT_ERROR);
+    end
+    reg_check(16'h0005);
+    reg_check(16'h000F);
+    reg_check(16'h0090);
+    reg_check(16'h00FF);
+    reg_write_expect(16'h0005, 32'h1, RESULT_ERROR);
+    reg_write_expect(16'h00FF, 32'h1, RESULT_ERROR);
+    reg_check(16'h0101);
+    reg_check(16'hFF00);
+    reg_write_expect(16'h0101, 32'h1, RESULT_ERROR);
+    reg_write_expect(16'h8003, 32'h1, RESULT_ERROR);
+    reg_check({8'd0, ADDR_TIMEOUT});
+
+    // frames for other nodes and responses go round unchanged, two cycles late
+    for (int i = 0; i < 6; i++) begin
+      logic [3:0] destination;
+      logic [1:0] op;
+      destination = (i < 4) ? ring_node_id + 4'(1 + i) : ring_node_id;
+      op = (i < 4) ? 2'(i) : 2'(2 + i - 4);
+      frame = {destination, 4'($urandom), op, 2'($urandom), 4'($urandom), 16'($urandom), 32'($urandom)};
+      u_ring.word0_cycle.delete();
+      u_ring.send_frame(frame);
+      u_ring.wait_sent();
+      expect_burst(frame, 4, u_ring.word0_cycle[0], 2, "frame not for this node");
+      wait_cfg(4);
+    end
+
+    // a short burst for another node is passed on as it came, one for this node is dropped
+    frame = {ring_node_id + 4'd3, 4'h2, 2'd0, 2'd0, 4'h9, 16'h0001, 32'd0};
+    u_ring.word0_cycle.delete();
+    u_ring.send_burst(frame, 2);
+    u_ring.wait_sent();
+    expect_burst({frame[63:32], 32'd0}, 2, u_ring.word0_cycle[0], 2, "short burst for another node");
+    frame = u_ring.request(1, 4'hE, {8'd0, ADDR_CTRL}, 32'h7777_0001);
+    u_ring.send_burst(frame, 3, 8);
+    u_ring.wait_sent();
+    wait_cfg(40);
+    if (u_ring.burst_words.size() != 0)
+      error("a three-word request was answered or forwarded");
+    u_ring.burst_words.delete();
+    u_ring.burst_length.delete();
+    u_ring.burst_start.delete();
+    reg_check({8'd0, ADDR_CTRL});
+
+    // a request while the node's earlier request is pending
+    frame = u_ring.request(0, 4'h3, {8'd0, ADDR_TIMEOUT}, 32'd0);
+    second = u_ring.request(0, 4'h4, {8'd0, ADDR_ID}, 32'd0);
+    u_ring.word0_cycle.delete();
+    u_ring.send_frame(frame);
+    u_ring.send_frame(second);
+    u_ring.wait_sent();
+    forwarded = 0;
+    first_start = 0;
+    for (int i = 0; i < 2; i++) begin
+      u_ring.next_burst(words, length, start, 60, timed_out);
+      if (timed_out) begin
+        error("two requests in a row: fewer than two frames came back");
+        break;
+      end
+      if (words == second) begin
+        forwarded = 1;
+      end else if (words[51:48] == 4'h3) begin
+        first_start = start;
+        if (words[63:48] !== {4'h1, ring_node_id, 2'd2, 2'd0, 4'h3} || words[31:0] !== 32'h0004_0020)
+          error($sformatf("response to the first of two requests is 0x%h", words));
+      end else if (words[51:48] == 4'h4) begin
+        if (words[63:48] !== {4'h1, ring_node_id, 2'd2, 2'd0, 4'h4} || words[31:0] !== {16'h4C52, 8'h01, 8'(model.n_regions)})
+          error($sformatf("response to the second of two requests is 0x%h", words));
+      end else begin
+        error($sformatf("two requests in a row: unexpected frame 0x%h", words));
+      end
+    end
+    if (!forwarded && first_start != 0 && u_ring.word0_cycle[1] + 2 < first_start)
+      error("a request arriving while the first was pending was served, not forwarded");
+    info($sformatf("second request while one pending: %s", forwarded ? "forwarded" : "served"));
+
+    // a frame for another node while the node answers
+    frame = u_ring.request(0, 4'h5, {8'd0, ADDR_ID}, 32'd0);
+    second = {ring_node_id + 4'd7, 4'h2, 2'd1, 2'd0, 4'h6, 16'h0042, 32'hDEAD_BEEF};
+    u_ring.word0_cycle.delete();
+    u_ring.send_frame(frame, 12);
+    u_ring.wait_sent();
+    u_ring.next_burst(words, length, start, 40, timed_out);
+    sent = start;
+    u_ring.word0_cycle.delete();
+    u_ring.send_frame(second, 4);
+    u_ring.wait_sent();
+    expect_burst(second, 4, u_ring.word0_cycle[0], 10, "frame for another node after a response");
+    for (int i = 0; i < 4; i++) begin
+      u_ring.send_frame(u_ring.request(0, 4'(8 + i), {8'd0, ADDR_CTRL}, 32'd0), 4);
+      u_ring.send_frame({ring_node_id + 4'd1, 4'h2, 2'd0, 2'd0, 4'(i), 16'(i), 32'(i)}, 4);
+    end
+    u_ring.wait_sent();
+    for (int i = 0; i < 8; i++) begin
+      u_ring.next_burst(words, length, start, 80, timed_out);
+      if (timed_out) begin
+        error($sformatf("requests mixed with frames for other nodes: only %0d frames came back", i));
+        break;
+      end
+      if (length != 4)
+        error($sformatf("requests mixed with frames for other nodes: burst of %0d words", length));
+    end
+
+    // the status field of a request is ignored
+    frame = u_ring.request(0, 4'hA, {8'd0, ADDR_ID}, 32'd0);
+    frame[53:52] = 2'd3;
+    u_ring.send_frame(frame);
+    u_ring.wait_sent();
+    u_ring.next_burst(words, length, start, 40, timed_out);
+    if (timed_out || words[63:48] !== {4'h1, ring_node_id, 2'd2, 2'd0, 4'hA})
+      error($sformatf("request with status bits set answered with 0x%h", words));
+
+    // BUSY while the core is in reset, and nothing performed
+    assert_core_reset();
+    wait_ns(30);
+    post_access(ACCESS_RAW_READ, {8'd0, ADDR_ID}, 32'd0);
+    if (access_result !== RESULT_BUSY || access_value !== 0)
+      error($sformatf("read during core reset: result %0d value 0x%h", access_result, access_value));
+    post_access(ACCESS_RAW_WRITE, {8'd0, ADDR_TIMEOUT}, 32'h0001_0010);
+    if (access_result !== RESULT_BUSY)
+      error($sformatf("write during core reset: result %0d", result));
+    release_core_reset();
+    while (core_since_release < 68)
+      @(posedge clk_core);
+    wait_cfg(4);
+    reg_check({8'd0, ADDR_TIMEOUT});
+    read_back_regions();
+  endtask
+
+  // ------------------------------------------------------------------
+  // backpressure: MAC stalls, commit channel stalls, full buffer
+
+  task automatic test_backpressure();
+    logic [31:0] value;
+    int stalled;
+
+    standard_regions(3);
+    enable_engine(16'h0B0B);
+    replica_latency_min = 200;
+    replica_latency_max = 400;
+    producer_regions = '{0, 1, 2};
+    producer_gap_min = 8;
+    producer_gap_max = 30;
+    producer_commit_every = 3;
+
+    // MAC drops tx_tready in and between packets
+    tx_ready_mode = 1;
+    tx_low_percent = 25;
+    run_traffic(1200);
+    drain(20_000);
+
+    // commits pile up behind a low cm_ready
+    tx_ready_mode = 0;
+    cm_mode = 2;
+    producer_commit_every = 1;
+    producer_burst_min = 1;
+    producer_burst_max = 4;
+    producer_lines_left = 200;
+    producer_on = 1;
+    stalled = 0;
+    while (stalled < 300) begin
+      @(posedge clk_core);
+      stalled = (sn_valid === 1'b1 && sn_ready === 1'b0) ? stalled + 1 : 0;
+      if (model.commits.size() > COMMIT_ENTRIES)
+        break;
+    end
+    producer_on = 0;
+    if (model.commits.size() != COMMIT_ENTRIES)
+      error($sformatf("snoop stalled with %0d commits held", model.commits.size()));
+    reg_read({8'd0, ADDR_LEVEL}, value);
+    if (value[20:16] != COMMIT_ENTRIES)
+      error($sformatf("LEVEL shows %0d held commits with the queue full", value[20:16]));
+    cm_mode = 1;
+    cm_low_percent = 60;
+    producer_on = 1;
+    while (producer_lines_left > 0)
+      @(posedge clk_core);
+    producer_on = 0;
+    wait_items();
+    drain(20_000);
+    cm_mode = 0;
+
+    // buffer full while the replica holds its ACKs
+    replica_hold = 1;
+    producer_commit_every = 0;
+    producer_noise = 0;
+    producer_burst_min = 64;
+    producer_burst_max = 64;
+    producer_gap_min = 0;
+    producer_gap_max = 0;
+    producer_admit = 100_000;
+    producer_lines_left = 320;
+    producer_on = 1;
+    stalled = 0;
+    while (stalled < 400) begin
+      @(posedge clk_core);
+      stalled = (sn_valid === 1'b1 && sn_ready === 1'b0) ? stalled + 1 : 0;
+    end
+    if (model.lines.size() != BUFFER_LINES)
+      error($sformatf("snoop stalled with %0d lines buffered", model.lines.size()));
+    reg_read({8'd0, ADDR_LEVEL}, value);
+    if (value[8:0] != 9'(model.lines.size()))
+      error($sformatf("LEVEL shows %0d buffered lines, %0d accepted", value[8:0], model.lines.size()));
+    replica_hold = 0;
+    while (producer_lines_left > 0)
+      @(posedge clk_core);
+    producer_on = 0;
+    wait_items();
+    drain(20_000);
+    info($sformatf("capture rate in 64-line bursts %0.3f lines per cycle", capture_figure(0, bursts_issued)));
+    check_quiet_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // loss: NAK, bad frames, timeouts, repeated NAKs, retry limit
+
+  task automatic timeout_round(input int form, input bit nak, input logic [15:0] session_xor,
+                               input int n_offset, input string what);
+    int target;
+    logic [15:0] seq;
+    target = model.packets_new + 1;
+    push_lines(0, 4, bursts_issued);
+    bursts_issued++;
+    wait_packets(target, 500, what);
+    seq = 16'(model.next_packet - 1);
+    wait_ns(30);
+    inject(nak, model.session() ^ session_xor, 16'(seq + n_offset), form);
+    wait_ns(real'((timeout_units + 4) * 64) * core_period);
+    if (model.replays(seq) != 1)
+      error($sformatf("%s: packet %0d replayed %0d times after one timeout", what, seq, model.replays(seq)));
+    inject(0, model.session(), seq, FORM_GOOD);
+    drain(2000);
+  endtask
+
+  task automatic test_loss();
+    logic [31:0] value;
+    logic [15:0] lost;
+    int target;
+    int released_before;
+
+    standard_regions(3);
+    enable_engine(16'h7E57);
+    replica_latency_min = 100;
+    replica_latency_max = 150;
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0004_0008);
+    timeout_units = 8;
+    producer_regions = '{0, 1, 2};
+    producer_gap_min = 10;
+    producer_gap_max = 40;
+
+    // a lost packet, answered with NAK
+    replica_nak = 1;
+    replica_drop_seq = 16'(model.next_packet + 6);
+    replica_drop_armed = 1;
+    lost = replica_drop_seq;
+    run_traffic(400);
+    drain(10_000);
+    if (replica_drop_armed || model.replays(lost) != 1)
+      error($sformatf("lost packet %0d replayed %0d times", lost, model.replays(lost)));
+
+    // frames that must be dropped, each followed by a timeout replay
+    replica_deaf = 1;
+    timeout_check_on = 1;
+    timeout_round(FORM_BAD_CRC, 0, 16'h0000, 0, "ACK with a bad CRC");
+    timeout_round(FORM_KEEP0, 0, 16'h0000, 0, "ACK with tkeep 0x0F on beat 0");
+    timeout_round(FORM_KEEP1, 0, 16'h0000, 0, "ACK with tkeep 0xFF on beat 1");
+    timeout_round(FORM_ONE_BEAT, 0, 16'h0000, 0, "ACK of one beat");
+    timeout_round(FORM_THREE_BEAT, 0, 16'h0000, 0, "ACK of three beats");
+    timeout_round(FORM_GOOD, 0, 16'h0100, 0, "ACK of another session");
+    timeout_round(FORM_GOOD, 0, 16'h0000, 5, "ACK beyond the newest packet");
+    timeout_round(FORM_GOOD, 1, 16'h0000, 3, "NAK beyond the newest packet");
+    timeout_check_on = 0;
+    info($sformatf("timeout replays followed their packet by %0d to %0d core cycles at TIMEOUT %0d",
+                   replay_gap_min, replay_gap_max, timeout_units));
+
+    // NAK in the middle of the window
+    target = model.packets_new + 3;
+    push_lines(1, 12, bursts_issued);
+    bursts_issued++;
+    wait_packets(target, 500, "three packets for a NAK");
+    lost = 16'(model.next_packet - 2);
+    inject(1, model.session(), lost, FORM_GOOD);
+    wait_ns(150);
+    if (model.replays(lost) != 1 || model.replays(16'(lost + 1)) != 1 || model.replays(16'(lost - 1)) != 0)
+      error($sformatf("NAK(%0d): replays %0d %0d %0d of packets %0d to %0d", lost, model.replays(16'(lost - 1)),
+                      model.replays(lost), model.replays(16'(lost + 1)), lost - 1, lost + 1));
+    inject(0, model.session(), 16'(lost + 1), FORM_GOOD);
+    drain(2000);
+    replica_deaf = 0;
+
+    // NAK(n) from every packet after a lost one; the replay runs once
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0004_0020);
+    timeout_units = 32;
+    replica_latency_min = 650;
+    replica_latency_max = 700;
+    producer_gap_min = 16;
+    producer_gap_max = 28;
+    replica_naks = 0;
+    replica_drop_seq = 16'(model.next_packet + 40);
+    replica_drop_armed = 1;
+    lost = replica_drop_seq;
+    run_traffic(1000);
+    drain(20_000);
+    info($sformatf("packet %0d lost, %0d NAKs sent for it, replayed %0d times", lost, replica_naks,
+                   model.replays(lost)));
+    if (model.replays(lost) != 1)
+      error($sformatf("packet %0d replayed %0d times after %0d NAKs", lost, model.replays(lost), replica_naks));
+    if (replica_naks < 30)
+      error($sformatf("only %0d NAKs drawn by one lost packet, the case needs about 54", replica_naks));
+    reg_check({8'd0, ADDR_STATUS});
+    replica_nak = 0;
+
+    // retry limit 2: one send and two replays, then the scheduler stops
+    replica_latency_min = 100;
+    replica_latency_max = 150;
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0002_0004);
+    timeout_units = 4;
+    replica_deaf = 1;
+    timeout_check_on = 1;
+    target = model.packets_new + 1;
+    push_lines(0, 4, bursts_issued);
+    bursts_issued++;
+    push_commit(0);
+    wait_packets(target, 500, "packet for the retry limit");
+    lost = 16'(model.next_packet - 1);
+    wait_ns(real'(5 * 6 * 64) * core_period);
+    timeout_check_on = 0;
+    if (model.replays(lost) != 2)
+      error($sformatf("packet %0d replayed %0d times with retry limit 2", lost, model.replays(lost)));
+    scheduler_stopped = 1;
+    model.retry_limit_passed();
+    reg_check({8'd0, ADDR_STATUS});
+    push_lines(1, 8, bursts_issued);
+    bursts_issued++;
+    wait_ns(1500);
+    reg_check({8'd0, ADDR_LEVEL});
+
+    // a stopped engine still takes ACKs
+    released_before = cm_released;
+    inject(0, model.session(), lost, FORM_GOOD);
+    wait_releases(released_before + 1, 500, "commit after an ACK with the scheduler stopped");
+    wait_ns(200);
+    reg_check({8'd0, ADDR_LEVEL});
+
+    // only a core reset restarts it
+    assert_core_reset();
+    wait_ns(20);
+    release_core_reset();
+    scheduler_stopped = 0;
+    while (core_since_release < 68)
+      @(posedge clk_core);
+    wait_cfg(4);
+    reg_check({8'd0, ADDR_STATUS});
+    reg_check({8'd0, ADDR_TIMEOUT});
+    replica_deaf = 0;
+    standard_regions(2);
+    enable_engine(16'h7E58);
+    producer_regions = '{0, 1};
+    run_traffic(200);
+    drain(10_000);
+    check_quiet_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // commitwrap: a commit held behind a stalled head while its region's
+  // acknowledged count moves more than 2^15 past it
+
+  task automatic test_commitwrap();
+    logic [31:0] value;
+    int released_before;
+
+    set_region(0, 42'h0000_1000, 42'h0000_2000, {42'h0000_0800, 3'd1});
+    enable_region(0);
+    set_region(1, 42'h0010_0000, 42'h0011_0000, {42'h0000_0900, 3'd4});
+    enable_region(1);
+    log_next[0] = model.base[0];
+    log_next[1] = model.base[1];
+    enable_engine(16'hC0DE);
+    replica_latency_min = 20;
+    replica_latency_max = 30;
+    producer_cheap_data = 1;
+    producer_regions = '{1};
+    producer_burst_min = 16;
+    producer_burst_max = 16;
+    producer_gap_min = 4;
+    producer_gap_max = 8;
+    producer_commit_every = 0;
+    producer_noise = 0;
+    producer_admit = 128;
+    cm_mode = 2;
+
+    // region 0's commit is the head and stays there; region 1's waits for 16 lines
+    push_commit(0);
+    push_lines(1, 16, bursts_issued);
+    bursts_issued++;
+    push_commit(1);
+    wait_items();
+    run_traffic(32_784);
+    drain_lines(150_000);
+    reg_check(region_addr(1, FIELD_RSTAT));
+    if (cm_valid !== 1'b1 || cm_region !== 4'd0)
+      error("region 0's commit is not waiting at the head of the commit channel");
+    info($sformatf("region 1: %0d lines acknowledged past its held commit", 16'(model.acked[1] - 16'd16)));
+
+    released_before = cm_released;
+    cm_mode = 0;
+    wait_releases(released_before + 2, 300, "held commits after cm_ready rises");
+    push_commit(1);
+    wait_releases(released_before + 3, 300, "a new commit of region 1");
+    drain(2000);
+    check_quiet_registers();
+  endtask
+
+  task automatic drain_lines(input real limit_ns);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    while (item_kind.size() > 0 || model.lines.size() > 0) begin
+      @(posedge clk_core);
+      if ($realtime > give_up) begin
+        error($sformatf("lines not drained after %0.0f ns: %0d buffered", limit_ns, model.lines.size()));
+        return;
+      end
+    end
+    wait_ns(200);
+  endtask
+
+  // ------------------------------------------------------------------
+  // control: engine and region enables during traffic, session change
+
+  task automatic test_control();
+    logic [31:0] value;
+    logic [15:0] old_session;
+    int released_before;
+    int target;
+
+    standard_regions(3);
+    enable_engine(16'h3333);
+    replica_latency_min = 300;
+    replica_latency_max = 400;
+    producer_regions = '{0, 1, 2};
+    run_traffic(400);
+
+    // region 1 disabled with its lines and a commit in flight
+    replica_hold = 1;
+    push_lines(1, 8, bursts_issued);
+    bursts_issued++;
+    push_commit(1);
+    wait_items();
+    wait_ns(100);
+    reg_write_expect(region_addr(1, FIELD_RCTRL), 32'd0, RESULT_OK);
+    push_lines(1, 4, ITEM_SINGLE);
+    push_commit(1);
+    push_lines(0, 4, bursts_issued);
+    bursts_issued++;
+    wait_items();
+    wait_ns(100);
+    reg_check({8'd0, ADDR_LEVEL});
+    reg_check(region_addr(1, FIELD_RSTAT));
+    replica_hold = 0;
+    drain(5000);
+    reg_check(region_addr(1, FIELD_RSTAT));
+
+    // enabled again, its counts restart
+    enable_region(1);
+    reg_check(region_addr(1, FIELD_RSTAT));
+    log_next[1] = model.base[1];
+    run_traffic(200);
+    drain(5000);
+    check_quiet_registers();
+
+    // engine disabled with lines in flight: they are still sent and retired
+    replica_hold = 1;
+    push_lines(2, 12, bursts_issued);
+    bursts_issued++;
+    push_commit(2);
+    wait_items();
+    wait_ns(100);
+    reg_write({8'd0, ADDR_CTRL}, {16'h3333, 16'd0});
+    push_lines(0, 4, ITEM_SINGLE);
+    push_commit(0);
+    wait_items();
+    wait_ns(100);
+    reg_check({8'd0, ADDR_LEVEL});
+    replica_hold = 0;
+    drain(5000);
+    check_quiet_registers();
+
+    // enabled again with the same session, packet numbers go on
+    target = model.packets_new;
+    enable_engine(16'h3333);
+    run_traffic(120);
+    drain(5000);
+
+    // a new session while idle; an ACK of the old session is dropped
+    old_session = model.session();
+    enable_engine(16'h4444);
+    replica_hold = 1;
+    push_lines(0, 8, bursts_issued);
+    bursts_issued++;
+    push_commit(0);
+    wait_items();
+    wait_packets(model.packets_new + 2, 500, "packets of the new session");
+    inject(0, old_session, 16'(model.next_packet - 1), FORM_GOOD);
+    wait_ns(200);
+    reg_check(region_addr(0, FIELD_RSTAT));
+    reg_check({8'd0, ADDR_LEVEL});
+    replica_hold = 0;
+    drain(5000);
+
+    // timeout register
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0003_0100);
+    reg_check({8'd0, ADDR_TIMEOUT});
+    run_traffic(200);
+    drain(5000);
+    check_quiet_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets: each domain alone in mid-traffic, first access after each
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [1:0] result;
+    logic [15:0] stale_session;
+    int unacked;
+    int reset_cycle;
+
+    standard_regions(2);
+    enable_engine(16'h1111);
+    replica_latency_min = 200;
+    replica_latency_max = 300;
+    producer_regions = '{0, 1};
+    producer_gap_min = 16;
+    producer_gap_max = 40;
+    producer_lines_left = 1_000_000;
+    producer_on = 1;
+    wait_ns(1500);
+
+    // net reset inside a packet; an ACK waits through it
+    wait_tx_inside_packet();
+    unacked = model.unacked_packets();
+    assert_net_reset();
+    inject(0, replica_session, 16'(replica_expected - 1), FORM_GOOD);
+    first_rx_pending = 1;
+    first_tx_pending = 1;
+    repeat (5) @(posedge clk_net);
+    release_net_reset();
+    wait_ns(1500);
+    if (first_rx_index < 2 || first_rx_index > 4)
+      error($sformatf("first RX beat after the net reset taken at net edge %0d after the release", first_rx_index));
+    if (unacked > 0 && (first_tx_pending || !first_tx_replay))
+      error("first packet after the net reset is not a replay");
+    info($sformatf("net reset: %0d packets unacknowledged, first packet after it %0d (replay %0d), first RX beat at edge %0d",
+                   unacked, first_tx_seq, first_tx_replay, first_rx_index));
+
+    // cfg reset after two words of a frame; the first frame after it is served
+    u_ring.send_burst(u_ring.request(1, 4'h1, {8'd0, ADDR_TIMEOUT}, 32'h0003_0044), 2, 0);
+    u_ring.wait_sent();
+    assert_cfg_reset();
+    wait_cfg(3);
+    release_cfg_reset();
+    first_access_after_cfg_reset();
+
+    // a write pending in the bridge when the cfg reset comes
+    u_ring.send_frame(u_ring.request(1, 4'h2, {8'd0, ADDR_TIMEOUT}, 32'h0003_0044), 0);
+    u_ring.wait_sent();
+    wait_cfg(1);
+    reset_cycle = cfg_cycle;
+    assert_cfg_reset();
+    wait_cfg(4);
+    release_cfg_reset();
+    while (cfg_since_release < 7)
+      @(posedge clk_cfg);
+    while (u_ring.burst_words.size() > 0) begin
+      if (u_ring.burst_start[0] > reset_cycle)
+        error($sformatf("frame 0x%h on ring_out after the cfg reset", u_ring.burst_words[0]));
+      void'(u_ring.burst_words.pop_front());
+      void'(u_ring.burst_length.pop_front());
+      void'(u_ring.burst_start.pop_front());
+    end
+    reg_read({8'd0, ADDR_TIMEOUT}, value);
+    if (value === 32'h0003_0044)
+      void'(model.reg_write({8'd0, ADDR_TIMEOUT}, value));
+    else if (value !== {12'd0, model.timeout})
+      error($sformatf("TIMEOUT reads 0x%h after a write cut by the cfg reset", value));
+    info($sformatf("write pending at the cfg reset %s", value === 32'h0003_0044 ? "performed" : "not performed"));
+    if (u_ring.burst_words.size() > 0)
+      error("a response came for the write cut by the cfg reset");
+    wait_ns(1000);
+
+    // core reset inside a packet; an ACK of the old session comes after it
+    wait_tx_inside_packet();
+    stale_session = model.session();
+    assert_core_reset();
+    push_noise();
+    first_snoop_pending = 1;
+    post_access(ACCESS_RAW_READ, {8'd0, ADDR_CTRL}, 32'd0);
+    if (access_result !== RESULT_BUSY || access_value !== 0)
+      error($sformatf("read during the core reset: result %0d, 0x%h", access_result, access_value));
+    post_access(ACCESS_RAW_WRITE, region_addr(1, FIELD_BASE_LO), 32'h0000_7000);
+    if (access_result !== RESULT_BUSY)
+      error($sformatf("write during the core reset: result %0d", access_result));
+    release_core_reset();
+    while (core_since_release < 70)
+      @(posedge clk_core);
+    if (first_snoop_index < 66 || first_snoop_index > 68)
+      error($sformatf("first snoop write after the core reset taken at core edge %0d after the release",
+                      first_snoop_index));
+    if (frames_flushed == 0)
+      error("no packet was closed by the core reset");
+    info($sformatf("core reset: %0d packets closed early, %0d with an inverted CRC, first write at edge %0d",
+                   frames_flushed, frames_inverted, first_snoop_index));
+    wait_cfg(4);
+    reg_check({8'd0, ADDR_CTRL});
+    reg_check({8'd0, ADDR_TIMEOUT});
+    reg_check({8'd0, ADDR_STATUS});
+    reg_check({8'd0, ADDR_LEVEL});
+    read_back_regions();
+
+    replica_hold = 1;
+    standard_regions(2);
+    enable_engine(16'h2222);
+    push_lines(0, 8, bursts_issued);
+    bursts_issued++;
+    push_commit(0);
+    wait_items();
+    wait_packets(2, 500, "packets of the new session");
+    inject(0, stale_session, 16'd1, FORM_GOOD);
+    inject(1, stale_session, 16'd1, FORM_GOOD);
+    wait_ns(300);
+    reg_check(region_addr(0, FIELD_RSTAT));
+    reg_check({8'd0, ADDR_LEVEL});
+    if (cm_released != 0 && cm_last_release > 0 && model.commits.size() == 0)
+      error("commit released on an ACK of the old session");
+    replica_hold = 0;
+    producer_regions = '{0, 1};
+    run_traffic(300);
+    drain(10_000);
+    check_quiet_registers();
+  endtask
+
+  // A read of TIMEOUT whose first word reaches the node at the eighth cfg edge
+  // after the release, the latest first cycle the specification allows
+  task automatic first_access_after_cfg_reset();
+    logic [63:0] frame;
+    logic [63:0] words;
+    int length;
+    int start;
+    bit timed_out;
+    frame = u_ring.request(0, 4'h7, {8'd0, ADDR_TIMEOUT}, 32'd0);
+    do begin
+      @(posedge clk_cfg);
+      #1;
+    end while (cfg_since_release < 7);
+    u_ring.word0_cycle.delete();
+    u_ring.send_frame(frame);
+    u_ring.wait_sent();
+    if (u_ring.word0_cycle[0] - (cfg_cycle - cfg_since_release) != 8)
+      error($sformatf("bench: first request after the cfg reset went in at edge %0d",
+                      u_ring.word0_cycle[0] - (cfg_cycle - cfg_since_release)));
+    u_ring.next_burst(words, length, start, 40, timed_out);
+    if (timed_out)
+      error("no response to a request in the first cycle after the cfg reset");
+    else if (words !== {4'h1, ring_node_id, 2'd2, 2'd0, 4'h7, 16'(ADDR_TIMEOUT), 12'd0, model.timeout})
+      error($sformatf("request in the first cycle after the cfg reset answered with 0x%h", words));
+  endtask
+
+  // ------------------------------------------------------------------
+  // bridge: cfg and core resets after odd and even numbers of accesses
+
+  task automatic test_bridge();
+    logic [31:0] value;
+    logic [1:0] result;
+
+    standard_regions(2);
+    enable_engine(16'hB1D6);
+    for (int domain = 0; domain < 2; domain++) begin
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 3 + round; i++)
+          reg_write(region_addr(5, FIELD_LIMIT_LO), $urandom);
+        reg_write(region_addr(5, FIELD_BASE_LO), 32'hA5A5_0000 + round);
+
+        if (domain == 0) begin
+          assert_cfg_reset();
+          wait_cfg(2);
+          release_cfg_reset();
+          while (cfg_since_release < 7)
+            @(posedge clk_cfg);
+        end else begin
+          // shortest core reset: one core cycle low
+          @(posedge clk_core);
+          #(core_period * 0.4);
+          rst_core_n = 0;
+          model.core_reset();
+          restart_freed_history();
+          #(core_period);
+          rst_core_n = 1;
+          while (core_since_release < 68)
+            @(posedge clk_core);
+          wait_cfg(4);
+        end
+
+        read_back_regions();
+        reg_check({8'd0, ADDR_CTRL});
+        reg_check({8'd0, ADDR_STATUS});
+        reg_write(region_addr(6, FIELD_BASE_LO), 32'h0000_6000 + 16 * domain + round);
+        reg_check(region_addr(6, FIELD_BASE_LO));
+        if (domain == 1) begin
+          standard_regions(2);
+          enable_engine(16'hB1D6);
+        end
+      end
+    end
+
+    // a write pending when the core reset comes is cleared by it
+    fork
+      post_access(ACCESS_RAW_WRITE, region_addr(5, FIELD_BASE_LO), 32'h5555_0001);
+      begin
+        wait_cfg(6);
+        assert_core_reset();
+        wait_ns(2);
+        release_core_reset();
+      end
+    join
+    if (access_result !== RESULT_OK && access_result !== RESULT_BUSY)
+      error($sformatf("write pending at the core reset answered with result %0d", access_result));
+    while (core_since_release < 68)
+      @(posedge clk_core);
+    wait_cfg(4);
+    reg_check(region_addr(5, FIELD_BASE_LO));
+    reg_check({8'd0, ADDR_CTRL});
+
+    standard_regions(2);
+    enable_engine(16'hB1D7);
+    producer_regions = '{0, 1};
+    run_traffic(200);
+    drain(10_000);
+    check_quiet_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // random: everything at once
+
+  task automatic test_random();
+    set_region(0, 42'h000_0002_0000, 42'h000_0002_0800, {42'h000_0007_0000, 3'($urandom)});
+    enable_region(0);
+    set_region(1, 42'h0AB_0000_0000, 42'h0AB_0000_0400, {42'h000_0002_0100, 3'($urandom)});
+    enable_region(1);
+    set_region(2, 42'h000_0300_0000, 42'h000_0300_0100, {42'h000_0300_0080, 3'($urandom)});
+    enable_region(2);
+    for (int r = 0; r < 3; r++)
+      log_next[r] = model.base[r];
+    enable_engine(16'($urandom));
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0004_0010);
+    replica_latency_min = 50;
+    replica_latency_max = 600;
+    replica_nak = 1;
+    replica_drop_every = 60;
+    replica_corrupt_every = 40;
+    producer_regions = '{0, 1, 2};
+    producer_burst_min = 1;
+    producer_burst_max = 24;
+    producer_gap_min = 0;
+    producer_gap_max = 40;
+    producer_commit_every = 2;
+    producer_noise = 30;
+    producer_withdraw = 20;
+    tx_ready_mode = 1;
+    tx_low_percent = 15;
+    cm_mode = 1;
+    cm_low_percent = 40;
+    run_traffic(1500);
+    replica_drop_every = 0;
+    replica_corrupt_every = 0;
+    cm_mode = 0;
+    drain(30_000);
+    tx_ready_mode = 0;
+    check_quiet_registers();
+    read_back_regions();
+  endtask
+
+  initial begin : main
+    real limit_ns;
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new(8);
+    for (int r = 0; r < 16; r++) begin
+      log_next[r] = '0;
+      region_bursts[r] = 0;
+    end
+    fork
+      producer();
+    join_none
+
+    case (test_name)
+      "commitwrap": limit_ns = 400_000;
+      "resets", "bridge", "ring": limit_ns = 150_000;
+      default: limit_ns = 80_000;
+    endcase
+    fork
+      begin
+        wait_ns(limit_ns);
+        error($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+        finish_run();
+      end
+    join_none
+
+    if (test_name == "ring")
+      ring_node_id = 4'hC;
+    info($sformatf("test %s, seed %0d, clk_core period %0.6f ns", test_name, seed, core_period));
+    start_bench();
+    bench_ready = 1;
+    case (test_name)
+      "workload", "ack1000", "backpressure", "loss", "regions", "ring", "resets", "bridge",
+      "commitwrap", "oneline", "control", "random": ;
+      default: begin
+        error($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // Each test runs in a process of its own, which keeps the generated code
+  // of any one process small enough to compile quickly.
+
+  initial begin : workload
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload(500.0, 700.0, "");
+      finish_run();
+    end
+  end
+
+  initial begin : ack1000
+    wait (bench_ready);
+    if (test_name == "ack1000") begin
+      test_workload(1000.0, 1000.0, "_ack1000");
+      finish_run();
+    end
+  end
+
+  initial begin : backpressure
+    wait (bench_ready);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin : loss
+    wait (bench_ready);
+    if (test_name == "loss") begin
+      test_loss();
+      finish_run();
+    end
+  end
+
+  initial begin : regions
+    wait (bench_ready);
+    if (test_name == "regions") begin
+      test_regions();
+      finish_run();
+    end
+  end
+
+  initial begin : ring
+    wait (bench_ready);
+    if (test_name == "ring") begin
+      test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin : resets
+    wait (bench_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin : bridge
+    wait (bench_ready);
+    if (test_name == "bridge") begin
+      test_bridge();
+      finish_run();
+    end
+  end
+
+  initial begin : commitwrap
+    wait (bench_ready);
+    if (test_name == "commitwrap") begin
+      test_commitwrap();
+      finish_run();
+    end
+  end
+
+  initial begin : oneline
+    wait (bench_ready);
+    if (test_name == "oneline") begin
+      test_oneline();
+      finish_run();
+    end
+  end
+
+  initial begin : control
+    wait (bench_ready);
+    if (test_name == "control") begin
+      test_control();
+      finish_run();
+    end
+  end
+
+  initial begin : random
+    wait (bench_ready);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+endmodule
