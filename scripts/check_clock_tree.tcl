@@ -1,0 +1,195 @@
+# Clock tree figures of a layout with built trees, at the slow and fast corners
+
+source flow/settings.tcl
+
+# Inputs
+# CLOCK_TREE_INPUT is the layout (DEF, or an OpenROAD database), and
+# CLOCK_TREE_MODE the sign-off mode whose clocks are measured.
+if {![info exists ::env(CLOCK_TREE_INPUT)] || ![file readable $::env(CLOCK_TREE_INPUT)]} {
+  puts "clock tree: FAIL, no readable layout in CLOCK_TREE_INPUT"
+  exit 1
+}
+set layout $::env(CLOCK_TREE_INPUT)
+set mode func
+if {[info exists ::env(CLOCK_TREE_MODE)]} {
+  set mode $::env(CLOCK_TREE_MODE)
+}
+set sdc constraints/lre_$mode.sdc
+if {[info exists ::env(CLOCK_TREE_SDC)]} {
+  set sdc $::env(CLOCK_TREE_SDC)
+}
+
+# Clocks of each mode: name, tree root, insertion and skew limits in ps
+# The root of a functional clock is the cell that ends its OCC or test
+# clock mux, so its insertion delay counts from the pin through that cell.
+# The registers of the OCC itself run ahead of its gates and are left out.
+set domains(func) {
+  {clk_core cell u_occ_core.u_or 350 80}
+  {clk_net cell u_occ_net.u_or 350 80}
+  {clk_cfg cell u_cfg_clock_mux.u_mux {} {}}
+}
+set domains(shift) {
+  {scan_clk net scan_clk {} {}}
+}
+if {![info exists domains($mode)]} {
+  puts "clock tree: FAIL, unknown mode $mode"
+  exit 1
+}
+
+# A clock net that drives more registers than this has no tree below it
+set leaf_fanout_limit 100
+
+# Design
+read_kit
+if {[file extension $layout] eq ".odb"} {
+  read_db $layout
+} else {
+  read_def $layout
+}
+read_sdc $sdc
+source $rc_script
+if {[info exists ::env(CLOCK_TREE_SPEF)]} {
+  read_spef $::env(CLOCK_TREE_SPEF)
+  set wires "extracted"
+} else {
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
+
+# The figures are nominal, so the derates of the mode constraints come off
+unset_timing_derate
+set_propagated_clock [all_clocks]
+sta::find_timing
+
+# Registers below a root
+# Walks forward through every cell that is not a register. A clock gate
+# passes its clock pin only. Gives the register clock pins, the repeaters
+# and the largest number of registers on one net.
+proc clock_sinks {root_net} {
+  set sinks {}
+  set repeaters 0
+  set widest 0
+  set widest_net ""
+  set nets [list $root_net]
+  array set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set name [get_full_name $net]
+    if {[info exists seen($name)]} {
+      continue
+    }
+    set seen($name) 1
+    set registers 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set port [get_property $pin lib_pin_name]
+      if {[string match fakeram* $master] || [regexp {^(DFF|SDF|DLL|DHL|ASYNC)} $master]} {
+        if {$port in {CLK clk}} {
+          lappend sinks $pin
+          incr registers
+        }
+        continue
+      }
+      if {[string match ICG* $master] && $port ne "CLK"} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        incr repeaters
+      }
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {[llength $next] > 0} {
+          lappend nets $next
+        }
+      }
+    }
+    if {$registers > $widest} {
+      set widest $registers
+      set widest_net $name
+    }
+  }
+  return [list $sinks $repeaters $widest $widest_net]
+}
+
+# Figures
+# The slow corner gives every clock pin its latest arrival and the fast
+# corner its earliest, so the corners are read apart from one run.
+set misses {}
+puts [format "%-9s %-6s %7s %9s %11s %9s  %-22s %s" clock corner sinks repeaters "insertion" skew "limits (ps)" result]
+foreach domain $domains($mode) {
+  lassign $domain clock kind root insertion_limit skew_limit
+  if {$kind eq "cell"} {
+    set root_cell [get_cells -quiet $root]
+    set root_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $root_cell -filter "direction == output"]]
+  } else {
+    set root_net [get_nets -quiet $root]
+  }
+  if {[llength $root_net] != 1} {
+    lappend misses "$clock: no tree root $root"
+    continue
+  }
+  lassign [clock_sinks $root_net] sinks repeaters widest widest_net
+  if {[llength $sinks] == 0} {
+    lappend misses "$clock: no register below $root"
+    continue
+  }
+  if {$widest > $leaf_fanout_limit} {
+    puts [format "%-9s %-6s %7d %9d %11s %9s  %-22s %s" $clock - [llength $sinks] $repeaters - - - "no tree"]
+    lappend misses "$clock: no clock tree, net $widest_net drives $widest registers directly"
+    continue
+  }
+
+  foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
+    set earliest 1e30
+    set latest -1e30
+    set unclocked 0
+    foreach pin $sinks {
+      set arrival [get_property $pin $property]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        incr unclocked
+        continue
+      }
+      if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin [get_full_name $pin]
+      }
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name $pin]
+      }
+    }
+    if {$unclocked > 0} {
+      lappend misses "$clock: $unclocked registers get no arrival at $corner"
+      continue
+    }
+    set skew [expr {$latest - $earliest}]
+    set limits "none"
+    set result "ok"
+    if {$insertion_limit ne ""} {
+      set limits "$insertion_limit / $skew_limit"
+      if {$latest > $insertion_limit} {
+        set result "MISS"
+        lappend misses [format "%s: insertion %.1f ps at %s, over %d (%s)" $clock $latest $corner $insertion_limit $latest_pin]
+      }
+      if {$skew > $skew_limit} {
+        set result "MISS"
+        lappend misses [format "%s: skew %.1f ps at %s, over %d (%s to %s)" $clock $skew $corner $skew_limit $earliest_pin $latest_pin]
+      }
+    }
+    puts [format "%-9s %-6s %7d %9d %11.1f %9.1f  %-22s %s" $clock $corner [llength $sinks] $repeaters $latest $skew $limits $result]
+  }
+}
+
+# Verdict
+puts "Mode $mode from $sdc, wires $wires, on $layout."
+foreach miss $misses {
+  puts "  $miss"
+}
+if {[llength $misses] == 0} {
+  puts "clock tree: PASS ($mode)"
+} else {
+  puts "clock tree: FAIL ($mode)"
+  exit 1
+}
