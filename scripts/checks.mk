@@ -1,0 +1,58 @@
+# The project's own checks beside sign-off: scan shift, reset in four
+# states, clock tree figures, threshold flavours and utilization
+
+FLOW_DIR   ?= build/flow
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 4
+
+# Inputs, which a later stage can replace
+SCAN_NETLIST     ?= $(FLOW_DIR)/7_place.v
+SCAN_CHAINS      ?= $(FLOW_DIR)/6_stitch.chains
+CLOCK_TREE_INPUT ?= $(FLOW_DIR)/8_cts.def
+CELLS_DEF        ?= $(FLOW_DIR)/7_place.def
+
+# The simulator's command line is kept with the other tool commands
+CHECK_SIMULATOR = $(MAKE) -s --no-print-directory -f tools/checks.mk check-simulation CHECK_SIM_THREADS=$(CHECK_THREADS)
+
+CLOCK_TREE = timeout 1800 openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
+
+.PHONY: scan-sim xreset-sim check-clock-tree check-cells
+
+# Each check first runs its bad case from tests/cases, which must fail with
+# the miss it was written for. $(1) log, $(2) text of the miss, $(3) command
+define failing_case
+	@mkdir -p $(CHECKS_DIR)
+	@$(3) > $(1) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(2)' $(1); then \
+	  echo "bad case fails as expected: $$(grep -m 1 '$(2)' $(1))"; \
+	else \
+	  echo "bad case: exit $$status without '$(2)' (see $(1))"; exit 1; \
+	fi
+endef
+
+# Scan shift through every chain of the stitched netlist
+scan-sim: $(SCAN_NETLIST)
+	SIMULATOR='$(CHECK_SIMULATOR)' SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) tests/scan/run.sh
+
+# Four-state reset run of the RTL
+xreset-sim:
+	SIMULATOR='$(CHECK_SIMULATOR)' RTL_FILES='$(RTL_FILES)' tests/xreset/run.sh
+
+# Insertion delay and skew of every tree, func mode then shift mode
+check-clock-tree: $(CLOCK_TREE_INPUT)
+	$(call failing_case,$(CHECKS_DIR)/clock_tree_bad_case.log,clk_core: insertion,\
+	  CLOCK_TREE_INPUT=tests/cases/clock_tree_slow/lre.def CLOCK_TREE_SDC=tests/cases/clock_tree_slow/func.sdc $(CLOCK_TREE))
+	@failed=; \
+	for mode in func shift; do \
+	  log=$(CHECKS_DIR)/clock_tree_$$mode.log; \
+	  CLOCK_TREE_INPUT=$(CLOCK_TREE_INPUT) CLOCK_TREE_MODE=$$mode $(if $(CLOCK_TREE_SPEF),CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF)) \
+	    $(CLOCK_TREE) > $$log 2>&1 || failed="$$failed $$mode"; \
+	  if grep -q '^clock tree:' $$log; then sed -n '/^clock  *corner/,$$p' $$log; else tail -5 $$log; fi; \
+	done; \
+	test -z "$$failed"
+
+# SLVT share and utilization
+slvt_miss := cells: FAIL, SLVT
+check-cells: $(CELLS_DEF)
+	$(call failing_case,$(CHECKS_DIR)/cells_bad_case.log,$(slvt_miss),python3 scripts/check_cells.py tests/cases/cells_slvt_over.def)
+	python3 scripts/check_cells.py $(CELLS_DEF)
