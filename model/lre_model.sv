@@ -57,6 +57,7 @@ package lre_model_pkg;
     logic [3:0]   region;
     logic [15:0]  seq;
     logic [511:0] data;
+    realtime      accepted_at;
   endclass
 
   // One packet as seen at the MAC, or as recorded when first seen
@@ -160,6 +161,11 @@ package lre_model_pkg;
       return int'(16'(next_packet - base_packet));
     endfunction
 
+    // Oldest captured line that is in no packet yet
+    function line_rec first_unsent();
+      return unsent > 0 ? lines[lines.size() - unsent] : null;
+    endfunction
+
     function bit idle();
       return lines.size() == 0 && commits.size() == 0;
     endfunction
@@ -202,6 +208,7 @@ package lre_model_pkg;
         line.region = 4'(range_region);
         line.seq = next_seq[range_region];
         line.data = data;
+        line.accepted_at = $realtime;
         lines.push_back(line);
         unsent++;
         next_seq[range_region]++;

@@ -618,11 +618,13 @@ module lre_tb;
   bit       first_tx_replay = 0;
   logic [15:0] first_tx_seq;
   bit       timeout_check_on = 0;
+  bit       short_packet_check = 1;
   int       timeout_units = 32;
   int       replay_gap_min = 1 << 30;
   int       replay_gap_max = 0;
 
   always @(negedge clk_net) begin
+    short_packet_check = tx_ready_mode == 0 && net_since_release > 2000;
     case (tx_ready_mode)
       0: tx_tready = 1;
       1: tx_tready = tx_tready ? $urandom_range(0, 99) >= tx_low_percent : $urandom_range(0, 99) < 50;
@@ -636,6 +638,7 @@ module lre_tb;
     logic [255:0] trailer;
     logic [31:0] crc;
     packet_rec packet;
+    line_rec waiting;
     string message;
     int count;
 
@@ -727,6 +730,16 @@ module lre_tb;
       error(message);
       return;
     end
+
+    // A short packet is legal only if no other line could have joined it.
+    // With the MAC always ready a packet waits at most three packets behind
+    // the crossing, so a line captured 150 ns before the header was visible
+    // when the packet was formed.
+    waiting = model.first_unsent();
+    if (short_packet_check && !packet.replay && count < 4 && waiting != null
+        && packet_start_time - waiting.accepted_at > 150.0)
+      error($sformatf("packet %0d carries %0d lines while line 0x%h, captured %0.1f ns earlier, was waiting",
+                      packet.seq, count, waiting.addr, packet_start_time - waiting.accepted_at));
     packet_cycle.push_back(packet_start_cycle);
     packet_lines.push_back(packet.replay && packet.sends == 0 ? 0 : (packet.sends == 1 ? count : 0));
     packet_time.push_back(packet_start_time);
@@ -1317,6 +1330,7 @@ module lre_tb;
 
     standard_regions(3);
     enable_engine(16'h0001);
+    ready_rule_on = 1;
     replica_latency_min = 80;
     replica_latency_max = 120;
 
@@ -1388,6 +1402,7 @@ module lre_tb;
     int released_before;
 
     enable_engine(16'h0002);
+    ready_rule_on = 1;
     replica_latency_min = 80;
     replica_latency_max = 120;
 
@@ -1691,6 +1706,7 @@ module lre_tb;
 
     standard_regions(3);
     enable_engine(16'h0B0B);
+    ready_rule_on = 1;
     replica_latency_min = 200;
     replica_latency_max = 400;
     producer_regions = '{0, 1, 2};
@@ -1931,6 +1947,7 @@ module lre_tb;
     log_next[0] = model.base[0];
     log_next[1] = model.base[1];
     enable_engine(16'hC0DE);
+    ready_rule_on = 1;
     replica_latency_min = 20;
     replica_latency_max = 30;
     producer_cheap_data = 1;
@@ -1990,6 +2007,7 @@ module lre_tb;
 
     standard_regions(3);
     enable_engine(16'h3333);
+    ready_rule_on = 1;
     replica_latency_min = 300;
     replica_latency_max = 400;
     producer_regions = '{0, 1, 2};
@@ -2138,7 +2156,10 @@ module lre_tb;
       void'(model.reg_write({8'd0, ADDR_TIMEOUT}, value));
     else if (value !== {12'd0, model.timeout})
       error($sformatf("TIMEOUT reads 0x%h after a write cut by the cfg reset", value));
-    info($sformatf("write pending at the cfg reset %s", value === 32'h0003_0044 ? "performed" : "not performed"));
+    if (value === 32'h0003_0044)
+      info("write pending at the cfg reset: performed");
+    else
+      info("write pending at the cfg reset: not performed");
     if (u_ring.burst_words.size() > 0)
       error("a response came for the write cut by the cfg reset");
     wait_ns(1000);
