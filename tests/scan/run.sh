@@ -91,9 +91,14 @@ for entry in "${cases[@]}"; do
   else
     # The kit models RVT cells only. The threshold flavours share their
     # function, so the netlist copy names the RVT cell throughout.
-    sed -E 's/^(\s*[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' "$netlist" > "$dir/lre.v"
+    # Chain elements also get 1 ps from clock to output. With zero delays a
+    # flop deeper in the clock tree would otherwise take its neighbour's new
+    # bit on the same edge.
+    sed -E -e 's/^(\s*[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
+      -e 's/^(\s*)(SDFHx[1-4]|DLLx[1-3])_ASAP7_75t_R /\1\2_delayed /' "$netlist" > "$dir/lre.v"
     {
       ls "$model_dir"/asap7sc7p5t_*_RVT_TT_*.v
+      echo tests/scan/delayed_cells.sv
       ls tb/macros/*.sv
       echo "$dir/lre.v"
       echo "+incdir+$dir"
