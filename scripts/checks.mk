@@ -46,7 +46,8 @@ check-clock-tree: $(CLOCK_TREE_INPUT)
 	for mode in func shift; do \
 	  log=$(CHECKS_DIR)/clock_tree_$$mode.log; \
 	  CLOCK_TREE_INPUT=$(CLOCK_TREE_INPUT) CLOCK_TREE_MODE=$$mode $(if $(CLOCK_TREE_SPEF),CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF)) \
-	    $(CLOCK_TREE) > $$log 2>&1 || failed="$$failed $$mode"; \
+	    $(CLOCK_TREE) > $$log 2>&1; \
+	  if [ $$? -ne 0 ] || ! grep -q '^clock tree: PASS' $$log; then failed="$$failed $$mode"; fi; \
 	  if grep -q '^clock tree:' $$log; then sed -n '/^clock  *corner/,$$p' $$log; else tail -5 $$log; fi; \
 	done; \
 	test -z "$$failed"
