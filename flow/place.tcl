@@ -15,6 +15,23 @@ source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
+# Port buffers
+# Every switching port gets a cell of its own at the edge. Clock ports are
+# left out here and get theirs with the clock trees.
+buffer_ports
+
+# Hold reserve
+# Hold repair after the clock trees puts several delay cells on each west
+# input, between its port buffer and its flop. A soft blockage keeps the
+# placer out of a strip along the west edge, and the clock tree stage
+# removes it before hold repair, so those cells find room beside the ports.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set reserve [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+  [expr {[$core xMin] + round($hold_reserve_width * $dbu)}] [$core yMax]]
+$reserve setSoft
+
 # Placement and repair
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
@@ -24,8 +41,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Utilization of cells, taps and macros over the core
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set used 0.0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]

@@ -79,6 +79,40 @@ proc read_kit {} {
   }
 }
 
+# Timing session of a stage behind the clock trees: propagated clocks,
+# port budgets that follow the trees, and the repair margins of the clock
+# tree stage.
+proc read_timed_stage {name} {
+  global flow_dir flow_sdc rc_script clock_estimate_layer min_routing_layer max_routing_layer
+  global min_clock_layer repair_dont_use
+  read_kit
+  read_db $flow_dir/$name.odb
+  set ::clock_tree_built 1
+  read_sdc $flow_sdc
+  set_propagated_clock [all_clocks]
+  source $rc_script
+  set_wire_rc -clock -layer $clock_estimate_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_dont_use $repair_dont_use
+  repair_margins
+}
+
+# The SRAM inputs need 50 ps of hold beyond their own Liberty at every
+# corner, which a hold uncertainty on the macro clock pins asks of repair.
+# The test clock mux selects with test_mode, which the flow leaves free, and
+# the timer would infer clock gating checks on its select pins that no mode
+# has, because every mode holds test_mode constant.
+proc repair_margins {} {
+  global macro_clock_pin hold_uncertainty macro_hold_margin test_clock_mux
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] \
+        [get_pins [$inst getName]/$macro_clock_pin]
+    }
+  }
+  set_disable_inferred_clock_gating [get_cells $test_clock_mux]
+}
+
 proc save_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb
@@ -133,4 +167,44 @@ set scan_enable_fanout 36
 # Placement
 set flow_sdc constraints/lre_flow.sdc
 set place_density 0.65
+set hold_reserve_width 6.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
+
+# Clock trees
+# Tree cells and the cells in front of the trees are SLVT, which they spend
+# from the 28% share. The skew bound leaves room under the 80 ps limit for
+# routing.
+set clock_ports {clk_core clk_net clk_cfg scan_clk}
+set clock_port_buffer BUFx12f_ASAP7_75t_SL
+set clock_cells {u_occ_core.u_func_gate.u_icg u_occ_core.u_scan_gate.u_icg u_occ_core.u_or
+                 u_occ_net.u_func_gate.u_icg u_occ_net.u_scan_gate.u_icg u_occ_net.u_or
+                 u_cfg_clock_mux.u_mux}
+set clock_root_cells {u_occ_core.u_or u_occ_net.u_or u_cfg_clock_mux.u_mux}
+set test_clock_mux u_cfg_clock_mux.u_mux
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_cluster_size 24
+set macro_clock_pin clk
+
+# Timing repair
+# Hold uncertainty is the constraints' 8 ps. The SRAM inputs need 50 ps of
+# hold on top at every corner. Hold repair takes LVT delay cells and LVT
+# buffers alone. A west input must gain about 260 ps of hold delay at FF and
+# still meet setup at SS, and the slow falling edge of RVT delay cells is
+# up to 2.65 times their fast one (LVT 2.34), which left that window short.
+set setup_margin 0
+set hold_margin 10
+set hold_uncertainty 8
+set macro_hold_margin 50
+set hold_cells {HB*xp67_ASAP7_75t_L}
+set hold_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+
+# From the clock trees on, repair may also take SLVT cells, and the share is
+# counted in the stage reports.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Global route
+# The platform takes a quarter off every layer.
+set global_route_adjustments {M2-M7 0.25}

@@ -1,0 +1,97 @@
+# Insertion delay and skew of each clock tree at one corner
+
+source flow/settings.tcl
+
+# One corner per session, because the timer keeps the arrivals of the first
+# corner alone at each pin
+set stage $::env(STAGE)
+set corner $::env(CORNER)
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners $corner
+foreach lib $libs($corner) {
+  read_liberty $lib
+}
+read_db $flow_dir/$stage.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+if {[info exists ::env(EXTRACT)]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer $clock_estimate_layer
+  estimate_parasitics -placement
+}
+
+# Rising arrival at every register and macro clock pin, late, derates
+# included. Arrivals of a clock as data, such as scan_clk through the
+# select pin of the test clock mux, are left out. The OCC flops run on the
+# port clock in front of the OCC gates, the lockup latches are open while
+# the clock is low, and registers on the falling edge see the rising edge
+# half a period late. All three are listed apart from the tree sinks.
+set sinks [all_registers -clock_pins]
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins [$inst getName]/$macro_clock_pin
+  }
+}
+foreach pin [get_pins $macro_pins] {
+  if {$pin ni $sinks} {
+    lappend sinks $pin
+  }
+}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set kind registers
+  if {[string match u_occ_* $name]} {
+    set kind occ
+  } elseif {[string match scan_lockup_* $name]} {
+    set kind lockups
+  } elseif {$name in $macro_pins} {
+    set kind macros
+  }
+  foreach vertex [sta::Pin_vertices $pin] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) .*clock prop} [$path tag] -> clock]} {
+        set time [expr {[$path arrival] * 1e12}]
+        set edge $kind
+        if {$kind eq "registers" && $time > [get_property [get_clocks $clock] period] / 2} {
+          set edge falling
+        }
+        lappend arrival($clock,$edge) $time
+      }
+    }
+    $paths finish
+  }
+}
+
+set file $flow_dir/$stage.clock_$corner.rpt
+set report [open $file w]
+puts $report "Clock arrival at $corner, rising edge, late, from the clock pin (ps)\n"
+puts $report [format "%-10s %-10s %7s %8s %8s %8s %8s" clock sinks count min mean max spread]
+foreach clock {clk_core clk_net clk_cfg scan_clk} {
+  foreach kind {registers macros falling lockups occ} {
+    if {![info exists arrival($clock,$kind)]} {
+      continue
+    }
+    set values [lsort -real $arrival($clock,$kind)]
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    puts $report [format "%-10s %-10s %7d %8.1f %8.1f %8.1f %8.1f" $clock $kind [llength $values] \
+      $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
+  }
+}
+puts $report ""
+close $report
+report_clock_skew >> $file
+report_clock_latency >> $file

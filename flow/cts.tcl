@@ -1,0 +1,156 @@
+# Clock trees, then setup and hold repair at both corners
+
+source flow/settings.tcl
+source flow/reports.tcl
+read_kit
+read_db $flow_dir/7_place.odb
+read_sdc $flow_sdc
+
+source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $repair_dont_use
+
+# The platform prices clock wires at about 51 ohm/um. The trunks run on M5
+# and above, which have about 19.
+set_wire_rc -clock -layer $clock_estimate_layer
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set placed_cells [cell_counts]
+
+# Clock port buffers
+# Each clock port gets one buffer just inside its pin.
+set core [$block getCoreArea]
+set port_buffer [$db findMaster $clock_port_buffer]
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth]) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight]) / double($dbu)}]
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $clock_port_buffer \
+    -location [list $x $y] -buffer_name ${port}_port -net_name ${port}_buffered]
+  set port_net($port) [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+}
+
+# Clock cells in SLVT
+# The OCC gates, the OCC output gate and the test clock mux sit in front of
+# every tree, so their delay counts in full against the insertion limit.
+foreach name $clock_cells {
+  set inst [$block findInst $name]
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} base
+  $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+}
+
+# Tree roots
+# A tree is built below each OCC output, below the test clock mux and on
+# scan_clk in front of the gates. The OCC flops stay on the buffered port
+# net beside the OCC, so the tree builder does not delay them to the
+# latency of the registers it balances.
+set tree_nets {}
+foreach name $clock_root_cells {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend tree_nets [[$iterm getNet] getName]
+    }
+  }
+}
+lappend tree_nets $port_net(scan_clk)
+
+# SRAM clock pins
+# The tree builder would give the macros a branch of their own and clock
+# them well before the registers around them. Their clock pins come off the
+# net here, and each one goes onto the leaf net of its nearest register once
+# the tree is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $macro_clock_pin]
+  set registers {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  lappend macro_clocks [list $pin $registers]
+  $pin disconnect
+}
+
+# Trees
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+
+# SRAM clock buffers
+# Each macro gets a buffer of its own beside its clock pin, fed from the
+# net in front of the leaf buffer of its nearest register. Hung on the leaf
+# net itself, the 25 fF clock pin would slow that leaf and its registers.
+foreach entry $macro_clocks {
+  lassign $entry pin registers
+  lassign [$pin getAvgXY] found x y
+  set nearest {}
+  set best {}
+  foreach register $registers {
+    set box [$register getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $register
+    }
+  }
+  set leaf_buffer [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
+  set branch [[$leaf_buffer findITerm A] getNet]
+  set name [[$pin getInst] getName]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked from %s, beside leaf %s of %s" $name [$branch getName] \
+    [$leaf_buffer getName] [$nearest getName]]
+}
+global_connect
+detailed_placement
+
+# Constraints again
+# Port budgets count from the tree's latency once it is built.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_cts -out_file $flow_dir/8_cts.tree.rpt
+repair_margins
+
+# Setup and hold repair
+# The hold reserve along the west edge is opened for the delay cells.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+unset_dont_use $hold_cells
+set_dont_use $hold_barred
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+unset_dont_use $hold_barred
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+timing_report $flow_dir/8_cts.timing.rpt "Timing after the clock trees and repair"
+set report [open $flow_dir/8_cts.cells.rpt w]
+puts $report "Cells added by the clock trees and repair\n"
+puts $report [join [cell_changes $placed_cells [cell_counts]] \n]
+close $report
+
+save_stage 8_cts

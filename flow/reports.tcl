@@ -1,0 +1,103 @@
+# Stage reports shared by the back-end stages
+
+# Cells, taps and macros over the core, in percent
+proc utilization {} {
+  set block [ord::get_db_block]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set used [expr {$used + [$box getDX] * double([$box getDY])}]
+  }
+  set core [$block getCoreArea]
+  return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+}
+
+# Share of SLVT among the standard cells, taps and fill aside, in percent
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+# Instance count per library cell
+proc cell_counts {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  return $counts
+}
+
+# Cells added or removed since an earlier count, one line per library cell
+proc cell_changes {before after} {
+  set lines {}
+  foreach name [lsort [lsort -unique [concat [dict keys $before] [dict keys $after]]]] {
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : 0}]
+    set new [expr {[dict exists $after $name] ? [dict get $after $name] : 0}]
+    if {$new != $old} {
+      lappend lines [format "%-28s %7d %+7d" $name $new [expr {$new - $old}]]
+    }
+  }
+  return $lines
+}
+
+# Worst slack, total negative slack and failing endpoints of one path
+# group at one corner, for setup (max) or hold (min)
+proc group_slack {group corner delay} {
+  set worst [find_timing_paths -path_group $group -corner $corner -path_delay $delay -group_path_count 1]
+  if {![llength $worst]} {
+    return [list - - 0]
+  }
+  set failing [find_timing_paths -path_group $group -corner $corner -path_delay $delay \
+                 -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set tns 0.0
+  foreach path $failing {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  return [list [format %.1f [get_property [lindex $worst 0] slack]] [format %.1f $tns] [llength $failing]]
+}
+
+# Setup and hold per path group and corner, with the worst paths of each
+proc timing_report {file title} {
+  set report [open $file w]
+  puts $report $title
+  puts $report [format "utilization %.1f%% (cells, taps and macros over the core), SLVT %.1f%% of cells" \
+    [utilization] [slvt_share]]
+  puts $report ""
+  puts $report [format "%-12s %-6s %10s %12s %8s %10s %12s %8s" group corner \
+    "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
+  set groups {}
+  foreach clock [get_clocks *] {
+    lappend groups [get_name $clock]
+  }
+  foreach group $groups {
+    foreach corner $::corners {
+      lassign [group_slack $group $corner max] setup_wns setup_tns setup_failing
+      lassign [group_slack $group $corner min] hold_wns hold_tns hold_failing
+      puts $report [format "%-12s %-6s %10s %12s %8d %10s %12s %8d" [string map {" " _} $group] $corner \
+        $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing]
+    }
+  }
+  puts $report ""
+  close $report
+  foreach corner $::corners {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end >> $file
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end >> $file
+  }
+  report_checks -path_delay max -corner slow -fields {fanout cap slew} >> $file
+  report_checks -path_delay min -corner fast -fields {fanout cap slew} >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
