@@ -2,10 +2,11 @@
 # Included by the Makefile after its own layout rules, whose macros these
 # stages reuse.
 
-.PHONY: cts clock-reports
+.PHONY: cts grt clock-reports
 
 # Layout stages
 $(eval $(call layout,cts,cts,8_cts,$(FLOW_DIR)/7_place.odb))
+$(eval $(call layout,grt,grt,9_grt,$(FLOW_DIR)/8_cts.odb))
 
 # Clock arrival per corner, one session a corner
 CLOCK_REPORTS := $(foreach corner,slow fast,$(FLOW_DIR)/8_cts.clock_$(corner).rpt)
