@@ -443,8 +443,9 @@ enabled region, one region per core cycle. The enable is refused if
 ranges [b1, l1) and [b2, l2) overlap when b1 < l2 and b2 < l1), or if its
 commit word lies in the same line as an enabled region's commit word
 (``COMMIT[44:3]`` equal). A refused region stays disabled, the access gets
-ERROR and ``STATUS[0]`` is set. Otherwise the region is enabled, the access
-gets OK and both counts of its ``RSTAT`` restart at 0.
+ERROR and ``STATUS[0]`` is set. Otherwise the region is enabled and the
+access gets OK. The counts of ``RSTAT`` carry on from where they stood, since
+only a core reset clears them.
 
 A commit line inside the region's own range or inside another region's range
 is allowed. Writing ``RCTRL.enable`` = 1 to a region that is already enabled
@@ -457,10 +458,12 @@ them, and its held commits are released normally.
 While a region is enabled, a write to its BASE, LIMIT or COMMIT registers is
 refused with ERROR and sets ``STATUS[2]``.
 
-Before a region is enabled again, software must wait until its ``RSTAT``
-shows the acknowledged count equal to the next sequence and ``LEVEL`` shows
-no held commits. Otherwise old lines and commits of the region are counted
-against the restarted counts, and a commit can be released too early.
+Because the counts carry on across a disable and a new enable, a commit held
+from an earlier enable still waits for exactly the lines accepted before it.
+For example, region 1 accepts lines 0 to 87 (``RSTAT`` = 0x00000058 with 40
+of them acknowledged, 0x00280058), is disabled and enabled again, and then
+accepts line 88. A commit held before the disable is released once the
+acknowledged count reaches its own wait point, whatever happened in between.
 
 Ring frames
 ===========
