@@ -20,7 +20,7 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 if {[info exists ::env(EXTRACT)]} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   set_wire_rc -clock -layer $clock_estimate_layer
   estimate_parasitics -placement

@@ -195,6 +195,7 @@ set macro_clock_pin clk
 # still meet setup at SS, and the slow falling edge of RVT delay cells is
 # up to 2.65 times their fast one (LVT 2.34), which left that window short.
 set setup_margin 0
+set routed_setup_margin 10
 set hold_margin 10
 set hold_uncertainty 8
 set macro_hold_margin 50
@@ -210,3 +211,10 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # (M6) is about 36% used, and the only edges over capacity lie beside the
 # TX pins of the east edge, two tracks over at most, so no layer needs more.
 set global_route_adjustments {M2-M7 0.25}
+
+# Fill
+# The filler of each gap takes the threshold implant of its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
