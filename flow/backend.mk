@@ -2,7 +2,7 @@
 # Included by the Makefile after its own layout rules, whose macros these
 # stages reuse.
 
-.PHONY: cts grt route final clock-reports
+.PHONY: cts grt route final gds final-picture clock-reports
 
 # Layout stages
 $(eval $(call layout,cts,cts,8_cts,$(FLOW_DIR)/7_place.odb))
@@ -26,3 +26,27 @@ $(FLOW_DIR)/11_final.clock_%.rpt: $(FLOW_DIR)/11_final.odb flow/clock_report.tcl
 	  || { tail -20 $(LOG_DIR)/clock_report_11_final_$*.log; exit 1; }
 
 clock-reports: $(CLOCK_REPORTS)
+# GDS
+# The routed DEF is streamed by KLayout with the kit's layer map, and each
+# standard cell takes its layout from the kit. The SRAM macros have no
+# layout in the kit and stay empty cells.
+KIT_DIR     = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS    = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeram_256x128 fakeram_256x64,$(KIT_DIR)/lef/$(macro).lef)
+GDS_CELLS   = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/11_final.gds: $(FLOW_DIR)/11_final.def flow/gds.py
+	klayout -zz -rd def_file=$< -rd out_file=$@ -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd empty_cells="fakeram_*" \
+	  -r flow/gds.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/11_final.gds
+
+# Routed picture
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/11_final.def flow/picture.tcl
+	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=11_final PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+final-picture: $(FLOW_DIR)/final.png
