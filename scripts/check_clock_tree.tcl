@@ -1,10 +1,12 @@
-# Clock tree figures of a layout with built trees, at the slow and fast corners
+# Clock tree figures of a layout with built trees, one mode and corner a run
 
 source flow/settings.tcl
 
 # Inputs
-# CLOCK_TREE_INPUT is the layout (DEF, or an OpenROAD database), and
-# CLOCK_TREE_MODE the sign-off mode whose clocks are measured.
+# CLOCK_TREE_INPUT is the layout (DEF, or an OpenROAD database),
+# CLOCK_TREE_MODE the sign-off mode whose clocks are measured and
+# CLOCK_TREE_CORNER the corner. A session reads that corner's Liberty
+# alone, so that every arrival read at a pin is that corner's.
 if {![info exists ::env(CLOCK_TREE_INPUT)] || ![file readable $::env(CLOCK_TREE_INPUT)]} {
   puts "clock tree: FAIL, no readable layout in CLOCK_TREE_INPUT"
   exit 1
@@ -13,6 +15,10 @@ set layout $::env(CLOCK_TREE_INPUT)
 set mode func
 if {[info exists ::env(CLOCK_TREE_MODE)]} {
   set mode $::env(CLOCK_TREE_MODE)
+}
+set corner slow
+if {[info exists ::env(CLOCK_TREE_CORNER)]} {
+  set corner $::env(CLOCK_TREE_CORNER)
 }
 set sdc constraints/lre_$mode.sdc
 if {[info exists ::env(CLOCK_TREE_SDC)]} {
@@ -31,8 +37,8 @@ set domains(func) {
 set domains(shift) {
   {scan_clk net scan_clk {} {}}
 }
-if {![info exists domains($mode)]} {
-  puts "clock tree: FAIL, unknown mode $mode"
+if {![info exists domains($mode)] || ![info exists libs($corner)]} {
+  puts "clock tree: FAIL, unknown mode $mode or corner $corner"
   exit 1
 }
 
@@ -40,14 +46,27 @@ if {![info exists domains($mode)]} {
 set leaf_fanout_limit 100
 
 # Design
-read_kit
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $libs($corner) {
+  read_liberty $lib
+}
 if {[file extension $layout] eq ".odb"} {
   read_db $layout
 } else {
   read_def $layout
 }
 read_sdc $sdc
+
+# Clock wires are priced as the tree builder prices them. Clocks are
+# propagated first, since wires of an ideal clock get no estimate.
+set_propagated_clock [all_clocks]
 source $rc_script
+if {[info exists clock_estimate_layer]} {
+  set_wire_rc -clock -layer $clock_estimate_layer
+}
 if {[info exists ::env(CLOCK_TREE_SPEF)]} {
   read_spef $::env(CLOCK_TREE_SPEF)
   set wires "extracted"
@@ -58,7 +77,6 @@ if {[info exists ::env(CLOCK_TREE_SPEF)]} {
 
 # The figures are nominal, so the derates of the mode constraints come off
 unset_timing_derate
-set_propagated_clock [all_clocks]
 sta::find_timing
 
 # Registers below a root
@@ -114,10 +132,10 @@ proc clock_sinks {root_net} {
 }
 
 # Figures
-# The slow corner gives every clock pin its latest arrival and the fast
-# corner its earliest, so the corners are read apart from one run.
+# Every figure is the latest rising arrival at a register clock pin.
+set corner_name [string map {slow SS fast FF} $corner]
 set misses {}
-puts [format "%-9s %-6s %7s %9s %11s %9s  %-22s %s" clock corner sinks repeaters "insertion" skew "limits (ps)" result]
+puts [format "%-9s %-6s %7s %9s %11s %9s  %-12s %s" clock corner sinks repeaters insertion skew "limits (ps)" result]
 foreach domain $domains($mode) {
   lassign $domain clock kind root insertion_limit skew_limit
   if {$kind eq "cell"} {
@@ -136,60 +154,59 @@ foreach domain $domains($mode) {
     continue
   }
   if {$widest > $leaf_fanout_limit} {
-    puts [format "%-9s %-6s %7d %9d %11s %9s  %-22s %s" $clock - [llength $sinks] $repeaters - - - "no tree"]
+    puts [format "%-9s %-6s %7d %9d %11s %9s  %-12s %s" $clock $corner_name [llength $sinks] $repeaters - - - "no tree"]
     lappend misses "$clock: no clock tree, net $widest_net drives $widest registers directly"
     continue
   }
 
-  foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
-    set earliest 1e30
-    set latest -1e30
-    set unclocked 0
-    foreach pin $sinks {
-      set arrival [get_property $pin $property]
-      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
-        incr unclocked
-        continue
-      }
-      if {$arrival < $earliest} {
-        set earliest $arrival
-        set earliest_pin [get_full_name $pin]
-      }
-      if {$arrival > $latest} {
-        set latest $arrival
-        set latest_pin [get_full_name $pin]
-      }
-    }
-    if {$unclocked > 0} {
-      lappend misses "$clock: $unclocked registers get no arrival at $corner"
+  set earliest 1e30
+  set latest -1e30
+  set unclocked 0
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      incr unclocked
       continue
     }
-    set skew [expr {$latest - $earliest}]
-    set limits "none"
-    set result "ok"
-    if {$insertion_limit ne ""} {
-      set limits "$insertion_limit / $skew_limit"
-      if {$latest > $insertion_limit} {
-        set result "MISS"
-        lappend misses [format "%s: insertion %.1f ps at %s, over %d (%s)" $clock $latest $corner $insertion_limit $latest_pin]
-      }
-      if {$skew > $skew_limit} {
-        set result "MISS"
-        lappend misses [format "%s: skew %.1f ps at %s, over %d (%s to %s)" $clock $skew $corner $skew_limit $earliest_pin $latest_pin]
-      }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
     }
-    puts [format "%-9s %-6s %7d %9d %11.1f %9.1f  %-22s %s" $clock $corner [llength $sinks] $repeaters $latest $skew $limits $result]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
   }
+  if {$unclocked > 0} {
+    puts [format "%-9s %-6s %7d %9d %11s %9s  %-12s %s" $clock $corner_name [llength $sinks] $repeaters - - - "unclocked"]
+    lappend misses "$clock: $unclocked of [llength $sinks] register clock pins get no rising edge of $clock"
+    continue
+  }
+  set skew [expr {$latest - $earliest}]
+  set limits "none"
+  set result "ok"
+  if {$insertion_limit ne ""} {
+    set limits "$insertion_limit / $skew_limit"
+    if {$latest > $insertion_limit} {
+      set result "MISS"
+      lappend misses [format "%s: insertion %.1f ps at %s, over %d (%s)" $clock $latest $corner_name $insertion_limit $latest_pin]
+    }
+    if {$skew > $skew_limit} {
+      set result "MISS"
+      lappend misses [format "%s: skew %.1f ps at %s, over %d (%s to %s)" $clock $skew $corner_name $skew_limit $earliest_pin $latest_pin]
+    }
+  }
+  puts [format "%-9s %-6s %7d %9d %11.1f %9.1f  %-12s %s" $clock $corner_name [llength $sinks] $repeaters $latest $skew $limits $result]
 }
 
 # Verdict
-puts "Mode $mode from $sdc, wires $wires, on $layout."
+puts "Mode $mode from $sdc at $corner_name, wires $wires, on $layout."
 foreach miss $misses {
   puts "  $miss"
 }
 if {[llength $misses] == 0} {
-  puts "clock tree: PASS ($mode)"
+  puts "clock tree: PASS ($mode, $corner_name)"
 } else {
-  puts "clock tree: FAIL ($mode)"
+  puts "clock tree: FAIL ($mode, $corner_name)"
   exit 1
 }

@@ -38,16 +38,16 @@ scan-sim: $(SCAN_NETLIST)
 xreset-sim:
 	SIMULATOR='$(CHECK_SIMULATOR)' RTL_FILES='$(RTL_FILES)' tests/xreset/run.sh
 
-# Insertion delay and skew of every tree, func mode then shift mode
+# Insertion delay and skew of every tree, in func and shift mode at both corners
 check-clock-tree: $(CLOCK_TREE_INPUT)
 	$(call failing_case,$(CHECKS_DIR)/clock_tree_bad_case.log,clk_core: insertion,\
 	  CLOCK_TREE_INPUT=tests/cases/clock_tree_slow/lre.def CLOCK_TREE_SDC=tests/cases/clock_tree_slow/func.sdc $(CLOCK_TREE))
 	@failed=; \
-	for mode in func shift; do \
-	  log=$(CHECKS_DIR)/clock_tree_$$mode.log; \
-	  CLOCK_TREE_INPUT=$(CLOCK_TREE_INPUT) CLOCK_TREE_MODE=$$mode $(if $(CLOCK_TREE_SPEF),CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF)) \
-	    $(CLOCK_TREE) > $$log 2>&1; \
-	  if [ $$? -ne 0 ] || ! grep -q '^clock tree: PASS' $$log; then failed="$$failed $$mode"; fi; \
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  log=$(CHECKS_DIR)/clock_tree_$${run%:*}_$${run#*:}.log; \
+	  CLOCK_TREE_INPUT=$(CLOCK_TREE_INPUT) CLOCK_TREE_MODE=$${run%:*} CLOCK_TREE_CORNER=$${run#*:} \
+	    $(if $(CLOCK_TREE_SPEF),CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF)) $(CLOCK_TREE) > $$log 2>&1; \
+	  if [ $$? -ne 0 ] || ! grep -q '^clock tree: PASS' $$log; then failed="$$failed $$run"; fi; \
 	  if grep -q '^clock tree:' $$log; then sed -n '/^clock  *corner/,$$p' $$log; else tail -5 $$log; fi; \
 	done; \
 	test -z "$$failed"
