@@ -6,10 +6,16 @@ TOOLS_DIR := tools
 # Results are the same at any thread count, so the count only sets the speed.
 SYNTH_THREADS ?= 4
 
+# The RTL is copied first, and synthesis and the equivalence reference both
+# read that copy, so an edit during a run cannot set them apart.
+RTL_COPY = $(addprefix $(FLOW_DIR)/1_synth/source/,$(RTL_FILES))
+
 define synthesize
 	rm -rf $(FLOW_DIR)/1_synth
+	mkdir -p $(FLOW_DIR)/1_synth/source
+	cp --parents $(RTL_FILES) $(FLOW_DIR)/1_synth/source/
 	FLOW_DIR=$(FLOW_DIR) THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) N_REGIONS=$(N_REGIONS) \
-	SYNTH_SDC=$(SYNTH_SDC) SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_FILES="$(RTL_COPY)" \
 	gatesyn $(TOOLS_DIR)/synth.tcl > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(FLOW_DIR)/logs/1_synth.log || true
@@ -47,7 +53,7 @@ define equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --threads $(SYNTH_THREADS) --top $(TOP) -G N_REGIONS=$(N_REGIONS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL_COPY) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	perl -0pe 's/(module $(TOP)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/; s/(module $(TOP)\s*\([^;]*?),\s*scan_out\s*\)/$$1)/; s/^(\s*)output\s+(\[\d+:0\]\s*)?scan_out\s*;/$$1wire $$2scan_out;/m' \
 	  $(FLOW_DIR)/7_place.v > $(EQUIV_DIR)/in/net.v
