@@ -56,10 +56,14 @@ $(FLOW_DIR) $(LOG_DIR) $(HASH_DIR):
 # Content hashes
 # A stage depends on a file holding the checksums of its inputs. The file is
 # rewritten only when a checksum changes, so a new date alone reruns nothing.
-# $(1) stage, $(2) input files, $(3) settings that are not files
+# The text of the stage's recipe counts too, so a new tool option reruns it.
+# $(1) stage, $(2) input files, $(3) settings that are not files, $(4) recipe
 define input_hash
+$$(shell mkdir -p $(HASH_DIR))
+$$(file >$(HASH_DIR)/$(1).recipe,$(3) $$(value $(4)))
+
 $(HASH_DIR)/$(1).md5: $(2) FORCE | $(HASH_DIR) $(LOG_DIR)
-	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@md5sum $(2) $(HASH_DIR)/$(1).recipe > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -67,7 +71,7 @@ FORCE:
 
 # Synthesis
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(FLOW_CONSTRAINTS)
-$(eval $(call input_hash,1_synth,$(SYNTH_INPUTS),top=$(TOP) n_regions=$(N_REGIONS)))
+$(eval $(call input_hash,1_synth,$(SYNTH_INPUTS),top=$(TOP) n_regions=$(N_REGIONS),synthesize))
 
 $(FLOW_DIR)/1_synth/lre.v: $(HASH_DIR)/1_synth.md5
 	$(synthesize)
@@ -81,7 +85,7 @@ synth: $(FLOW_DIR)/1_synth/lre.v
 stage_sources = $(filter-out flow/settings.tcl,$(wildcard $(shell sed -n 's|^ *source \(flow/[A-Za-z0-9_]*\.tcl\).*|\1|p' flow/$(1).tcl 2>/dev/null)))
 
 define layout
-$(eval $(call input_hash,$(3),flow/$(2).tcl $(call stage_sources,$(2)) flow/settings.tcl $(FLOW_CONSTRAINTS) $(4)))
+$(eval $(call input_hash,$(3),flow/$(2).tcl $(call stage_sources,$(2)) flow/settings.tcl $(FLOW_CONSTRAINTS) $(4),,layout_stage))
 
 $(FLOW_DIR)/$(3).odb: $(HASH_DIR)/$(3).md5
 	$$(call layout_stage,$(2))
