@@ -23,9 +23,10 @@ read_lef [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 flow_source $platform/setRC.tcl
 
 # Cells kept out
-# Every flop must be a DFFHQN or DFFLQN, which the layout swaps for its scan twin.
-# DFFHQx4 and DFFLQx4 have none. Latches and scan flops belong to the scan
-# stitching alone. The small xp cells stay barred as on the stock platform.
+# Every flop must have a scan twin with the same QN output, which the layout
+# swaps in after the floorplan. DFFHQx4 and DFFLQx4 have none. Latches and
+# scan flops belong to the scan stitching alone. The small xp cells stay
+# barred as on the stock platform.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_ASAP7* DFFLQx4_ASAP7*
@@ -51,7 +52,7 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Instantiated clock and test cells
 # The clock gates, muxes and OR cells of the clock controllers are placed by
-# hand in the RTL. Keep them as they are, including a gate whose enable is tied.
+# hand in the RTL, and the constraints and floorplan find them by name.
 set kit_cells [get_cells -quiet -hierarchical {*u_icg *u_or *u_mux *u_select_inv}]
 if {[llength $kit_cells]} {
   set_dont_touch $kit_cells

@@ -28,11 +28,6 @@ define layout_stage
 	  || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-# Layout script on a finished database: $(1) is the script
-define layout_script
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) laypnr -exit -no_splash -threads $(THREADS) $(1)
-endef
-
 # Simulation: compiles and runs a file list at once, in four states
 SIMULATE = poppy sim
 
