@@ -124,6 +124,13 @@ package lre_model_pkg;
 
     function new(int n_regions);
       this.n_regions = n_regions;
+      replay_first_allowed = 0;
+      lines_captured = 0;
+      commits_held = 0;
+      commits_released = 0;
+      packets_new = 0;
+      packets_replayed = 0;
+      acks_accepted = 0;
       core_reset();
     endfunction
 

@@ -616,7 +616,7 @@ module lre_tb;
   bit       scheduler_stopped = 0;
   bit       first_tx_pending = 0;
   bit       first_tx_replay = 0;
-  logic [15:0] first_tx_seq;
+  logic [15:0] first_tx_seq = '0;
   bit       timeout_check_on = 0;
   bit       short_packet_check = 1;
   int       timeout_units = 32;
@@ -1642,7 +1642,10 @@ module lre_tb;
     end
     if (!forwarded && first_start != 0 && u_ring.word0_cycle[1] + 2 < first_start)
       error("a request arriving while the first was pending was served, not forwarded");
-    info($sformatf("second request while one pending: %s", forwarded ? "forwarded" : "served"));
+    if (forwarded)
+      info("second request while one pending: forwarded");
+    else
+      info("second request while one pending: served");
 
     // a frame for another node while the node answers
     frame = u_ring.request(0, 4'h5, {8'd0, ADDR_ID}, 32'd0);
@@ -2362,6 +2365,7 @@ module lre_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     model = new(8);
+    restart_freed_history();
     for (int r = 0; r < 16; r++) begin
       log_next[r] = '0;
       region_bursts[r] = 0;

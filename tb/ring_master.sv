@@ -189,8 +189,8 @@ module ring_master (
       wait_sent();
       next_burst(words, length, start, RESPONSE_CYCLES + 8, timed_out);
       if (timed_out) begin
-        error($sformatf("no response to the %s of 0x%h within %0d cycles",
-                        write ? "write" : "read", addr, RESPONSE_CYCLES + 8));
+        error($sformatf("no response to the access (write %0d) of 0x%h within %0d cycles",
+                        write, addr, RESPONSE_CYCLES + 8));
         return;
       end
       if (start - last_word_cycle > max_response_cycles)
