@@ -60,17 +60,41 @@ if {[file extension $layout] eq ".odb"} {
 }
 read_sdc $sdc
 
-# Clock wires are priced as the tree builder prices them. Clocks are
-# propagated first, since wires of an ideal clock get no estimate.
+# Wires
+# A routed layout is extracted once, with the kit's via resistances, and
+# the next session reads the kept parasitics. On a placed layout clock
+# wires are estimated as the tree builder prices them, with the clocks
+# propagated first, since the wires of an ideal clock get no estimate.
 set_propagated_clock [all_clocks]
 source $rc_script
-if {[info exists clock_estimate_layer]} {
-  set_wire_rc -clock -layer $clock_estimate_layer
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set work_dir build/checks
+if {[info exists ::env(CHECKS_DIR)]} {
+  set work_dir $::env(CHECKS_DIR)
 }
 if {[info exists ::env(CLOCK_TREE_SPEF)]} {
   read_spef $::env(CLOCK_TREE_SPEF)
+  set wires "from $::env(CLOCK_TREE_SPEF)"
+} elseif {$routed} {
+  set spef $work_dir/[file rootname [file tail $layout]].spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $layout]} {
+    file mkdir $work_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef.new
+    file rename -force $spef.new $spef
+  }
+  read_spef $spef
   set wires "extracted"
 } else {
+  if {[info exists clock_estimate_layer]} {
+    set_wire_rc -clock -layer $clock_estimate_layer
+  }
   estimate_parasitics -placement
   set wires "estimated from placement"
 }

@@ -97,7 +97,7 @@ for entry in "${cases[@]}"; do
     sed -E -e 's/^(\s*[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
       -e 's/^(\s*)(SDFHx[1-4]|DLLx[1-3])_ASAP7_75t_R /\1\2_delayed /' "$netlist" > "$dir/lre.v"
     {
-      ls "$model_dir"/asap7sc7p5t_*_RVT_TT_*.v
+      ls "$model_dir"/asap7sc7p5t_*_RVT_TT_*.v "$model_dir"/empty.v
       echo tests/scan/delayed_cells.sv
       ls tb/macros/*.sv
       echo "$dir/lre.v"
