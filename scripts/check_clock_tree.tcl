@@ -82,7 +82,7 @@ if {[info exists ::env(CLOCK_TREE_SPEF)]} {
   read_spef $::env(CLOCK_TREE_SPEF)
   set wires "from $::env(CLOCK_TREE_SPEF)"
 } elseif {$routed} {
-  set spef $work_dir/[file rootname [file tail $layout]].spef
+  set spef $work_dir/[string map {/ _ . _} [file rootname $layout]].spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $layout]} {
     file mkdir $work_dir
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
