@@ -102,8 +102,12 @@ proc read_timed_stage {name} {
 # The test clock mux selects with test_mode, which the flow leaves free, and
 # the timer would infer clock gating checks on its select pins that no mode
 # has, because every mode holds test_mode constant.
+# The func mode holds each scan input to the chain head within the
+# tester's 4 ns plus one core period. The flow constraints time the same
+# path on scan_clk alone, so hold repair for shift padded chain heads up to
+# 130 ps past that bound. Repair gets the bound here.
 proc repair_margins {} {
-  global macro_clock_pin hold_uncertainty macro_hold_margin test_clock_mux
+  global macro_clock_pin hold_uncertainty macro_hold_margin test_clock_mux tester_delay
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] \
@@ -111,6 +115,8 @@ proc repair_margins {} {
     }
   }
   set_disable_inferred_clock_gating [get_cells $test_clock_mux]
+  set_max_delay [expr {$tester_delay + [get_property [get_clocks clk_core] period]}] -ignore_clock_latency \
+    -from [get_ports scan_in*]
 }
 
 proc save_stage {name} {
@@ -197,7 +203,9 @@ set macro_clock_pin clk
 set setup_margin 0
 set routed_setup_margin 10
 set hold_margin 10
+set routed_hold_margin 5
 set hold_uncertainty 8
+set tester_delay 4000
 set macro_hold_margin 50
 set hold_cells {HB*xp67_ASAP7_75t_L}
 set hold_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
