@@ -1334,9 +1334,12 @@ module lre_tb;
     replica_latency_min = 80;
     replica_latency_max = 120;
 
-    // one line after idle, into each region in turn
-    for (int i = 0; i < 6; i++) begin
-      wait_ns(150 + 100 * i);
+    // one line after idle, into each region in turn, with the ACK latency
+    // and the idle time swept so the ACK meets the scheduler at every phase
+    for (int i = 0; i < 24; i++) begin
+      replica_latency_min = 60.0 + 7.3 * i;
+      replica_latency_max = replica_latency_min;
+      wait_ns(150.0 + 11.1 * i);
       packets_before = model.packets_new;
       push_lines(i % 3, 1, bursts_issued);
       bursts_issued++;
@@ -1346,10 +1349,13 @@ module lre_tb;
       if (packet_lines[packet_lines.size() - 1] != 1)
         error($sformatf("one line after idle went out in a packet of %0d lines",
                         packet_lines[packet_lines.size() - 1]));
-      info($sformatf("one line after idle: header %0.1f ns after the snoop transfer",
-                     packet_time[packet_time.size() - 1] - accepted_at));
+      if (i < 3)
+        info($sformatf("one line after idle: header %0.1f ns after the snoop transfer",
+                       packet_time[packet_time.size() - 1] - accepted_at));
       drain(2000);
     end
+    replica_latency_min = 80;
+    replica_latency_max = 120;
 
     // two and three lines after idle
     for (int count = 2; count <= 4; count++) begin
