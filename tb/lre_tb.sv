@@ -1890,6 +1890,32 @@ module lre_tb;
     reg_check({8'd0, ADDR_STATUS});
     replica_nak = 0;
 
+    // retry limit 1: after one timeout replay, the replay after a net reset
+    // must not count, or the scheduler would stop instead
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0001_0004);
+    timeout_units = 4;
+    replica_latency_min = 100;
+    replica_latency_max = 150;
+    replica_deaf = 1;
+    target = model.packets_new + 1;
+    push_lines(2, 4, bursts_issued);
+    bursts_issued++;
+    wait_packets(target, 500, "packet for the net reset replay");
+    lost = 16'(model.next_packet - 1);
+    while (model.replays(lost) < 1)
+      @(posedge clk_net);
+    wait_ns(20);
+    assert_net_reset();
+    repeat (4) @(posedge clk_net);
+    release_net_reset();
+    wait_ns(150);
+    if (model.replays(lost) != 2)
+      error($sformatf("packet %0d: %0d replays after a timeout and a net reset at retry limit 1",
+                      lost, model.replays(lost)));
+    inject(0, model.session(), lost, FORM_GOOD);
+    drain(2000);
+    reg_check({8'd0, ADDR_STATUS});
+
     // retry limit 2: one send and two replays, then the scheduler stops
     replica_latency_min = 100;
     replica_latency_max = 150;
@@ -1914,6 +1940,12 @@ module lre_tb;
     bursts_issued++;
     wait_ns(1500);
     reg_check({8'd0, ADDR_LEVEL});
+
+    // a NAK to a stopped engine starts no replay
+    inject(1, model.session(), lost, FORM_GOOD);
+    wait_ns(500);
+    if (model.replays(lost) != 2)
+      error($sformatf("NAK(%0d) to a stopped scheduler started a replay", lost));
 
     // a stopped engine still takes ACKs
     released_before = cm_released;
