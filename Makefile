@@ -122,6 +122,17 @@ model:
 	@echo "model: models/model.mk is missing"; exit 1
 endif
 
+# Back end, from the placed database to the GDS
+include flow/backend.mk
+
+# The project's own checks beside sign-off
+include scripts/checks.mk
+include tools/bench.mk
+
+.PHONY: occ-sim
+occ-sim:
+	tests/occ/run.sh
+
 # Sign-off runs
 SIGNOFF_CONFIG := signoff/lre.toml
 
@@ -136,9 +147,19 @@ check-floorplan: $(FLOW_DIR)/7_place.def
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR)
 
-# The whole flow ends at placement for now
-signoff: place
-	signoff run $(SIGNOFF_CONFIG)
+# The whole flow to GDS, then sign-off and the project's own checks. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS := gds final-picture clock-reports check-floorplan occ-sim scan-sim xreset-sim \
+                 check-clock-tree check-cells
+
+signoff:
+	@mkdir -p build/signoff-steps
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
+	  then echo "signoff step $$step: PASS"; else echo "signoff step $$step: FAIL (build/signoff-steps/$$step.log)"; failed=1; fi; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	test $$failed -eq 0
 
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
