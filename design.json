@@ -67,16 +67,29 @@
   "bench": {
     "top": "lre_tb",
     "files": [
-      "tb/macros/*.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeram_256x64.sv",
       "tb/cells/*.sv",
-      "model/*.sv",
-      "tb/*.sv"
+      "model/lre_model.sv",
+      "tb/ring_master.sv",
+      "tb/lre_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=loss",
+      "+test=regions",
+      "+test=ring",
+      "+test=resets",
+      "+test=ack1000",
+      "+test=commitwrap",
+      "+test=oneline",
+      "+test=control",
+      "+test=bridge",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
