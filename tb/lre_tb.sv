@@ -1225,6 +1225,7 @@ module lre_tb;
       error($sformatf("ID reads 0x%h", id));
     else
       model.n_regions = int'(id[7:0]);
+    info($sformatf("ID 0x%h, %0d regions", id, model.n_regions));
     reg_check({8'd0, ADDR_ID});
   endtask
 
@@ -1689,6 +1690,24 @@ module lre_tb;
     if (timed_out || words[63:48] !== {4'h1, ring_node_id, 2'd2, 2'd0, 4'hA})
       error($sformatf("request with status bits set answered with 0x%h", words));
 
+    // a cfg reset cuts a frame on ring_out; frames during the reset vanish
+    frame = {ring_node_id + 4'd2, 4'h3, 2'd1, 2'd0, 4'h1, 16'h0003, 32'h0BAD_CAFE};
+    u_ring.send_frame(frame, 0);
+    while (ring_out_valid !== 1'b1)
+      @(posedge clk_cfg);
+    assert_cfg_reset();
+    u_ring.send_frame({ring_node_id + 4'd1, 4'h3, 2'd0, 2'd0, 4'h2, 16'h0004, 32'd0}, 4);
+    u_ring.send_frame(u_ring.request(0, 4'h3, {8'd0, ADDR_ID}, 32'd0), 4);
+    u_ring.wait_sent();
+    release_cfg_reset();
+    wait_cfg(12);
+    if (u_ring.burst_words.size() != 0)
+      error($sformatf("%0d frames on ring_out from before or during a cfg reset", u_ring.burst_words.size()));
+    u_ring.burst_words.delete();
+    u_ring.burst_length.delete();
+    u_ring.burst_start.delete();
+    reg_check({8'd0, ADDR_ID});
+
     // BUSY while the core is in reset, and nothing performed
     assert_core_reset();
     wait_ns(30);
@@ -1889,6 +1908,19 @@ module lre_tb;
       error($sformatf("only %0d NAKs drawn by one lost packet, the case needs about 54", replica_naks));
     reg_check({8'd0, ADDR_STATUS});
     replica_nak = 0;
+
+    // ACK frames back to back, faster than the core may take them
+    replica_hold = 1;
+    target = model.packets_new + 8;
+    push_lines(0, 32, bursts_issued);
+    bursts_issued++;
+    wait_packets(target, 1000, "packets for an ACK burst");
+    for (int i = 7; i >= 0; i--)
+      inject(0, model.session(), 16'(model.next_packet - 1 - i), FORM_GOOD);
+    for (int i = 0; i < 8; i++)
+      inject(0, model.session(), 16'(model.next_packet - 1), FORM_GOOD);
+    replica_hold = 0;
+    drain(5000);
 
     // retry limit 1: after one timeout replay, the replay after a net reset
     // must not count, or the scheduler would stop instead
@@ -2205,7 +2237,11 @@ module lre_tb;
       error("a response came for the write cut by the cfg reset");
     wait_ns(1000);
 
-    // core reset inside a packet; an ACK of the old session comes after it
+    // core reset inside a packet with a commit waiting on the commit
+    // channel; an ACK of the old session comes after it
+    cm_mode = 2;
+    while (cm_valid !== 1'b1)
+      @(posedge clk_core);
     wait_tx_inside_packet();
     stale_session = model.session();
     assert_core_reset();
@@ -2217,6 +2253,7 @@ module lre_tb;
     post_access(ACCESS_RAW_WRITE, region_addr(1, FIELD_BASE_LO), 32'h0000_7000);
     if (access_result !== RESULT_BUSY)
       error($sformatf("write during the core reset: result %0d", access_result));
+    cm_mode = 0;
     release_core_reset();
     while (core_since_release < 70)
       @(posedge clk_core);
@@ -2286,16 +2323,19 @@ module lre_tb;
   // bridge: cfg and core resets after odd and even numbers of accesses
 
   task automatic test_bridge();
-    logic [31:0] value;
-    logic [1:0] result;
+    int spare;
+    int other;
 
+    // the last accesses go to regions that stay disabled
+    spare = model.n_regions - 1;
+    other = model.n_regions - 2;
     standard_regions(2);
     enable_engine(16'hB1D6);
     for (int domain = 0; domain < 2; domain++) begin
       for (int round = 0; round < 2; round++) begin
         for (int i = 0; i < 3 + round; i++)
-          reg_write(region_addr(5, FIELD_LIMIT_LO), $urandom);
-        reg_write(region_addr(5, FIELD_BASE_LO), 32'hA5A5_0000 + round);
+          reg_write(region_addr(spare, FIELD_LIMIT_LO), $urandom);
+        reg_write(region_addr(spare, FIELD_BASE_LO), 32'hA5A5_0000 + round);
 
         if (domain == 0) begin
           assert_cfg_reset();
@@ -2320,8 +2360,8 @@ module lre_tb;
         read_back_regions();
         reg_check({8'd0, ADDR_CTRL});
         reg_check({8'd0, ADDR_STATUS});
-        reg_write(region_addr(6, FIELD_BASE_LO), 32'h0000_6000 + 16 * domain + round);
-        reg_check(region_addr(6, FIELD_BASE_LO));
+        reg_write(region_addr(other, FIELD_BASE_LO), 32'h0000_6000 + 16 * domain + round);
+        reg_check(region_addr(other, FIELD_BASE_LO));
         if (domain == 1) begin
           standard_regions(2);
           enable_engine(16'hB1D6);
@@ -2331,7 +2371,7 @@ module lre_tb;
 
     // a write pending when the core reset comes is cleared by it
     fork
-      post_access(ACCESS_RAW_WRITE, region_addr(5, FIELD_BASE_LO), 32'h5555_0001);
+      post_access(ACCESS_RAW_WRITE, region_addr(spare, FIELD_BASE_LO), 32'h5555_0001);
       begin
         wait_cfg(6);
         assert_core_reset();
@@ -2344,7 +2384,7 @@ module lre_tb;
     while (core_since_release < 68)
       @(posedge clk_core);
     wait_cfg(4);
-    reg_check(region_addr(5, FIELD_BASE_LO));
+    reg_check(region_addr(spare, FIELD_BASE_LO));
     reg_check({8'd0, ADDR_CTRL});
 
     standard_regions(2);
@@ -2359,13 +2399,21 @@ module lre_tb;
   // random: everything at once
 
   task automatic test_random();
-    set_region(0, 42'h000_0002_0000, 42'h000_0002_0800, {42'h000_0007_0000, 3'($urandom)});
-    enable_region(0);
-    set_region(1, 42'h0AB_0000_0000, 42'h0AB_0000_0400, {42'h000_0002_0100, 3'($urandom)});
-    enable_region(1);
-    set_region(2, 42'h000_0300_0000, 42'h000_0300_0100, {42'h000_0300_0080, 3'($urandom)});
-    enable_region(2);
-    for (int r = 0; r < 3; r++)
+    int high;
+    int low;
+    int middle;
+
+    // the top regions, so the region field uses its upper bits
+    high = model.n_regions - 1;
+    low = model.n_regions - 3;
+    middle = model.n_regions - 2;
+    set_region(high, 42'h000_0002_0000, 42'h000_0002_0800, {42'h000_0007_0000, 3'($urandom)});
+    enable_region(high);
+    set_region(low, 42'h0AB_0000_0000, 42'h0AB_0000_0400, {42'h000_0002_0100, 3'($urandom)});
+    enable_region(low);
+    set_region(middle, 42'h000_0300_0000, 42'h000_0300_0100, {42'h000_0300_0080, 3'($urandom)});
+    enable_region(middle);
+    foreach (log_next[r])
       log_next[r] = model.base[r];
     enable_engine(16'($urandom));
     reg_write({8'd0, ADDR_TIMEOUT}, 32'h0004_0010);
@@ -2374,7 +2422,7 @@ module lre_tb;
     replica_nak = 1;
     replica_drop_every = 60;
     replica_corrupt_every = 40;
-    producer_regions = '{0, 1, 2};
+    producer_regions = '{high, low, middle};
     producer_burst_min = 1;
     producer_burst_max = 24;
     producer_gap_min = 0;
