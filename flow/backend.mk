@@ -18,12 +18,12 @@ $(FLOW_DIR)/11_final.def $(FLOW_DIR)/11_final.v: $(FLOW_DIR)/11_final.odb
 CLOCK_REPORTS := $(foreach stage,8_cts 11_final,$(foreach corner,slow fast,$(FLOW_DIR)/$(stage).clock_$(corner).rpt))
 
 $(FLOW_DIR)/8_cts.clock_%.rpt: $(FLOW_DIR)/8_cts.odb flow/clock_report.tcl
-	STAGE=8_cts CORNER=$* $(call layout_script,flow/clock_report.tcl) > $(LOG_DIR)/clock_report_8_cts_$*.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/clock_report_8_cts_$*.log; exit 1; }
+	STAGE=8_cts CORNER=$* $(call layout_stage,clock_report)
+	test -s $@
 
 $(FLOW_DIR)/11_final.clock_%.rpt: $(FLOW_DIR)/11_final.odb flow/clock_report.tcl
-	STAGE=11_final CORNER=$* EXTRACT=1 $(call layout_script,flow/clock_report.tcl) > $(LOG_DIR)/clock_report_11_final_$*.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/clock_report_11_final_$*.log; exit 1; }
+	STAGE=11_final CORNER=$* EXTRACT=1 $(call layout_stage,clock_report)
+	test -s $@
 
 clock-reports: $(CLOCK_REPORTS)
 # GDS
