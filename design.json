@@ -86,7 +86,7 @@
       "+test=resets",
       "+test=ack1000",
       "+test=commitwrap",
-      "+test=oneline",
+      "+test=oneline +seed=11",
       "+test=control",
       "+test=bridge",
       "+test=random +seed=1"
