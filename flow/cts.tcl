@@ -106,7 +106,7 @@ foreach entry $macro_clocks {
   set branch [[$leaf_buffer findITerm A] getNet]
   set name [[$pin getInst] getName]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock]
-  set net [odb::dbNet_create $block ${name}_clock]
+  set net [odb::dbNet_create $block ${name}_clock_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $net
