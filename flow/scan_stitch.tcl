@@ -324,7 +324,7 @@ while {[llength $sinks] > $scan_enable_fanout} {
   foreach group [split_by_location $sinks $scan_enable_fanout] {
     set name scan_enable_${level}_$index
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
