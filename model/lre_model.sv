@@ -302,6 +302,25 @@ package lre_model_pkg;
       return "";
     endfunction
 
+    // Packet that carries a region's line of the given sequence, or -1
+    function int packet_of_line(int region, logic [15:0] seq);
+      int index;
+      logic [15:0] packet;
+      index = 0;
+      packet = base_packet;
+      while (packet != next_packet && packets.exists(int'(packet))) begin
+        for (int k = 0; k < packets[int'(packet)].count; k++) begin
+          if (index >= lines.size())
+            return -1;
+          if (lines[index].region == 4'(region) && lines[index].seq == seq)
+            return int'(packet);
+          index++;
+        end
+        packet++;
+      end
+      return -1;
+    endfunction
+
     function int replays(logic [15:0] seq);
       return replays_of.exists(int'(seq)) ? replays_of[int'(seq)] : 0;
     endfunction
@@ -452,8 +471,6 @@ package lre_model_pkg;
         return RESULT_ERROR;
       end
       region_on[region] = 1;
-      next_seq[region] = '0;
-      acked[region] = '0;
       return RESULT_OK;
     endfunction
 

@@ -2075,6 +2075,8 @@ module lre_tb;
   task automatic test_control();
     logic [31:0] value;
     logic [15:0] old_session;
+    logic [15:0] held_need;
+    int last_needed;
     int released_before;
     int target;
 
@@ -2086,12 +2088,17 @@ module lre_tb;
     producer_regions = '{0, 1, 2};
     run_traffic(400);
 
-    // region 1 disabled with its lines and a commit in flight
-    replica_hold = 1;
+    // region 1 disabled and enabled again while a commit of it is held;
+    // the ACKs come from the bench alone, so the release point is known
+    drain(5000);
+    info("region 1 disabled and enabled again with a commit held");
+    replica_deaf = 1;
+    released_before = cm_released;
     push_lines(1, 8, bursts_issued);
     bursts_issued++;
     push_commit(1);
     wait_items();
+    held_need = model.commits[model.commits.size() - 1].need;
     wait_ns(100);
     reg_write_expect(region_addr(1, FIELD_RCTRL), 32'd0, RESULT_OK);
     push_lines(1, 4, ITEM_SINGLE);
@@ -2102,19 +2109,51 @@ module lre_tb;
     wait_ns(100);
     reg_check({8'd0, ADDR_LEVEL});
     reg_check(region_addr(1, FIELD_RSTAT));
-    replica_hold = 0;
-    drain(5000);
-    reg_check(region_addr(1, FIELD_RSTAT));
 
-    // enabled again, its counts restart
+    // the counts carry on, so new lines do not hold back the old commit
     enable_region(1);
     reg_check(region_addr(1, FIELD_RSTAT));
+    push_lines(1, 6, bursts_issued);
+    bursts_issued++;
+    push_commit(1);
+    wait_items();
+    while (model.unsent > 0)
+      @(posedge clk_net);
+    wait_ns(100);
+    reg_check(region_addr(1, FIELD_RSTAT));
+    if (model.commits.size() != 2)
+      error($sformatf("%0d commits held, the test expects the two of region 1", model.commits.size()));
+
+    last_needed = model.packet_of_line(1, 16'(held_need - 1));
+    if (last_needed < 0) begin
+      error($sformatf("no packet carries line %0d of region 1", held_need - 1));
+    end else begin
+      if (16'(last_needed) != model.base_packet)
+        inject(0, model.session(), 16'(last_needed - 1), FORM_GOOD);
+      wait_ns(400);
+      if (cm_released != released_before)
+        error("commit held across a disable and a new enable released before its last line was acknowledged");
+      reg_check(region_addr(1, FIELD_RSTAT));
+      inject(0, model.session(), 16'(last_needed), FORM_GOOD);
+      wait_releases(released_before + 1, 400, "commit held across a disable and a new enable");
+      wait_ns(300);
+      if (cm_released > released_before + 1)
+        error("commit of region 1 released before the lines of the new enable were acknowledged");
+    end
+    reg_check(region_addr(1, FIELD_RSTAT));
+    replica_deaf = 0;
+    inject(0, model.session(), 16'(model.next_packet - 1), FORM_GOOD);
+    wait_releases(released_before + 2, 400, "commit after the lines of the new enable");
+    drain(5000);
+    check_quiet_registers();
+
     log_next[1] = model.base[1];
     run_traffic(200);
     drain(5000);
     check_quiet_registers();
 
     // engine disabled with lines in flight: they are still sent and retired
+    info("engine disabled with lines in flight");
     replica_hold = 1;
     push_lines(2, 12, bursts_issued);
     bursts_issued++;
@@ -2132,12 +2171,14 @@ module lre_tb;
     check_quiet_registers();
 
     // enabled again with the same session, packet numbers go on
+    info("engine enabled again");
     target = model.packets_new;
     enable_engine(16'h3333);
     run_traffic(120);
     drain(5000);
 
     // a new session while idle; an ACK of the old session is dropped
+    info("new session");
     old_session = model.session();
     enable_engine(16'h4444);
     replica_hold = 1;
