@@ -126,11 +126,11 @@ module scheduler
   end
 
   // Window arithmetic
-  // The timeout check takes the outstanding flag a cycle late. A check of
-  // a packet acknowledged meanwhile finds its entry stale and is dropped.
+  // The timeout check starts only while a packet is outstanding, because
+  // the entry at the window's end holds no packet yet. A packet acknowledged
+  // between the check and its read finds its entry stale and is dropped.
   logic                 net_up;
   logic                 outstanding;
-  logic                 outstanding_q;
   logic [SEQ_W-1:0]     span;
   logic [SEQ_W-1:0]     open_span;
   logic                 replay_done;
@@ -249,11 +249,11 @@ module scheduler
 
   assign idle = state_q == IDLE && !retry_failed && net_up;
   assign replay_step = idle && replay_pending_q && !replay_done && !tags_busy;
-  assign check_step = idle && !replay_pending_q && check_due_q && outstanding_q;
+  assign check_step = idle && !replay_pending_q && check_due_q && outstanding;
   assign entry_step = replay_step | check_step;
   assign entry_read = state_q == REQUEST && !entry_write;
   assign entry_index = entry_seq_q[SLOT_W-1:0];
-  assign new_step = idle && !replay_pending_q && !(check_due_q && outstanding_q) && new_ready;
+  assign new_step = idle && !replay_pending_q && !(check_due_q && outstanding) && new_ready;
 
   assign entry = inflight_data;
   assign entry_stale = (entry_seq_q - ack_end) >= open_span;
@@ -365,13 +365,11 @@ module scheduler
       replay_pending_q <= 1'b0;
       bump_q <= 1'b0;
       net_down_q <= 1'b0;
-      outstanding_q <= 1'b0;
       net_drop_q <= 1'b0;
       check_due_q <= 1'b0;
       timeout_replay <= 1'b0;
     end else begin
       net_down_q <= ~net_up;
-      outstanding_q <= outstanding;
       if (!net_up) begin
         net_drop_q <= 1'b1;
       end else if (new_step || ready_go) begin
@@ -381,7 +379,7 @@ module scheduler
 
       if (prescale_q == 6'd63) begin
         check_due_q <= 1'b1;
-      end else if (check_step || (idle && !outstanding_q)) begin
+      end else if (check_step || (idle && !outstanding)) begin
         check_due_q <= 1'b0;
       end
 
