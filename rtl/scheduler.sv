@@ -177,9 +177,16 @@ module scheduler
   assign drop = ret.drop | ~net_up | tx_full | (~ret.first & drop_q);
   assign entry_write = ret_valid & ret.last;
 
+  // Constant selects only. Written with a variable offset, this becomes a
+  // negative-offset part select in the Verilog that Yosys writes, and the
+  // simulator then puts every line's region into the first field.
   always_comb begin
     regions = ret.first ? '0 : regions_q;
-    regions[REGION_W*ret.index +: REGION_W] = line_desc.region;
+    for (int k = 0; k < PACKET_LINES; k++) begin
+      if (ret.index == 2'(k)) begin
+        regions[REGION_W*k +: REGION_W] = line_desc.region;
+      end
+    end
   end
 
   assign written_entry = '{
