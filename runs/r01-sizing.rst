@@ -1,6 +1,6 @@
-=======================================
+=====================================
 r01: first synthesis and region count
-=======================================
+=====================================
 
 The first full synthesis at eight regions gave 49,901 cells, and placement
 brought that to 55,505 placed cells (taps aside). The plan put the block at

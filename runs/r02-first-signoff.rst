@@ -1,6 +1,6 @@
-==================================
+=======================================
 r02: first sign-off of the routed block
-==================================
+=======================================
 
 The flow took the four-region netlist from commit 52c232b through the trees,
 global and detailed routing, fill and the GDS merge in about eight minutes on
