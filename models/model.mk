@@ -1,12 +1,12 @@
 # Murphi models of the replication protocol and the core pipeline
 
-MODELS := replication
+MURPHI_MODELS := replication pipeline
 
 .PHONY: model model-mutants
 
 model:
 	@status=0; \
-	for name in $(MODELS); do \
+	for name in $(MURPHI_MODELS); do \
 	  sh models/run_model.sh $$name || status=1; \
 	done; \
 	exit $$status

@@ -9,11 +9,10 @@ build=build/model
 threads=4
 time_limit=300
 
-case $name in
-  replication) deadlock=off ;;
-  pipeline) deadlock=stuck ;;
-  *) echo "$name: no such model" >&2; exit 1 ;;
-esac
+if [ ! -f models/$name.m ]; then
+  echo "$name: no such model" >&2
+  exit 1
+fi
 
 if ! command -v rumur >/dev/null 2>&1; then
   echo "$name: rumur not found (Debian package rumur)" >&2
@@ -33,7 +32,9 @@ if [ -n "$mutation" ]; then
   source=$build/$tag.m
 fi
 
-rumur --quiet --threads $threads --deadlock-detection $deadlock \
+# Both models check progress themselves (liveness or a drain rule), and a
+# cycle-level model always has a next state, so deadlock detection is off.
+rumur --quiet --threads $threads --deadlock-detection off \
   --output $build/$tag.c $source || exit 1
 cc -O2 -mcx16 -o $build/$tag $build/$tag.c -lpthread || exit 1
 
