@@ -40,10 +40,11 @@ backpressure. A four-line packet is ten beats (one header, two per line, one
 trailer). At 781.25 MHz that is 312.5 million lines per second, or 160 Gb/s of
 line data on the 200 Gb/s stream, which is one line every 3.6 core cycles.
 
-The number of regions is the parameter ``N_REGIONS``. It is 8 as planned
-(4 to 16 are accepted), and the first synthesis confirms it. The cell count
-at eight regions is taken from that first synthesis run and kept in the run
-records with it.
+The number of regions is the parameter ``N_REGIONS`` (4 to 16 are
+accepted), and the block is built with 4. We chose it from the first
+synthesis, which gave 44,237 cells at four regions and 49,901 at eight.
+Placed, the four-region block has 49,369 cells, the nearest to the planned
+50,000. Each region costs about 1,430 cells.
 
 Clocks and modes
 ================
@@ -151,9 +152,12 @@ flop ``func_en_q`` on that clock. In func mode it is 1. In test mode it is 0
 except for two cycles per capture request. The rising edge of
 ``occ_capture`` passes a two-flop synchronizer on the functional clock, and
 the gate then passes the fourth and fifth functional edges after the
-synchronized edge. A request starts pulses only if the OCC's enable
-(``occ_core_en`` or ``occ_net_en``) is 1 and the synchronized scan-side
-enable is 0. This is break-before-make on the functional side only.
+synchronized edge. Counted from the request, the pulses are the sixth and
+seventh functional edges, or one edge later when the request meets the
+synchronizer too close to an edge. A request starts pulses only if the
+OCC's enable (``occ_core_en`` or ``occ_net_en``) is 1 and the synchronized
+scan-side enable is 0 in the cycle the synchronized edge arrives. This is
+break-before-make on the functional side only.
 
 The tester must keep these rules, because the functional side sees the ports
 only through synchronizers:
@@ -170,13 +174,23 @@ only through synchronizers:
      - The functional gate closes only after its enable has been
        synchronized. A scan_clk pulse before then would be ORed with
        functional pulses.
+   * - ``occ_capture`` rises no earlier than 4 functional cycles after
+       ``scan_en`` falls.
+     - The request is looked at only once, and it is dropped if the
+       synchronized ``scan_en`` is still high then. Either synchronizer
+       can take its input one edge late.
    * - ``scan_en`` rises no earlier than 16 functional cycles after
        ``occ_capture`` rises.
-     - The two pulses end at most about 9 cycles after the request, and
-       ``scan_en`` opens the scan-side gate at once.
+     - The pulses end by the eighth functional edge after the request,
+       and ``scan_en`` opens the scan-side gate at once.
    * - ``occ_capture`` returns low before the next request, and the OCC
        enables are stable during a capture.
      - A request is its rising edge.
+   * - After ``test_mode`` falls, the cfg domain is reset (``rst_cfg_n``
+       low) before the ring is used.
+     - The test clock mux is a single AO22 cell. If ``test_mode`` changes
+       while ``clk_cfg`` is high, ``clk_cfg_g`` can carry a runt pulse that
+       leaves the cfg flops in any state.
 
 For clk_net, 16 cycles are 20.5 ns, so with a 10 ns scan_clk the tester
 raises ``scan_en`` no sooner than the third scan_clk period after it raises
@@ -274,9 +288,17 @@ scheduler read an order-table entry two cycles before it is written.
 
 The buffer is a ring of 256 slots with four pointers: claimed (E2), written
 (E4), sent (the scheduler's next read, moved back by a replay) and freed (by
-the retire unit). Lines are freed in the order they were
-captured, because packets carry lines in buffer order and acknowledgements
-are cumulative.
+the retire unit). Lines are freed in the order they were captured, because
+packets carry lines in buffer order and acknowledgements are cumulative.
+
+A slot that the scheduler still has to read for a replay stays taken until
+the read is done, even if an ACK has freed its line in the meantime. The
+scheduler holds the first slot of the packet it is reading, and the buffer
+count that drives ``sn_ready`` runs from that slot or from the freed pointer,
+whichever is further back. Without the hold, a replay that waits for room in
+a full TX crossing can be overtaken by the ACK of its own packet. The ACK
+frees the slot, a new line claims it and writes it, and the replay then
+sends the new line's data under the old packet number.
 
 Regions and commits
 -------------------
@@ -605,15 +627,6 @@ The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 top
 straps, which are the block's supply pins. Each macro gets M5 straps across
 its M4 supply stripes.
 
-The ``clk_core`` tree is designed, not left to defaults. Its heaviest loads
-are the west-edge front end and region comparators, at the far side from the
-pin. OCC_core sits within 10 um of the pin at the northeast corner. The trunk
-runs westward along the north band on M6 and M7 with a double-width rule, and
-fingers drop southward between the macro pairs and down the west strip.
-OCC_net sits within 10 um of the ``clk_net`` pin, and its tree stays in the
-east strip and the east ends of the pin channels. The OCCs, the clock port
-buffers and the trees use LVT or SLVT cells.
-
 Budgets
 =======
 
@@ -630,8 +643,8 @@ the OCC and 80 ps skew, at the slow corner, for clk_core and clk_net alike.
      - Derivation
    * - clk_core insertion
      - about 300 ps of 350
-     - port buffer 30, OCC 80 to 95, trunk and finger about 130, leaf 40 to
-       80 ps, in LVT
+     - port buffer 30, OCC 80 to 95, tree branches about 130, leaf 40 to
+       80 ps, in LVT and SLVT
    * - core register to register
      - about 690 ps of logic and wire
      - 888.9 less 25 uncertainty, 43 of 5% late derate, 95 clock-to-output
@@ -668,6 +681,39 @@ An RVT port buffer (BUFx2, about 38 ps) alone would not fit into 35 ps.
 Input hold is repaired with delay cells, and the HB delay cells are allowed
 for it. The locked IR limit stays the required 3%. The project's sign-off
 configuration tightens it to 1.5%.
+
+Clock trees
+===========
+
+Each clock port has one SLVT buffer just inside its pin. OCC_core sits
+within 10 um of the ``clk_core`` pin at the northeast corner, and OCC_net
+within 10 um of the ``clk_net`` pin. The OCC gates, their OR cells and the
+test clock mux are SLVT, because every register's insertion delay runs
+through them. The OCC flops stay on the buffered port net beside the OCC.
+
+The tree builder then builds one tree below each OCC output, one below the
+test clock mux and one on scan_clk in front of the gates. It uses LVT and
+SLVT buffers and a skew bound of 40 ps, which leaves room for routing under
+the skew limit. A trunk for ``clk_core`` along the north band
+had been designed, but it is not built.
+
+The SRAM clock pins are kept out of the trees, because the tree builder
+would give the macros a branch of their own and clock them well ahead of
+the registers around them. Once the trees are built, each macro gets a
+buffer of its own beside its clock pin, fed from the net that drives the
+leaf buffer of its nearest register. Hung on the leaf net itself, the 25 fF
+clock pin would slow that leaf and its registers.
+
+These are the trees at the slow corner in the routed run r02 (commit
+52c232b). Like all timing that rests on the macros' typical-only models,
+they are estimates. Both trees are inside their limits.
+
+========= ================ ==========
+Clock     Insertion (ps)   Skew (ps)
+========= ================ ==========
+clk_core  296.8            37.3
+clk_net   162.3            8.2
+========= ================ ==========
 
 Test structures
 ===============
