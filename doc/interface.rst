@@ -288,8 +288,9 @@ drop for single cycles, never two in a row, while buffered lines are waiting
 to be sent, because the block frees a buffer port cycle this way. Apart from
 those single cycles it is high while at least 8 buffer slots and 8 commit
 entries are free, counting each accepted line or commit that has not yet
-been freed or released. With the buffer empty, a burst of 16 writes is
-accepted at one per cycle.
+been freed or released. A line whose packet is acknowledged while a replay
+still has to read it counts until that read. With the buffer empty, a burst
+of 16 writes is accepted at one per cycle.
 
 A held commit leaves on the commit channel once all lines of its region
 accepted before it have been acknowledged, and commits leave in the order they
@@ -317,9 +318,9 @@ read 0 and ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x4C5201NN
-     - [31:16] 0x4C52, [15:8] version 0x01, [7:0] ``N_REGIONS``
-       (0x4C520108 at eight regions)
+     - 0x4C520104
+     - [31:16] 0x4C52, [15:8] version 0x01, [7:0] ``N_REGIONS``, which
+       is 4
    * - 0x01
      - CTRL
      - RW
@@ -391,8 +392,12 @@ Access results
 
 An access gets one of three results: OK (0), BUSY (1) or ERROR (2). BUSY
 means that the core domain was in reset and the access was not performed.
-ERROR means that the access changed no register other than ``STATUS``, and
-a read returns 0 with it.
+While the core is in reset, every request gets BUSY, even one whose address
+would give ERROR. ERROR means that the access changed no register other than
+``STATUS``. Read data is 0 unless the result is OK.
+
+With ``N_REGIONS`` at 4, regions 0 to 3 (0x10 to 0x2F) are present, and the
+register blocks of regions 4 to 15 (0x30 to 0x8F) are absent.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +514,7 @@ The node serves a request (op 0 or 1) whose destination equals
 ``ring_node_id``. It answers each request it serves with one response frame:
 destination is the request's source, source is ``ring_node_id``, op is 2 for
 a read and 3 for a write, the tag and word 1 are copied from the request, and
-words 2 and 3 carry the register value for a read (0 with BUSY or ERROR) and
+words 2 and 3 carry the read data for a read (section Access results) and
 the written data for a write, whatever the status. The status field of a
 request and words 2 and 3 of a read request are ignored. The response starts
 within 32 cfg cycles after the last word of the request, plus any delay from
