@@ -160,12 +160,25 @@ Test
 
 Each copy has 16 scan chains on ``scan_in`` and ``scan_out``, and two OCCs
 that give two full-rate pulses of clk_core or clk_net per capture. Only one
-OCC is enabled per capture. The chip test controller must keep the OCC rules
-of the specification, section OCC. In short, scan_clk stays low for at least
-8 functional cycles after any change of ``test_mode`` or ``scan_en`` that
-opens the scan path, and ``scan_en`` rises no sooner than 16 functional
-cycles after ``occ_capture`` rises. The cfg domain runs on scan_clk whenever
+OCC is enabled per capture. The cfg domain runs on scan_clk whenever
 ``test_mode`` is high.
+
+The chip test controller must keep the OCC rules of the specification,
+section OCC. Counted in cycles of the functional clock of the OCC in use,
+they are:
+
+* scan_clk stays low for at least 8 cycles after any change of
+  ``test_mode`` or ``scan_en`` that opens the scan path,
+* ``occ_capture`` rises at least 4 cycles after ``scan_en`` falls,
+* ``scan_en`` rises no sooner than 16 cycles after ``occ_capture`` rises,
+* ``occ_capture`` returns low before the next request.
+
+The first capture pulse comes on the sixth functional edge after the
+request, or the seventh when the request meets the synchronizer close to an
+edge. After leaving test mode the cfg domain must be reset, with
+``rst_cfg_n`` low after ``test_mode`` has fallen. The test clock mux is a
+single AO22 cell and can put a runt pulse on the cfg clock when
+``test_mode`` changes.
 
 IR drop
 =======
@@ -179,6 +192,23 @@ therefore keep its own drop to those pins within the other 1.5%.
 System assumptions
 ==================
 
+The replication protocol relies on the replica and the network for the
+following:
+
+* A frame arrives within 32,768 packet sequence numbers of being sent
+  (about 0.4 ms at the full rate). The replica takes a packet as ahead of
+  the expected one when the difference modulo 2^16 is below 2^15.
+* The replica answers a duplicate packet with ACK(expected - 1). Otherwise
+  a lost ACK is recovered only by timeouts, and each of them counts a retry.
+* Session numbers only move forward as the replica sees them. Software gives
+  each new session a number that the replica takes as newer, and the replica
+  never returns to an older session. If it did, it would expect packet 0
+  again and apply lines twice.
+* ``TIMEOUT`` is longer than a round trip to the replica. Otherwise retries
+  are counted with no fault at all.
+
 The sustained rate of four lines per ten network cycles holds while the
-replica acknowledges within 700 ns, because the 256-line buffer holds 819 ns
-of stream. Slower acknowledgements lower the rate but lose nothing.
+replica acknowledges within 700 ns, counted from a packet's trailer beat on
+the TX stream to the first beat of its ACK on the RX stream. Slower
+acknowledgements lower the rate but lose nothing. With acknowledgements at
+1,000 ns the testbench measured 2.959 lines per ten network cycles.
