@@ -148,7 +148,8 @@ check-floorplan: $(FLOW_DIR)/7_place.def
 	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR)
 
 # The whole flow to GDS, then sign-off and the project's own checks. Every
-# step runs, and the target fails if any of them failed.
+# step runs, and the target fails if any of them failed. SIGNOFF_FLAGS takes
+# --record when the figures are to be renewed in runs/signoff.csv.
 SIGNOFF_STEPS := gds final-picture clock-reports check-floorplan occ-sim scan-sim xreset-sim \
                  check-clock-tree check-cells
 
@@ -158,7 +159,7 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
 	  then echo "signoff step $$step: PASS"; else echo "signoff step $$step: FAIL (build/signoff-steps/$$step.log)"; failed=1; fi; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	test $$failed -eq 0
 
 # Continuous integration
