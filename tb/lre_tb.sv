@@ -18,6 +18,7 @@ module lre_tb;
   localparam int FORM_ONE_BEAT   = 3;
   localparam int FORM_THREE_BEAT = 4;
   localparam int FORM_KEEP1      = 5;
+  localparam int FORM_FOUR_BEAT  = 6;
 
   localparam logic [41:0] NOISE_BASE = 42'h3F0_0000_0000;
 
@@ -64,6 +65,10 @@ module lre_tb;
   logic [15:0]  ring_out_data;
   logic [3:0]   ring_node_id = 4'h5;
   logic [15:0]  scan_out;
+  logic         test_mode = 0;
+  logic         occ_capture = 0;
+  logic         occ_core_en = 0;
+  logic         occ_net_en = 0;
 
   initial begin : clocks
     int core_high_ps;
@@ -121,12 +126,12 @@ module lre_tb;
     .ring_out_data  (ring_out_data),
     .ring_node_id   (ring_node_id),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'd0),
     .scan_out       (scan_out),
-    .occ_capture    (1'b0),
-    .occ_core_en    (1'b0),
-    .occ_net_en     (1'b0),
+    .occ_capture    (occ_capture),
+    .occ_core_en    (occ_core_en),
+    .occ_net_en     (occ_net_en),
     .rst_core_n     (rst_core_n),
     .rst_net_n      (rst_net_n),
     .rst_cfg_n      (rst_cfg_n)
@@ -278,10 +283,11 @@ module lre_tb;
     return data;
   endfunction
 
-  always @(negedge clk_core) begin
-    if (sn_presented && item_kind.size() > 0 && (sn_fired || item_kind[0] == ITEM_WITHDRAW))
-      pop_item();
-    sn_presented = 0;
+  // While a domain runs on capture pulses the test drives and counts its
+  // port itself, because the port clock no longer marks the transfers.
+  bit capture_window = 0;
+
+  function automatic void present_item();
     if (item_kind.size() > 0 && item_kind[0] == ITEM_IDLE) begin
       pop_item();
       sn_valid = 0;
@@ -299,6 +305,14 @@ module lre_tb;
       sn_valid = 0;
       sn_addr = model.base[0] + 42'($urandom_range(0, 15));
     end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (sn_presented && item_kind.size() > 0 && (sn_fired || item_kind[0] == ITEM_WITHDRAW))
+      pop_item();
+    sn_presented = 0;
+    if (!capture_window)
+      present_item();
   end
 
   always @(posedge clk_core) begin
@@ -312,7 +326,7 @@ module lre_tb;
       core_since_release++;
 
     // snoop transfer
-    sn_fired = sn_valid === 1'b1 && sn_ready === 1'b1;
+    sn_fired = sn_valid === 1'b1 && sn_ready === 1'b1 && !capture_window;
     if (sn_fired) begin
       model.snoop(sn_addr, sn_data, range_region, commit_region);
       snoop_accepted++;
@@ -533,9 +547,9 @@ module lre_tb;
     rx_beat_last.push_back(form == FORM_ONE_BEAT);
     if (form == FORM_ONE_BEAT)
       return;
-    if (form == FORM_THREE_BEAT) begin
+    for (int i = 0; i < (form == FORM_THREE_BEAT ? 1 : form == FORM_FOUR_BEAT ? 2 : 0); i++) begin
       rx_beat_data.push_back({32'd0, crc});
-      rx_beat_keep.push_back(8'hFF);
+      rx_beat_keep.push_back(i == 0 ? 8'hFF : 8'h0F);
       rx_beat_last.push_back(0);
     end
     rx_beat_data.push_back({32'd0, crc});
@@ -599,6 +613,9 @@ module lre_tb;
   logic [255:0] tx_data_held;
   logic [31:0]  tx_keep_held;
   logic     tx_last_held;
+  bit       tx_valid_held = 0;
+  bit       tx_ready_held = 0;
+  int       capture_beats = 0;
   bit       tx_frame_flush = 0;
   bit       tx_flush_armed = 0;
   int       tx_flush_until = 0;
@@ -619,12 +636,13 @@ module lre_tb;
   logic [15:0] first_tx_seq = '0;
   bit       timeout_check_on = 0;
   bit       short_packet_check = 1;
+  int       short_check_resume = 0;
   int       timeout_units = 32;
   int       replay_gap_min = 1 << 30;
   int       replay_gap_max = 0;
 
   always @(negedge clk_net) begin
-    short_packet_check = tx_ready_mode == 0 && net_since_release > 2000;
+    short_packet_check = tx_ready_mode == 0 && net_since_release > 2000 && net_cycle > short_check_resume;
     case (tx_ready_mode)
       0: tx_tready = 1;
       1: tx_tready = tx_tready ? $urandom_range(0, 99) >= tx_low_percent : $urandom_range(0, 99) < 50;
@@ -746,6 +764,23 @@ module lre_tb;
     replica_receive(packet);
   endfunction
 
+  function automatic void take_beat(logic [255:0] data, logic [31:0] keep, logic last);
+    if (!tx_in_frame) begin
+      packet_start_cycle = net_cycle;
+      packet_start_time = $realtime;
+      tx_frame_flush = tx_flush_armed && net_cycle <= tx_flush_until;
+    end
+    frame_data.push_back(data);
+    frame_keep.push_back(keep);
+    tx_in_frame = 1;
+    if (last === 1'b1) begin
+      tx_in_frame = 0;
+      tx_frame_done();
+      frame_data.delete();
+      frame_keep.delete();
+    end
+  endfunction
+
   // net cycles with no beat while lines wait, and how many were waiting
   int       idle_cycle [$];
   int       idle_unsent [$];
@@ -777,7 +812,7 @@ module lre_tb;
       if (tx_stalled && (tx_tvalid !== 1'b1 || tx_tdata !== tx_data_held || tx_tkeep !== tx_keep_held
                          || tx_tlast !== tx_last_held))
         error("TX beat changed or withdrawn while tx_tready was low");
-      if (tx_in_frame && tx_tvalid !== 1'b1)
+      if (tx_in_frame && tx_tvalid !== 1'b1 && !capture_window)
         error("tx_tvalid low inside a packet");
       if (tx_tvalid === 1'b1 && $isunknown({tx_tdata, tx_tkeep, tx_tlast}))
         error("TX beat has unknown bits");
@@ -791,27 +826,24 @@ module lre_tb;
         tx_frame_flush = 0;
       end
 
-      if (tx_tvalid === 1'b1 && tx_tready === 1'b1) begin
-        if (!tx_in_frame) begin
-          packet_start_cycle = net_cycle;
-          packet_start_time = $realtime;
-          tx_frame_flush = tx_flush_armed && net_cycle <= tx_flush_until;
+      // In a capture window the outputs move only on the pulses that the OCC
+      // lets through, so a change marks the beat before it as taken.
+      if (capture_window) begin
+        if (tx_valid_held && tx_ready_held
+            && {tx_tvalid, tx_tdata, tx_tkeep, tx_tlast} !== {1'b1, tx_data_held, tx_keep_held, tx_last_held}) begin
+          capture_beats++;
+          take_beat(tx_data_held, tx_keep_held, tx_last_held);
         end
-        frame_data.push_back(tx_tdata);
-        frame_keep.push_back(tx_tkeep);
-        tx_in_frame = 1;
-        if (tx_tlast === 1'b1) begin
-          tx_in_frame = 0;
-          tx_frame_done();
-          frame_data.delete();
-          frame_keep.delete();
-        end
+      end else if (tx_tvalid === 1'b1 && tx_tready === 1'b1) begin
+        take_beat(tx_tdata, tx_tkeep, tx_tlast);
       end
-      if (!tx_in_frame && tx_tvalid !== 1'b1) begin
+      if (!capture_window && !tx_in_frame && tx_tvalid !== 1'b1) begin
         idle_cycle.push_back(net_cycle);
         idle_unsent.push_back(model.unsent);
       end
-      tx_stalled = tx_tvalid === 1'b1 && tx_tready !== 1'b1;
+      tx_stalled = tx_tvalid === 1'b1 && tx_tready !== 1'b1 && !capture_window;
+      tx_valid_held = tx_tvalid === 1'b1;
+      tx_ready_held = tx_tready === 1'b1;
       tx_data_held = tx_tdata;
       tx_keep_held = tx_tkeep;
       tx_last_held = tx_tlast;
@@ -1066,10 +1098,22 @@ module lre_tb;
   endtask
 
   task automatic run_traffic(input int lines);
+    real limit_ns;
+    realtime give_up;
+    limit_ns = 10_000.0 + 20.0 * lines;
+    give_up = $realtime + limit_ns;
     producer_lines_left = lines;
     producer_on = 1;
-    wait (producer_lines_left == 0);
-    wait (item_kind.size() == 0);
+    while (producer_lines_left > 0 || item_kind.size() > 0) begin
+      @(posedge clk_core);
+      if ($realtime > give_up) begin
+        error($sformatf("traffic of %0d lines: %0d not yet offered and %0d queued after %0.0f ns, %0d lines buffered, packets %0d to %0d unacknowledged",
+                        lines, producer_lines_left, queued_lines, limit_ns,
+                        model.lines.size(), model.base_packet, model.next_packet));
+        producer_lines_left = 0;
+        break;
+      end
+    end
     producer_on = 0;
   endtask
 
@@ -1681,6 +1725,45 @@ module lre_tb;
         error($sformatf("requests mixed with frames for other nodes: burst of %0d words", length));
     end
 
+    // a frame for another node that arrives at each point of the node's
+    // response: it waits in the node and leaves at most 8 cycles late
+    for (int offset = 0; offset < 24; offset++) begin
+      int response_seen;
+      int forward_seen;
+      frame = u_ring.request(0, 4'(offset), {8'd0, ADDR_TIMEOUT}, 32'd0);
+      second = {ring_node_id + 4'(1 + offset % 3), 4'h2, 2'd1, 2'd0, 4'(offset), 16'(offset), 32'($urandom)};
+      u_ring.word0_cycle.delete();
+      u_ring.send_frame(frame, 4 + offset);
+      u_ring.send_frame(second, 4);
+      u_ring.wait_sent();
+      response_seen = 0;
+      forward_seen = 0;
+      for (int i = 0; i < 2; i++) begin
+        u_ring.next_burst(words, length, start, 60, timed_out);
+        if (timed_out) begin
+          error($sformatf("response and forwarded frame %0d cycles apart: fewer than two frames came back",
+                          offset + 4));
+          break;
+        end
+        if (words == second && length == 4) begin
+          forward_seen++;
+          if (start - u_ring.word0_cycle[1] > 10)
+            error($sformatf("frame following a request by %0d cycles forwarded %0d cycles after it came",
+                            offset + 4, start - u_ring.word0_cycle[1]));
+        end else if (words[63:48] == {4'h1, ring_node_id, 2'd2, 2'd0, 4'(offset)}) begin
+          response_seen++;
+          if (words[47:0] !== {16'(ADDR_TIMEOUT), 12'd0, model.timeout})
+            error($sformatf("response with a frame %0d cycles behind its request is 0x%h", offset + 4, words));
+        end else begin
+          error($sformatf("frame 0x%h on ring_out, expected the response or 0x%h", words, second));
+        end
+      end
+      if (response_seen != 1 || forward_seen != 1)
+        error($sformatf("frame %0d cycles behind a request: %0d responses and %0d forwarded frames",
+                        offset + 4, response_seen, forward_seen));
+      wait_cfg(8);
+    end
+
     // the status field of a request is ignored
     frame = u_ring.request(0, 4'hA, {8'd0, ADDR_ID}, 32'd0);
     frame[53:52] = 2'd3;
@@ -1865,6 +1948,7 @@ module lre_tb;
     timeout_round(FORM_KEEP1, 0, 16'h0000, 0, "ACK with tkeep 0xFF on beat 1");
     timeout_round(FORM_ONE_BEAT, 0, 16'h0000, 0, "ACK of one beat");
     timeout_round(FORM_THREE_BEAT, 0, 16'h0000, 0, "ACK of three beats");
+    timeout_round(FORM_FOUR_BEAT, 0, 16'h0000, 0, "ACK of four beats");
     timeout_round(FORM_GOOD, 0, 16'h0100, 0, "ACK of another session");
     timeout_round(FORM_GOOD, 0, 16'h0000, 5, "ACK beyond the newest packet");
     timeout_round(FORM_GOOD, 1, 16'h0000, 3, "NAK beyond the newest packet");
@@ -1885,11 +1969,29 @@ module lre_tb;
                       model.replays(lost), model.replays(16'(lost + 1)), lost - 1, lost + 1));
     inject(0, model.session(), 16'(lost + 1), FORM_GOOD);
     drain(2000);
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0004_0020);
+    timeout_units = 32;
+
+    // an ACK that overtakes a replay still under way
+    target = model.packets_new + 8;
+    push_lines(2, 32, bursts_issued);
+    bursts_issued++;
+    wait_packets(target, 1000, "eight packets for a replay");
+    lost = 16'(model.next_packet - 8);
+    info($sformatf("NAK(%0d) with packets %0d to %0d unacknowledged", lost, model.base_packet, model.next_packet - 1));
+    inject(1, model.session(), lost, FORM_GOOD);
+    while (!(tx_in_frame && frame_data[0][39]))
+      @(posedge clk_net);
+    inject(0, model.session(), 16'(lost + 5), FORM_GOOD);
+    wait_ns(300);
+    if (model.replays(lost) != 1)
+      error($sformatf("NAK(%0d) overtaken by ACK(%0d): packet %0d replayed %0d times",
+                      lost, lost + 5, lost, model.replays(lost)));
+    inject(0, model.session(), 16'(model.next_packet - 1), FORM_GOOD);
+    drain(2000);
     replica_deaf = 0;
 
     // NAK(n) from every packet after a lost one; the replay runs once
-    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0004_0020);
-    timeout_units = 32;
     replica_latency_min = 650;
     replica_latency_max = 700;
     producer_gap_min = 16;
@@ -2211,6 +2313,7 @@ module lre_tb;
     logic [15:0] stale_session;
     int unacked;
     int reset_cycle;
+    int flushed;
 
     standard_regions(2);
     enable_engine(16'h1111);
@@ -2330,6 +2433,134 @@ module lre_tb;
     replica_hold = 0;
     producer_regions = '{0, 1};
     run_traffic(300);
+    drain(10_000);
+    check_quiet_registers();
+
+    // a second core reset, one beat later in a packet
+    producer_lines_left = 1_000_000;
+    producer_on = 1;
+    wait_ns(1000);
+    while (!(tx_in_frame && frame_data.size() >= 3))
+      @(posedge clk_net);
+    flushed = frames_flushed;
+    assert_core_reset();
+    wait_ns(20);
+    release_core_reset();
+    while (core_since_release < 70)
+      @(posedge clk_core);
+    if (frames_flushed == flushed)
+      error("no packet was closed by a core reset three beats into a packet");
+    wait_cfg(4);
+    standard_regions(2);
+    enable_engine(16'h2223);
+    run_traffic(300);
+    drain(10_000);
+    check_quiet_registers();
+    test_capture_pulses();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Capture pulses: one request lets exactly two edges of the selected
+  // domain's clock through, counted at its own ports
+
+  // In test mode the cfg domain runs on scan_clk, so ring_out may move only
+  // at a rising edge of scan_clk
+  realtime scan_rise_time = 0;
+
+  always @(posedge scan_clk)
+    scan_rise_time = $realtime;
+
+  always @(ring_out_valid or ring_out_data)
+    if (checks_on && test_mode && $realtime != scan_rise_time)
+      error($sformatf("ring_out moved %0.3f ns after a rising edge of scan_clk in test mode",
+                      $realtime - scan_rise_time));
+
+  task automatic capture_request();
+    @(negedge scan_clk);
+    occ_capture = 1;
+    repeat (3) @(negedge scan_clk);
+    occ_capture = 0;
+    repeat (2) @(negedge scan_clk);
+  endtask
+
+  task automatic enter_capture_mode(input bit core, input bit net);
+    ready_rule_holdoff = 1_000_000;
+    @(negedge scan_clk);
+    test_mode = 1;
+    occ_core_en = core;
+    occ_net_en = net;
+    capture_window = 1;
+    repeat (2) @(negedge scan_clk);
+  endtask
+
+  task automatic leave_capture_mode();
+    @(negedge scan_clk);
+    test_mode = 0;
+    occ_core_en = 0;
+    occ_net_en = 0;
+    repeat (4) @(posedge clk_net);
+    repeat (4) @(posedge clk_core);
+    capture_window = 0;
+    ready_rule_holdoff = 300;
+    short_check_resume = net_cycle + 400;
+  endtask
+
+  task automatic test_capture_pulses();
+    logic [63:0] frame;
+    logic [41:0] addr;
+    logic [511:0] data;
+    int range_region;
+    int commit_region;
+
+    // net: a packet held by the MAC after its second beat
+    producer_lines_left = 1_000_000;
+    producer_on = 1;
+    while (!(tx_in_frame && frame_data.size() == 2))
+      @(posedge clk_net);
+    tx_ready_mode = 2;
+    producer_on = 0;
+    replica_hold = 1;
+    cm_mode = 2;
+    wait_items();
+    while (rx_beat_data.size() > 0)
+      @(posedge clk_net);
+    wait_core(20);
+    enter_capture_mode(0, 1);
+    frame = {ring_node_id + 4'd1, 4'h2, 2'd1, 2'd0, 4'h9, 16'h0011, 32'h600D_F00D};
+    u_ring.word0_cycle.delete();
+    u_ring.send_frame(frame);
+    tx_ready_mode = 0;
+    capture_beats = 0;
+    repeat (2) @(negedge scan_clk);
+    capture_request();
+    tx_ready_mode = 2;
+    repeat (2) @(negedge scan_clk);
+    leave_capture_mode();
+    expect_burst(frame, 4, u_ring.word0_cycle[0], 4, "frame for another node in test mode");
+    if (capture_beats != 2)
+      error($sformatf("one capture request let %0d TX beats through, expected 2", capture_beats));
+    else
+      info("capture request: two TX beats taken");
+    tx_ready_mode = 0;
+    replica_hold = 0;
+    cm_mode = 0;
+    drain(10_000);
+
+    // core: one write held on the snoop channel
+    addr = advance_log(0);
+    data = random_line();
+    enter_capture_mode(1, 0);
+    @(negedge clk_core);
+    sn_valid = 1;
+    sn_addr = addr;
+    sn_data = data;
+    capture_request();
+    @(negedge clk_core);
+    sn_valid = 0;
+    leave_capture_mode();
+    for (int i = 0; i < 2; i++)
+      model.snoop(addr, data, range_region, commit_region);
+    reg_check(region_addr(0, FIELD_RSTAT));
     drain(10_000);
     check_quiet_registers();
   endtask
