@@ -678,6 +678,15 @@ the TX port, with no backpressure and no other traffic, the replay's header
 follows the packet's previous header by (``TIMEOUT`` - 1) times 64 to
 (``TIMEOUT`` + 2) times 64 core cycles. ``TIMEOUT[15:0]`` must not be 0.
 
+Frames with a good CRC wait for the core in a queue of four events. The core
+takes one event every two core cycles, and after a NAK(n) it takes no further
+event until it has retired every packet before n, reading each one's
+in-flight entry. A frame that arrives while four events wait is dropped. For
+example, after NAK(40) with packets 0 to 39 outstanding, the next three frames
+wait and are processed in order, and a fifth frame arriving before the walk
+ends is lost. A dropped ACK is covered by any later ACK, and a dropped NAK by
+the timeout.
+
 Once NAK(n) has started a replay, further NAK(n) are ignored until packet n is
 acknowledged or times out. This keeps one lost packet from using up the retry
 limit through the NAKs that the following packets draw from the replica. A
