@@ -682,8 +682,8 @@ Frames with a good CRC wait for the core in a queue of four events. The core
 takes one event every two core cycles, and after a NAK(n) it takes no further
 event until it has retired every packet before n, reading each one's
 in-flight entry. A frame that arrives while four events wait is dropped. For
-example, after NAK(40) with packets 0 to 39 outstanding, the next three frames
-wait and are processed in order, and a fifth frame arriving before the walk
+example, after NAK(40) with packets 0 to 39 outstanding, the next four frames
+wait and are processed in order, and a fifth one arriving before the walk
 ends is lost. A dropped ACK is covered by any later ACK, and a dropped NAK by
 the timeout.
 
