@@ -19,6 +19,7 @@ module lre_tb;
   localparam int FORM_THREE_BEAT = 4;
   localparam int FORM_KEEP1      = 5;
   localparam int FORM_FOUR_BEAT  = 6;
+  localparam int FORM_OVERFLOW   = 7;
 
   localparam logic [41:0] NOISE_BASE = 42'h3F0_0000_0000;
 
@@ -531,6 +532,7 @@ module lre_tb;
     rx_frame_nak = response_nak[0];
     rx_frame_session = response_session[0];
     rx_frame_n = response_n[0];
+    // A frame that meets a full ack queue is sent intact, but the model never sees it
     rx_frame_good = form == FORM_GOOD;
     rx_frame_started = 0;
     void'(response_due.pop_front());
@@ -1919,6 +1921,11 @@ module lre_tb;
     logic [15:0] lost;
     int target;
     int released_before;
+    logic [15:0] first_line;
+    int nak_seq;
+    int held_seq;
+    int lost_seq;
+    realtime give_up;
 
     standard_regions(3);
     enable_engine(16'h7E57);
@@ -2022,6 +2029,51 @@ module lre_tb;
     for (int i = 0; i < 8; i++)
       inject(0, model.session(), 16'(model.next_packet - 1), FORM_GOOD);
     replica_hold = 0;
+    drain(5000);
+
+    // four frames wait behind a NAK's walk, and a fifth is lost
+    replica_deaf = 1;
+    first_line = model.next_seq[1];
+    push_lines(0, 160, bursts_issued);
+    push_lines(1, 8, bursts_issued + 1);
+    push_commit(1);
+    push_lines(0, 8, bursts_issued + 2);
+    push_commit(0);
+    push_lines(2, 8, bursts_issued + 3);
+    bursts_issued += 4;
+    wait_items();
+    give_up = $realtime + 3000;
+    while ((model.unsent > 0 || tx_in_frame) && $realtime < give_up)
+      @(posedge clk_net);
+    wait_ns(100);
+    nak_seq = model.packet_of_line(1, first_line);
+    held_seq = model.packet_of_line(1, 16'(first_line + 7));
+    lost_seq = model.packet_of_line(0, 16'(model.next_seq[0] - 1));
+    if (model.unsent > 0 || nak_seq < 0 || held_seq < 0 || lost_seq < 0) begin
+      error($sformatf("walk case: %0d lines unsent, packets %0d %0d %0d", model.unsent, nak_seq, held_seq, lost_seq));
+    end else begin
+      info($sformatf("NAK(%0d) walks %0d packets, ACK(%0d) fourth behind it, ACK(%0d) fifth",
+                     nak_seq, nak_seq - model.base_packet, held_seq, lost_seq));
+      released_before = cm_released;
+
+      // Each frame goes in ahead of the others, so the last one comes first
+      inject(0, model.session(), 16'(lost_seq), FORM_OVERFLOW);
+      inject(0, model.session(), 16'(held_seq), FORM_GOOD);
+      inject(1, model.session(), 16'(nak_seq), FORM_GOOD);
+      inject(0, model.session() ^ 16'h0100, 16'(lost_seq), FORM_GOOD);
+      inject(0, model.session(), 16'(nak_seq - 1), FORM_GOOD);
+      inject(1, model.session(), 16'(nak_seq), FORM_GOOD);
+      wait_releases(released_before + 1, 400, "commit released by the fourth frame behind a NAK");
+      wait_ns(300);
+      if (cm_released != released_before + 1)
+        error($sformatf("%0d commits released after the frames behind a NAK, expected 1",
+                        cm_released - released_before));
+      if (model.replays(16'(nak_seq)) != 1)
+        error($sformatf("NAK(%0d) twice behind a walk: packet %0d replayed %0d times",
+                        nak_seq, nak_seq, model.replays(16'(nak_seq))));
+    end
+    inject(0, model.session(), 16'(model.next_packet - 1), FORM_GOOD);
+    replica_deaf = 0;
     drain(5000);
 
     // retry limit 1: after one timeout replay, the replay after a net reset
