@@ -35,15 +35,20 @@ foreach inst [$block getInsts] {
 # H = (m(r + 1) + sqrt(m^2 (r - 1)^2 + r A)) / r.
 # The core height is then rounded to an even number of rows and the core
 # width down to whole sites. The die keeps the ratio exactly.
+# The outline was frozen with the RTL, from this formula on the frozen
+# netlist (8,871 um2 of cells, 7,022 um2 of macros), so later netlists keep
+# the die and report their own utilization against it.
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 set m $core_margin
 set r $aspect_ratio
-set die_height [expr {($m * ($r + 1) + sqrt($m * $m * ($r - 1) * ($r - 1) + $r * $core_target)) / $r}]
+set computed_height [expr {($m * ($r + 1) + sqrt($m * $m * ($r - 1) * ($r - 1) + $r * $core_target)) / $r}]
+set die_height 148.5
+set die_width 222.75
 set row_pair [expr {2 * $row_height}]
 set core_height [expr {round(($die_height - 2 * $m) / $row_pair) * $row_pair}]
-set die_height [expr {$core_height + 2 * $m}]
-set die_width [expr {round($r * $die_height * 1000) / 1000.0}]
 set core_width [expr {floor(($die_width - 2 * $m) / $site_width) * $site_width}]
+puts [format "floorplan: frozen die %.3f x %.3f um, the netlist alone would give a die %.3f um high" \
+  $die_width $die_height $computed_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
