@@ -134,10 +134,11 @@ occ-sim:
 	tests/occ/run.sh
 
 # Sign-off runs
+# The bench target holds coverage and mutants too, since the RTL is frozen.
 SIGNOFF_CONFIG := signoff/lre.toml
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench
 
 early: $(FLOW_DIR)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place.def --out build/signoff-early
