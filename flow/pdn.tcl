@@ -20,18 +20,55 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width(M5) -pitch $strap_pitch(
   -offset [expr {$strap_pitch(M5) / 4}]
 add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -pitch $strap_pitch(M6) \
   -offset [expr {$strap_pitch(M6) / 4}]
-add_pdn_stripe -grid core -layer M8 -width $strap_width(M8) -pitch $strap_pitch(M8) \
-  -offset [expr {$strap_pitch(M8) / 4}]
+
+# Pair channels
+# The 18 nm rails carry current only as far as the next M5 strap. In the
+# channels between facing line buffers the rails end at the macro halos,
+# and a rail end far from a strap of its net, under the staging flops and
+# the last clock buffers, gave the largest drop of the block. Each channel
+# gets a second set of M5 straps, a quarter pitch off the core set. A strap
+# that meets a buffer stops at its halo and goes on north of it.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set buffer_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set box [$inst getBBox]
+    lappend buffer_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+foreach {left right} [lsort -real -index 0 $buffer_spans] {
+  set channel_west [expr {[lindex $left 1] + $macro_halo - $core_west}]
+  set channel_east [expr {[lindex $right 0] - $macro_halo - $core_west}]
+  set first [expr {floor($channel_west / $strap_pitch(M5)) * $strap_pitch(M5)}]
+  set count [expr {int(ceil(($channel_east - $first) / $strap_pitch(M5)))}]
+  puts [format "pdn: channel %.3f to %.3f um, %d extra M5 strap pairs from %.3f um" \
+    [expr {$channel_west + $core_west}] [expr {$channel_east + $core_west}] $count [expr {$first + $core_west}]]
+  add_pdn_stripe -grid core -layer M5 -width $strap_width(M5) -pitch $strap_pitch(M5) \
+    -offset $first -number_of_straps $count
+}
+
+# Top straps
+# Each M7 strap lies centered under an M9 strap, and each M8 strap over an
+# M6 strap of its net, so M6 still meets M9 through one stack at every
+# crossing. The M7 strap is the stack's landing, which the kit allows up to
+# 0.64 um wide.
+add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -pitch $strap_pitch(M9) \
+  -offset [expr {$strap_pitch(M9) / 4}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width(M8) -pitch $strap_pitch(M6) \
+  -offset [expr {$strap_pitch(M6) / 4}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width(M9) -pitch $strap_pitch(M9) \
   -offset [expr {$strap_pitch(M9) / 4}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so M6 meets the top straps through stacked
-# vias at the M9 crossings. The default via arrays break the kit's cut
-# spacing on V6 and V8, which shows only at sign-off.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
+# The default arrays set V6 cuts 34 nm apart, against the deck's 45, which
+# shows only at sign-off. These pitches leave 48 nm between V6 and V7 cuts
+# and 74 nm between V8 cuts (57 needed).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.080
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.080
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
