@@ -6,6 +6,7 @@
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/clocks.sdc
 source $sdc_dir/scan_clock.sdc
+source $sdc_dir/clock_cells.sdc
 
 # Each OCC output and the test clock mux carry either the functional clock
 # or scan_clk, never both at once, so the pairs are physically exclusive.
@@ -16,6 +17,12 @@ set_clock_groups -physically_exclusive -group [get_clocks clk_core] -group [get_
 set_clock_groups -physically_exclusive -group [get_clocks clk_net] -group [get_clocks scan_clk]
 # Same at the test clock mux of the cfg domain
 set_clock_groups -physically_exclusive -group [get_clocks clk_cfg] -group [get_clocks scan_clk]
+
+# Test clock mux
+# The mux selects on test_mode, which the flow leaves free. Every mode holds
+# test_mode constant, so the clock gating checks that the timer infers on
+# the select pin exist in no mode, and repair must not chase them.
+set_disable_inferred_clock_gating [clock_cell u_cfg_clock_mux/u_mux]
 
 # Functional budgets, the worst driver and load of any mode
 # West, east and south as in func and capture. Data inputs take the BUFx2
@@ -44,15 +51,44 @@ set_input_delay -clock scan_clk -min 0 -add_delay $functional_inputs
 set_output_delay -clock scan_clk -max 4000 -add_delay $functional_outputs
 set_output_delay -clock scan_clk -min 0 -add_delay $functional_outputs
 
-# Hold of the asynchronous south inputs
+# Asynchronous south inputs
 # The clock groups hide the paths from the south ports, which count from
 # scan_clk, to the functional clocks. The minimum delays below bring back
-# their hold side, which sign-off checks, for repair. They set no maximum.
+# their hold side, which sign-off checks, for repair.
 set core_async_inputs [get_ports {test_mode scan_en occ_capture occ_core_en rst_core_n}]
 set net_async_inputs [get_ports {test_mode scan_en occ_capture occ_net_en rst_net_n}]
 set_input_delay -clock clk_core -min 0 -add_delay $core_async_inputs
 set_input_delay -clock clk_net -min 0 -add_delay $net_async_inputs
 set_input_delay -clock clk_cfg -min 0 -add_delay [get_ports rst_cfg_n]
+
+# The resets and occ_capture also get the setup side that the func mode
+# gives them, against the clock of the synchronizer that takes each one.
+# The tester's 4 ns count as input delay, and the bounds below allow one
+# period of that clock on top.
+set_input_delay -clock clk_core -max 4000 -add_delay [get_ports {occ_capture rst_core_n}]
+set_input_delay -clock clk_net -max 4000 -add_delay [get_ports {occ_capture rst_net_n}]
+set_input_delay -clock clk_cfg -max 4000 -add_delay [get_ports rst_cfg_n]
+
+# Core reset into its synchronizer
+set_max_delay 4888.889 -ignore_clock_latency -from [get_ports rst_core_n]
+# Net reset into its synchronizer
+set_max_delay 5280 -ignore_clock_latency -from [get_ports rst_net_n]
+# Cfg reset into its synchronizer
+set_max_delay 14000 -ignore_clock_latency -from [get_ports rst_cfg_n]
+# Capture request into the core OCC synchronizer
+set_max_delay 4888.889 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_core]
+# Capture request into the net OCC synchronizer
+set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_net]
+
+# Scan chain ends
+# In func the chains carry nothing, and the mode holds each end to the
+# tester's 4 ns plus the core period. The flow times the same paths on
+# scan_clk alone, which left hold repair for shift free to pad a chain head
+# past that bound, so the flow takes the func bound as well.
+# Chain heads
+set_max_delay 4888.889 -ignore_clock_latency -from [get_ports scan_in*]
+# Chain tails
+set_max_delay 4888.889 -ignore_clock_latency -to [get_ports scan_out*]
 
 source $sdc_dir/crossings.sdc
 source $sdc_dir/derates.sdc

@@ -99,24 +99,14 @@ proc read_timed_stage {name} {
 
 # The SRAM inputs need 50 ps of hold beyond their own Liberty at every
 # corner, which a hold uncertainty on the macro clock pins asks of repair.
-# The test clock mux selects with test_mode, which the flow leaves free, and
-# the timer would infer clock gating checks on its select pins that no mode
-# has, because every mode holds test_mode constant.
-# The func mode holds each scan input to the chain head within the
-# tester's 4 ns plus one core period. The flow constraints time the same
-# path on scan_clk alone, so hold repair for shift padded chain heads up to
-# 130 ps past that bound. Repair gets the bound here.
 proc repair_margins {} {
-  global macro_clock_pin hold_uncertainty macro_hold_margin test_clock_mux tester_delay
+  global macro_clock_pin hold_uncertainty macro_hold_margin
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] \
         [get_pins [$inst getName]/$macro_clock_pin]
     }
   }
-  set_disable_inferred_clock_gating [get_cells $test_clock_mux]
-  set_max_delay [expr {$tester_delay + [get_property [get_clocks clk_core] period]}] -ignore_clock_latency \
-    -from [get_ports scan_in*]
 }
 
 proc save_stage {name} {
@@ -150,8 +140,8 @@ set strap_width(M5) 0.120
 set strap_pitch(M5) 5.400
 set strap_width(M6) 0.288
 set strap_pitch(M6) 10.800
+set strap_width(M7) 0.544
 set strap_width(M8) 1.600
-set strap_pitch(M8) 21.600
 set strap_width(M9) 1.600
 set strap_pitch(M9) 21.600
 set macro_strap_width 0.120
@@ -186,7 +176,6 @@ set clock_cells {u_occ_core.u_func_gate.u_icg u_occ_core.u_scan_gate.u_icg u_occ
                  u_occ_net.u_func_gate.u_icg u_occ_net.u_scan_gate.u_icg u_occ_net.u_or
                  u_cfg_clock_mux.u_mux}
 set clock_root_cells {u_occ_core.u_or u_occ_net.u_or u_cfg_clock_mux.u_mux}
-set test_clock_mux u_cfg_clock_mux.u_mux
 set clock_estimate_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -205,7 +194,6 @@ set routed_setup_margin 10
 set hold_margin 10
 set routed_hold_margin 5
 set hold_uncertainty 8
-set tester_delay 4000
 set macro_hold_margin 50
 set hold_cells {HB*xp67_ASAP7_75t_L}
 set hold_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
