@@ -5,6 +5,9 @@ FLOW_DIR  ?= build/flow
 THREADS   ?= 4
 N_REGIONS ?= 4
 
+# The kit and the stock flow's platform files, where the machine installs them
+export FLOW_HOME ?= /opt/orfs/flow
+
 LOG_DIR   := $(FLOW_DIR)/logs
 HASH_DIR  := $(FLOW_DIR)/hash
 EQUIV_DIR := $(FLOW_DIR)/equivalence
