@@ -135,7 +135,8 @@ removed, the run was tried on a copy of the RTL without that fix.
      - The block is designed to 1.5% per rail, and the project's sign-off
        configuration holds the measured drop to that as a goal.
      - sign-off run (IR drop at 1.5%)
-     - open: 1.59% on the first grid (run r02's layout), over the 1.5% goal
+     - closed: 0.992% worst (VSS) and 0.970% (VDD) in run r03, under the
+       1.5% goal, after the grid's M7 landings and channel straps
    * - R11
      - serious
      - The macro band, front end and net strip came to 205 to 217 um against

@@ -2,3 +2,4 @@ run,commit,stage,n_regions,synth_cells,placed_cells,utilization_pct,wns_clk_core
 r00,1e01357+,7_place,8,49901,55505,54.6,29.8,232.4,-244.6,,,,"ideal clocks; clk_cfg -244.6 ps was a scan link from a net lockup latch into a cfg flop, cured by ordering chains net, core, cfg"
 r01,7bcefe9,7_place,4,44237,49369,54.9,27.9,142.3,0.0,,,,"ideal clocks; sizing run that set N_REGIONS = 4"
 r02,52c232b,signoff,4,44237,60404,58.2,9.4,47.7,0.0,3.3,0,59,"first whole sign-off on the routed GDS; setup and hold figures are sign-off's worst over modes at SS and FF"
+r03,5725412,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,"sign-off from a clean checkout with --record; new grid and flow constraints; IR 0.992%; failed only structure and crossings (unlisted), which pass at 34f5877, and the open sdc limit row"
