@@ -91,8 +91,9 @@ change needs a reason from a report, a review finding or a failing test.
 Next
 ====
 
-- A whole sign-off run on commit 34f5877 or later, so that the record check
-  compares against ``runs/signoff.csv``.
+- Done as r04: the whole sign-off run on commit a809f2d, on the r03 layout,
+  gave ``SIGNOFF OPEN lre (not signed off): 28 passed; open: sdc``, with the
+  record check passing (21 of 21 figures within 2% of ``runs/signoff.csv``).
 - The designed clk_core trunk of the plan is not built; the trees are the
   tree builder's, inside both limits.
 - The shift-mode uncertainty of the functional clocks stays open as a limit

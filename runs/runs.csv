@@ -3,3 +3,4 @@ r00,1e01357+,7_place,8,49901,55505,54.6,29.8,232.4,-244.6,,,,"ideal clocks; clk_
 r01,7bcefe9,7_place,4,44237,49369,54.9,27.9,142.3,0.0,,,,"ideal clocks; sizing run that set N_REGIONS = 4"
 r02,52c232b,signoff,4,44237,60404,58.2,9.4,47.7,0.0,3.3,0,59,"first whole sign-off on the routed GDS; setup and hold figures are sign-off's worst over modes at SS and FF"
 r03,5725412,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,"sign-off from a clean checkout with --record; new grid and flow constraints; IR 0.992%; failed only structure and crossings (unlisted), which pass at 34f5877, and the open sdc limit row"
+r04,a809f2d,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,"whole sign-off on the r03 layout with the crossing and structure lists; SIGNOFF OPEN, 28 passed, record within 2% of runs/signoff.csv, only the sdc limit row open"
