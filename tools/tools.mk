@@ -31,7 +31,7 @@ endef
 # Simulation: compiles and runs a file list at once, in four states
 SIMULATE = poppy sim
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a layout netlist ($(EQUIV_NETLIST)) with the RTL
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved folder with every input in in/. The
 # scan outputs are taken off both designs, because the RTL ties them low
@@ -51,7 +51,7 @@ define equivalence
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_COPY) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	perl -0pe 's/(module $(TOP)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/; s/(module $(TOP)\s*\([^;]*?),\s*scan_out\s*\)/$$1)/; s/^(\s*)output\s+(\[\d+:0\]\s*)?scan_out\s*;/$$1wire $$2scan_out;/m' \
-	  $(FLOW_DIR)/7_place.v > $(EQUIV_DIR)/in/net.v
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	! grep -q 'output.*scan_out' $(EQUIV_DIR)/in/net.v
 	cp -r $(FLOW_DIR)/1_synth/stages $(EQUIV_DIR)/in/stages
 	golden_x=free; \
