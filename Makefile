@@ -14,7 +14,7 @@ EQUIV_DIR := $(FLOW_DIR)/equivalence
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan pdn scan gpl stitch place eqcheck model early bench \
+.PHONY: all synth floorplan pdn scan gpl stitch place equivalence model early bench \
         check-floorplan picture ci signoff clean FORCE
 
 all: place
@@ -114,7 +114,8 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	  openroad -exit -no_splash flow/picture.tcl
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(FLOW_DIR)/7_place.v $(FLOW_DIR)/1_synth/lre.v
+equivalence: EQUIV_NETLIST = $(FLOW_DIR)/7_place.v
+equivalence: $(FLOW_DIR)/7_place.v $(FLOW_DIR)/1_synth/lre.v
 	$(equivalence)
 
 # Protocol models
@@ -169,8 +170,8 @@ signoff:
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
 # after it, which are counted as failed without being run.
-CI_STEPS := bench synth floorplan pdn scan gpl stitch place eqcheck early check-floorplan
-CI_FLOW  := synth floorplan pdn scan gpl stitch place eqcheck early check-floorplan
+CI_STEPS := bench synth floorplan pdn scan gpl stitch place equivalence early check-floorplan
+CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence early check-floorplan
 
 ci:
 	@mkdir -p build/ci
@@ -185,7 +186,7 @@ ci:
 	  else \
 	    echo "CI $$step: FAIL ($$(( $$(date +%s) - start )) s), last lines of build/ci/$$step.log:"; \
 	    tail -12 build/ci/$$step.log | cut -c1-240 | sed 's/^/    /'; failed=$$((failed + 1)); \
-	    case " $(filter-out eqcheck early check-floorplan,$(CI_FLOW)) " in *" $$step "*) blocked=$$step;; esac; \
+	    case " $(filter-out equivalence early check-floorplan,$(CI_FLOW)) " in *" $$step "*) blocked=$$step;; esac; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
