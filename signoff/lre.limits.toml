@@ -17,21 +17,23 @@ macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
 
 # Clocks
+# Every clock is defined in every mode. The functional clocks keep running
+# in shift, for the OCC synchronizers.
 [[timing.clock]]
 name = "clk_core"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 period_ns = 0.888889
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
 name = "clk_net"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 period_ns = 1.28
 uncertainty_ns = [0.008, 0.040]
 
 [[timing.clock]]
 name = "clk_cfg"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.250]
 
@@ -104,3 +106,9 @@ min = 4.0
 [[goal]]
 figure = "bench_capture_lines_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 1.5:1 at 53% starting utilization, 222.75 x 148.50 um
+[[goal]]
+figure = "die_area_um2"
+min = 33078.0
+max = 33079.0
