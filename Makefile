@@ -14,7 +14,7 @@ EQUIV_DIR := $(FLOW_DIR)/equivalence
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan pdn scan gpl stitch place equivalence model early bench \
+.PHONY: all synth floorplan pdn scan gpl stitch place equivalence equivalence-eco model early bench \
         check-floorplan picture ci signoff clean FORCE
 
 all: place
@@ -113,9 +113,14 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed and of the final netlist with the RTL
 equivalence: EQUIV_NETLIST = $(FLOW_DIR)/7_place.v
 equivalence: $(FLOW_DIR)/7_place.v $(FLOW_DIR)/1_synth/lre.v
+	$(equivalence)
+
+equivalence-eco: EQUIV_NETLIST = $(FLOW_DIR)/12_eco.v
+equivalence-eco: EQUIV_DIR = $(FLOW_DIR)/equivalence-eco
+equivalence-eco: $(FLOW_DIR)/12_eco.v $(FLOW_DIR)/1_synth/lre.v
 	$(equivalence)
 
 # Protocol models
@@ -128,6 +133,7 @@ endif
 
 # Back end, from the placed database to the GDS
 include flow/backend.mk
+include flow/views.mk
 
 # The project's own checks beside sign-off
 include scripts/checks.mk
@@ -155,7 +161,7 @@ check-floorplan: $(FLOW_DIR)/7_place.def
 # The whole flow to GDS, then sign-off and the project's own checks. Every
 # step runs, and the target fails if any of them failed. SIGNOFF_FLAGS takes
 # --record when the figures are to be renewed in runs/signoff.csv.
-SIGNOFF_STEPS := gds final-picture clock-reports check-floorplan occ-sim scan-sim xreset-sim \
+SIGNOFF_STEPS := gds equivalence-eco final-picture clock-reports check-floorplan occ-sim scan-sim xreset-sim \
                  check-clock-tree check-cells
 
 signoff:

@@ -2,27 +2,31 @@
 # Included by the Makefile after its own layout rules, whose macros these
 # stages reuse.
 
-.PHONY: cts grt route final gds final-picture clock-reports
+.PHONY: cts grt route final eco gds final-picture clock-reports
 
 # Layout stages
 $(eval $(call layout,cts,cts,8_cts,$(FLOW_DIR)/7_place.odb))
 $(eval $(call layout,grt,grt,9_grt,$(FLOW_DIR)/8_cts.odb))
 $(eval $(call layout,route,route,10_route,$(FLOW_DIR)/9_grt.odb))
 $(eval $(call layout,final,finish,11_final,$(FLOW_DIR)/10_route.odb))
+$(eval $(call layout,eco,eco,12_eco,$(FLOW_DIR)/11_final.odb))
 
 $(FLOW_DIR)/11_final.def $(FLOW_DIR)/11_final.v: $(FLOW_DIR)/11_final.odb
 	test -f $@
 
+$(FLOW_DIR)/12_eco.def $(FLOW_DIR)/12_eco.v: $(FLOW_DIR)/12_eco.odb
+	test -f $@
+
 # Clock arrival per corner, one session a corner, after the trees on
 # estimated wires and at the end on extracted ones
-CLOCK_REPORTS := $(foreach stage,8_cts 11_final,$(foreach corner,slow fast,$(FLOW_DIR)/$(stage).clock_$(corner).rpt))
+CLOCK_REPORTS := $(foreach stage,8_cts 12_eco,$(foreach corner,slow fast,$(FLOW_DIR)/$(stage).clock_$(corner).rpt))
 
 $(FLOW_DIR)/8_cts.clock_%.rpt: $(FLOW_DIR)/8_cts.odb flow/clock_report.tcl
 	STAGE=8_cts CORNER=$* $(call layout_stage,clock_report)
 	test -s $@
 
-$(FLOW_DIR)/11_final.clock_%.rpt: $(FLOW_DIR)/11_final.odb flow/clock_report.tcl
-	STAGE=11_final CORNER=$* EXTRACT=1 $(call layout_stage,clock_report)
+$(FLOW_DIR)/12_eco.clock_%.rpt: $(FLOW_DIR)/12_eco.odb flow/clock_report.tcl
+	STAGE=12_eco CORNER=$* EXTRACT=1 $(call layout_stage,clock_report)
 	test -s $@
 
 clock-reports: $(CLOCK_REPORTS)
@@ -36,16 +40,16 @@ GDS_LEFS    = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach macro,fakeram_256x128 fakeram_256x64,$(KIT_DIR)/lef/$(macro).lef)
 GDS_CELLS   = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/11_final.gds: $(FLOW_DIR)/11_final.def flow/gds.py
+$(FLOW_DIR)/12_eco.gds: $(FLOW_DIR)/12_eco.def flow/gds.py
 	klayout -zz -rd def_file=$< -rd out_file=$@ -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
 	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd empty_cells="fakeram_*" \
 	  -r flow/gds.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
-gds: $(FLOW_DIR)/11_final.gds
+gds: $(FLOW_DIR)/12_eco.gds
 
 # Routed picture
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/11_final.def flow/picture.tcl
-	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=11_final PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/12_eco.def flow/picture.tcl
+	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=12_eco PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 

@@ -202,6 +202,11 @@ set hold_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 # counted in the stage reports.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# Post-route ECO
+# A routed endpoint below these slacks at either corner is repaired.
+set eco_setup_margin 0
+set eco_hold_margin 0
+
 # Global route
 # The platform takes a quarter off every layer. With that the busiest layer
 # (M6) is about 36% used, and the only edges over capacity lie beside the

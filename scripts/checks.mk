@@ -6,12 +6,12 @@ CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
 
 # Inputs
-# The trees and cells are judged on the final layout, whose clock wires are
+# The trees and cells are judged on the ECO layout, whose clock wires are
 # extracted. Any stage from the clock trees on can stand in for it.
 SCAN_NETLIST     ?= $(FLOW_DIR)/7_place.v
 SCAN_CHAINS      ?= $(FLOW_DIR)/6_stitch.chains
-CLOCK_TREE_INPUT ?= $(FLOW_DIR)/11_final.def
-CELLS_DEF        ?= $(FLOW_DIR)/11_final.def
+CLOCK_TREE_INPUT ?= $(FLOW_DIR)/12_eco.def
+CELLS_DEF        ?= $(FLOW_DIR)/12_eco.def
 
 # The simulator's command line is kept with the other tool commands
 CHECK_SIMULATOR = $(MAKE) -s --no-print-directory -f tools/checks.mk check-simulation CHECK_SIM_THREADS=$(CHECK_THREADS)

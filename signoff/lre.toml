@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth/lre.v"
-def = "build/flow/11_final.def"
-gds = "build/flow/11_final.gds"
+def = "build/flow/12_eco.def"
+gds = "build/flow/12_eco.gds"
 
 # The NIC top's drop to the block's pins adds to the block's own, so the block keeps to half of the required 3%
 [[goal]]
