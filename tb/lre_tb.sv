@@ -165,6 +165,7 @@ module lre_tb;
     int total;
     while (model.errors.size() > 0)
       error(model.errors.pop_front());
+    report_latency();
     total = error_count + u_ring.errors;
     info($sformatf("lines %0d, commits %0d released, packets %0d new and %0d replayed, ACK/NAK accepted %0d",
                    model.lines_captured, model.commits_released, model.packets_new,
@@ -224,6 +225,11 @@ module lre_tb;
   bit           ready_rule_on = 0;
   int           ready_rule_holdoff = 0;
   int           burst_room [int];
+
+  // Whether each transfer captured a line, for the order-table timing
+`ifndef VERILATOR
+  bit           snoop_captures [$];
+`endif
 
   // Lines freed by the bench's count as it stood 200 core cycles ago. The
   // block frees a line only after the ACK has crossed to the core, so its own
@@ -330,6 +336,9 @@ module lre_tb;
     sn_fired = sn_valid === 1'b1 && sn_ready === 1'b1 && !capture_window;
     if (sn_fired) begin
       model.snoop(sn_addr, sn_data, range_region, commit_region);
+`ifndef VERILATOR
+      snoop_captures.push_back(range_region >= 0);
+`endif
       snoop_accepted++;
       last_accept_time = $realtime;
       if (item_kind.size() > 0 && item_kind[0] >= 0) begin
@@ -417,6 +426,175 @@ module lre_tb;
     cm_stalled = cm_valid === 1'b1 && cm_ready !== 1'b1;
     cm_region_held = cm_region;
     cm_data_held = cm_data;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Capture and commit latency
+
+  // Both figures are timed on the design's own core clock, at the order
+  // table's port and inside the commit gate. Verilator builds leave the probes
+  // out, because the same bench also runs on flattened netlists there and
+  // may not reach inside the design.
+  int order_table_limit = 4;
+  int commit_check_limit = 1;
+  int order_table_worst = -1;
+  int order_table_lines = 0;
+  int commit_check_worst = -1;
+  int commit_check_releases = 0;
+
+`ifndef VERILATOR
+  typedef struct {
+    logic [41:0] addr;
+    int          accepted;
+    bit          decided;
+  } handshake_rec;
+
+  typedef struct {
+    int          region;
+    logic [15:0] need;
+    int          queued;
+    int          reached;
+    bit          released;
+  } gate_rec;
+
+  handshake_rec handshakes [$];
+  gate_rec      gate_entries [$];
+  int           design_cycle = 0;
+  int           channel_free = 0;
+  bit           cm_valid_before = 0;
+
+  // Transfers taken while the core runs on capture pulses never reach the
+  // model at the port, so they are not decided. Such a transfer counts as
+  // captured when the next write carries its line.
+  function automatic void order_table_check();
+    handshake_rec entry;
+    logic [41:0] written;
+    bit captured;
+    int latency;
+
+    if (dut.u_order_table.ce === 1'b1 && dut.u_order_table.we === 1'b1) begin
+      written = dut.u_order_table.wdata[41:0];
+      captured = 0;
+      while (!captured && handshakes.size() > 0) begin
+        entry = handshakes.pop_front();
+        if (!entry.decided)
+          captured = entry.addr == written;
+        else if (snoop_captures.size() > 0)
+          captured = snoop_captures.pop_front();
+        else
+          break;
+      end
+
+      if (!captured) begin
+        error($sformatf("order table written with line 0x%h, and no accepted write waits for it", written));
+      end else if (entry.addr !== written) begin
+        error($sformatf("order table written with line 0x%h, the oldest captured line is 0x%h",
+                        written, entry.addr));
+      end else begin
+        latency = design_cycle - entry.accepted;
+        order_table_lines++;
+        if (latency > order_table_worst)
+          order_table_worst = latency;
+        if (latency > order_table_limit)
+          error($sformatf("line 0x%h reached the order table %0d core cycles after its transfer, limit %0d",
+                          written, latency, order_table_limit));
+      end
+    end
+
+    // The write of a transfer taken at this edge comes later, so it is
+    // queued after the check.
+    if (sn_valid === 1'b1 && sn_ready === 1'b1)
+      handshakes.push_back('{sn_addr, design_cycle, !capture_window});
+  endfunction
+
+  // The compare in the design uses the counts as they stood after the
+  // previous edge. So does the mirror here, and a release seen now happened
+  // at the previous edge. Start of the check is the latest of three edges:
+  // the count reaching the need, the entry entering the gate, and the
+  // previous commit's handshake freeing the channel.
+  function automatic void commit_gate_check();
+    logic [15:0] acked;
+    int start;
+    int latency;
+
+    if (cm_valid === 1'b1 && !cm_valid_before) begin
+      if (gate_entries.size() == 0) begin
+        error("cm_valid rose with no commit in the gate");
+      end else if (gate_entries[0].reached < 0) begin
+        error($sformatf("cm_valid rose before region %0d's count reached %0d",
+                        gate_entries[0].region, gate_entries[0].need));
+        gate_entries[0].released = 1;
+      end else begin
+        start = gate_entries[0].reached;
+        if (gate_entries[0].queued > start)
+          start = gate_entries[0].queued;
+        if (channel_free > start)
+          start = channel_free;
+        latency = design_cycle - 1 - start;
+        gate_entries[0].released = 1;
+        commit_check_releases++;
+        if (latency > commit_check_worst)
+          commit_check_worst = latency;
+        if (latency > commit_check_limit)
+          error($sformatf("commit of region %0d released %0d core cycles after its condition, limit %0d",
+                          gate_entries[0].region, latency, commit_check_limit));
+      end
+    end
+
+    foreach (gate_entries[i]) begin
+      if (gate_entries[i].reached < 0) begin
+        acked = dut.u_commit.acked[gate_entries[i].region];
+        if (16'(acked - gate_entries[i].need) < 16'h8000)
+          gate_entries[i].reached = design_cycle - 1;
+      end
+    end
+
+    if (cm_valid === 1'b1 && cm_ready === 1'b1) begin
+      if (gate_entries.size() > 0 && gate_entries[0].released)
+        void'(gate_entries.pop_front());
+      channel_free = design_cycle;
+    end
+    cm_valid_before = cm_valid === 1'b1;
+
+    if (dut.u_commit.push_valid === 1'b1)
+      gate_entries.push_back('{int'(dut.u_commit.push_region), dut.u_commit.push_need, design_cycle, -1, 0});
+  endfunction
+
+`endif
+
+  function automatic void report_latency();
+`ifdef VERILATOR
+    info("capture and commit latency not measured: this build does not probe the design");
+`else
+    int decision;
+
+    // captured lines still waiting for the order table
+    decision = 0;
+    foreach (handshakes[i]) begin
+      if (handshakes[i].decided) begin
+        if (decision < snoop_captures.size() && snoop_captures[decision]
+            && design_cycle - handshakes[i].accepted > order_table_limit)
+          error($sformatf("line 0x%h accepted %0d core cycles ago never reached the order table",
+                          handshakes[i].addr, design_cycle - handshakes[i].accepted));
+        decision++;
+      end
+    end
+
+    if (order_table_lines > 0) begin
+      info($sformatf("order table: %0d lines timed, worst %0d core cycles, limit %0d",
+                     order_table_lines, order_table_worst, order_table_limit));
+      $display("FIGURE snoop_to_order_table_cycles %0d", order_table_worst);
+    end else begin
+      info("order table: no line captured, nothing measured");
+    end
+    if (commit_check_releases > 0) begin
+      info($sformatf("commit check: %0d releases timed, worst %0d core cycles, limit %0d",
+                     commit_check_releases, commit_check_worst, commit_check_limit));
+      $display("FIGURE commit_check_cycles %0d", commit_check_worst);
+    end else begin
+      info("commit check: no commit released, nothing measured");
+    end
+`endif
   endfunction
 
   // ------------------------------------------------------------------
@@ -2773,6 +2951,8 @@ module lre_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("order_table_limit=%d", order_table_limit));
+    void'($value$plusargs("commit_check_limit=%d", commit_check_limit));
     void'($urandom(seed));
     model = new(8);
     restart_freed_history();
@@ -2910,5 +3090,24 @@ module lre_tb;
       finish_run();
     end
   end
+
+  // Kept at the end of the module. Static processes draw their random seeds
+  // in the order they are declared, and a block placed earlier would change
+  // the stimulus of every run.
+`ifndef VERILATOR
+  always @(posedge dut.u_commit.clk) begin
+    design_cycle++;
+    if (dut.u_commit.rst_n !== 1'b1) begin
+      handshakes.delete();
+      snoop_captures.delete();
+      gate_entries.delete();
+      channel_free = design_cycle;
+      cm_valid_before = 0;
+    end else begin
+      order_table_check();
+      commit_gate_check();
+    end
+  end
+`endif
 
 endmodule
