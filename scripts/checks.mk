@@ -6,9 +6,9 @@ CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
 
 # Inputs
-# The trees and cells are judged on the ECO layout, whose clock wires are
+# Scan, trees and cells are judged on the ECO layout, whose clock wires are
 # extracted. Any stage from the clock trees on can stand in for it.
-SCAN_NETLIST     ?= $(FLOW_DIR)/7_place.v
+SCAN_NETLIST     ?= $(FLOW_DIR)/12_eco.v
 SCAN_CHAINS      ?= $(FLOW_DIR)/6_stitch.chains
 CLOCK_TREE_INPUT ?= $(FLOW_DIR)/12_eco.def
 CELLS_DEF        ?= $(FLOW_DIR)/12_eco.def
