@@ -45,6 +45,8 @@ if missing:
     print("gds: cells without layout: " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(out_file)
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print("gds: %s written, top cell %s, %d cells, empty macros: %s"
       % (out_file, top.name, len(list(top.called_cells())), " ".join(sorted(kept_empty))))

@@ -124,3 +124,16 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 what = "constant_output"
 names = ["tx_tkeep[0]", "tx_tkeep[1]", "tx_tkeep[2]", "tx_tkeep[3]"]
 reason = "every TX beat carries at least its first four bytes, so the low four tkeep bits are always set (Interface specification, TX packets)"
+
+# Hand-off views, committed and rebuilt by make views before each run
+[[rebuilt]]
+committed = "views/lre.lef"
+built = "build/views/lre.lef"
+
+[[rebuilt]]
+committed = "views/lre_ss.lib"
+built = "build/views/lre_ss.lib"
+
+[[rebuilt]]
+committed = "views/lre_ff.lib"
+built = "build/views/lre_ff.lib"

@@ -1,0 +1,74 @@
+# Hand-off views of the lre block, written from the final database
+
+.PHONY: views check-views
+
+VIEWS_STAGE ?= 12_eco
+VIEWS_DIR   ?= build/views
+
+VIEWS_SOURCE := $(FLOW_DIR)/$(VIEWS_STAGE)
+
+# Mode constraints and the files that they source
+VIEWS_MODE_SDC := $(foreach mode,func shift capture,constraints/lre_$(mode).sdc)
+VIEWS_SDC_HELPERS := $(sort $(shell sed -n 's|^ *source \$$sdc_dir/\([A-Za-z0-9_]*\.sdc\).*|\1|p' $(VIEWS_MODE_SDC)))
+VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(VIEWS_MODE_SDC)) $(VIEWS_SDC_HELPERS))
+
+# The models are timed in func mode without the driving cells
+VIEWS_MODEL_SDC := $(addprefix $(VIEWS_DIR)/work/sdc/,lre_func.sdc $(VIEWS_SDC_HELPERS))
+
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,lre.gds lre.lef lre.v lre_pwr.v \
+                 lre_ss.lib lre_ff.lib lre_ss.spef lre_ff.spef) $(VIEWS_SDC)
+
+views: $(VIEWS_FILES)
+
+# Each layout session keeps its log in a work folder of its own. The
+# settings are private, so that a stage of the flow that these rules
+# might ever build keeps the flow's own folder and thread count.
+$(VIEWS_DIR)/work/%/logs:
+	mkdir -p $@
+
+# GDS
+$(VIEWS_DIR)/lre.gds: $(VIEWS_SOURCE).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Constraints for the top, and the run-time copies for the models
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/work/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+# Abstract and netlists
+$(VIEWS_DIR)/lre.lef $(VIEWS_DIR)/lre.v $(VIEWS_DIR)/lre_pwr.v: private FLOW_DIR := $(VIEWS_DIR)/work/abstract
+$(VIEWS_DIR)/lre.lef $(VIEWS_DIR)/lre.v $(VIEWS_DIR)/lre_pwr.v: private THREADS := 4
+$(VIEWS_DIR)/lre.lef $(VIEWS_DIR)/lre.v $(VIEWS_DIR)/lre_pwr.v &: $(VIEWS_SOURCE).odb flow/views.tcl flow/settings.tcl \
+    | $(VIEWS_DIR)/work/abstract/logs
+	VIEWS_SOURCE=$(VIEWS_SOURCE).odb VIEWS_DIR=$(VIEWS_DIR) $(call layout_stage,views)
+	test -s $(VIEWS_DIR)/lre.lef && test -s $(VIEWS_DIR)/lre.v && test -s $(VIEWS_DIR)/lre_pwr.v
+
+# Liberty and SPEF of one corner, in a session of its own
+# $(1) suffix of the files, $(2) corner of the layout settings
+define views_corner
+$(VIEWS_DIR)/lre_$(1).lib $(VIEWS_DIR)/lre_$(1).spef: private FLOW_DIR := $(VIEWS_DIR)/work/$(1)
+$(VIEWS_DIR)/lre_$(1).lib $(VIEWS_DIR)/lre_$(1).spef: private THREADS := 4
+$(VIEWS_DIR)/lre_$(1).lib $(VIEWS_DIR)/lre_$(1).spef &: $(VIEWS_SOURCE).odb flow/views_timing.tcl flow/settings.tcl \
+    $(VIEWS_MODEL_SDC) | $(VIEWS_DIR)/work/$(1)/logs
+	CORNER=$(2) VIEWS_SOURCE=$(VIEWS_SOURCE).odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/work/sdc/lre_func.sdc \
+	  $$(call layout_stage,views_timing)
+	test -s $(VIEWS_DIR)/lre_$(1).lib && test -s $(VIEWS_DIR)/lre_$(1).spef
+endef
+
+$(eval $(call views_corner,ss,slow))
+$(eval $(call views_corner,ff,fast))
+
+# Own test of the views, on its bad case first. The committed LEF and
+# Liberty must equal the ones just built.
+check-views: $(VIEWS_FILES)
+	python3 scripts/check_views.py --self-test
+	python3 scripts/check_views.py --views-dir $(VIEWS_DIR)
+	cmp $(VIEWS_DIR)/lre.lef views/lre.lef
+	cmp $(VIEWS_DIR)/lre_ss.lib views/lre_ss.lib
+	cmp $(VIEWS_DIR)/lre_ff.lib views/lre_ff.lib
