@@ -65,7 +65,9 @@ removed, the run was tried on a copy of the RTL without that fix.
      - clock tree run with the insertion-delay script at SS for clk_core and
        clk_net
      - closed: clk_core insertion 296.8 ps at SS, an estimate (r02), with the
-       tree builder's tree below the OCC rather than the designed trunk
+       tree builder's tree below the OCC. The designed trunk was tried in r05,
+       reached the west strip later than that tree, and was taken out of the
+       design
    * - R5
      - serious
      - At 350 ps of latency a west output has 33.5 ps left after
@@ -121,7 +123,7 @@ removed, the run was tried on a copy of the RTL without that fix.
      - serious
      - After an odd number of register accesses, a reset of one side of the
        bridge leaves the toggles unequal, and the core performs a write that
-       nobody asked for, such as re-enabling a cleared region.
+       no ring request asked for, such as re-enabling a cleared region.
      - The bridge synchronizers have no reset, the side out of reset copies
        the synchronized toggle of the side in reset, and ring accesses get
        BUSY while the core is in reset.
@@ -261,3 +263,32 @@ removed, the run was tried on a copy of the RTL without that fix.
        them (must fail)
      - closed: the OCC simulations pass with the rules at their minimum over
        a phase sweep
+
+Changes after the first full pass
+=================================
+
+A review of the landed files after run r04 led to these changes of the
+design and its flow. Fixes to the documents alone are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Change
+     - Reason
+     - Run
+   * - The designed ``clk_core`` trunk is taken out of the specification.
+     - The worst setup paths are west-port inputs, whose hold delay cells
+       follow the clock's arrival at the west port flops. The trunk brought
+       the clock there 7 to 10 ps later than the tree builder's tree.
+     - r05
+   * - A post-route ECO stage reads the routed database, repairs what misses
+       on extracted wires at SS and FF, and is what sign-off reads.
+     - A routed block needs a scripted last repair that leaves the rest of
+       the layout in place. Its netlist is proved equal to the RTL.
+     - r05 baseline (nothing to repair)
+   * - The bench times snoop acceptance to the order-table write and the
+       commit check on every transfer and commit.
+     - The two figures that the specification fixes (four core cycles and
+       one core cycle) had no check.
+     - bench, four-state runs

@@ -454,7 +454,7 @@ commit-line check, so ``reg_done`` can come up to ``N_REGIONS`` cycles later.
 
 While one side is in reset, the other side copies the synchronized toggle of
 the side in reset. Both toggles are then equal when the reset ends and no
-access is performed that nobody asked for. A toggle flop with a reset would
+access is performed without a request. A toggle flop with a reset would
 otherwise leave the pair unequal after an odd number of accesses, and the
 core would repeat the last write (for example re-enable a region that a reset
 had cleared). While the core is in reset the cfg side answers ring requests
@@ -694,8 +694,15 @@ through them. The OCC flops stay on the buffered port net beside the OCC.
 The tree builder then builds one tree below each OCC output, one below the
 test clock mux and one on scan_clk in front of the gates. It uses LVT and
 SLVT buffers and a skew bound of 40 ps, which leaves room for routing under
-the skew limit. A trunk for ``clk_core`` along the north band
-had been designed, but it is not built.
+the skew limit.
+
+The plan had a designed ``clk_core`` trunk along the north band, with fingers
+down the west strip and between the macro pairs. It is not part of the
+design. Run r05 built it on the placed block and found that it brings the
+clock to the west port flops 7 to 10 ps later than the tree builder's tree,
+and the routed setup slack fell from +8.2 to +4.4 ps. The tree builder's tree
+reaches the west registers at its mean arrival, so the distance from the OCC
+at the northeast corner costs the west edge nothing.
 
 The SRAM clock pins are kept out of the trees, because the tree builder
 would give the macros a branch of their own and clock them well ahead of
@@ -738,9 +745,9 @@ core reset and stale ACKs in the channel) and the capture, commit, port and
 retire pipeline cycle by cycle. The model document describes both, what they
 leave out, and what their counterexamples became.
 
-The self-checking testbench is written from the two specifications by an
-engineer other than the RTL's author. It compares the ports with the
-reference model. These are its planned runs:
+The self-checking testbench is written from the specification and the
+interface specification, independently of the RTL. It compares the ports with
+the reference model. These are its planned runs:
 
 .. list-table::
    :header-rows: 1
