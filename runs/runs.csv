@@ -1,6 +1,7 @@
-run,commit,stage,n_regions,synth_cells,placed_cells,utilization_pct,wns_clk_core_ps,wns_clk_net_ps,tns_ps,hold_ps,overflow,drc,notes
-r00,1e01357+,7_place,8,49901,55505,54.6,29.8,232.4,-244.6,,,,"ideal clocks; clk_cfg -244.6 ps was a scan link from a net lockup latch into a cfg flop, cured by ordering chains net, core, cfg"
-r01,7bcefe9,7_place,4,44237,49369,54.9,27.9,142.3,0.0,,,,"ideal clocks; sizing run that set N_REGIONS = 4"
-r02,52c232b,signoff,4,44237,60404,58.2,9.4,47.7,0.0,3.3,0,59,"first whole sign-off on the routed GDS; setup and hold figures are sign-off's worst over modes at SS and FF"
-r03,5725412,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,"sign-off from a clean checkout with --record; new grid and flow constraints; IR 0.992%; failed only structure and crossings (unlisted), which pass at 34f5877, and the open sdc limit row"
-r04,a809f2d,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,"whole sign-off on the r03 layout with the crossing and structure lists; SIGNOFF OPEN, 28 passed, record within 2% of runs/signoff.csv, only the sdc limit row open"
+run,commit,stage,n_regions,synth_cells,placed_cells,utilization_pct,wns_clk_core_ps,wns_clk_net_ps,tns_ps,hold_ps,overflow,drc,die_area_um2,std_cell_area_um2,notes
+r00,1e01357+,7_place,8,49901,55505,54.6,29.8,232.4,-244.6,,,,,,"ideal clocks; clk_cfg -244.6 ps was a scan link from a net lockup latch into a cfg flop, cured by ordering chains net, core, cfg"
+r01,7bcefe9,7_place,4,44237,49369,54.9,27.9,142.3,0.0,,,,,,"ideal clocks; sizing run that set N_REGIONS = 4"
+r02,52c232b,signoff,4,44237,60404,58.2,9.4,47.7,0.0,3.3,0,59,33078.375,,"first whole sign-off on the routed GDS; setup and hold figures are sign-off's worst over modes at SS and FF"
+r03,5725412,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,33078.375,10260,"sign-off from a clean checkout with --record; new grid and flow constraints; IR 0.992%; failed only structure and crossings (unlisted), which pass at 34f5877, and the open sdc limit row"
+r04,a809f2d,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,33078.375,10260,"whole sign-off on the r03 layout with the crossing and structure lists; SIGNOFF OPEN, 28 passed, record within 2% of runs/signoff.csv, only the sdc limit row open"
+r05,8281d6a+,11_final,4,,,,4.4,,,,,,33078.375,,"clk_core trunk trial on the layout of 8281d6a, with trial scripts not committed; setup figure is the flow's own on the routed trunk layout (baseline +8.2, sign-off slack run on the baseline +12.1); clk_core hold at FF +11.3 (baseline +10.6); the trunk left the specification"
