@@ -3,212 +3,512 @@ Tabouret-LRE integration notes
 ==============================
 
 The NIC has one log replication engine per 200G port. Block ``lre`` is
-hardened once and placed twice at the NIC top, each copy between the host
-coherence agent, which abuts its west edge, and its port's MAC, a channel
-away from its east edge. Its function, ports and registers are given in the
-specification and the interface specification. These notes cover what the
-chip team needs to place, connect, time and test the two copies.
+hardened once and placed twice at the NIC top. Each copy sits between the
+host coherence agent, which abuts its west edge, and the MAC of its port, a
+channel away from its east edge. The register ring reaches it from the north,
+and the chip test controller from the south. What the block does at its ports
+and registers is given in the specification and the interface specification.
+These notes cover what the top needs to place, supply, clock, time and test
+the two copies.
 
-Deliverables
-============
+The block is signed off. Every figure below names the run that measured it,
+and the runs are recorded in the repository's run table. The figures are
+those of run r06 at commit c75d752, the sign-off of the block from a clean
+checkout that ended in SIGNOFF PASS, and the views are built from the same
+database.
+
+Views
+=====
+
+``make views`` builds every view into ``build/views/`` from the final routed
+database. ``make check-views`` checks them and compares the LEF and Liberty
+with the copies committed under ``views/``, which the top can use without
+running the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 26 74
 
-   * - View
+   * - File
      - Content
-     - Status
-   * - GDS
-     - the routed block with its six macros merged in
-     - not yet delivered
-   * - LEF abstract
-     - outline, pins, M1 to M7 obstructions, M8 and M9 supply pins
-     - not yet delivered
-   * - Liberty
-     - one model per corner, SS (0.63 V, 100 C) and FF
-     - not yet delivered
-   * - netlist
-     - the routed Verilog netlist with the scan chains stitched
-     - not yet delivered
-   * - SPEF
-     - parasitics of the routed block at SS and FF
-     - not yet delivered
-   * - SDC
-     - one per mode: func, shift and capture
-     - not yet delivered
+   * - ``lre.gds``
+     - the routed and filled block. The SRAM macros are empty cells named
+       after their masters (``fakeram_256x128``, ``fakeram_256x64``),
+       because the kit has no layout for them.
+   * - ``lre.lef``
+     - abstract: class BLOCK, 222.75 by 148.50 um, ``SYMMETRY X``, signal
+       pins, VDD and VSS pins on M8 and M9, obstructions on M1 to M7
+   * - ``lre_ss.lib``, ``lre_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func mode,
+       with the die area (33,078.375 um2) and the block's leakage at that
+       corner (1,040.5 uW at SS, 793.1 uW at FF, an estimate because the
+       SRAMs' share rests on their typical view)
+   * - ``lre.v``
+     - routed netlist with the scan chains stitched, without taps and fill
+   * - ``lre_pwr.v``
+     - the same with supply pins and the tap cells, for the top's LVS
+   * - ``lre_ss.spef``, ``lre_ff.spef``
+     - parasitics of the routed block
+   * - ``sdc/lre_func.sdc``, ``sdc/lre_shift.sdc``, ``sdc/lre_capture.sdc``
+     - the sign-off constraints of the three modes
+   * - ``sdc/clocks.sdc``, ``sdc/scan_clock.sdc``, ``sdc/clock_cells.sdc``,
+       ``sdc/interfaces.sdc``, ``sdc/crossings.sdc``, ``sdc/derates.sdc``
+     - the files that the mode constraints source from their own folder
 
-None of these views exists yet. They come from the flow's later stages
-(routing, extraction and writing the views after sign-off), and the
-Makefile will build each of them from a clean checkout. The macros have
-typical Liberty only and carry a 10% derate at all corners, so any
-timing figure in these views that runs through a macro is an estimate.
+A few points about the views need care at the top:
 
-Each corner's Liberty is written separately from the func constraints
-without the clock ports' driving cells, so the top's clock drivers are
-not counted twice. The Liberty covers the paths from and to the ports
-only, so flat timing of the top reads the block's netlist and SPEF instead.
+* The GDS holds no SRAM layout. The chip GDS must place the memories' own
+  layout in those cells once it exists, and until then DRC and LVS of the
+  chip see the six macros as empty boxes.
+* The Liberty models are timed in func mode on the extracted parasitics,
+  without the clock ports' driving cells, so the top's clock drivers are not
+  counted twice. They carry no shift or capture arcs. Flat timing of the top
+  in those modes, and any check of the top's clock trees into the block,
+  reads ``lre.v`` and the SPEF instead.
+* The kit has one set of extraction rules, so both SPEF files carry the same
+  resistance and capacitance.
+* The Liberty models give the input setup and hold arcs against the clock
+  pins, the clock-to-output arcs, and each clock pin with its insertion
+  delay (clk_core rising 291 to 310 ps at SS, by the slew at the pin). ``test_mode``, ``scan_en``,
+  ``occ_core_en`` and ``occ_net_en`` have no arcs, because func mode holds
+  them by case analysis or bounds them by ``set_max_delay`` alone. The resets
+  and ``occ_capture`` are timed against their synchronizer's clock.
+* The SRAMs have typical Liberty only and carry a 10% derate at every corner.
+  Every timing figure that runs through a macro, in the views and in these
+  notes, is an estimate.
+* The clock-cell lookup in ``clock_cells.sdc`` accepts the flat and the
+  hierarchical spelling of the OCC cells, so the mode files apply to either
+  netlist of the block.
 
 Placement
 =========
 
-The outline is 1.5:1, width to height, and is frozen at RTL freeze. The
-current estimate is 210 by 140 um. Both copies use the same views. A copy
-can be placed as R0 or mirrored about the x axis (MX), which keeps the
-host agent to the west and the MAC to the east but moves the ring and the
-clk_core pin to the south edge and the test pins to the north. It must not
-be rotated,
-because the pins of the west and east edges are on horizontal layers
-(M4 and M6) and those of the north and south edges on vertical layers (M5
-and M7).
+The outline is 222.75 by 148.50 um (33,078.375 um2), fixed at RTL freeze.
+Both copies use the same views. The block keeps its rows, macros and supply
+straps 4.32 um inside the outline on every side, so the top needs no
+placement halo of its own and may place cells against the outline. Its
+routing must keep to the LEF obstructions, which block M1 to M7 over the
+whole outline except for a window in front of each pin. M8 and M9 carry only
+the supply straps, and the top may route between them.
 
-The block routes its signals on M1 to M7, and its abstract obstructs those
-layers over the whole outline. Its supply pins are the M8 and M9 straps of
-its power grid, to which the top connects its grid.
+The west edge holds 626 pins, alternating between M4 and M6, so the pins of
+one layer are 0.45 um apart. The host agent abuts that edge, so its own pins must face
+ours at the same heights and on the same layers. The east pins face a routing
+channel to the MAC.
 
-Each copy needs a distinct ``ring_node_id``, tied at the top, and a place on
-the register ring.
+.. list-table:: Pin plan
+   :header-rows: 1
+   :widths: 12 14 74
 
-Clocks and resets
-=================
+   * - Edge
+     - Layers
+     - Pins, in order
+   * - west
+     - M4, M6
+     - commit channel (``cm_*``) in the upper part, snoop channel
+       (``sn_*``) below it, each bus in bit order from north to south
+   * - east
+     - M4, M6
+     - TX stream above ``clk_net``, ``clk_net`` at mid-edge, RX stream below
+   * - north
+     - M5, M7
+     - ring pins in the middle, ``clk_cfg`` east of them, ``clk_core``
+       near the northeast corner
+   * - south
+     - M5, M7
+     - ``scan_in`` and the resets at the west end, test and OCC controls,
+       ``scan_clk`` and ``scan_out`` at the east end
+
+Two orientations are legal for each copy, R0 (DEF ``N``) and mirrored about
+the X axis (``FS``). Mirroring about the X axis keeps the west and east pins
+on their edges, so the host agent stays west and the MAC east. It reverses
+the order of the pins along the west and east edges, so the snoop channel
+lies above the commit channel and RX above TX, and it swaps north and south.
+The ring, ``clk_cfg`` and ``clk_core`` then come in from the south, with
+``clk_core`` at the southeast corner, and the test pins from the north. The
+host agent's pins must follow the same order.
+
+Mirroring about the Y axis (``FN``) swaps west and east, which puts the
+snoop channel toward the MAC, and ``S`` (R180) does the same. Rotations by
+90 degrees put the M4 and M6 pins on horizontal edges and the M5 and M7 pins
+on vertical ones, against the preferred direction of those layers, and turn
+the rows. None of these is allowed, and the LEF declares ``SYMMETRY X`` only.
+
+Each copy needs its own ``ring_node_id``, tied at the top, and a place on the
+register ring.
+
+Power
+=====
+
+The block's supply pins are its top straps. The top connects its grid to
+them, for example by running its own M9 straps along the block's M9 pins,
+which repeat every 21.6 um.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 12 14 18 18 38
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Extent
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um (10 straps each of VDD and VSS)
+     - y = 4.311 to 144.189 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um (13 straps each)
+     - x = 4.32 to 218.43 um
+
+The required limit of 3% static IR drop per rail is shared between the top
+and the block, because their drops add. The block spends at most 1.5%,
+measured from its M8 and M9 pins with 4 mW for each fakeram_256x128 and
+2.5 mW for each fakeram_256x64, so the top must keep its own drop to those
+pins within 1.5%.
+
+.. list-table:: IR drop and power
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - static IR drop, VDD
+     - 1.5%
+     - 0.970%
+     - r06
+   * - static IR drop, VSS
+     - 1.5%
+     - 0.992%
+     - r06
+   * - power in the sustained workload (estimate, 40.2 mW of it the SRAMs'
+       own figures)
+     -
+     - 71.6 mW
+     - r06
+
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 14 22 24 40
 
    * - Clock
      - Pin
+     - Period
      - Source at the top
    * - clk_core
      - northeast corner
-     - host-fabric spine, 1.125 GHz, common to both copies
+     - 888.889 ps (1.125 GHz)
+     - host-fabric spine, shared by both copies
    * - clk_net
-     - middle of the east edge
-     - the client clock of the copy's own MAC, 781.25 MHz
+     - east edge, middle
+     - 1280 ps (781.25 MHz)
+     - client clock of the copy's own MAC
    * - clk_cfg
      - north edge
-     - the register ring's clock, 100 MHz
+     - 10 ns
+     - register ring clock
    * - scan_clk
      - south edge
-     - the chip test controller, 100 MHz
+     - 10 ns
+     - chip test controller
 
-The block's clock trees start at these pins. From each pin through its OCC
-to the registers, clk_core and clk_net are designed for at most 350 ps of
-insertion delay and 80 ps of skew at the slow corner. The top does not need to
-balance anything inside the block. It must, however, count this latency
-when it balances the block against its neighbours (see Port budgets).
+The three functional clocks are asynchronous to each other. The clock ports
+are timed with a BUFx4 (RVT) driver. The block's trees start at its pins, and
+clk_core and clk_net pass through an OCC on the way. The port budgets below
+count from the edge at the block's pin, so the latency inside the block is
+already spent within them, and the top treats each clock pin as a single
+sink. Any skew at the top between a neighbour's clock and the block's pin
+comes out of the top's share of the budget.
 
-The three reset ports are asynchronous and active low, and each may be
-asserted alone, in any order and for as little as one cycle of its clock.
-The clocks must run for the release to take effect. What a reset of each
-domain does is given in the interface specification, section Resets. Note
-that a net reset ends a TX frame without its trailer or ``tx_tlast``, so the
-MAC must drop a frame that its client cut short.
+.. list-table:: Clock trees, from the pin through the OCC to the registers
+   :header-rows: 1
+   :widths: 16 18 16 16 16 18
+
+   * - Clock
+     - Corner
+     - Insertion
+     - Skew
+     - Limit
+     - Run
+   * - clk_core
+     - SS
+     - 306.7 ps
+     - 39.5 ps
+     - 350 ps, 80 ps
+     - r06
+   * - clk_core
+     - FF
+     - 200.9 ps
+     - 24.2 ps
+     -
+     - r06
+   * - clk_net
+     - SS
+     - 156.5 ps
+     - 9.8 ps
+     - 350 ps, 80 ps
+     - r06
+   * - clk_net
+     - FF
+     - 101.1 ps
+     - 6.7 ps
+     -
+     - r06
+   * - clk_cfg
+     - SS
+     - 164.9 ps
+     - 3.5 ps
+     -
+     - r06
+   * - clk_cfg
+     - FF
+     - 109.8 ps
+     - 2.7 ps
+     -
+     - r06
+
+These figures are taken on the extracted routed layout and are estimates,
+because the macros' clock pins load the trees through their typical-only
+models. scan_clk has no tree limit. It reaches the registers through the
+port buffer, its own root buffer, the OCCs and the functional trees. Its
+mean arrival at the port registers in shift mode is 313 ps at SS and 213 ps
+at FF (sign-off clock check, r06).
 
 Port budgets
 ============
 
+Each budget is the time that the top takes outside the block, counted from
+the clock edge at the block's clock pin. All minimum delays are 0, so inputs
+may change right at that edge and outputs are held past it. The timing
+constraints give the same figures per mode.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 14 14 22 16
+   :widths: 16 12 12 16 16 14 14
 
    * - Interface
      - Edge
      - Clock
-     - In / out
+     - Input (max)
+     - Output (max)
      - Driver
      - Load
-   * - snoop and commit
+   * - snoop, commit
      - west
      - clk_core
-     - 360 / 360 ps
+     - 360 ps
+     - 360 ps
      - BUFx2 (RVT)
      - 3 fF
-   * - MAC TX and RX
+   * - MAC TX, RX
      - east
      - clk_net
-     - 640 / 640 ps
+     - 640 ps
+     - 640 ps
      - BUFx4 (RVT)
      - 10 fF
    * - register ring
      - north
      - clk_cfg
-     - 4 / 4 ns
+     - 4 ns
+     - 4 ns
      - BUFx2 (RVT)
      - 5 fF
-   * - test and reset
+   * - test, reset
      - south
      - scan_clk
-     - 4 / 4 ns
+     - 4 ns
+     - 4 ns
      - BUFx2 (RVT)
      - 5 fF
 
-Each budget counts from the clock's edge at the block's clock pin, not from
-the clock at the registers, so the block's tree latency is inside it.
-On the west edge, for example, the top must deliver ``sn_*`` and
-``cm_ready`` no later than 360 ps after the clk_core edge reaches the
-block's pin, and the block's outputs are valid no later than 528.9 ps after
-that edge (888.9 less 360), leaving 360 ps to the host agent. Any skew at the
-top between the host agent's clock and the block's clk_core pin comes out of
-the top's 360 ps. All minimum delays are 0 ps, so the block holds its
-outputs past the edge at its pin and accepts inputs that change right at
-that edge. The clock ports assume a BUFx4 driver. In shift mode all ports
-are held to 4 ns against scan_clk.
+On the west edge, for example, ``sn_*`` and ``cm_ready`` must reach the block
+no later than 360 ps after the clk_core edge reaches its pin. The block's
+outputs there are valid no later than 528.9 ps after that edge (888.889 less
+360), which leaves the host agent 360 ps. On the east edge the outputs are
+valid 640 ps after the clk_net edge.
+
+In capture mode the ring ports count from scan_clk, because the cfg domain
+runs on it while ``test_mode`` is high. In shift mode every port is held to
+4 ns against scan_clk. The resets and ``occ_capture`` are asynchronous and
+enter synchronizers, so only their setup side is bounded, by 4 ns plus one
+period of the receiving clock.
+
+Resets
+======
+
+The three reset ports are active low and asynchronous. Each may be asserted
+alone, in any order, for as little as one cycle of its clock, and takes effect
+at once. Its release passes a synchronizer in the domain's clock, which must
+be running. While a domain is in reset no port of that domain completes a
+transfer, and its handshake outputs are low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 30 42
+
+   * - Domain
+     - Port
+     - Released after the port rises
+     - Outputs held low in reset
+   * - core
+     - ``rst_core_n``
+     - 66 core cycles (58.7 ns), however short the pulse
+     - ``sn_ready``, ``cm_valid``
+   * - net
+     - ``rst_net_n``
+     - 2 net cycles
+     - ``tx_tvalid``, ``rx_tready``
+   * - cfg
+     - ``rst_cfg_n``
+     - 6 cfg cycles
+     - ``ring_out_valid``
+
+Each count may be one cycle longer, depending on where the port's edge falls.
+What a reset of each domain alone does to lines, commits, frames and register
+accesses is given in the interface specification, section Resets. Two points
+matter at the top. A net reset ends a TX frame without its remaining beats or
+``tx_tlast``, so the MAC must drop a frame that its client cut short. After
+``test_mode`` falls, ``rst_cfg_n`` must be pulsed before the ring is used.
+
+At power-on the top holds all three resets low until the clocks run, and may
+release them in any order.
 
 Test
 ====
 
-Each copy has 16 scan chains on ``scan_in`` and ``scan_out``, and two OCCs
-that give two full-rate pulses of clk_core or clk_net per capture. Only one
-OCC is enabled per capture. The cfg domain runs on scan_clk whenever
-``test_mode`` is high.
+Each copy has 16 scan chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+of equal length to within one flop. A chain may change domain through a
+lockup latch, and the ASAP7 scan flop has only an inverting output, so a chain
+may invert. In shift (``test_mode`` and ``scan_en`` high) scan_clk drives
+every scan flop through both OCCs and the test clock mux. clk_core and
+clk_net must keep running through the whole test, because the OCCs'
+synchronizers and pulse counters run on them.
 
-The chip test controller must keep the OCC rules of the specification,
-section OCC. Counted in cycles of the functional clock of the OCC in use,
-they are:
+At-speed capture uses one OCC per capture. The tester selects it with
+``occ_core_en`` or ``occ_net_en``, held stable through the capture, and the
+sequence in cycles of that OCC's functional clock is:
 
-* scan_clk stays low for at least 8 cycles after any change of
-  ``test_mode`` or ``scan_en`` that opens the scan path,
-* ``occ_capture`` rises at least 4 cycles after ``scan_en`` falls,
-* ``scan_en`` rises no sooner than 16 cycles after ``occ_capture`` rises,
-* ``occ_capture`` returns low before the next request.
+#. ``scan_en`` falls with scan_clk low.
+#. ``occ_capture`` rises no sooner than 4 cycles later. The OCC passes two
+   full-rate pulses, on the sixth and seventh functional edges after the
+   request, or one edge later when the request meets the synchronizer close
+   to an edge.
+#. ``scan_en`` rises no sooner than 16 cycles after ``occ_capture`` rose,
+   and ``occ_capture`` returns low before the next request.
+#. scan_clk stays low for at least 8 cycles after ``scan_en`` or
+   ``test_mode`` rises, before the next shift.
 
-The first capture pulse comes on the sixth functional edge after the
-request, or the seventh when the request meets the synchronizer close to an
-edge. After leaving test mode the cfg domain must be reset, with
-``rst_cfg_n`` low after ``test_mode`` has fallen. The test clock mux is a
-single AO22 cell and can put a runt pulse on the cfg clock when
-``test_mode`` changes.
+These steps follow the OCC rules of the specification, section OCC. For
+clk_net, 16 cycles are 20.5 ns, so with a 10 ns scan_clk the tester raises
+``scan_en`` no sooner than the third scan_clk period after ``occ_capture``.
+The cfg domain runs on scan_clk whenever ``test_mode`` is high, so a scan_clk
+pulse with ``scan_en`` low captures the cfg domain at 100 MHz. The core and
+net domains see no scan_clk edge in capture.
 
-IR drop
-=======
+Throughput and the replica
+==========================
 
-The required limit of 3% static IR drop per rail is split between the top
-and the block, because their drops add. The block is designed to 1.5% per
-rail (10.5 mV at 0.7 V), measured from its M8 and M9 supply pins, with 4 mW
-for each fakeram_256x128 and 2.5 mW for each fakeram_256x64. The top must
-therefore keep its own drop to those pins within the other 1.5%.
+The sustained rate of four lines per ten net cycles holds while the replica
+acknowledges within 700 ns, counted from a packet's trailer beat on the TX
+stream to the first beat of its ACK on the RX stream. The 256-line buffer
+holds 819 ns of stream, and a line stays in it until its packet is
+acknowledged, which leaves about 120 ns for the refill and the next packet.
+Slower acknowledgements lower the rate but lose nothing.
 
-System assumptions
-==================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 14 18
 
-The replication protocol relies on the replica and the network for the
+   * - Bench workload
+     - Target
+     - Measured
+     - Run
+   * - TX lines per 10 net cycles, ACKs within 700 ns
+     - 4.0
+     - 4.000
+     - r06
+   * - TX lines per 10 net cycles, ACKs at 1,000 ns
+     - recorded only
+     - 2.959
+     - r06
+   * - capture lines per core cycle, 16-line bursts
+     - 1.0
+     - 1.000
+     - r06
+
+The replication protocol also relies on the replica and the network for the
 following:
 
-* A frame arrives within 32,768 packet sequence numbers of being sent
-  (about 0.4 ms at the full rate). The replica takes a packet as ahead of
-  the expected one when the difference modulo 2^16 is below 2^15.
-* The replica answers a duplicate packet with ACK(expected - 1). Otherwise
-  a lost ACK is recovered only by timeouts, and each of them counts a retry.
-* Session numbers only move forward as the replica sees them. Software gives
-  each new session a number that the replica takes as newer, and the replica
-  never returns to an older session. If it did, it would expect packet 0
-  again and apply lines twice.
-* ``TIMEOUT`` is longer than a round trip to the replica. Otherwise retries
-  are counted with no fault at all.
+* A frame arrives within 32,768 packet sequence numbers of being sent (about
+  0.4 ms at the full rate). The replica takes a packet as ahead of the
+  expected one when the difference modulo 2^16 is below 2^15.
+* The replica answers a duplicate packet with ACK(expected - 1). Otherwise a
+  lost ACK is recovered only by timeouts, and each of them counts a retry.
+* Software gives each new session a number that the replica takes as newer,
+  and the replica never returns to an older session. If it did, it would
+  expect packet 0 again and apply lines twice.
+* ``TIMEOUT`` is longer than a round trip to the replica, or retries are
+  counted with no fault at all.
 
-The sustained rate of four lines per ten network cycles holds while the
-replica acknowledges within 700 ns, counted from a packet's trailer beat on
-the TX stream to the first beat of its ACK on the RX stream. Slower
-acknowledgements lower the rate but lose nothing. With acknowledgements at
-1,000 ns the testbench measured 2.959 lines per ten network cycles.
+Timing results
+==============
+
+Worst slack per mode and corner, on extracted parasitics with 5% OCV. Paths
+through a macro rest on its typical-only model, so these are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+     - Run
+   * - func
+     - +12.1 ps
+     - +293.4 ps
+     - +31.9 ps
+     - +10.1 ps
+     - r06
+   * - shift
+     - +587.5 ps
+     - +744.7 ps
+     - +31.9 ps
+     - +5.9 ps
+     - r06
+   * - capture
+     - +12.1 ps
+     - +293.4 ps
+     - +31.9 ps
+     - +10.1 ps
+     - r06
+
+Setup at FF is the worst register or input path. The worst output path at
+FF has +220.2 ps. Run r06 also found no DRC marker beyond the classes that a
+stock block shows, and a clean LVS, with the SRAMs as empty cells.
+
+Not checked
+===========
+
+* The views were checked by ``make check-views`` (pins, edges, layers and
+  arcs against the netlist and the pin plan) and by sign-off's rebuilt check,
+  not by timing a top with them.
+* Nothing inside the SRAMs: their layout (empty in the GDS), their timing
+  beyond the typical model with its derate, and their DRC and LVS.
+* Shift and capture timing through the Liberty models, which hold func mode
+  only.
+* Dynamic IR drop. Only the static drop was analysed.
+* The replica's acknowledgement latency, which the block cannot see. The
+  throughput figure rests on the 700 ns assumed above and was measured in the
+  testbench only.

@@ -711,16 +711,21 @@ buffer of its own beside its clock pin, fed from the net that drives the
 leaf buffer of its nearest register. Hung on the leaf net itself, the 25 fF
 clock pin would slow that leaf and its registers.
 
-These are the trees at the slow corner in the routed run r02 (commit
-52c232b). Like all timing that rests on the macros' typical-only models,
-they are estimates. Both trees are inside their limits.
+These are the trees in the signed-off run r06 (commit c75d752), measured by
+the project's clock tree check on the ECO layout with extracted wires. Like
+all timing that rests on the macros' typical-only models, they are
+estimates. Both limited trees are inside their limits.
 
-========= ================ ==========
-Clock     Insertion (ps)   Skew (ps)
-========= ================ ==========
-clk_core  296.8            37.3
-clk_net   162.3            8.2
-========= ================ ==========
+========= ====== ================ ==========
+Clock     Corner Insertion (ps)   Skew (ps)
+========= ====== ================ ==========
+clk_core  SS     306.7            39.5
+clk_net   SS     156.5            9.8
+clk_cfg   SS     164.9            3.5
+clk_core  FF     200.9            24.2
+clk_net   FF     101.1            6.7
+clk_cfg   FF     109.8            2.7
+========= ====== ================ ==========
 
 Test structures
 ===============

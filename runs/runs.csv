@@ -5,3 +5,4 @@ r02,52c232b,signoff,4,44237,60404,58.2,9.4,47.7,0.0,3.3,0,59,33078.375,,"first w
 r03,5725412,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,33078.375,10260,"sign-off from a clean checkout with --record; new grid and flow constraints; IR 0.992%; failed only structure and crossings (unlisted), which pass at 34f5877, and the open sdc limit row"
 r04,a809f2d,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,33078.375,10260,"whole sign-off on the r03 layout with the crossing and structure lists; SIGNOFF OPEN, 28 passed, record within 2% of runs/signoff.csv, only the sdc limit row open"
 r05,8281d6a+,11_final,4,,,,4.4,,,,,,33078.375,,"clk_core trunk trial on the layout of 8281d6a, with trial scripts not committed; setup figure is the flow's own on the routed trunk layout (baseline +8.2, sign-off slack run on the baseline +12.1); clk_core hold at FF +11.3 (baseline +10.6); the trunk left the specification"
+r06,c75d752,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,44,0,33078.375,10260,"closure sign-off from a clean checkout with the ECO stage (nothing to repair) and the views; SIGNOFF PASS, 29 passed; overflow is the global route's last round, resolved by the router"
