@@ -69,9 +69,10 @@ A few points about the views need care at the top:
   resistance and capacitance.
 * The Liberty models give the input setup and hold arcs against the clock
   pins, the clock-to-output arcs, and each clock pin with its insertion
-  delay (clk_core rising 291 to 310 ps at SS, by the slew at the pin). ``test_mode``, ``scan_en``,
-  ``occ_core_en`` and ``occ_net_en`` have no arcs, because func mode holds
-  them by case analysis or bounds them by ``set_max_delay`` alone. The resets
+  delay (clk_core rising 291 to 310 ps at SS, by the slew at the pin).
+  ``test_mode``, ``scan_en``, ``occ_core_en`` and ``occ_net_en`` have no
+  arcs, because func mode holds them by case analysis or bounds them by
+  ``set_max_delay`` alone. The resets
   and ``occ_capture`` are timed against their synchronizer's clock.
 * The SRAMs have typical Liberty only and carry a 10% derate at every corner.
   Every timing figure that runs through a macro, in the views and in these

@@ -236,6 +236,61 @@ and of the worst hold path (shift, FF)::
                                  -0.0043    0.2425   library hold time
                                             0.0059   slack (MET)
 
+All worst paths
+===============
+
+Three worst paths of each mode, corner and check, as the sign-off reports
+list them (setup here includes paths to output ports), slack in ps::
+
+    func SS setup
+        +12.1  sn_valid (clk_core) -> u_frontend.port_valid_q$_DFF_P_ (clk_core)
+        +15.2  sn_data[389] (clk_core) -> u_frontend.port_data_q[389]$_DFF_P_ (clk_core)
+        +16.1  sn_data[161] (clk_core) -> u_frontend.port_data_q[161]$_DFF_P_ (clk_core)
+    func SS hold
+        +31.9  u_commit.cm_data[17]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[9]$_DFFE_PP_ (clk_core)
+        +34.0  u_commit.cm_data[30]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[17]$_DFFE_PP_ (clk_core)
+        +35.1  u_commit.cm_data[53]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[33]$_DFFE_PP_ (clk_core)
+    func FF setup
+       +220.2  u_rst_core.sync_q[1]$_DFF_PN0_ (clk_core) -> sn_ready (clk_core)
+       +222.0  u_rst_core.sync_q[1]$_DFF_PN0_ (clk_core) -> cm_valid (clk_core)
+       +238.7  u_commit.cm_region[1]$_DFFE_PP_ (clk_core) -> cm_region[1] (clk_core)
+    func FF hold
+        +10.1  u_commit.cm_data[17]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[9]$_DFFE_PP_ (clk_core)
+        +11.0  u_commit.cm_data[30]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[17]$_DFFE_PP_ (clk_core)
+        +12.0  u_commit.cm_data[53]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[33]$_DFFE_PP_ (clk_core)
+    shift SS setup
+       +587.5  occ_core_en (scan_clk) -> u_occ_core.step_q[0]$_SDFFE_PP0P_ (clk_core)
+       +613.5  u_occ_core.step_q[0]$_SDFFE_PP0P_ (clk_core) -> u_occ_core.step_q[2]$_SDFFE_PP0P_ (clk_core)
+       +639.0  u_occ_core.capture_sync_q[1]$_DFF_P_ (clk_core) -> u_occ_core.step_q[0]$_SDFFE_PP0P_ (clk_core)
+    shift SS hold
+        +31.9  u_commit.cm_data[17]$_DFFE_PP_ (scan_clk) -> u_commit.cm_data[9]$_DFFE_PP_ (scan_clk)
+        +34.0  u_commit.cm_data[30]$_DFFE_PP_ (scan_clk) -> u_commit.cm_data[17]$_DFFE_PP_ (scan_clk)
+        +35.1  u_commit.cm_data[53]$_DFFE_PP_ (scan_clk) -> u_commit.cm_data[33]$_DFFE_PP_ (scan_clk)
+    shift FF setup
+       +744.7  occ_core_en (scan_clk) -> u_occ_core.step_q[0]$_SDFFE_PP0P_ (clk_core)
+       +745.0  u_occ_core.step_q[0]$_SDFFE_PP0P_ (clk_core) -> u_occ_core.step_q[2]$_SDFFE_PP0P_ (clk_core)
+       +757.2  u_occ_core.capture_sync_q[1]$_DFF_P_ (clk_core) -> u_occ_core.step_q[0]$_SDFFE_PP0P_ (clk_core)
+    shift FF hold
+         +5.9  sn_data[279] (scan_clk) -> u_frontend.port_data_q[279]$_DFF_P_ (scan_clk)
+        +10.1  u_commit.cm_data[17]$_DFFE_PP_ (scan_clk) -> u_commit.cm_data[9]$_DFFE_PP_ (scan_clk)
+        +11.0  u_commit.cm_data[30]$_DFFE_PP_ (scan_clk) -> u_commit.cm_data[17]$_DFFE_PP_ (scan_clk)
+    capture SS setup
+        +12.1  sn_valid (clk_core) -> u_frontend.port_valid_q$_DFF_P_ (clk_core)
+        +15.2  sn_data[389] (clk_core) -> u_frontend.port_data_q[389]$_DFF_P_ (clk_core)
+        +16.1  sn_data[161] (clk_core) -> u_frontend.port_data_q[161]$_DFF_P_ (clk_core)
+    capture SS hold
+        +31.9  u_commit.cm_data[17]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[9]$_DFFE_PP_ (clk_core)
+        +34.0  u_commit.cm_data[30]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[17]$_DFFE_PP_ (clk_core)
+        +35.1  u_commit.cm_data[53]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[33]$_DFFE_PP_ (clk_core)
+    capture FF setup
+       +220.2  u_rst_core.sync_q[1]$_DFF_PN0_ (clk_core) -> sn_ready (clk_core)
+       +222.0  u_rst_core.sync_q[1]$_DFF_PN0_ (clk_core) -> cm_valid (clk_core)
+       +238.7  u_commit.cm_region[1]$_DFFE_PP_ (clk_core) -> cm_region[1] (clk_core)
+    capture FF hold
+        +10.1  u_commit.cm_data[17]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[9]$_DFFE_PP_ (clk_core)
+        +11.0  u_commit.cm_data[30]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[17]$_DFFE_PP_ (clk_core)
+        +12.0  u_commit.cm_data[53]$_DFFE_PP_ (clk_core) -> u_commit.cm_data[33]$_DFFE_PP_ (clk_core)
+
 Not checked
 ===========
 

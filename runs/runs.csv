@@ -6,3 +6,4 @@ r03,5725412,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,33078.375,10260,"sign-o
 r04,a809f2d,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,0,0,33078.375,10260,"whole sign-off on the r03 layout with the crossing and structure lists; SIGNOFF OPEN, 28 passed, record within 2% of runs/signoff.csv, only the sdc limit row open"
 r05,8281d6a+,11_final,4,,,,4.4,,,,,,33078.375,,"clk_core trunk trial on the layout of 8281d6a, with trial scripts not committed; setup figure is the flow's own on the routed trunk layout (baseline +8.2, sign-off slack run on the baseline +12.1); clk_core hold at FF +11.3 (baseline +10.6); the trunk left the specification"
 r06,c75d752,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,44,0,33078.375,10260,"closure sign-off from a clean checkout with the ECO stage (nothing to repair) and the views; SIGNOFF PASS, 29 passed; overflow is the global route's last round, resolved by the router"
+r07,64277ee,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,44,0,33078.375,10260,"release 1.0 (tag v1.0) from a clean checkout: make views, then make signoff with --release; SIGNOFF PASS, 30 passed, record 21 of 21 within 2%"
