@@ -16,6 +16,6 @@ hold +5.9 ps, IR 0.992%, 71.6 mW), because the build inputs are those of
 r06's commit c75d752. The rebuilt check found the committed LEF and both
 Liberty files equal to the ones just built.
 
-The same items as in r06 were not checked: the DRC deck on 269 of the 345
+The same items as in r06 were not checked: the DRC deck beyond the 69 of 345
 windows, device-level LVS, the SRAMs beyond their typical views, and the two
 bench latency checks outside the four-state simulator.
