@@ -57,8 +57,13 @@ check-clock-tree: $(CLOCK_TREE_INPUT)
 	done; \
 	test -z "$$failed"
 
-# SLVT share and utilization
+# SLVT share, utilization, and the hold delay cells by where their chains end
+# Release 1.1 holds the block to at most 7,000 hold delay cells. The bad
+# case has four, against a bound of three.
+HOLD_CELL_LIMIT ?= 7000
 slvt_miss := cells: FAIL, SLVT
+hold_miss := cells: FAIL, 4 hold delay cells
 check-cells: $(CELLS_DEF)
 	$(call failing_case,$(CHECKS_DIR)/cells_bad_case.log,$(slvt_miss),python3 scripts/check_cells.py tests/cases/cells_slvt_over.def)
-	python3 scripts/check_cells.py $(CELLS_DEF)
+	$(call failing_case,$(CHECKS_DIR)/cells_hold_bad_case.log,$(hold_miss),python3 scripts/check_cells.py --hold-limit 3 tests/cases/cells_hold_over.def)
+	python3 scripts/check_cells.py --hold-limit $(HOLD_CELL_LIMIT) $(CELLS_DEF)
