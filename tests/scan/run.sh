@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Scan shift simulation of the stitched netlist, and the miswired case that must fail
+# Scan shift simulation of the stitched netlist, with random functional inputs
+# in every shift cycle, and two wrong netlists that must fail: a miswired
+# chain, and a flop that leaves its scan path when a functional input is high
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -16,6 +18,7 @@ model_dir=$flow_home/platforms/asap7/verilog/stdcell
 cases=(
   "design|$netlist|$chain_file|PASS|16 chains"
   "miswired|tests/cases/scan_miswired/lre.v|tests/cases/scan_miswired/6_stitch.chains|FAIL|chains 5 differ"
+  "d_selected|tests/cases/scan_d_selected/lre.v|tests/cases/scan_d_selected/6_stitch.chains|FAIL|chains 3 differ"
 )
 
 # Chain file to the testbench's include

@@ -64,6 +64,32 @@ module tb;
   bit   pattern [Chains][PatternBits];
   logic unload [Chains][Shifts];
 
+  // Functional inputs in shift
+  // The shift constraints take no check on the paths from the west, east and
+  // north inputs, because with scan_en high every scan flop takes SI. Every
+  // functional input therefore gets new random values at each rising edge of
+  // scan_clk, in the same time step, and again in the low phase, and the
+  // chains must still compare.
+  int functional_changes = 0;
+
+  task automatic scramble_functional_inputs();
+    sn_valid = $urandom_range(1);
+    sn_addr = {$urandom(), $urandom()};
+    for (int word = 0; word < 16; word++) begin
+      sn_data[word * 32 +: 32] = $urandom();
+    end
+    cm_ready = $urandom_range(1);
+    tx_tready = $urandom_range(1);
+    rx_tvalid = $urandom_range(1);
+    rx_tdata = {$urandom(), $urandom()};
+    rx_tkeep = $urandom();
+    rx_tlast = $urandom_range(1);
+    ring_in_valid = $urandom_range(1);
+    ring_in_data = $urandom();
+    ring_node_id = $urandom();
+    functional_changes++;
+  endtask
+
   // Bits that differ when the pattern comes out after a given number of shifts
   function automatic int differences(int chain, int latency, bit invert);
     int count = 0;
@@ -123,7 +149,9 @@ module tb;
       for (int chain = 0; chain < Chains; chain++) begin
         scan_in[chain] = shift < PatternBits ? pattern[chain][shift] : 1'b0;
       end
-      #(ScanPeriod / 2.0) scan_clk = 1'b1;
+      #(ScanPeriod / 4.0) scramble_functional_inputs();
+      #(ScanPeriod / 4.0) scan_clk = 1'b1;
+      scramble_functional_inputs();
       #(ScanPeriod / 2.0);
       for (int chain = 0; chain < Chains; chain++) begin
         unload[chain][shift] = scan_out[chain];
@@ -145,8 +173,13 @@ module tb;
       end
     end
 
+    if (functional_changes != 2 * Shifts) begin
+      failed_chains = {failed_chains, " (functional inputs not driven)"};
+    end
+    $display("functional inputs: new random values %0d times in %0d shift cycles", functional_changes, Shifts);
+
     if (failed_chains == "") begin
-      $display("scan shift: PASS, %0d chains, %0d flops and %0d lockup latches, %0d bits through each chain",
+      $display("scan shift: PASS, %0d chains, %0d flops and %0d lockup latches, %0d bits through each chain, functional inputs random",
                Chains, flops, lockups, PatternBits);
     end else begin
       $display("scan shift: FAIL, chains%s differ", failed_chains);
