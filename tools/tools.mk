@@ -22,8 +22,16 @@ define synthesize
 endef
 
 # Layout stage: $(1) is the stage script without flow/ and .tcl
+# Hold repair keeps nothing in hand at ends that meet the margin: without
+# -hold_missed_only the router pads every end that meets hold narrowly
+# (RSZ-9495), on top of the margin that the flow asks for. The ECO stage
+# rebuilds no logic and copies no register, so its netlist keeps the RTL's
+# registers.
+HOLD_REPAIR_ARGS := -hold_missed_only
+ECO_REPAIR_ARGS  := -skip_remap -copy_registers off
+
 define layout_stage
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' \
 	laypnr -exit -no_splash -threads $(THREADS) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
