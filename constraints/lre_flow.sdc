@@ -31,6 +31,17 @@ source $sdc_dir/interfaces.sdc
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 $west_outputs
 
+# Setup in hand on the west interface
+# The flow counts more outside delay on the west ports than their 360 ps
+# budget, so that repair keeps setup slack in hand at SS: 80 ps on the
+# inputs, which release 1.1 asks for, and 70 ps on the outputs, which is
+# what their clock latency of about 285 ps and SLVT cells leave (with 80 ps
+# the path from the core reset synchronizer to sn_ready stayed 8 ps short
+# with every cell on it SLVT). Sign-off times the budget itself, and the
+# minimum delays stay 0.
+set_input_delay -clock clk_core -max 440 $west_inputs
+set_output_delay -clock clk_core -max 430 $west_outputs
+
 # North: register ring, clk_cfg
 set north_inputs [get_ports {ring_in_valid ring_in_data* ring_node_id*}]
 set north_outputs [get_ports {ring_out_valid ring_out_data*}]
@@ -40,16 +51,17 @@ set_output_delay -clock clk_cfg -max 4000 $north_outputs
 set_output_delay -clock clk_cfg -min 0 $north_outputs
 set_load 5 $north_outputs
 
-# Shift budgets
-# In shift every port counts 4 ns from scan_clk. These delays are added to
-# the functional ones, so the shift paths through the port registers get
-# repaired as well.
-set functional_inputs [concat $west_inputs $east_inputs $north_inputs]
-set functional_outputs [concat $west_outputs $east_outputs $north_outputs]
-set_input_delay -clock scan_clk -max 4000 -add_delay $functional_inputs
-set_input_delay -clock scan_clk -min 0 -add_delay $functional_inputs
-set_output_delay -clock scan_clk -max 4000 -add_delay $functional_outputs
-set_output_delay -clock scan_clk -min 0 -add_delay $functional_outputs
+# North ports in capture
+# With test_mode high the test clock mux gives the cfg domain scan_clk, so in
+# capture the ring ports count 4 ns from scan_clk. These delays are added to
+# the functional ones, so that repair also sees the capture side of the ring.
+# The west and east ports get no scan_clk delays here: in shift every scan
+# flop takes SI, so their paths end at D pins that capture nothing, and the
+# shift mode does not time them.
+set_input_delay -clock scan_clk -max 4000 -add_delay $north_inputs
+set_input_delay -clock scan_clk -min 0 -add_delay $north_inputs
+set_output_delay -clock scan_clk -max 4000 -add_delay $north_outputs
+set_output_delay -clock scan_clk -min 0 -add_delay $north_outputs
 
 # Asynchronous south inputs
 # The clock groups hide the paths from the south ports, which count from

@@ -41,6 +41,22 @@ set_output_delay -clock scan_clk -min 0 $shift_outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $shift_inputs
 set_load 5 $shift_outputs
 
+# Functional inputs in shift
+# With scan_en high every scan flop takes SI, and the west, east and north
+# inputs end at D pins that the scan muxes do not select, so nothing that
+# they carry is captured in shift. The kit's scan flop has setup and hold
+# arcs on D without a condition beside those that ask for SE low, so the case
+# analysis on scan_en leaves these checks in place, and they would ask for
+# hold delay that no shift cycle needs. The scan shift simulation drives new
+# random values on every functional input in every shift cycle, around both
+# edges of scan_clk, and all 16 chains still compare. What the tester drives
+# and strobes in shift keeps its checks: scan_in, scan_out, scan_en,
+# test_mode, the OCC controls and the resets, and the functional outputs.
+set functional_inputs [get_ports {sn_valid sn_addr* sn_data* cm_ready tx_tready rx_tvalid rx_tdata* rx_tkeep* rx_tlast
+                                  ring_in_valid ring_in_data* ring_node_id*}]
+# Functional inputs: captured by no register while scan_en is high
+set_false_path -from $functional_inputs
+
 # Asynchronous inputs of the OCCs
 # The capture request and the OCC enables reach the OCC flops on the
 # functional clocks, where they are synchronized or static through a
