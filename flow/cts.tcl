@@ -140,7 +140,7 @@ foreach blockage [$block getBlockages] {
 }
 unset_dont_use $hold_cells
 set_dont_use $hold_barred
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 set_dont_use $hold_cells
 unset_dont_use $hold_barred
 detailed_placement

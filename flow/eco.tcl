@@ -50,11 +50,11 @@ if {$total == 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -sequence {size swap vt_swap} \
-    -skip_remap -skip_gate_cloning -copy_registers off
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_gate_cloning -copy_registers off
+    -skip_gate_cloning {*}$eco_repair_args
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning {*}$eco_repair_args
   unset_dont_use $hold_cells
   set_dont_use $hold_barred
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_remap -skip_gate_cloning -copy_registers off
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_gate_cloning {*}$eco_repair_args {*}$hold_repair_args
   set_dont_use $hold_cells
   unset_dont_use $hold_barred
 

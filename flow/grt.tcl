@@ -19,11 +19,15 @@ report_tns
 
 # Repair on global routes
 global_route -start_incremental
+# Delay cells that the estimate of the clock tree stage put in beyond the
+# margin come out first, then setup and hold are repaired, hold only where
+# an end misses.
 repair_design
+recover_hold_cells $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 set_dont_use $hold_barred
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 set_dont_use $hold_cells
 unset_dont_use $hold_barred
 detailed_placement

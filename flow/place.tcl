@@ -33,7 +33,10 @@ set reserve [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
 $reserve setSoft
 
 # Placement and repair
-global_placement -timing_driven -skip_initial_place -density $place_density
+# Routability-driven: the placer looks at global routes and swells cells
+# where they crowd, which the packer's logic in the east strip needs.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_route_target \
+  -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement

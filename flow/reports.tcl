@@ -101,3 +101,76 @@ proc timing_report {file title} {
   report_checks -path_delay min -corner fast -fields {fanout cap slew} >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# Whether a buffer is the last one between a port and logic
+# Hold repair may resize a port buffer into a delay cell. Such a cell stays,
+# so that every port keeps a buffer of its own.
+proc port_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} {
+    return 1
+  }
+  if {[llength [$in_net getBTerms]]} {
+    foreach iterm [$out_net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"
+          && ![string match {BUF*} [[[$iterm getInst] getMaster] getName]]
+          && ![string match {HB*} [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  if {[llength [$out_net getBTerms]]} {
+    foreach iterm [$in_net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"
+          && ![string match {BUF*} [[[$iterm getInst] getMaster] getName]]
+          && ![string match {HB*} [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Hold delay cells that no check needs
+# Repair puts delay cells in by the step of the cells, on the wire estimate
+# of its stage, and a later stage can leave a chain with more hold slack
+# than its margin. A delay cell goes again where every path through it keeps
+# the margin without it: the worst hold slack at its output, over both
+# corners, less its largest delay at the fast corner. The timer updates after
+# each removal, so the next cell of a chain sees what is left. Removing a
+# cell only shortens paths, so setup gains. Returns the count removed.
+proc recover_hold_cells {margin} {
+  set removed 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]] || [port_buffer $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set slack [get_property $output slack_min]
+    if {$slack eq "" || $slack eq "INF"} {
+      incr kept
+      continue
+    }
+    set delay 0.0
+    foreach edge {rise fall} {
+      set step [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+      if {$step > $delay} {
+        set delay $step
+      }
+    }
+    # remove_buffers without an instance would strip every buffer
+    set cell [get_cells -quiet $name]
+    if {$slack - $delay >= $margin && [llength $cell] == 1} {
+      remove_buffers $cell
+      incr removed
+    } else {
+      incr kept
+    }
+  }
+  puts [format "hold recovery: %d delay cells removed, %d kept, margin %.1f ps" $removed $kept $margin]
+  return $removed
+}

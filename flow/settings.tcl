@@ -12,6 +12,18 @@ if {[info exists ::env(THREADS)]} {
 set_thread_count $threads
 set design lre
 
+# Options of the tool set-up for the repair commands, beyond OpenROAD's own
+# set. HOLD_REPAIR_ARGS go to every hold repair, ECO_REPAIR_ARGS to every
+# repair of the ECO stage.
+set hold_repair_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+  set hold_repair_args $::env(HOLD_REPAIR_ARGS)
+}
+set eco_repair_args {}
+if {[info exists ::env(ECO_REPAIR_ARGS)]} {
+  set eco_repair_args $::env(ECO_REPAIR_ARGS)
+}
+
 # Kit
 set flow_home /opt/orfs/flow
 if {[info exists ::env(FLOW_HOME)]} {
@@ -97,7 +109,7 @@ proc read_timed_stage {name} {
   repair_margins
 }
 
-# The SRAM inputs need 50 ps of hold beyond their own Liberty at every
+# The SRAM inputs get a hold guard band beyond their own Liberty at every
 # corner, which a hold uncertainty on the macro clock pins asks of repair.
 proc repair_margins {} {
   global macro_clock_pin hold_uncertainty macro_hold_margin
@@ -163,6 +175,8 @@ set scan_enable_fanout 36
 # Placement
 set flow_sdc constraints/lre_flow.sdc
 set place_density 0.65
+# Routing demand over capacity that the placer swells crowded cells to meet
+set place_route_target 0.85
 set hold_reserve_width 6.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
 
@@ -184,34 +198,51 @@ set clock_cluster_size 24
 set macro_clock_pin clk
 
 # Timing repair
-# Hold uncertainty is the constraints' 8 ps. The SRAM inputs need 50 ps of
-# hold on top at every corner. Hold repair takes LVT delay cells and LVT
-# buffers alone. A west input must gain about 260 ps of hold delay at FF and
-# still meet setup at SS, and the slow falling edge of RVT delay cells is
-# up to 2.65 times their fast one (LVT 2.34), which left that window short.
+# Hold uncertainty is the constraints' 8 ps. Hold repair takes LVT delay
+# cells and LVT buffers alone. A west input gains about 200 ps of hold delay
+# at FF and must still meet setup at SS, and the slow falling edge of RVT
+# delay cells is up to 2.65 times their fast one (LVT 2.34). Hold repair
+# mends only the ends that miss their margin, which is what is kept in hand:
+# 10 ps on the estimates up to global route and on the first extraction of
+# the detailed routes.
 set setup_margin 0
 set routed_setup_margin 10
 set hold_margin 10
-set routed_hold_margin 5
+set routed_hold_margin 10
 set hold_uncertainty 8
-set macro_hold_margin 50
+# SRAM hold guard band
+# The SRAM views are typical only, and their 50 ps hold on every input is
+# the same at every corner. The constraints derate the macros' delays by 10%
+# for that; the guard band gives the hold requirement the same 10%, 5 ps,
+# which sign-off does not add.
+set macro_hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_L}
 set hold_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 
 # From the clock trees on, repair may also take SLVT cells, and the share is
-# counted in the stage reports.
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# counted in the stage reports. It may also size the scan flops and change
+# their threshold flavour, which the west output paths need: their clock
+# arrives about 285 ps after the edge at the pin at SS, so the flop's clock
+# to output decides their slack. Repair changes no cell's function, so no
+# flop gains or loses its scan mux.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 
 # Post-route ECO
-# A routed endpoint below these slacks at either corner is repaired.
+# A routed endpoint below these slacks at either corner is repaired. Hold
+# keeps 8 ps in hand, because sign-off's own extraction read up to 5 ps less
+# hold than the flow's on the west inputs (-0.9 ps against +4.4 ps on
+# sn_data[28] at FF in a trial of run r08).
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 8
 
 # Global route
-# The platform takes a quarter off every layer. With that the busiest layer
-# (M6) is about 36% used, and the only edges over capacity lie beside the
-# TX pins of the east edge, two tracks over at most, so no layer needs more.
-set global_route_adjustments {M2-M7 0.25}
+# The platform takes a quarter off every layer for the detailed router. M6
+# keeps 15%: over the line buffers, which block M1 to M4, it is the only
+# horizontal layer, and the write data from the capture buffer in the west
+# strip to line buffers 1 to 3 crosses line buffer 0 there, one track over
+# capacity on up to ten edges with a quarter off. M6 holds no cell pins and
+# few vias, so the detailed router needs less room on it than below.
+set global_route_adjustments {M2-M5 0.25 M6 0.15 M7 0.25}
 
 # Fill
 # The filler of each gap takes the threshold implant of its neighbours.
