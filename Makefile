@@ -161,7 +161,7 @@ check-floorplan: $(FLOW_DIR)/7_place.def
 # The whole flow to GDS, then sign-off and the project's own checks. Every
 # step runs, and the target fails if any of them failed. SIGNOFF_FLAGS takes
 # --record when the figures are to be renewed in runs/signoff.csv.
-SIGNOFF_STEPS := gds equivalence-eco views check-views final-picture clock-reports check-floorplan occ-sim scan-sim xreset-sim \
+SIGNOFF_STEPS := gds equivalence-eco views check-views final-picture clock-reports interface-reports check-floorplan occ-sim scan-sim xreset-sim \
                  check-clock-tree check-cells
 
 signoff:

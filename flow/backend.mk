@@ -2,7 +2,7 @@
 # Included by the Makefile after its own layout rules, whose macros these
 # stages reuse.
 
-.PHONY: cts grt route final eco gds final-picture clock-reports
+.PHONY: cts grt route final eco gds final-picture clock-reports interface-reports
 
 # Layout stages
 $(eval $(call layout,cts,cts,8_cts,$(FLOW_DIR)/7_place.odb))
@@ -30,6 +30,15 @@ $(FLOW_DIR)/12_eco.clock_%.rpt: $(FLOW_DIR)/12_eco.odb flow/clock_report.tcl
 	test -s $@
 
 clock-reports: $(CLOCK_REPORTS)
+
+# Worst slack of each interface in the func mode, one session a corner
+INTERFACE_REPORTS := $(foreach corner,slow fast,$(FLOW_DIR)/12_eco.interfaces_$(corner).rpt)
+
+$(FLOW_DIR)/12_eco.interfaces_%.rpt: $(FLOW_DIR)/12_eco.odb flow/interface_report.tcl constraints/lre_func.sdc
+	CORNER=$* REPORT=$@ $(call layout_stage,interface_report)
+	test -s $@
+
+interface-reports: $(INTERFACE_REPORTS)
 # GDS
 # The routed DEF is streamed by KLayout with the kit's layer map, and each
 # standard cell takes its layout from the kit. The SRAM macros have no
