@@ -34,13 +34,13 @@ set_load 5 $west_outputs
 # Setup in hand on the west interface
 # The flow counts more outside delay on the west ports than their 360 ps
 # budget, so that repair keeps setup slack in hand at SS: 80 ps on the
-# inputs, which release 1.1 asks for, and 70 ps on the outputs, which is
-# what their clock latency of about 285 ps and SLVT cells leave (with 80 ps
-# the path from the core reset synchronizer to sn_ready stayed 8 ps short
-# with every cell on it SLVT). Sign-off times the budget itself, and the
-# minimum delays stay 0.
+# inputs, which release 1.1 asks for, and 60 ps on the outputs. The outputs
+# cannot keep more: their registers' clock arrives about 285 ps after the
+# edge at the pin at SS, and with 80 ps the path from the core reset
+# synchronizer to sn_ready stayed 8 ps short with every cell on it SLVT.
+# Sign-off times the budget itself, and the minimum delays stay 0.
 set_input_delay -clock clk_core -max 440 $west_inputs
-set_output_delay -clock clk_core -max 430 $west_outputs
+set_output_delay -clock clk_core -max 420 $west_outputs
 
 # North: register ring, clk_cfg
 set north_inputs [get_ports {ring_in_valid ring_in_data* ring_node_id*}]

@@ -220,12 +220,12 @@ set hold_cells {HB*xp67_ASAP7_75t_L}
 set hold_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 
 # From the clock trees on, repair may also take SLVT cells, and the share is
-# counted in the stage reports. It may also size the scan flops and change
-# their threshold flavour, which the west output paths need: their clock
-# arrives about 285 ps after the edge at the pin at SS, so the flop's clock
-# to output decides their slack. Repair changes no cell's function, so no
-# flop gains or loses its scan mux.
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+# counted in the stage reports. The scan flops stay as synthesis and the
+# scan swap made them: letting repair size them and change their threshold
+# flavour brought the west outputs from +62.7 to +79.3 ps of setup at SS,
+# but it resized about 1,300 flops and the sustained workload's power rose
+# above release 1.0's (72.3 against 71.6 mW, trials of run r08).
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # Post-route ECO
 # A routed endpoint below these slacks at either corner is repaired. Hold
