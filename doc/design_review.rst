@@ -292,3 +292,58 @@ design and its flow. Fixes to the documents alone are not listed.
      - The two figures that the specification fixes (four core cycles and
        one core cycle) had no check.
      - bench, four-state runs
+
+Changes for release 1.1
+=======================
+
+Release 1.1 recovers the hold delay cells that no real check needs and
+routes without global-route overflow. The RTL, the outline, the port
+budgets and every limit stay as in release 1.0. Each row names the cause
+that the reports of the 1.0 layout showed, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Change
+     - Reason
+     - Run
+   * - Shift mode takes no check on paths from the west, east and north
+       inputs, and the flow gives them no scan_clk budget. The scan shift
+       simulation drives random values on every functional input in every
+       shift cycle.
+     - With ``scan_en`` high a scan flop takes SI, but the kit's scan flop
+       has D-pin checks without a condition, so the shift mode timed hold
+       on D pins that capture nothing. The worst hold path of 1.0 was one
+       of them (``sn_data[279]`` at FF, +5.9 ps in shift against +46.7 ps
+       in func), and every west and east input carried about 40 ps of
+       delay at FF for it.
+     - trials before r08, record run r09
+   * - The SRAM hold margin of the flow drops from 50 ps to a 5 ps guard
+       band, 10% of the Liberty's 50 ps hold, as the typical-only view's
+       delays are derated.
+     - The flow asked 50 ps of hold on top of the macros' own 50 ps with
+       no written basis, and the ``wd_in`` pins kept about 71 ps of hold
+       slack at FF after repair.
+     - r09
+   * - Hold repair mends only the ends that miss, and the global route and
+       route stages first take out the delay cells that every path through
+       them can spare.
+     - The router's hold repair padded ends that met their margin, and the
+       clock tree stage's estimate put its trees later than the routed
+       ones, so west inputs kept up to 87 ps of hold slack at FF and their
+       setup at SS paid two to three times that.
+     - r09
+   * - The flow times the west inputs with 80 ps and the west outputs with
+       60 ps of setup in hand.
+     - Release 1.1 asks for 80 ps of setup at SS on the west interface;
+       repair keeps to the flow's own budgets.
+     - r09
+   * - Placement is routability-driven, aiming at 85% of the routing
+       capacity, and global route keeps 15% of M6 for the detailed router
+       where it kept 25%.
+     - The 1.0 overflow lay over the packer's logic in the east strip, at
+       up to 71% cell density in a 10 um tile, and over line buffer 0,
+       where the write data of line buffers 1 to 3 crosses on M6, the only
+       horizontal layer above the macro.
+     - r09

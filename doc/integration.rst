@@ -13,9 +13,9 @@ the two copies.
 
 The block is signed off. Every figure below names the run that measured it,
 and the runs are recorded in the repository's run table. The figures are
-those of run r06 at commit c75d752, the sign-off of the block from a clean
-checkout that ended in SIGNOFF PASS, and the views are built from the same
-database.
+those of run r09 at commit ab9a934, the sign-off of release 1.1 from a
+clean checkout, and the views are built from the same database. Release
+1.0's figures are in the records of runs r06 and r07.
 
 Views
 =====
@@ -41,7 +41,7 @@ running the flow.
    * - ``lre_ss.lib``, ``lre_ff.lib``
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func mode,
        with the die area (33,078.375 um2) and the block's leakage at that
-       corner (1,040.5 uW at SS, 793.1 uW at FF, an estimate because the
+       corner (1,035.8 uW at SS, 793.5 uW at FF, an estimate because the
        SRAMs' share rests on their typical view)
    * - ``lre.v``
      - routed netlist with the scan chains stitched, without taps and fill
@@ -69,7 +69,7 @@ A few points about the views need care at the top:
   resistance and capacitance.
 * The Liberty models give the input setup and hold arcs against the clock
   pins, the clock-to-output arcs, and each clock pin with its insertion
-  delay (clk_core rising 291 to 310 ps at SS, by the slew at the pin).
+  delay (clk_core rising 262 to 280 ps at SS, by the slew at the pin).
   ``test_mode``, ``scan_en``, ``occ_core_en`` and ``occ_net_en`` have no
   arcs, because func mode holds them by case analysis or bounds them by
   ``set_max_delay`` alone. The resets
@@ -181,17 +181,17 @@ pins within 1.5%.
      - Run
    * - static IR drop, VDD
      - 1.5%
-     - 0.970%
-     - r06
+     - 1.140%
+     - r09
    * - static IR drop, VSS
      - 1.5%
-     - 0.992%
-     - r06
+     - 1.110%
+     - r09
    * - power in the sustained workload (estimate, 40.2 mW of it the SRAMs'
        own figures)
      -
-     - 71.6 mW
-     - r06
+     - 71.5 mW
+     - r09
 
 Clocks
 ======
@@ -241,47 +241,47 @@ comes out of the top's share of the budget.
      - Run
    * - clk_core
      - SS
-     - 306.7 ps
-     - 39.5 ps
+     - 274.4 ps
+     - 28.0 ps
      - 350 ps, 80 ps
-     - r06
+     - r09
    * - clk_core
      - FF
-     - 200.9 ps
-     - 24.2 ps
+     - 176.8 ps
+     - 18.1 ps
      -
-     - r06
+     - r09
    * - clk_net
      - SS
-     - 156.5 ps
-     - 9.8 ps
+     - 162.1 ps
+     - 9.6 ps
      - 350 ps, 80 ps
-     - r06
+     - r09
    * - clk_net
      - FF
-     - 101.1 ps
-     - 6.7 ps
+     - 103.9 ps
+     - 6.2 ps
      -
-     - r06
+     - r09
    * - clk_cfg
      - SS
-     - 164.9 ps
-     - 3.5 ps
+     - 123.4 ps
+     - 1.3 ps
      -
-     - r06
+     - r09
    * - clk_cfg
      - FF
-     - 109.8 ps
-     - 2.7 ps
+     - 79.0 ps
+     - 1.5 ps
      -
-     - r06
+     - r09
 
 These figures are taken on the extracted routed layout and are estimates,
 because the macros' clock pins load the trees through their typical-only
 models. scan_clk has no tree limit. It reaches the registers through the
 port buffer, its own root buffer, the OCCs and the functional trees. Its
-mean arrival at the port registers in shift mode is 313 ps at SS and 213 ps
-at FF (sign-off clock check, r06).
+mean arrival at the port registers in shift mode is 307 ps at SS and 204 ps
+at FF (sign-off clock check, r09).
 
 Port budgets
 ============
@@ -338,8 +338,14 @@ outputs there are valid no later than 528.9 ps after that edge (888.889 less
 valid 640 ps after the clk_net edge.
 
 In capture mode the ring ports count from scan_clk, because the cfg domain
-runs on it while ``test_mode`` is high. In shift mode every port is held to
-4 ns against scan_clk. The resets and ``occ_capture`` are asynchronous and
+runs on it while ``test_mode`` is high. In shift mode every port has the
+tester's 4 ns against scan_clk, and ``scan_in``, ``scan_out``, ``scan_en``,
+``test_mode``, the OCC controls, the resets and the functional outputs are
+timed to it. Paths from the west, east and north inputs are not timed in
+shift: with ``scan_en`` high every scan flop takes its scan input, so what
+these inputs carry is captured nowhere, and the top may let them change at
+any time during shift. The block's scan shift simulation drives random
+values on them in every shift cycle. The resets and ``occ_capture`` are asynchronous and
 enter synchronizers, so only their setup side is bounded, by 4 ns plus one
 period of the receiving clock.
 
@@ -436,15 +442,15 @@ Slower acknowledgements lower the rate but lose nothing.
    * - TX lines per 10 net cycles, ACKs within 700 ns
      - 4.0
      - 4.000
-     - r06
+     - r09
    * - TX lines per 10 net cycles, ACKs at 1,000 ns
      - recorded only
      - 2.959
-     - r06
+     - r09
    * - capture lines per core cycle, 16-line bursts
      - 1.0
      - 1.000
-     - r06
+     - r09
 
 The replication protocol also relies on the replica and the network for the
 following:
@@ -477,27 +483,30 @@ through a macro rest on its typical-only model, so these are estimates.
      - Hold FF
      - Run
    * - func
-     - +12.1 ps
-     - +293.4 ps
-     - +31.9 ps
-     - +10.1 ps
-     - r06
+     - +26.8 ps
+     - +238.9 ps
+     - +41.7 ps
+     - +4.2 ps
+     - r09
    * - shift
-     - +587.5 ps
-     - +744.7 ps
-     - +31.9 ps
-     - +5.9 ps
-     - r06
+     - +602.9 ps
+     - +749.9 ps
+     - +41.7 ps
+     - +5.0 ps
+     - r09
    * - capture
-     - +12.1 ps
-     - +293.4 ps
-     - +31.9 ps
-     - +10.1 ps
-     - r06
+     - +26.8 ps
+     - +238.9 ps
+     - +41.7 ps
+     - +4.2 ps
+     - r09
 
-Setup at FF is the worst register or input path. The worst output path at
-FF has +220.2 ps. Run r06 also found no DRC marker beyond the classes that a
-stock block shows, and a clean LVS, with the SRAMs as empty cells.
+Setup at SS is an inner core path (scheduler), and the worst hold at FF in
+func and capture is a west input. Setup at FF is the west output
+``sn_ready``. On the west interface, by the flow's func timing (r09), the
+inputs keep +108.9 ps of setup at SS and the outputs +62.7 ps. Run r09 also
+found no DRC marker beyond the classes that a stock block shows, and a
+clean LVS, with the SRAMs as empty cells.
 
 Not checked
 ===========

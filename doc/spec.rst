@@ -112,7 +112,11 @@ superset.
    * - shift
      - ``test_mode`` = 1, ``scan_en`` = 1
      - functional gate of each OCC
-     - scan_clk through both OCCs and the test clock mux to all scan flops
+     - scan_clk through both OCCs and the test clock mux to all scan flops:
+       ``scan_in`` to the chain heads, the chain links, the chain tails to
+       ``scan_out``, ``scan_en``, ``test_mode``, the OCC controls, the
+       resets and the functional outputs; the west, east and north inputs
+       are not timed (below)
    * - capture
      - ``test_mode`` = 1, ``scan_en`` = 0, ``occ_core_en`` = 1,
        ``occ_net_en`` = 1
@@ -127,6 +131,19 @@ is off in that mode. The flow itself times one merged SDC in which
 each OCC are physically exclusive. With a mode SDC the timer sees no edge
 through a gate whose enable is held constant, so the tree builder and the
 repair would skip the registers behind it.
+
+In shift mode every scan flop takes SI, so what the west, east and north
+inputs carry reaches only D pins that the scan muxes do not select, and no
+register captures it. The kit's scan flop has setup and hold checks on D
+without a condition beside those that ask for SE low, so case analysis on
+``scan_en`` leaves them in place, and they would ask for hold delay on every
+functional input that no shift cycle needs: about 40 ps more at FF than the
+func mode's own. The shift SDC therefore takes no check on paths from these
+inputs, and the flow gives them no scan_clk budget. The tester may drive
+them at the shift rate as it likes, and the ports keep their shift budget in
+the SDC. The scan shift simulation backs the exception: it drives new random
+values on every functional input at each edge of scan_clk, and all 16 chains
+must still compare.
 
 In capture mode the cfg domain runs on scan_clk, whose rate equals clk_cfg,
 so its capture is at speed too. The core and net domains get no scan_clk
@@ -536,7 +553,9 @@ The kit cells appear only inside their wrappers, as ``u_macro``. The kit
 gives typical Liberty alone for these macros, so they carry a 10% derate at
 every corner, and figures that depend on them are estimates. Their pins
 are all on one vertical edge, on M4, they block M1 to M4 only, and their
-inputs need 50 ps of hold at every corner. For the IR-drop analysis we take
+inputs need 50 ps of hold at every corner. Since that 50 ps comes from the
+typical view as well, the flow's hold repair gives it the same 10% as the
+delays, a 5 ps guard band, which sign-off does not add. For the IR-drop analysis we take
 4 mW per fakeram_256x128 and 2.5 mW per fakeram_256x64, 21 mW in all.
 
 Floorplan
@@ -654,10 +673,21 @@ the OCC and 80 ps skew, at the slow corner, for clk_core and clk_net alike.
      - 888.9 less 25, less 360 outside, less 1.05 times 350 of latency
        leaves 136 ps derated, 130 ps nominal, and an RVT flop takes 95
    * - west input hold at FF
-     - 240 to 290 ps of added delay
+     - about 180 ps of added delay (run r09)
      - data may change at the pin's clock edge (0 ps minimum delay), while
-       the capture clock reaches the port flops 230 to 275 ps later at FF
-       with derate, plus 8 ps uncertainty and the flop's hold
+       the capture clock reaches the registers 165 to 181 ps later at FF,
+       late and derated, plus 8 ps uncertainty and the flop's hold. The
+       port buffer and its wire give about 15 ps, and delay cells the rest:
+       5.4 HB cells per west input on average and 7 at most, 3,010 in all.
+       This is the real cost of the 0 ps minimum in func and capture; shift
+       mode adds nothing to it (Clocks and modes).
+   * - west interface setup in hand
+     - 80 ps on inputs, 60 ps on outputs, at SS
+     - the flow counts 440 ps of outside delay on the west inputs and
+       420 ps on the west outputs where the budget is 360 ps, so repair
+       keeps that slack; sign-off times the 360 ps budget. The outputs
+       keep no more, because their registers' clock arrives about 270 ps
+       after the edge at the pin at SS
    * - east output
      - about 125 ps after clock-to-output
      - 1280 less 40, less 640 outside, less 1.05 times 350 of latency
@@ -679,8 +709,12 @@ path gets 150 ps nominal, which holds a fast flop, a port buffer and the wire.
 An RVT port buffer (BUFx2, about 38 ps) alone would not fit into 35 ps.
 
 Input hold is repaired with delay cells, and the HB delay cells are allowed
-for it. The locked IR limit stays the required 3%. The project's sign-off
-configuration tightens it to 1.5%.
+for it. Hold repair mends only the ends that miss its margin, and the global
+route and route stages first take out each delay cell that every path
+through it can spare, so the block keeps no more hold delay than its checks
+need: 4,094 HB cells in run r09, against 9,477 in release 1.0. The locked IR
+limit stays the required 3%. The project's sign-off configuration tightens
+it to 1.5%.
 
 Clock trees
 ===========
@@ -711,20 +745,21 @@ buffer of its own beside its clock pin, fed from the net that drives the
 leaf buffer of its nearest register. Hung on the leaf net itself, the 25 fF
 clock pin would slow that leaf and its registers.
 
-These are the trees in the signed-off run r06 (commit c75d752), measured by
-the project's clock tree check on the ECO layout with extracted wires. Like
-all timing that rests on the macros' typical-only models, they are
-estimates. Both limited trees are inside their limits.
+These are the trees of run r09 (commit ab9a934), the sign-off run of
+release 1.1, measured by the project's clock tree check on the ECO layout
+with extracted wires. Like all timing that rests on the macros'
+typical-only models, they are estimates. Both limited trees are inside
+their limits.
 
 ========= ====== ================ ==========
 Clock     Corner Insertion (ps)   Skew (ps)
 ========= ====== ================ ==========
-clk_core  SS     306.7            39.5
-clk_net   SS     156.5            9.8
-clk_cfg   SS     164.9            3.5
-clk_core  FF     200.9            24.2
-clk_net   FF     101.1            6.7
-clk_cfg   FF     109.8            2.7
+clk_core  SS     274.4            28.0
+clk_net   SS     162.1            9.6
+clk_cfg   SS     123.4            1.3
+clk_core  FF     176.8            18.1
+clk_net   FF     103.9            6.2
+clk_cfg   FF     79.0             1.5
 ========= ====== ================ ==========
 
 Test structures

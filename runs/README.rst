@@ -5,7 +5,7 @@ Runs
 ``runs.csv`` has one row per run, and a run that decided something also has
 a record here (``rNN-*.rst``) with its reports, diagnosis and fix.
 ``signoff.csv`` holds the figures that the last sign-off run with
-``--record`` wrote (run r03), against which later runs are compared.
+``--record`` wrote (run r09), against which later runs are compared.
 
 .. list-table:: Columns of ``runs.csv``
    :header-rows: 1
