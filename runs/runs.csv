@@ -9,3 +9,4 @@ r06,c75d752,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,44,0,33078.375,10260,"closu
 r07,64277ee,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,44,0,33078.375,10260,"release 1.0 (tag v1.0) from a clean checkout: make views, then make signoff with --release; SIGNOFF PASS, 30 passed, record 21 of 21 within 2%"
 r08,e592dce,signoff,4,44190,57170,57.4,38.7,,0.0,5.7,0,0,33078.375,,"release 1.1 candidate from a clean checkout with --record, scan flops open to repair; ended by a stop meant for another run after ir, before clocks, sdc, constrained, exceptions and goals, so no verdict and no record; rebuilt and check-views failed on the 1.0 Liberty; power 72.28 mW over 1.0, which sent the scan flops back out of repair; 4,142 HB cells; overflow 0"
 r09,ab9a934,signoff,4,44627,56890,57.2,26.8,,0.0,4.2,0,0,33078.375,9971.7,"release 1.1 sign-off from a clean checkout with --record; SIGNOFF PASS, 29 passed, every own step passing; 4,094 HB cells (1.0: 9,477); global route overflow 0 (1.0: 44 tracks); power 71.51 mW; IR 1.140% and 1.110%; worst setup is now an inner core path, west inputs +108.9 ps and outputs +62.7 ps in the flow's func timing"
+r10,0aaa437,signoff,4,44627,56890,57.2,26.8,,0.0,4.2,0,0,33078.375,9971.7,"release 1.1 from a clean checkout: make views, then make signoff with --release; SIGNOFF PASS, 30 passed, record 21 of 21 within 2%, every own step passing"
