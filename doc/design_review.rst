@@ -347,3 +347,116 @@ that the reports of the 1.0 layout showed, and the run that covers it.
        where the write data of line buffers 1 to 3 crosses on M6, the only
        horizontal layer above the macro.
      - r09
+
+ECO 1 review
+============
+
+The plan of ECO 1 (the replay count register of release 1.2) was reviewed
+before its RTL patch was written, by a reviewer who saw only the requirements
+and the plan. Findings E1 to E12 follow, with the fix that the plan and the
+ECO stage took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - serious
+     - The plan counted a replay when the scheduler's retry-bump flag fell.
+       After NAK(7), a net reset that ends before packet 7 is set up, or an
+       ACK(9) that acknowledges everything first, also lowers the flag, so
+       each would count a replay that the interface specification says is
+       not counted.
+     - The count pulse is the set-up strobe while the bump flag stands and
+       the retry limit is not passed.
+     - bench run replays (patched bench), equivalence of the ECO netlist
+       with the patched RTL
+   * - E2
+     - serious
+     - Stitching before placement left "nearest" undefined, and 32 counter
+       flops next to the read-data flops would all join one or two chains,
+       breaking the 16 equal chains (to within one flop).
+     - The flops are placed first and then shared out, two or three to each
+       chain, shortest chains first. Chain 0 holds only clk_net flops, so its
+       flop joins at the head behind a lockup latch clocked like it. The new
+       lengths and inversions are in the rewritten chain file.
+     - floorplan check on the ECO layout (chains), scan shift simulation of
+       the ECO netlist
+   * - E3
+     - serious
+     - A clock leaf chosen by distance could be behind another gate than
+       the one that the new netlist gives the flop.
+     - Each new flop takes a leaf of the tree below the cell pin that drives
+       its clock in the new netlist (``u_occ_core.u_or/Y``), found by name.
+     - equivalence of the ECO netlist (clocks), sign-off frozen clock_tree
+   * - E4
+     - serious
+     - Up to 32 new sinks on the one leaf nearest the register file would
+       double its load, and the frozen tree allows no new clock buffer.
+     - A leaf takes at most three new sinks.
+     - sign-off clocks and electrical, clock tree check on the ECO layout
+   * - E5
+     - serious
+     - The routed database is full of fill, so locked start cells leave no
+       free site, and taking all fill out could count as cells removed.
+     - Only the fill within a few microns of each new cell is taken out, and
+       the gaps are filled again at the end. Sign-off's frozen check does
+       not count fill.
+     - sign-off frozen (placement) and goals
+   * - E6
+     - serious
+     - The new read mux is built differently by synthesis, so far fewer
+       gates are shared than the plan's 80 assumed, which endangers the
+       cell and net bounds.
+     - The estimate was taken again from the patch report before the first
+       ECO run (1,028 cells added), and gates are also reused where a net
+       of the database has the same function over 4,096 random patterns,
+       which the equivalence proof then confirms.
+     - patch report, sign-off frozen figures and goals
+   * - E7
+     - serious
+     - With a registered count pulse, "counted in the set-up cycle" and a
+       clearing write decoded in the next cycle gave a different outcome
+       from the plan's, and no outcome for a read in that cycle.
+     - The count cycle is the cycle after the set-up, and both same-cycle
+       rows and a window at the ports are given against it.
+     - bench run replays, unit bench of the counters
+   * - E8
+     - serious
+     - New loads on the scheduler's tight nets (+26.8 ps at SS in 1.1) and
+       repair that resizes start cells would move their neighbours.
+     - Start cells are locked and kept from resizing during repair, and a
+       frozen net with less than 60 ps of setup slack feeds its new loads
+       through a buffer beside its driver.
+     - sign-off slack, frozen placement (no cell moved)
+   * - E9
+     - minor
+     - A new cell under existing wires can leave shorts or unreachable pins.
+     - Every net whose pins changed is routed again, and the router's own
+       repair reroutes neighbours it must. Sign-off checks routing and DRC.
+     - sign-off routing, drc, lvs
+   * - E10
+     - minor
+     - A NAK and a timeout that start replays in the same cycle leave the
+       field open.
+     - The NAK wins, and the interface specification says so.
+     - equivalence (RTL behaviour), bench run replays
+   * - E11
+     - serious
+     - The plan named no equivalence reference, no limits and no views.
+     - The configuration includes the block's limits unchanged, names the
+       patched copy as its design, and make builds every hand-off view of
+       1.2.
+     - make signoff on both configurations
+   * - E12
+     - minor
+     - No model change and no reset or first-access tests were named, and a
+       port run cannot reach saturation.
+     - The bench patch changes the reference model and adds the reset and
+       first-access cases, and a unit bench deposits counts near 0xFFFF.
+     - bench run replays, tests/unit/replays

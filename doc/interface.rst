@@ -318,8 +318,8 @@ read 0 and ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x4C520104
-     - [31:16] 0x4C52, [15:8] version 0x01, [7:0] ``N_REGIONS``, which
+     - 0x4C520204
+     - [31:16] 0x4C52, [15:8] version 0x02, [7:0] ``N_REGIONS``, which
        is 4
    * - 0x01
      - CTRL
@@ -343,6 +343,12 @@ read 0 and ignore writes.
      - RO
      - 0
      - [8:0] buffered lines (0 to 256), [20:16] held commits (0 to 16)
+   * - 0x05
+     - REPLAYS
+     - RO, WC
+     - 0
+     - [15:0] replays started by a NAK, [31:16] replays started by a
+       timeout. Each count stops at 0xFFFF. Writing any value clears both.
    * - 0x10 + 8r
      - BASE_LO(r)
      - RW
@@ -406,9 +412,9 @@ register blocks of regions 4 to 15 (0x30 to 0x8F) are absent.
    * - Access
      - Read
      - Write
-   * - ID, CTRL, STATUS, TIMEOUT, LEVEL
+   * - ID, CTRL, STATUS, TIMEOUT, LEVEL, REPLAYS
      - OK
-     - OK for CTRL, STATUS and TIMEOUT, ERROR for ID and LEVEL
+     - OK for CTRL, STATUS, TIMEOUT and REPLAYS, ERROR for ID and LEVEL
    * - registers of a present region (r below ``N_REGIONS``)
      - OK
      - OK, except the refusals below, and ERROR for RSTAT
@@ -416,12 +422,15 @@ register blocks of regions 4 to 15 (0x30 to 0x8F) are absent.
        address 0x8F)
      - OK, reads 0
      - ERROR
-   * - any other address below 0x100 (0x05 to 0x0F, 0x90 to 0xFF)
+   * - any other address below 0x100 (0x06 to 0x0F, 0x90 to 0xFF)
      - ERROR
      - ERROR
    * - address bits [15:8] not 0
      - ERROR
      - ERROR
+
+Release 1.1 has no REPLAYS register. There address 0x05 gives ERROR like
+0x06, and ID reads 0x4C520104 (version 0x01).
 
 Engine and session
 ------------------
@@ -701,6 +710,36 @@ still be released, and a NAK(n) still acknowledges the packets before n but
 starts no replay. Capture goes on until the buffer is full. Only a core reset
 restarts the engine.
 
+Replay counts
+-------------
+
+``REPLAYS`` counts each replay once, by the kind of request that started it.
+A replay is counted in the core cycle after the scheduler sets up the first
+packet that it resends, and a read whose access is decoded after that cycle
+sees the count. At the ports, a read whose request enters the ring after the
+replay's first header has left on ``tx_tdata`` sees the count, one that is
+answered before the NAK or the timeout happens does not, and one in between
+may see either. For example, after NAK(7) with packets 5 to 9 outstanding,
+packet 7 is set up again and ``REPLAYS`` goes from 0x00000000 to 0x00000001.
+A timeout of packet 5 then makes it 0x00010001. These requests are not
+counted:
+
+* a NAK or timeout that passes the retry limit, which stops the scheduler
+  and sets ``STATUS[1]`` instead of replaying
+* a NAK(n) that is ignored because the replay started by NAK(n) is still
+  outstanding, and a NAK that the stopped scheduler sees
+* a replay in which every packet is acknowledged before the scheduler
+  reaches it, so that nothing is resent
+* a NAK or timeout whose replay is replaced before its first packet is set
+  up, by a later NAK (only that one is counted) or by the net side leaving
+  reset
+
+The replay that follows a net reset is never counted. A NAK that the core
+takes in the cycle in which a timeout would start a replay wins, so that
+replay is counted as a NAK's. A count that is at
+0xFFFF stays there until it is cleared. A write to ``REPLAYS`` clears both
+counts in the core cycle in which the access is decoded.
+
 Packets already written toward the MAC are sent even when an ACK or NAK
 overtakes them: after NAK(n), new packets already queued are sent first and
 the replay follows, and a packet acknowledged while queued is still sent.
@@ -743,6 +782,13 @@ Where requests meet
      - the value of some cycle during the access, order free
    * - a W1C write to STATUS in the cycle a new refusal sets the same bit
      - the bit stays set
+   * - a write to REPLAYS decoded in the core cycle in which a replay is
+       counted
+     - the count is added after the clear, so its field reads 1 and the
+       other field 0
+   * - a read of REPLAYS decoded in the core cycle in which a replay is
+       counted
+     - the read returns the value before the count
    * - an ACK or NAK outside the window or with another session
      - dropped, no effect
    * - NAK(n) again while the replay started by NAK(n) is outstanding
@@ -804,8 +850,8 @@ Core reset alone
 ----------------
 
 All buffered lines, held commits, register values (all regions disabled,
-``CTRL`` 0, ``TIMEOUT`` back to its reset value), the session and the packet
-sequence are cleared. Both crossings are emptied and ack events in them are
+``CTRL`` 0, ``TIMEOUT`` back to its reset value, ``REPLAYS`` 0), the session
+and the packet sequence are cleared. Both crossings are emptied and ack events in them are
 lost. On the TX side, a packet in progress is closed early: within 8 net
 cycles of ``rst_core_n`` falling (not counting cycles with ``tx_tready`` low)
 the packer sends a trailer beat whose CRC is the bitwise inverse of the CRC

@@ -827,3 +827,125 @@ through all chains, a four-state simulation in which no control output is
 unknown after reset, and the targets that the sign-off command does not
 measure (utilization, insertion delay, skew, SLVT share, IR share, floorplan
 and scan checks).
+
+ECO 1: replay counts
+====================
+
+Release 1.2 adds one register, ``REPLAYS`` at address 0x05, so that firmware
+can see how often the link replays packets. Bits [15:0] count the replays
+that an accepted NAK started and bits [31:16] those that a timeout started.
+The register, its counting rule and its outcomes are in the interface
+specification. The ID register's version field becomes 0x02. Release 1.1 is
+signed off and its views are with the NIC top, so the change is made as a
+functional ECO on the routed database of 1.1 (``12_eco``), and nothing that
+builds that database changes.
+
+Change
+------
+
+A replay is counted one core cycle after the scheduler sets up the first
+packet that it resends for a NAK or a timeout. The count pulse is the
+scheduler's set-up strobe while its retry-bump flag is still set and the
+retry limit is not passed. The flag alone would not do, because it also
+falls when a replay finds nothing left to resend and when the net side's
+return replaces the replay, and neither is counted. A request whose packet
+passes the retry limit stops the scheduler in that cycle instead, so it is
+never counted. The scheduler gets three flops: the kind of the last replay
+request (NAK or timeout), and the registered count pulse with its kind. The
+region table gets the two 16-bit counters, which saturate at 0xFFFF, clear on
+a core reset and on any write to 0x05, and add a pulse that arrives in the
+clearing cycle after the clear. The register read mux gets 0x05, the ID word's version bits
+change, and an access to 0x05 is answered with OK.
+
+The registers whose next state changes are the 32 read-data flops
+(``u_regions.reg_rdata``) and the two status flops (``u_regions.reg_status``)
+of the register file. The new registers are the 32 counter flops and the
+scheduler's three flops. No other register changes, and none is renamed.
+The count pulse is registered so that the counters sit beside the register
+file and take no logic from the scheduler's critical paths (the worst setup
+path of release 1.1 is inside the scheduler, at +26.8 ps at SS).
+
+How it is built
+---------------
+
+The RTL change and the bench change are patches in ``eco/``, applied by make
+to a copy of ``rtl/``, ``tb/`` and ``model/`` under ``build/``. The patched copy
+is synthesized with the project's synthesis script. The ECO stage then works
+on the routed database of 1.1:
+
+#. Take the fan-in cone of every changed and new register from the new
+   netlist, back to registers, macros and ports, which keep their names.
+#. Reuse every gate of that cone that the routed database already has with
+   the same function on the same inputs (buffers and inverter pairs looked
+   through, sizes ignored), and create the rest with an ``eco1_`` prefix.
+#. Connect the changed registers' D pins to the new cones and remove the
+   logic that no longer drives anything, with its hold delay cells.
+#. Place each new cell at the mean of the pins that it connects to.
+#. Make the new flops scan flops. Each takes the clock that the new netlist
+   gives it, on the nearest leaf of that clock's tree with at most three
+   added sinks per leaf, and the scan enable net of its chain neighbour.
+   The 35 flops are shared out so that the 16 chains stay equal to within
+   one flop (two or three each), and each joins its chain right behind the
+   nearest ``clk_core`` scan flop of that chain that is not the chain's
+   tail. No chain changes domain, so no lockup latch is added. The chain
+   file is written again with the new positions and inversions.
+#. Remove the fill around the new cells' places, and legalize the new cells
+   alone with every start cell locked.
+#. Route the nets whose pins changed (round 1), then repair slew,
+   capacitance, setup and hold on extracted wires at the post-route ECO's
+   margins (0 ps setup, 8 ps hold) and route again (round 2). Release 1.1
+   met these margins everywhere, so only paths that the change reached can
+   miss them. Start cells are kept from resizing, because a wider cell would
+   move its neighbours, so repair adds buffers and delay cells instead.
+#. Fill the gaps again, and write DEF, netlist, chain file and GDS. The
+   hand-off views of 1.2 (GDS, LEF, SS and FF Liberty, netlist, SPEF and mode
+   SDC) are written from this database as those of 1.1 are.
+
+The counters and the read mux cells go beside the register file (x = 43 to
+108 um, y = 85 to 140 um, with the read-data flops at x = 87 to 93 um), and
+the scheduler's flops and their cone beside the scheduler (x = 91 to 142 um,
+y = 109 to 141 um). Both areas are in the north band above the buffer macros.
+
+Estimate
+--------
+
+The first estimate, from the RTL alone, was 320 cells added and 80 removed.
+It assumed that the new read mux would share nearly all of its gates with the
+old one. The synthesis of the patched copy builds the 32 read-data cones
+differently, though, so the patch report gives the estimate that the ECO is
+held to, before the first ECO run:
+
+================================================= =======
+Cells added                                       Count
+================================================= =======
+counter flops and scheduler flops                 35
+logic of the new cones that the database lacks    913
+hold delay cells on new scan links and paths      60
+setup and slew repair buffers                     20
+total                                             1,028
+================================================= =======
+
+Of the 1,286 cells in the new cones, 373 are reused from the routed database.
+The 511 cells of the old read mux that then drive nothing are removed. The
+nets routed again are the about 950 new nets, the nets that gain or lose a
+load (about 900) and those of the repair, about 2,000 of the block's 60,000
+signal nets (3.3%). No cell of 1.1 moves, the ports, pins and outline are
+kept, and the clock tree gains only the 35 flops as sinks.
+
+A patch at the D pins of the changed registers, which keeps the old read mux
+and selects the counts in front of it, would add about 50 cells. It is the
+fallback if the cone import misses a frozen target.
+
+Frozen design
+-------------
+
+The ECO's sign-off configuration includes the block's limits unchanged,
+names the patched copy as its design, and proves the ECO netlist equal to the
+netlist synthesized from the patched RTL, with scan held off. It compares the
+final layout with the routed database of 1.1 and keeps ports, pins, pin order, outline, the clock tree and
+the placement of every start cell. Its ``except`` list names the new flops
+(clock tree, as added sinks) and the cells that the ECO removes, each with
+its reason. Base layers are not kept, since the change adds cells. Its
+figures (cells added, removed, resized and moved, nets rerouted) are bounded
+by goals: cells added at most twice the estimate above, no cell moved, nets
+rerouted at most 5% of the signal nets.
