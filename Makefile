@@ -134,6 +134,7 @@ endif
 # Back end, from the placed database to the GDS
 include flow/backend.mk
 include flow/views.mk
+include flow/eco1.mk
 
 # The project's own checks beside sign-off
 include scripts/checks.mk
@@ -158,25 +159,37 @@ check-floorplan: $(FLOW_DIR)/7_place.def
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR)
 
-# The whole flow to GDS, then sign-off and the project's own checks. Every
-# step runs, and the target fails if any of them failed. SIGNOFF_FLAGS takes
-# --record when the figures are to be renewed in runs/signoff.csv.
+# The whole flow to GDS, release 1.1 and then ECO 1 on it, then sign-off of
+# both and the project's own checks on each. Every step runs, and the target
+# fails if any of them failed. SIGNOFF_FLAGS takes --record when the figures
+# are to be renewed in runs/signoff.csv, and --release for a release.
 SIGNOFF_STEPS := gds equivalence-eco views check-views final-picture clock-reports interface-reports check-floorplan occ-sim scan-sim xreset-sim \
                  check-clock-tree check-cells
+ECO1_SIGNOFF_STEPS := eco1-gds eco1-equivalence eco1-views eco1-check-views eco1-picture eco1-clock-reports \
+                      eco1-interface-reports eco1-check-floorplan eco1-scan-sim eco1-xreset-sim eco1-check-clock-tree \
+                      eco1-check-cells eco1-unit
+ECO1_SIGNOFF_CONFIG := signoff/lre_eco1.toml
 
 signoff:
 	@mkdir -p build/signoff-steps
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	@failed=0; for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
 	  then echo "signoff step $$step: PASS"; else echo "signoff step $$step: FAIL (build/signoff-steps/$$step.log)"; failed=1; fi; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	test $$failed -eq 0
+
+# Bench, coverage and mutants of release 1.1 and of the patched copy of
+# ECO 1, side by side
+.PHONY: benches
+benches:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target bench eco1-bench
 
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
 # after it, which are counted as failed without being run.
-CI_STEPS := bench synth floorplan pdn scan gpl stitch place equivalence early check-floorplan
+CI_STEPS := benches synth floorplan pdn scan gpl stitch place equivalence early check-floorplan
 CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence early check-floorplan
 
 ci:

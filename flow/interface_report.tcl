@@ -16,7 +16,11 @@ define_corners $corner
 foreach lib $libs($corner) {
   read_liberty $lib
 }
-read_db $flow_dir/12_eco.odb
+set stage 12_eco
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+read_db $flow_dir/$stage.odb
 read_sdc constraints/lre_func.sdc
 set_propagated_clock [all_clocks]
 source $rc_script

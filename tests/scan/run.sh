@@ -11,7 +11,7 @@ chain_file=${SCAN_CHAINS:-$flow_dir/6_stitch.chains}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 simulator=${SIMULATOR:-make -s --no-print-directory -f tools/checks.mk check-simulation}
 time_limit=${SCAN_TIME_LIMIT:-900}
-out=build/checks/scan
+out=${SCAN_OUT:-build/checks/scan}
 model_dir=$flow_home/platforms/asap7/verilog/stdcell
 
 # name, netlist, chain file, expected verdict, words the verdict must hold

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 simulator=${SIMULATOR:-make -s --no-print-directory -f tools/checks.mk check-simulation}
 time_limit=${XRESET_TIME_LIMIT:-900}
-out=build/checks/xreset
+out=${XRESET_OUT:-build/checks/xreset}
 
 # RTL in the order of design.json, the package first
 rtl_files=${RTL_FILES:-$(python3 -c 'import glob, json; files = []; \
