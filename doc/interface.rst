@@ -721,7 +721,7 @@ replay's first header has left on ``tx_tdata`` sees the count, one that is
 answered before the NAK or the timeout happens does not, and one in between
 may see either. For example, after NAK(7) with packets 5 to 9 outstanding,
 packet 7 is set up again and ``REPLAYS`` goes from 0x00000000 to 0x00000001.
-A timeout of packet 5 then makes it 0x00010001. These requests are not
+A timeout of packet 7, now the oldest, then makes it 0x00010001. These requests are not
 counted:
 
 * a NAK or timeout that passes the retry limit, which stops the scheduler

@@ -302,15 +302,17 @@ puts "eco: $taps taps buffered"
 set chains [dict create]
 set chain_comments {}
 set file [open $base_chains]
+# Names keep their backslashes, so the lines are split, not read as lists
 while {[gets $file line] >= 0} {
+  set fields [lsearch -all -inline -not -exact [split [string trim $line]] {}]
   if {[string match #* $line]} {
     lappend chain_comments $line
-  } elseif {[lindex $line 0] eq "chain"} {
+  } elseif {[lindex $fields 0] eq "chain"} {
     continue
-  } elseif {[llength $line] == 6} {
-    lassign $line chain position name kind domain inversions
+  } elseif {[llength $fields] == 6} {
+    lassign $fields chain position name kind domain inversions
     dict lappend chains $chain [list $name $kind $domain]
-  } elseif {[string trim $line] ne ""} {
+  } elseif {[llength $fields]} {
     error "unparsed line of $base_chains: $line"
   }
 }

@@ -91,8 +91,10 @@ def read_def(path, sizes):
                 place = (int(tokens[at + 2]) / scale, int(tokens[at + 3]) / scale)
         design["pins"][name] = (layers, place, "SPECIAL" in tokens)
 
+    # A routed net's wiring follows its pins after the first "+"
     for tokens in statements(text, "NETS"):
-        joined = " ".join(tokens)
+        pins = tokens[:tokens.index("+")] if "+" in tokens else tokens
+        joined = " ".join(pins)
         design["nets"][tokens[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", joined)
     return design
 
