@@ -460,3 +460,17 @@ ECO stage took.
      - The bench patch changes the reference model and adds the reset and
        first-access cases, and a unit bench deposits counts near 0xFFFF.
      - bench run replays, tests/unit/replays
+   * - V1
+     - serious
+     - Found by the ECO's bench, not by the review, and present in release
+       1.1. During the replay of NAK(150), NAK(153) reaches the scheduler
+       in the idle cycle in which it sets up the next packet of that
+       replay (156). The entry step reads the entry at the old cursor, the
+       request does not abort it, and packet 153 is resent only by the
+       timeout, about 1.9 us later. REPLAYS counted the replay anyway.
+     - The scheduler's idle state loads its restart flag from the request,
+       so the step is dropped and the replay starts again from packet 153.
+       The RTL patch carries the fix, and ``u_scheduler.restart_q`` is a
+       changed register of the ECO.
+     - bench run replays (four sweep points failed on the 1.1 scheduler),
+       bench run loss, equivalence of the ECO netlist

@@ -857,10 +857,22 @@ a core reset and on any write to 0x05, and add a pulse that arrives in the
 clearing cycle after the clear. The register read mux gets 0x05, the ID word's version bits
 change, and an access to 0x05 is answered with OK.
 
+The ECO also mends a race that the bench of ECO 1 found in the scheduler of
+release 1.1. When a NAK's replay request reaches the scheduler in the one
+idle cycle in which it starts the next entry step of a replay already under
+way, the step reads the entry at the old cursor and is not aborted, so the
+old replay goes on and the NAK's packet is not resent. For example, during
+the replay of NAK(150), NAK(153) arrives as packet 156 is set up, and packets
+157 to 161 follow while 153 waits for the timeout (about 1.9 us at the reset
+``TIMEOUT``). In 1.2 the idle state loads the restart flag from the request,
+so that step is dropped and the replay starts again from packet 153.
+
 The registers whose next state changes are the 32 read-data flops
 (``u_regions.reg_rdata``) and the two status flops (``u_regions.reg_status``)
-of the register file. The new registers are the 32 counter flops and the
-scheduler's three flops. No other register changes, and none is renamed.
+of the register file, and the scheduler's restart flag
+(``u_scheduler.restart_q``). The new registers are the 32 counter flops and
+the scheduler's three flops. No other register changes, and none is
+renamed.
 The count pulse is registered so that the counters sit beside the register
 file and take no logic from the scheduler's critical paths (the worst setup
 path of release 1.1 is inside the scheduler, at +26.8 ps at SS).

@@ -136,7 +136,7 @@ diff -ruN a/rtl/region_table.sv b/rtl/region_table.sv
    for (genvar r = 0; r < N_REGIONS; r++) begin : g_region
 diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
 --- a/rtl/scheduler.sv	2026-12-23 03:37:13.887446604 +0000
-+++ b/rtl/scheduler.sv	2026-12-23 03:37:56.328744621 +0000
++++ b/rtl/scheduler.sv	2026-12-23 05:28:41.882976558 +0000
 @@ -46,6 +46,8 @@
    input  logic                                  replay_valid,
    input  logic [SEQ_W-1:0]                      replay_from,
@@ -146,7 +146,18 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
    input  logic                                  retire_read_valid,
    input  logic [SLOT_W-1:0]                     retire_read_index,
    output logic                                  retire_read_grant,
-@@ -367,6 +369,28 @@
+@@ -289,7 +291,9 @@
+     end else begin
+       case (state_q)
+         IDLE: begin
+-          restart_q <= 1'b0;
++          // A replay request in the cycle of an entry step aborts that
++          // step, which would otherwise read the entry at the old cursor
++          restart_q <= request_in;
+           if (entry_step) begin
+             state_q <= REQUEST;
+           end else if (new_step) begin
+@@ -367,6 +371,28 @@
    assign net_returned = net_up & net_down_q;
    assign replay_finished = idle && replay_pending_q && replay_done && !tags_busy;
  

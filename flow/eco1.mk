@@ -59,7 +59,7 @@ eco1-synth: $(ECO1_FLOW)/1_synth/lre.v
 # Logic patch
 # The registers whose next state the change alters. New registers are found
 # by name.
-ECO1_CHANGED := 'u_regions.reg_rdata*' 'u_regions.reg_status*'
+ECO1_CHANGED := 'u_regions.reg_rdata*' 'u_regions.reg_status*' 'u_scheduler.restart_q*'
 ECO1_LEFS     = $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                 $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
