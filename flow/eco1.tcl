@@ -17,6 +17,7 @@ set tap_buffer BUFx2_ASAP7_75t_L
 set tap_slack 60
 set tap_distance 25000
 set relax_passes 10
+set repair_rounds 3
 
 set base_dir $::env(ECO1_BASE)
 set patch_file $::env(ECO1_PATCH)
@@ -650,38 +651,61 @@ set round_nets $start_nets
 route_changes 1
 
 # Repair of what the change touched
-# On extracted wires, as in the post-route ECO. Release 1.1 met these
-# margins everywhere, so only paths that the change reached can miss them.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-round_start
-global_route -start_incremental
-
-# Start cells are kept as they are and where they are, because a resized
-# cell would overlap its neighbours, so repair buffers and pads instead.
-# Repair legalizes what it inserts, and would move unlocked cells for it.
-set kept_cells {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setDoNotTouch 1
-    $inst setPlacementStatus LOCKED
-    lappend kept_cells $inst
+# On extracted wires, as in the post-route ECO, in rounds until nothing is
+# below the margins, since each round's routing moves the figures a little.
+# Release 1.1 met these margins everywhere, so only paths that the change
+# reached can miss them.
+proc eco_misses {} {
+  global eco_setup_margin eco_hold_margin
+  set count 0
+  foreach corner $::corners {
+    incr count [llength [find_timing_paths -corner $corner -path_delay max \
+      -slack_max [expr {$eco_setup_margin - 0.001}] -group_path_count 100000 -endpoint_path_count 1]]
+    incr count [llength [find_timing_paths -corner $corner -path_delay min \
+      -slack_max [expr {$eco_hold_margin - 0.001}] -group_path_count 100000 -endpoint_path_count 1]]
   }
+  incr count [sta::max_slew_violation_count]
+  incr count [sta::max_capacitance_violation_count]
+  return $count
 }
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -sequence {size swap vt_swap} \
-  -skip_gate_cloning {*}$eco_repair_args
-repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning {*}$eco_repair_args
-unset_dont_use $hold_cells
-set_dont_use $hold_barred
-repair_timing -hold -hold_margin $eco_hold_margin -skip_gate_cloning {*}$eco_repair_args {*}$hold_repair_args
-set_dont_use $hold_cells
-unset_dont_use $hold_barred
-foreach inst $kept_cells {
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus PLACED
+
+for {set round 2} {$round <= $repair_rounds + 1} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set misses [eco_misses]
+  puts "eco: before round $round, $misses endpoints and pins below the margins"
+  if {$misses == 0} {
+    break
+  }
+  round_start
+  global_route -start_incremental
+
+  # Start cells are kept as they are and where they are, because a resized
+  # cell would overlap its neighbours, so repair buffers and pads instead.
+  # Repair legalizes what it inserts, and would move unlocked cells for it.
+  set kept_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setDoNotTouch 1
+      $inst setPlacementStatus LOCKED
+      lappend kept_cells $inst
+    }
+  }
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence {size swap vt_swap} \
+    -skip_gate_cloning {*}$eco_repair_args
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning {*}$eco_repair_args
+  unset_dont_use $hold_cells
+  set_dont_use $hold_barred
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_gate_cloning {*}$eco_repair_args {*}$hold_repair_args
+  set_dont_use $hold_cells
+  unset_dont_use $hold_barred
+  foreach inst $kept_cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+  legalize_new_cells
+  route_changes $round
 }
-legalize_new_cells
-route_changes 2
 set rerouted [dict size $rerouted_nets]
 
 filler_placement $fill_cells
