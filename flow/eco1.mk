@@ -165,7 +165,13 @@ $(ECO1_FLOW)/final.png: $(ECO1_FLOW)/13_eco1.def flow/picture.tcl
 	  openroad -exit -no_splash flow/picture.tcl > $(ECO1_FLOW)/logs/picture.log 2>&1 \
 	  || { tail -20 $(ECO1_FLOW)/logs/picture.log; exit 1; }
 
-eco1-picture: $(ECO1_FLOW)/final.png
+# The ECO's own cells over the layout, for its run record
+$(ECO1_FLOW)/eco1_cells.png: $(ECO1_FLOW)/13_eco1.def flow/eco1_picture.tcl
+	FLOW_DIR=$(ECO1_FLOW) PICTURE_STAGE=13_eco1 PICTURE=$@ ECO1_EXCEPT=$(ECO1_FLOW)/13_eco1.except QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/eco1_picture.tcl > $(ECO1_FLOW)/logs/eco1_picture.log 2>&1 \
+	  || { tail -20 $(ECO1_FLOW)/logs/eco1_picture.log; exit 1; }
+
+eco1-picture: $(ECO1_FLOW)/final.png $(ECO1_FLOW)/eco1_cells.png
 
 ECO1_CLOCK_REPORTS := $(foreach corner,slow fast,$(ECO1_FLOW)/13_eco1.clock_$(corner).rpt)
 
