@@ -17,6 +17,40 @@ those of run r09 at commit ab9a934, the sign-off of release 1.1 from a
 clean checkout, and the views are built from the same database. Release
 1.0's figures are in the records of runs r06 and r07.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with ECO 1: the ``REPLAYS`` register at 0x05, the
+ID version 0x02 (ID reads 0x4C520204), and the scheduler's replay race
+mended (design review V1). It was made on the routed database of 1.1, so for
+the top:
+
+* The LEF is release 1.1's, byte for byte (``views/lre.lef``), and so are
+  the ports, pins, pin order and outline. The floorplan of the top does not
+  change.
+* The Liberty of 1.2 is ``views/eco1/lre_ss.lib`` and
+  ``views/eco1/lre_ff.lib``. Against 1.1's, ``scan_in[0]`` changes most,
+  because chain 0 now starts with two clk_core flops and a lockup latch
+  (its setup arc rises by 64 ps at SS and 45 ps at FF). The west inputs'
+  arcs move by up to 7 ps. The minimum period that the SS model gives for
+  clk_core rises from 866.3 to 888.4 ps, still within the 888.9 ps period,
+  because the model's own timing of the new read paths runs closer to the
+  period than sign-off's.
+* The other views (GDS, netlist with supplies, SPEF, mode SDC) are built by
+  ``make eco1-views`` into ``build/views-eco1/`` and replace 1.1's as a set.
+  The mode SDC files are unchanged.
+* Each chain gains two or three flops (910 or 911 flops each, from 908 or
+  909), and chains with an odd number of new flops change their inversion.
+  Test patterns must be generated again from the 1.2 netlist and the chain
+  file ``build/eco1/flow/13_eco1.chains``.
+* Firmware tells 1.2 from 1.1 by the ID register's version field. Release
+  1.1 answers 0x05 with ERROR. In 1.1 a NAK can wait for the timeout (about
+  1.9 us at the reset ``TIMEOUT``) when it reaches the scheduler in the idle
+  cycle of a replay's next entry step, and 1.2 replays at once.
+
+The figures below are release 1.1's unless a row names ECO 1. The run
+record of ECO 1 gives its own (run r11, and the release run r12).
+
 Views
 =====
 

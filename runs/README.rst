@@ -5,7 +5,9 @@ Runs
 ``runs.csv`` has one row per run, and a run that decided something also has
 a record here (``rNN-*.rst``) with its reports, diagnosis and fix.
 ``signoff.csv`` holds the figures that the last sign-off run with
-``--record`` wrote (run r09), against which later runs are compared.
+``--record`` wrote for each configuration, against which later runs are
+compared: run r09 for ``lre`` (release 1.1) and run r11 for ``lre_eco1``
+(ECO 1, release 1.2).
 
 .. list-table:: Columns of ``runs.csv``
    :header-rows: 1

@@ -10,3 +10,4 @@ r07,64277ee,signoff,4,44059,60542,58.2,12.1,,0.0,5.9,44,0,33078.375,10260,"relea
 r08,e592dce,signoff,4,44190,57170,57.4,38.7,,0.0,5.7,0,0,33078.375,,"release 1.1 candidate from a clean checkout with --record, scan flops open to repair; ended by a stop meant for another run after ir, before clocks, sdc, constrained, exceptions and goals, so no verdict and no record; rebuilt and check-views failed on the 1.0 Liberty; power 72.28 mW over 1.0, which sent the scan flops back out of repair; 4,142 HB cells; overflow 0"
 r09,ab9a934,signoff,4,44627,56890,57.2,26.8,,0.0,4.2,0,0,33078.375,9971.7,"release 1.1 sign-off from a clean checkout with --record; SIGNOFF PASS, 29 passed, every own step passing; 4,094 HB cells (1.0: 9,477); global route overflow 0 (1.0: 44 tracks); power 71.51 mW; IR 1.140% and 1.110%; worst setup is now an inner core path, west inputs +108.9 ps and outputs +62.7 ps in the flow's func timing"
 r10,0aaa437,signoff,4,44627,56890,57.2,26.8,,0.0,4.2,0,0,33078.375,9971.7,"release 1.1 from a clean checkout: make views, then make signoff with --release; SIGNOFF PASS, 30 passed, record 21 of 21 within 2%, every own step passing"
+r11,efd6f94,signoff (ECO 1),4,44332,57293,57.4,25.8,,0.0,4.3,,0,33078.375,10024.2,"ECO 1 on the r10 database of release 1.1, lre_eco1 sign-off with --record; SIGNOFF PASS lre_eco1, 30 passed; 835 cells added, 432 removed, 0 moved, 2,745 nets rerouted (at most 2,912); 71.53 mW; IR 1.140%; earlier trials of the ECO stage recorded in r11-eco1-trials.rst"

@@ -18,3 +18,20 @@ lre,setup_slack_ns,0.026837
 lre,synth_cells,44627
 lre,timed_endpoints,89931
 lre,wire_length_um,525236
+lre_eco1,bench_capture_lines_per_cycle,1
+lre_eco1,bench_tx_lines_per_10_cycles,4
+lre_eco1,bench_workload_window_end_ns,11226.5
+lre_eco1,bench_workload_window_start_ns,4212.1
+lre_eco1,cell_area_um2,10024.2
+lre_eco1,core_area_um2,29945.4
+lre_eco1,die_area_um2,33078.4
+lre_eco1,excepted_endpoints,2496
+lre_eco1,exceptions,57
+lre_eco1,hold_slack_ns,0.004282
+lre_eco1,max_delays_ns,25.0578
+lre_eco1,period_ns,0.888889
+lre_eco1,power_mw,71.5299
+lre_eco1,setup_slack_ns,0.025758
+lre_eco1,synth_cells,44332
+lre_eco1,timed_endpoints,90144
+lre_eco1,wire_length_um,536970
