@@ -959,5 +959,6 @@ the placement of every start cell. Its ``except`` list names the new flops
 (clock tree, as added sinks) and the cells that the ECO removes, each with
 its reason. Base layers are not kept, since the change adds cells. Its
 figures (cells added, removed, resized and moved, nets rerouted) are bounded
-by goals: cells added at most twice the estimate above, no cell moved, nets
+by goals: cells added at most twice the estimate above, cells removed at
+most twice the 511 that it counts, no start cell resized or moved, and nets
 rerouted at most 5% of the signal nets.

@@ -24,11 +24,21 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the exceptions, listed in signoff/lre_eco1.frozen.toml as the ECO stage wrote them, are the 35 new flops of the replay counts and the lockup latch at the head of chain 0 (which holds only clk_net flops), all added sinks of the clk_core tree, and the start cells of the old read mux that drive nothing once the read-data and status flops take the new cones"
 
 # ECO figures, bounded by the targets of release 1.2: cells added at most
-# twice the specification's estimate of 1,028, no start cell moved, and nets
-# routed again at most 5% of the block's 58,254 signal nets
+# twice the specification's estimate of 1,028, cells removed at most twice
+# the 511 of the old read mux that the estimate counts, no start cell
+# resized (repair may not touch them) or moved, and nets routed again at
+# most 5% of the block's 58,254 signal nets
 [[goal]]
 figure = "cells_added"
 max = 2056
+
+[[goal]]
+figure = "cells_removed"
+max = 1022
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
