@@ -20,7 +20,9 @@ else
 ECO1_DIR     ?= build/eco1
 ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_FLOW    := $(ECO1_DIR)/flow
-ECO1_BASE    ?= $(FLOW_DIR)
+# The flow folder of release 1.1, fixed here: the ECO rules set FLOW_DIR to
+# their own folder
+ECO1_BASE    := $(or $(ECO1_BASE),$(FLOW_DIR))
 ECO1_PATCHES := eco/rtl.patch eco/tb.patch
 
 # Patched copy of the RTL, testbench and model
