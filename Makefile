@@ -167,7 +167,7 @@ SIGNOFF_STEPS := gds equivalence-eco views check-views final-picture clock-repor
                  check-clock-tree check-cells
 ECO1_SIGNOFF_STEPS := eco1-gds eco1-equivalence eco1-views eco1-check-views eco1-picture eco1-clock-reports \
                       eco1-interface-reports eco1-check-floorplan eco1-scan-sim eco1-xreset-sim eco1-check-clock-tree \
-                      eco1-check-cells eco1-unit
+                      eco1-check-cells eco1-check-frozen eco1-unit
 ECO1_SIGNOFF_CONFIG := signoff/lre_eco1.toml
 
 signoff:
