@@ -49,7 +49,8 @@ the top:
   cycle of a replay's next entry step, and 1.2 replays at once.
 
 The figures below are release 1.1's unless a row names ECO 1. The run
-record of ECO 1 gives its own (run r11, and the release run r12).
+records of ECO 1 give its own (run r11, and the release run r12 of commit
+6e342fa, which signed off both releases).
 
 Views
 =====

@@ -11,3 +11,4 @@ r08,e592dce,signoff,4,44190,57170,57.4,38.7,,0.0,5.7,0,0,33078.375,,"release 1.1
 r09,ab9a934,signoff,4,44627,56890,57.2,26.8,,0.0,4.2,0,0,33078.375,9971.7,"release 1.1 sign-off from a clean checkout with --record; SIGNOFF PASS, 29 passed, every own step passing; 4,094 HB cells (1.0: 9,477); global route overflow 0 (1.0: 44 tracks); power 71.51 mW; IR 1.140% and 1.110%; worst setup is now an inner core path, west inputs +108.9 ps and outputs +62.7 ps in the flow's func timing"
 r10,0aaa437,signoff,4,44627,56890,57.2,26.8,,0.0,4.2,0,0,33078.375,9971.7,"release 1.1 from a clean checkout: make views, then make signoff with --release; SIGNOFF PASS, 30 passed, record 21 of 21 within 2%, every own step passing"
 r11,efd6f94,signoff (ECO 1),4,44332,57293,57.4,25.8,,0.0,4.3,,0,33078.375,10024.2,"ECO 1 on the r10 database of release 1.1, lre_eco1 sign-off with --record; SIGNOFF PASS lre_eco1, 30 passed; 835 cells added, 432 removed, 0 moved, 2,745 nets rerouted (at most 2,912); 71.53 mW; IR 1.140%; earlier trials of the ECO stage recorded in r11-eco1-trials.rst"
+r12,6e342fa,signoff (1.1 and ECO 1),4,44332,57293,57.4,25.8,,0.0,4.3,,0,33078.375,10024.2,"release 1.2 from a clean checkout: make signoff with --release on both configurations; SIGNOFF PASS lre, 30 passed, and SIGNOFF PASS lre_eco1, 31 passed, nothing open, record 21 of 21 and 19 of 19, all 27 own steps passing; the rebuilt 1.1 DEF equals r10's"
