@@ -15,6 +15,7 @@ package lre_model_pkg;
   localparam logic [7:0] ADDR_STATUS  = 8'h02;
   localparam logic [7:0] ADDR_TIMEOUT = 8'h03;
   localparam logic [7:0] ADDR_LEVEL   = 8'h04;
+  localparam logic [7:0] ADDR_REPLAYS = 8'h05;
   localparam logic [7:0] ADDR_REGION  = 8'h10;
 
   localparam int FIELD_BASE_LO   = 0;
@@ -27,6 +28,10 @@ package lre_model_pkg;
   localparam int FIELD_RSTAT     = 7;
 
   localparam logic [19:0] TIMEOUT_RESET = 20'h4_0020;
+  localparam logic [7:0]  ID_VERSION    = 8'h02;
+
+  localparam int REPLAY_NAK     = 0;
+  localparam int REPLAY_TIMEOUT = 1;
 
   function automatic logic [15:0] region_addr(int region, int field);
     return 16'(ADDR_REGION + 8 * region + field);
@@ -112,6 +117,25 @@ package lre_model_pkg;
     // replays before they were ever seen at the port.
     bit          replay_first_allowed;
 
+    // REPLAYS, as far as the ports show it. The low count is what has
+    // certainly been counted, the high count adds what may have been, and a
+    // read is exact where they meet. A replay is taken as counted when its
+    // first packet reaches the MAC, because a counted replay always resends.
+    int          replays_low [2];
+    int          replays_high [2];
+    logic [15:0] nak_waiting [$];
+    realtime     nak_waiting_at [$];
+    bit          nak_waiting_doubtful [$];
+    int          replay_run_next;
+    int          nak_restart_seq;
+    bit          nak_started_valid;
+    bit          nak_started_doubtful;
+    logic [15:0] nak_started_n;
+    bit          net_replay_pending;
+    bit          scheduler_stopped;
+    realtime     last_sent [int];
+    real         core_period;
+
     // totals for the tests
     int lines_captured;
     int commits_held;
@@ -125,6 +149,7 @@ package lre_model_pkg;
     function new(int n_regions);
       this.n_regions = n_regions;
       replay_first_allowed = 0;
+      core_period = 0.888889;
       lines_captured = 0;
       commits_held = 0;
       commits_released = 0;
@@ -154,6 +179,20 @@ package lre_model_pkg;
       next_packet = '0;
       base_packet = '0;
       commits.delete();
+      nak_waiting.delete();
+      nak_waiting_at.delete();
+      nak_waiting_doubtful.delete();
+      last_sent.delete();
+      for (int k = 0; k < 2; k++) begin
+        replays_low[k] = 0;
+        replays_high[k] = 0;
+      end
+      replay_run_next = -1;
+      nak_restart_seq = -1;
+      nak_started_valid = 0;
+      nak_started_doubtful = 0;
+      net_replay_pending = 0;
+      scheduler_stopped = 0;
     endfunction
 
     function logic [15:0] session();
@@ -271,6 +310,11 @@ package lre_model_pkg;
         unsent -= packet.count;
         packet.sends = 1;
         packets[int'(packet.seq)] = packet;
+        if (packet.replay)
+          replay_seen(packet.seq);
+        else
+          new_packet_seen();
+        last_sent[int'(packet.seq)] = $realtime;
         next_packet++;
         packets_new++;
         return "";
@@ -295,6 +339,8 @@ package lre_model_pkg;
       end
       old.sends++;
       packets_replayed++;
+      replay_seen(packet.seq);
+      last_sent[int'(packet.seq)] = $realtime;
       if (replays_of.exists(int'(packet.seq)))
         replays_of[int'(packet.seq)]++;
       else
@@ -337,6 +383,8 @@ package lre_model_pkg;
       for (int i = 0; i < int'(count); i++)
         retire_oldest();
       acks_accepted++;
+      if (nak)
+        nak_accepted(n);
       update_reached();
       return 1;
     endfunction
@@ -379,6 +427,9 @@ package lre_model_pkg;
     // Scheduler stopped after the retry limit, seen by the test
     function void retry_limit_passed();
       status[1] = 1;
+      scheduler_stopped = 1;
+      while (nak_waiting.size() > 0)
+        drop_waiting_nak(0);
     endfunction
 
     // Register write performed by the block; returns the expected result
@@ -404,6 +455,10 @@ package lre_model_pkg;
         end
         ADDR_TIMEOUT: begin
           timeout = data[19:0];
+          return RESULT_OK;
+        end
+        ADDR_REPLAYS: begin
+          replays_clear();
           return RESULT_OK;
         end
         default: ;
@@ -483,7 +538,7 @@ package lre_model_pkg;
 
       case (addr[7:0])
         ADDR_ID: begin
-          value = {16'h4C52, 8'h01, 8'(n_regions)};
+          value = {16'h4C52, ID_VERSION, 8'(n_regions)};
           return RESULT_OK;
         end
         ADDR_CTRL: begin
@@ -500,6 +555,10 @@ package lre_model_pkg;
         end
         ADDR_LEVEL: begin
           value = {11'd0, 5'(commits.size()), 7'd0, 9'(lines.size())};
+          return RESULT_OK;
+        end
+        ADDR_REPLAYS: begin
+          value = replays_value(replays_low);
           return RESULT_OK;
         end
         default: ;
@@ -522,6 +581,199 @@ package lre_model_pkg;
         default:         value = {acked[region], next_seq[region]};
       endcase
       return RESULT_OK;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Replay counts
+
+    function logic [31:0] replays_value(int counts [2]);
+      logic [15:0] field [2];
+      for (int k = 0; k < 2; k++)
+        field[k] = counts[k] > 32'hFFFF ? 16'hFFFF : 16'(counts[k]);
+      return {field[REPLAY_TIMEOUT], field[REPLAY_NAK]};
+    endfunction
+
+    // Whether a read of REPLAYS has one allowed value now
+    function bit replays_fixed();
+      settle_waiting_naks();
+      return replays_low[REPLAY_NAK] == replays_high[REPLAY_NAK]
+             && replays_low[REPLAY_TIMEOUT] == replays_high[REPLAY_TIMEOUT];
+    endfunction
+
+    // "" if the ports allow a value read from REPLAYS, else what is wrong
+    function string replays_check(logic [31:0] value);
+      logic [31:0] low;
+      logic [31:0] high;
+      settle_waiting_naks();
+      low = replays_value(replays_low);
+      high = replays_value(replays_high);
+      if (value[15:0] >= low[15:0] && value[15:0] <= high[15:0]
+          && value[31:16] >= low[31:16] && value[31:16] <= high[31:16])
+        return "";
+      if (low == high)
+        return $sformatf("REPLAYS reads 0x%h, expected 0x%h", value, low);
+      return $sformatf("REPLAYS reads 0x%h, expected NAK count %0d to %0d and timeout count %0d to %0d",
+                       value, low[15:0], high[15:0], low[31:16], high[31:16]);
+    endfunction
+
+    // NAKs still waiting may be counted after the clear
+    function void replays_clear();
+      replays_low[REPLAY_NAK] = 0;
+      replays_low[REPLAY_TIMEOUT] = 0;
+      replays_high[REPLAY_NAK] = nak_waiting.size();
+      replays_high[REPLAY_TIMEOUT] = 0;
+    endfunction
+
+    // Value that a test read after a race whose order the ports do not show
+    function void replays_assume(logic [31:0] value);
+      replays_low[REPLAY_NAK] = int'(value[15:0]);
+      replays_low[REPLAY_TIMEOUT] = int'(value[31:16]);
+      replays_high[REPLAY_NAK] = int'(value[15:0]) + nak_waiting.size();
+      replays_high[REPLAY_TIMEOUT] = int'(value[31:16]);
+    endfunction
+
+    // Whether a packet may have timed out by now, if it is the oldest. The
+    // port sees a packet after the block wrote it, so one unit is given away.
+    function bit timeout_due(logic [15:0] seq);
+      if (!last_sent.exists(int'(seq)))
+        return 0;
+      return $realtime - last_sent[int'(seq)] > (real'(timeout[15:0]) - 2.0) * 64.0 * core_period;
+    endfunction
+
+    function void drop_waiting_nak(int index);
+      nak_waiting.delete(index);
+      nak_waiting_at.delete(index);
+      nak_waiting_doubtful.delete(index);
+      replays_high[REPLAY_NAK]--;
+    endfunction
+
+    // A NAK taken more than 1,125 core cycles ago, whose packets are all
+    // acknowledged and that never resent anything, was not counted
+    function real nak_settle_ns();
+      return 1125.0 * core_period;
+    endfunction
+
+    function void settle_waiting_naks();
+      for (int i = nak_waiting.size() - 1; i >= 0; i--)
+        if (16'(nak_waiting[i] - base_packet) >= 16'(next_packet - base_packet)
+            && $realtime - nak_waiting_at[i] > nak_settle_ns())
+          drop_waiting_nak(i);
+    endfunction
+
+    function void nak_accepted(logic [15:0] n);
+      bit doubtful;
+      if (scheduler_stopped)
+        return;
+      doubtful = 0;
+      if (nak_started_valid && nak_started_n == n) begin
+        if (!nak_started_doubtful && !timeout_due(base_packet))
+          return;
+        doubtful = 1;
+      end
+      nak_waiting.push_back(n);
+      nak_waiting_at.push_back($realtime);
+      nak_waiting_doubtful.push_back(doubtful);
+      replays_high[REPLAY_NAK]++;
+    endfunction
+
+    // Replayed packet at the MAC. A NAK that waits for this packet started
+    // the replay, even where the packet also continues an earlier replay,
+    // since the NAK is counted once either way. A replay goes on past
+    // packets acknowledged meanwhile, so a step forward to the oldest
+    // unacknowledged packet continues it, unless that packet may have timed
+    // out. Any other break in the run of replayed packets is a timeout,
+    // except the first replay after a net reset.
+    function void replay_seen(logic [15:0] seq);
+      int match;
+      bit continues;
+      bit skipped;
+      bit doubtful;
+      logic [15:0] ahead;
+      logic [15:0] acked_span;
+
+      continues = replay_run_next == int'(seq);
+      skipped = 0;
+      if (replay_run_next >= 0 && !continues) begin
+        ahead = 16'(seq - 16'(replay_run_next));
+        acked_span = 16'(base_packet - 16'(replay_run_next));
+        skipped = acked_span < 16'h8000 && ahead <= acked_span;
+      end
+      replay_run_next = int'(16'(seq + 1));
+
+      match = -1;
+      foreach (nak_waiting[i])
+        if (match < 0 && nak_waiting[i] == seq)
+          match = i;
+      if (match >= 0) begin
+        doubtful = nak_waiting_doubtful[match];
+        for (int i = nak_waiting.size() - 1; i > match; i--)
+          if (nak_waiting[i] == seq)
+            drop_waiting_nak(i);
+        drop_waiting_nak(match);
+        for (int i = match - 1; i >= 0; i--)
+          drop_waiting_nak(i);
+        replays_high[REPLAY_NAK]++;
+        if (doubtful)
+          replays_high[REPLAY_TIMEOUT]++;
+        else
+          replays_low[REPLAY_NAK]++;
+        nak_started_valid = 1;
+        nak_started_doubtful = 0;
+        nak_started_n = seq;
+        nak_restart_seq = continues || skipped ? int'(seq) : -1;
+        net_replay_pending = 0;
+        return;
+      end
+
+      if (continues)
+        return;
+      if (skipped) begin
+        if (timeout_due(seq))
+          replays_high[REPLAY_TIMEOUT]++;
+        return;
+      end
+      if (net_replay_pending) begin
+        net_replay_pending = 0;
+        nak_restart_seq = -1;
+        return;
+      end
+
+      // The NAK that a continuing packet matched may restart here, which a
+      // timeout can be told from only if the packet was sent long enough ago
+      if (nak_restart_seq == int'(seq)) begin
+        if (timeout_due(seq))
+          replays_high[REPLAY_TIMEOUT]++;
+        nak_restart_seq = -1;
+        return;
+      end
+      replays_low[REPLAY_TIMEOUT]++;
+      replays_high[REPLAY_TIMEOUT]++;
+      nak_restart_seq = -1;
+      if (nak_started_valid && nak_started_n == seq)
+        nak_started_valid = 0;
+      else if (nak_started_valid)
+        nak_started_doubtful = 1;
+    endfunction
+
+    function void new_packet_seen();
+      replay_run_next = -1;
+      net_replay_pending = 0;
+    endfunction
+
+    // A NAK still waiting may have been counted with its first packet lost
+    // in the crossing, or replaced by the replay after the reset, so it
+    // stays in the high count. So does a timeout that may have been due.
+    function void net_reset();
+      nak_waiting.delete();
+      nak_waiting_at.delete();
+      nak_waiting_doubtful.delete();
+      if (base_packet != next_packet && timeout_due(base_packet))
+        replays_high[REPLAY_TIMEOUT]++;
+      replay_run_next = -1;
+      nak_restart_seq = -1;
+      if (nak_started_valid)
+        nak_started_doubtful = 1;
+      net_replay_pending = 1;
     endfunction
 
   endclass
