@@ -84,12 +84,12 @@
       "+test=regions",
       "+test=ring",
       "+test=resets",
-      "+test=ack1000",
       "+test=commitwrap",
       "+test=oneline +seed=11",
       "+test=control",
       "+test=bridge",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=replays"
     ]
   },
   "spec": "doc/spec.rst",

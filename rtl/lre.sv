@@ -180,6 +180,8 @@ module lre
   logic [POINTER_W-1:0]                  buffer_used;
   logic [4:0]                            commit_used;
   logic                                  retry_failed;
+  logic                                  replay_counted;
+  logic                                  replay_by_nak;
 
   region_table #(
     .N_REGIONS (N_REGIONS)
@@ -208,7 +210,9 @@ module lre
     .acked_add     (acked_add),
     .buffer_used   (buffer_used),
     .commit_used   (commit_used),
-    .retry_failed  (retry_failed)
+    .retry_failed  (retry_failed),
+    .replay_counted (replay_counted),
+    .replay_by_nak (replay_by_nak)
   );
 
   // Commit-word address split into its line and word index
@@ -435,6 +439,8 @@ module lre
     .replay_valid      (replay_valid),
     .replay_from       (replay_from),
     .timeout_replay    (timeout_replay),
+    .replay_counted    (replay_counted),
+    .replay_by_nak     (replay_by_nak),
     .retire_read_valid (retire_read_valid),
     .retire_read_index (retire_read_index),
     .retire_read_grant (retire_read_grant),

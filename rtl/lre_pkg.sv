@@ -75,6 +75,7 @@ package lre_pkg;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_TIMEOUT = 8'h03;
   localparam logic [7:0] REG_LEVEL = 8'h04;
+  localparam logic [7:0] REG_REPLAYS = 8'h05;
   localparam logic [7:0] REG_REGION_FIRST = 8'h10;
 
   // Offsets inside a region's block of eight
@@ -88,7 +89,7 @@ package lre_pkg;
   localparam logic [2:0] REG_RSTAT = 3'd7;
 
   localparam logic [15:0] ID_CODE = 16'h4C52;
-  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [7:0] ID_VERSION = 8'h02;
 
   // Access status
   localparam logic [1:0] ACCESS_OK = 2'd0;
@@ -97,5 +98,8 @@ package lre_pkg;
   // Reset values
   localparam logic [15:0] TIMEOUT_RESET = 16'd32;
   localparam logic [3:0] RETRY_LIMIT_RESET = 4'd4;
+
+  // Replay counts
+  localparam int REPLAY_COUNT_W = 16;
 
 endpackage

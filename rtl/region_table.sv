@@ -41,7 +41,9 @@ module region_table
   // status sources
   input  logic [POINTER_W-1:0]                    buffer_used,
   input  logic [4:0]                              commit_used,
-  input  logic                                    retry_failed
+  input  logic                                    retry_failed,
+  input  logic                                    replay_counted,
+  input  logic                                    replay_by_nak
 );
 
   typedef enum logic [2:0] {
@@ -61,6 +63,8 @@ module region_table
   logic                 refuse_q;
   logic                 refused_q;
   logic                 locked_q;
+  logic [REPLAY_COUNT_W-1:0] nak_replays_q;
+  logic [REPLAY_COUNT_W-1:0] timeout_replays_q;
 
   // Access latch
   always_ff @(posedge clk) begin
@@ -164,6 +168,9 @@ module region_table
         REG_LEVEL[3:0]: begin
           read_word = {11'd0, commit_used, 7'd0, buffer_used};
           access_status = write_q ? ACCESS_ERROR : ACCESS_OK;
+        end
+        REG_REPLAYS[3:0]: begin
+          read_word = {timeout_replays_q, nak_replays_q};
         end
         default: begin
           access_status = ACCESS_ERROR;
@@ -309,6 +316,7 @@ module region_table
 
   // Engine settings and status
   logic global_write;
+  logic replays_clear;
 
   assign global_write = state_q == DECODE && write_q && in_globals;
 
@@ -338,6 +346,34 @@ module region_table
         locked_q <= 1'b1;
       end else if (global_write && addr_q[3:0] == REG_STATUS[3:0] && wdata_q[2]) begin
         locked_q <= 1'b0;
+      end
+    end
+  end
+
+  // Replay counts
+  // A count that arrives with a clearing write is added after the clear.
+  logic nak_counted;
+  logic timeout_counted;
+
+  assign replays_clear = global_write && addr_q[3:0] == REG_REPLAYS[3:0];
+  assign nak_counted = replay_counted & replay_by_nak;
+  assign timeout_counted = replay_counted & ~replay_by_nak;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nak_replays_q <= '0;
+      timeout_replays_q <= '0;
+    end else begin
+      if (replays_clear) begin
+        nak_replays_q <= REPLAY_COUNT_W'(nak_counted);
+        timeout_replays_q <= REPLAY_COUNT_W'(timeout_counted);
+      end else begin
+        if (nak_counted && !(&nak_replays_q)) begin
+          nak_replays_q <= nak_replays_q + 1'b1;
+        end
+        if (timeout_counted && !(&timeout_replays_q)) begin
+          timeout_replays_q <= timeout_replays_q + 1'b1;
+        end
       end
     end
   end

@@ -46,6 +46,8 @@ module scheduler
   input  logic                                  replay_valid,
   input  logic [SEQ_W-1:0]                      replay_from,
   output logic                                  timeout_replay,
+  output logic                                  replay_counted,
+  output logic                                  replay_by_nak,
   input  logic                                  retire_read_valid,
   input  logic [SLOT_W-1:0]                     retire_read_index,
   output logic                                  retire_read_grant,
@@ -289,7 +291,9 @@ module scheduler
     end else begin
       case (state_q)
         IDLE: begin
-          restart_q <= 1'b0;
+          // A replay request in the cycle of an entry step aborts that
+          // step, which would otherwise read the entry at the old cursor
+          restart_q <= request_in;
           if (entry_step) begin
             state_q <= REQUEST;
           end else if (new_step) begin
@@ -366,6 +370,28 @@ module scheduler
   // side leaving reset replays without counting a retry.
   assign net_returned = net_up & net_down_q;
   assign replay_finished = idle && replay_pending_q && replay_done && !tags_busy;
+
+  // Replay count pulse
+  // A replay counts once, when its first packet is set up while the bump
+  // flag still stands. The flag also falls when nothing is left to resend
+  // and when the net side's return takes over, and neither counts.
+  logic nak_request_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nak_request_q <= 1'b0;
+      replay_counted <= 1'b0;
+      replay_by_nak <= 1'b0;
+    end else begin
+      if (replay_valid) begin
+        nak_request_q <= 1'b1;
+      end else if (timeout_step) begin
+        nak_request_q <= 1'b0;
+      end
+      replay_counted <= replay_setup && bump_q && !retry_over;
+      replay_by_nak <= nak_request_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
