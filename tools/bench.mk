@@ -1,6 +1,6 @@
 # Testbench runs in the four-state simulator, one per test, with the same
 # plusargs as the sign-off runs
-BENCH_TESTS ?= workload ack1000 backpressure loss regions ring resets bridge commitwrap oneline control random
+BENCH_TESTS ?= workload ack1000 backpressure loss regions ring resets bridge commitwrap oneline control random replays
 BENCH_SEED ?= 1
 BENCH_DIR ?= build/bench-four-state
 BENCH_FILES = rtl/lre_pkg.sv $(filter-out rtl/lre_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -17,18 +17,18 @@ bench-four-state:
 	  then echo "$$test: pass"; else echo "$$test: FAIL"; status=1; fi; \
 	done; exit $$status
 
-# Runs of the ECO 1 copy at core periods that no sign-off configuration
-# gives them: ack1000 at 888.889 ps, commitwrap at 833.333 ps, and replays
-# at 800 ps, below both grades. Each entry is test@period_ns.
+# Runs at core periods that no sign-off configuration gives them: ack1000
+# at 888.889 ps, commitwrap at 833.333 ps, and replays at 800 ps, below both
+# grades. Each entry is test@period_ns.
 PERIOD_RUNS ?= ack1000@0.888889 commitwrap@0.833333 replays@0.80
-PERIOD_SRC ?= build/eco1/src
+PERIOD_SRC ?= .
 PERIOD_DIR ?= build/bench-periods
 PERIOD_FILES = $(PERIOD_SRC)/rtl/lre_pkg.sv $(filter-out %/lre_pkg.sv,$(sort $(wildcard $(PERIOD_SRC)/rtl/*.sv))) \
                $(sort $(wildcard $(PERIOD_SRC)/tb/macros/*.sv)) $(sort $(wildcard $(PERIOD_SRC)/tb/cells/*.sv)) \
                $(sort $(wildcard $(PERIOD_SRC)/model/*.sv)) $(sort $(wildcard $(PERIOD_SRC)/tb/*.sv))
 
 .PHONY: bench-periods
-bench-periods: $(PERIOD_SRC)/.applied
+bench-periods:
 	mkdir -p $(PERIOD_DIR)
 	status=0; for entry in $(PERIOD_RUNS); do \
 	  test=$${entry%@*}; period=$${entry#*@}; log=$(PERIOD_DIR)/$$test-$$period.log; \
