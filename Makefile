@@ -42,8 +42,9 @@ endif
 SYNTH_SDC := $(FLOW_SDC)
 
 # The flow constraints may source shared files from constraints/. All of them
-# count as inputs, except the sign-off mode files (lre_MODE.sdc).
-FLOW_CONSTRAINTS := $(FLOW_SDC) $(filter-out constraints/lre_%.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))
+# count as inputs, except the sign-off mode files (lre_MODE.sdc,
+# lre_1200_MODE.sdc and the mode bodies mode_MODE.sdc).
+FLOW_CONSTRAINTS := $(FLOW_SDC) $(filter-out constraints/lre_%.sdc constraints/mode_%.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))
 
 $(FLOW_DIR)/clocks.sdc: | $(FLOW_DIR)
 	printf '%s\n' \
@@ -134,8 +135,6 @@ endif
 # Back end, from the placed database to the GDS
 include flow/backend.mk
 include flow/views.mk
-include flow/eco1.mk
-include flow/grade1200.mk
 include flow/power_split.mk
 
 # The project's own checks beside sign-off
@@ -147,56 +146,67 @@ occ-sim:
 	tests/occ/run.sh
 
 # Sign-off runs
-# The bench target holds coverage and mutants too, since the RTL is frozen.
+# Configuration lre signs off the layout at 1.125 GHz, lre_1200 the same
+# layout at 1.2 GHz. Each runs twelve of the bench's thirteen runs, and
+# make bench-periods runs each one at the other grade's period too.
 SIGNOFF_CONFIG := signoff/lre.toml
+SIGNOFF_1200_CONFIG := signoff/lre_1200.toml
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+BENCH_1200_CHECKS ?= lock,design,bench
+
+.PHONY: bench-1200 early-1200 benches unit-tests
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 4 --out build/signoff-bench
 
+bench-1200:
+	signoff run $(SIGNOFF_1200_CONFIG) --only $(BENCH_1200_CHECKS) -j 4 --out build/signoff-1200-bench
+
 early: $(FLOW_DIR)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place.def --out build/signoff-early
+
+early-1200: $(FLOW_DIR)/7_place.def
+	signoff run $(SIGNOFF_1200_CONFIG) --early $(FLOW_DIR)/7_place.def --out build/signoff-1200-early
 
 # Floorplan and scan targets, with the check's own failing case first
 check-floorplan: $(FLOW_DIR)/7_place.def
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR)
 
-# The whole flow to GDS, release 1.1 and then ECO 1 on it, then sign-off of
-# both and the project's own checks on each. Every step runs, and the target
-# fails if any of them failed. SIGNOFF_FLAGS takes --record when the figures
-# are to be renewed in runs/signoff.csv, and --release for a release.
-SIGNOFF_STEPS := gds equivalence-eco views check-views final-picture clock-reports interface-reports check-floorplan occ-sim scan-sim xreset-sim \
-                 check-clock-tree check-cells
-ECO1_SIGNOFF_STEPS := eco1-gds eco1-equivalence eco1-views eco1-check-views eco1-picture eco1-clock-reports \
-                      eco1-interface-reports eco1-check-floorplan eco1-scan-sim eco1-xreset-sim eco1-check-clock-tree \
-                      eco1-check-cells eco1-check-frozen eco1-unit bench-periods
-ECO1_SIGNOFF_CONFIG := signoff/lre_eco1.toml
+# Unit tests of single units and of races that the bench does not reach
+unit-tests:
+	$(MAKE) --no-print-directory -C tests/unit/replays
+
+# The whole flow to GDS, then sign-off of the layout at both grades and the
+# project's own checks. Every step runs, and the target fails if any of them
+# failed. SIGNOFF_FLAGS takes --record when the figures are to be renewed in
+# runs/signoff.csv, and --release for a release.
+SIGNOFF_STEPS := gds equivalence-eco views check-views final-picture clock-reports interface-reports check-floorplan \
+                 occ-sim scan-sim xreset-sim check-clock-tree check-cells bench-periods unit-tests
 
 signoff:
 	@mkdir -p build/signoff-steps
-	@failed=0; for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
 	  then echo "signoff step $$step: PASS"; else echo "signoff step $$step: FAIL (build/signoff-steps/$$step.log)"; failed=1; fi; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run $(SIGNOFF_1200_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	test $$failed -eq 0
 
-# Bench, coverage and mutants of release 1.1 and of the patched copy of
-# ECO 1, and the bench of that copy at the 1.2 GHz grade, side by side
-.PHONY: benches
+# Bench, coverage and mutants at 1.125 GHz, and the bench at 1.2 GHz, side
+# by side
 benches:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target bench eco1-bench bench-1200
+	$(MAKE) --no-print-directory -j 2 --output-sync=target bench bench-1200
 
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
 # after it, which are counted as failed without being run.
-CI_STEPS := benches synth floorplan pdn scan gpl stitch place equivalence early check-floorplan
-CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence early check-floorplan
-# The early run holds the lock check of lre, so the bench run of lre leaves it out
-CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants
+CI_STEPS := benches synth floorplan pdn scan gpl stitch place equivalence early early-1200 check-floorplan
+CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence early early-1200 check-floorplan
+# The early runs hold the lock checks, so the bench runs leave them out
+CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants BENCH_1200_CHECKS=design,bench
 
 ci:
 	@mkdir -p build/ci
@@ -211,11 +221,11 @@ ci:
 	  else \
 	    echo "CI $$step: FAIL ($$(( $$(date +%s) - start )) s), last lines of build/ci/$$step.log:"; \
 	    tail -12 build/ci/$$step.log | cut -c1-240 | sed 's/^/    /'; failed=$$((failed + 1)); \
-	    case " $(filter-out equivalence early check-floorplan,$(CI_FLOW)) " in *" $$step "*) blocked=$$step;; esac; \
+	    case " $(filter-out equivalence early early-1200 check-floorplan,$(CI_FLOW)) " in *" $$step "*) blocked=$$step;; esac; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(FLOW_DIR) build/signoff-bench build/signoff-early build/ci
+	rm -rf $(FLOW_DIR) build/signoff-bench build/signoff-1200-bench build/signoff-early build/signoff-1200-early build/ci

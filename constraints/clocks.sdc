@@ -1,7 +1,7 @@
 # Functional clocks of the lre block, in ps
 
 # Core clock from the host-fabric spine
-create_clock -name clk_core -period 888.889 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -1,9 +1,12 @@
 # lre block, merged constraints for synthesis, placement, clock trees and repair.
 # test_mode, scan_en and the OCC enables are left free, so every register
 # sees its functional clock and scan_clk, and the flow times all three modes
-# at once. Sign-off uses the mode files instead.
+# at once. Sign-off uses the mode files instead. The flow times the 1.2 GHz
+# grade only, because it is the harder one and hold does not follow the
+# period.
 
 set sdc_dir [file dirname [info script]]
+source $sdc_dir/grade_1200.sdc
 source $sdc_dir/clocks.sdc
 source $sdc_dir/scan_clock.sdc
 source $sdc_dir/clock_cells.sdc
@@ -31,16 +34,12 @@ source $sdc_dir/interfaces.sdc
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 $west_outputs
 
-# Setup in hand on the west interface
-# The flow counts more outside delay on the west ports than their 360 ps
-# budget, so that repair keeps setup slack in hand at SS: 80 ps on the
-# inputs, which release 1.1 asks for, and 60 ps on the outputs. The outputs
-# cannot keep more: their registers' clock arrives about 285 ps after the
-# edge at the pin at SS, and with 80 ps the path from the core reset
-# synchronizer to sn_ready stayed 8 ps short with every cell on it SLVT.
-# Sign-off times the budget itself, and the minimum delays stay 0.
-set_input_delay -clock clk_core -max 440 $west_inputs
-set_output_delay -clock clk_core -max 420 $west_outputs
+# West interface
+# At 1.2 GHz the flow times the west ports against their 360 ps budget, as
+# sign-off does. The setup that release 1.1 kept in hand there (80 ps in,
+# 60 ps out) is a miss at 833.333 ps that repair cannot close, and would
+# hold repair on those ports ahead of the core paths. A few ps are kept in
+# hand only in the post-route ECO.
 
 # North: register ring, clk_cfg
 set north_inputs [get_ports {ring_in_valid ring_in_data* ring_node_id*}]
@@ -82,13 +81,13 @@ set_input_delay -clock clk_net -max 4000 -add_delay [get_ports {occ_capture rst_
 set_input_delay -clock clk_cfg -max 4000 -add_delay [get_ports rst_cfg_n]
 
 # Core reset into its synchronizer
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports rst_core_n]
 # Net reset into its synchronizer
 set_max_delay 5280 -ignore_clock_latency -from [get_ports rst_net_n]
 # Cfg reset into its synchronizer
 set_max_delay 14000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 # Capture request into the core OCC synchronizer
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_core]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_core]
 # Capture request into the net OCC synchronizer
 set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_net]
 
@@ -98,9 +97,9 @@ set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_capture] -to [get_
 # scan_clk alone, which left hold repair for shift free to pad a chain head
 # past that bound, so the flow takes the func bound as well.
 # Chain heads
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports scan_in*]
 # Chain tails
-set_max_delay 4888.889 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -to [get_ports scan_out*]
 
 source $sdc_dir/crossings.sdc
 source $sdc_dir/derates.sdc

@@ -1,4 +1,4 @@
-# lre block, at-speed capture mode (sign-off)
+# lre block, at-speed capture mode for sign-off, sourced after a grade's core period
 
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/clocks.sdc
@@ -56,23 +56,23 @@ set_load 5 $north_outputs
 set cfg_registers [all_registers -clock scan_clk]
 
 # Core to net: TX crossing words, ack crossing read pointer, reset flags
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_net]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_net]
 # Core to net: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_net]
 
 # Net to core: ack crossing words, TX crossing read pointer, reset flags
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_net] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_net] -to [get_clocks clk_core]
 # Net to core: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks clk_net] -to [get_clocks clk_core]
 
 if {[llength $cfg_registers] > 0} {
   # Core to cfg: bridge acknowledge toggle, read data and status, reset flags
-  set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to $cfg_registers
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $cfg_registers
   # Core to cfg: asynchronous, no hold relation
   set_false_path -hold -from [get_clocks clk_core] -to $cfg_registers
 
   # Cfg to core: bridge request toggle, address and write data, reset flags
-  set_max_delay 888.889 -ignore_clock_latency -from $cfg_registers -to [get_clocks clk_core]
+  set_max_delay $core_period -ignore_clock_latency -from $cfg_registers -to [get_clocks clk_core]
   # Cfg to core: asynchronous, no hold relation
   set_false_path -hold -from $cfg_registers -to [get_clocks clk_core]
 }
@@ -84,11 +84,11 @@ if {[llength $cfg_registers] > 0} {
 # needs no bound here, as its synchronizer runs on scan_clk.
 
 # Core reset into its synchronizer
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports rst_core_n]
 # Net reset into its synchronizer
 set_max_delay 5280 -ignore_clock_latency -from [get_ports rst_net_n]
 # Capture request into the core OCC synchronizer
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_core]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_core]
 # Capture request into the net OCC synchronizer
 set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_net]
 
@@ -99,12 +99,12 @@ set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_capture] -to [get_
 set scan_inputs [get_ports -quiet scan_in*]
 if {[llength $scan_inputs] > 0} {
   # Chain heads in the functional domains
-  set_max_delay 4888.889 -ignore_clock_latency -from $scan_inputs
+  set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from $scan_inputs
 }
 set scan_outputs [get_ports -quiet scan_out*]
 if {[llength $scan_outputs] > 0} {
   # Chain tails in the functional domains
-  set_max_delay 4888.889 -ignore_clock_latency -to $scan_outputs
+  set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -to $scan_outputs
 }
 
 source $sdc_dir/derates.sdc

@@ -1,4 +1,4 @@
-# lre block, functional mode (sign-off)
+# lre block, functional mode for sign-off, sourced after a grade's core period
 
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/clocks.sdc
@@ -49,13 +49,13 @@ source $sdc_dir/crossings.sdc
 # clock. Their hold checks stay, as for every clocked port.
 
 # Core reset into its synchronizer
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports rst_core_n]
 # Net reset into its synchronizer
 set_max_delay 5280 -ignore_clock_latency -from [get_ports rst_net_n]
 # Cfg reset into its synchronizer, scan_clk and clk_cfg are unrelated
 set_max_delay 14000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 # Capture request into the core OCC synchronizer
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_core]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_core]
 # Capture request into the net OCC synchronizer
 set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_net]
 
@@ -66,12 +66,12 @@ set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_capture] -to [get_
 set scan_inputs [get_ports -quiet scan_in*]
 if {[llength $scan_inputs] > 0} {
   # Chain heads in the functional domains
-  set_max_delay 4888.889 -ignore_clock_latency -from $scan_inputs
+  set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from $scan_inputs
 }
 set scan_outputs [get_ports -quiet scan_out*]
 if {[llength $scan_outputs] > 0} {
   # Chain tails in the functional domains
-  set_max_delay 4888.889 -ignore_clock_latency -to $scan_outputs
+  set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -to $scan_outputs
 }
 
 source $sdc_dir/derates.sdc

@@ -1,4 +1,4 @@
-# lre block, scan shift mode (sign-off)
+# lre block, scan shift mode for sign-off, sourced after a grade's core period
 
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/clocks.sdc
@@ -65,11 +65,11 @@ set_false_path -from $functional_inputs
 # clocked port.
 
 # Capture request into the core OCC synchronizer
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_core]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_core]
 # Capture request into the net OCC synchronizer
 set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_capture] -to [get_clocks clk_net]
 # Core OCC enable into the pulse sequencer
-set_max_delay 4888.889 -ignore_clock_latency -from [get_ports occ_core_en] -to [get_clocks clk_core]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports occ_core_en] -to [get_clocks clk_core]
 # Net OCC enable into the pulse sequencer
 set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_net_en] -to [get_clocks clk_net]
 

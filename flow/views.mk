@@ -7,9 +7,10 @@ VIEWS_DIR   ?= build/views
 
 VIEWS_SOURCE := $(FLOW_DIR)/$(VIEWS_STAGE)
 
-# Mode constraints and the files that they source
-VIEWS_MODE_SDC := $(foreach mode,func shift capture,constraints/lre_$(mode).sdc)
-VIEWS_SDC_HELPERS := $(sort $(shell sed -n 's|^ *source \$$sdc_dir/\([A-Za-z0-9_]*\.sdc\).*|\1|p' $(VIEWS_MODE_SDC)))
+# Mode constraints of both grades and the files that they source, which are
+# every constraint file but the flow's
+VIEWS_MODE_SDC := $(foreach grade,lre lre_1200,$(foreach mode,func shift capture,constraints/$(grade)_$(mode).sdc))
+VIEWS_SDC_HELPERS := $(notdir $(filter-out constraints/lre_%.sdc,$(wildcard constraints/*.sdc)))
 VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(VIEWS_MODE_SDC)) $(VIEWS_SDC_HELPERS))
 
 # The models are timed in func mode without the driving cells

@@ -1,34 +1,29 @@
-# Sign-off configuration of the 1.2 GHz grade: release 1.2's function, with
-# clk_core at 833.333 ps
+# Sign-off configuration of the lre block's 1.2 GHz grade, on the same
+# layout as lre with clk_core at 833.333 ps
 include = "signoff/lre_1200.limits.toml"
-design = "eco/lre_1200.json"
+design = "design_1200.json"
 
-# The layout of release 1.2. The speed grade has no layout of its own yet,
-# so only the function groups (lock, design, bench, coverage, mutants) are
-# run on this configuration so far.
 [files]
-synth = "build/eco1/flow/1_synth/lre.v"
-def = "build/eco1/flow/13_eco1.def"
-gds = "build/eco1/flow/13_eco1.gds"
+synth = "build/flow/1_synth/lre.v"
+def = "build/flow/12_eco.def"
+gds = "build/flow/12_eco.gds"
 
 # The NIC top's drop to the block's pins adds to the block's own, so the block keeps to half of the required 3%
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
 
-# Modes: the released constraints with the core period derived for this
-# grade by make constraints-1200
 [[mode]]
 name = "func"
-sdc = ["build/grade1200/constraints/lre_func.sdc"]
+sdc = ["constraints/lre_1200_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/grade1200/constraints/lre_shift.sdc"]
+sdc = ["constraints/lre_1200_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["build/grade1200/constraints/lre_capture.sdc"]
+sdc = ["constraints/lre_1200_capture.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -130,3 +125,17 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 what = "constant_output"
 names = ["tx_tkeep[0]", "tx_tkeep[1]", "tx_tkeep[2]", "tx_tkeep[3]"]
 reason = "every TX beat carries at least its first four bytes, so the low four tkeep bits are always set (Interface specification, TX packets)"
+
+# Hand-off views, committed and rebuilt by make views before each run. Both
+# grades share the one layout and its views.
+[[rebuilt]]
+committed = "views/lre.lef"
+built = "build/views/lre.lef"
+
+[[rebuilt]]
+committed = "views/lre_ss.lib"
+built = "build/views/lre_ss.lib"
+
+[[rebuilt]]
+committed = "views/lre_ff.lib"
+built = "build/views/lre_ff.lib"

@@ -1,9 +1,8 @@
-# Replay counts of the register file on the patched copy of the RTL; run with
-# make -C tests/unit/replays after make eco1-sources
+# Replay counts of the register file
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit-replays
 VERILATOR ?= verilator
-RTL_DIR ?= build/eco1/src/rtl
+RTL_DIR ?= rtl
 
 FILES := $(RTL_DIR)/lre_pkg.sv $(RTL_DIR)/region_table.sv
 
@@ -13,7 +12,7 @@ all: replays
 
 # Passes when the run prints PASS within 60 s
 replays:
-	cd $(ROOT) && test -f $(RTL_DIR)/region_table.sv || { echo "$(RTL_DIR) is missing; run make eco1-sources"; exit 1; }
+	cd $(ROOT) && test -f $(RTL_DIR)/region_table.sv || { echo "$(RTL_DIR)/region_table.sv is missing"; exit 1; }
 	mkdir -p $(BUILD)
 	cd $(ROOT) && $(VERILATOR) --binary --timing --assert -Wno-fatal -j 4 --Mdir $(BUILD)/obj \
 	  --top-module replays_tb $(FILES) tests/unit/replays/replays_tb.sv -o tb > $(BUILD)/build.log 2>&1
