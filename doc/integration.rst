@@ -29,15 +29,16 @@ the top:
   the ports, pins, pin order and outline. The floorplan of the top does not
   change.
 * The Liberty of 1.2 is ``views/eco1/lre_ss.lib`` and
-  ``views/eco1/lre_ff.lib``. Against 1.1's, ``scan_in[0]`` changes most,
+  ``views/eco1/lre_ff.lib`` at commit 6e342fa. Against 1.1's, ``scan_in[0]`` changes most,
   because chain 0 now starts with two clk_core flops and a lockup latch
   (its setup arc rises by 64 ps at SS and 45 ps at FF). The west inputs'
   arcs move by up to 7 ps. The minimum period that the SS model gives for
   clk_core rises from 866.3 to 888.4 ps, still within the 888.9 ps period,
   because the model's own timing of the new read paths runs closer to the
   period than sign-off's.
-* The other views (GDS, netlist with supplies, SPEF, mode SDC) are built by
-  ``make eco1-views`` into ``build/views-eco1/`` and replace 1.1's as a set.
+* The other views (GDS, netlist with supplies, SPEF, mode SDC) are built at
+  6e342fa by ``make eco1-views`` into ``build/views-eco1/`` and replace
+  1.1's as a set.
   The mode SDC files are unchanged.
 * Each chain gains two or three flops (910 or 911 flops each, from 908 or
   909), and chains with an odd number of new flops change their inversion.
@@ -52,7 +53,7 @@ the top:
   replay stale in the core cycle after the scheduler sets it up, nothing is
   resent, but the NAK count still rises. Firmware that compares the count
   with the packets it sees resent should allow for one extra count per such
-  overtaken NAK. The next release is to mend it in the RTL.
+  overtaken NAK. Release 1.3 mends it in the RTL.
 
 The figures below are release 1.1's unless a row names ECO 1. The run
 records of ECO 1 give its own (run r11, and the release run r12 of commit

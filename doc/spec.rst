@@ -60,7 +60,8 @@ Clocks and modes
      - Reaches
    * - clk_core
      - northeast corner
-     - 888.889 ps (1.125 GHz)
+     - 888.889 ps (1.125 GHz), or 833.333 ps (1.2 GHz) in the faster
+       grade
      - 25 / 8 ps
      - front end, capture, buffer, commit gate, scheduler, retire and the
        core side of the crossings, through OCC_core
@@ -762,6 +763,118 @@ clk_net   FF     103.9            6.2
 clk_cfg   FF     79.0             1.5
 ========= ====== ================ ==========
 
+Speed grade 1.2 GHz
+===================
+
+The NIC's faster fabric grade runs the host-fabric spine at 1.2 GHz, so the
+block has a second grade with ``clk_core`` at 833.333 ps. Every other clock,
+uncertainty, derate, port budget, tree limit, the SLVT share, the IR limit,
+the layers, the outline and the pins are the same. One layout serves both
+grades and is signed off twice, as ``lre`` at 1.125 GHz and ``lre_1200`` at
+1.2 GHz. Each grade has its own mode constraints (``lre_MODE.sdc`` and
+``lre_1200_MODE.sdc``), which set the core period once (``grade_1125.sdc``,
+``grade_1200.sdc``) and derive the clock, the crossing bounds and the tester
+bounds from it. The flow times the 1.2 GHz grade only, because it is the
+harder one and hold does not depend on the period.
+
+Budgets at 833.333 ps
+---------------------
+
+Trial r13 laid out release 1.2's function with the released flow and
+floorplan at 833.333 ps, through the trees and global route. Only the west
+outputs failed there. The budgets below follow from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Item
+     - Budget
+     - Derivation and trial figure
+   * - core register to register
+     - about 636 ps of logic and wire
+     - 833.3 less 25 uncertainty, 41.7 of 5% late derate, 95 clock-to-output
+       and about 35 setup. Worst in r13 +5.8 ps after global route (the
+       region table's overlap probe). Detailed routing and extraction took
+       5 to 6 ps in earlier runs
+   * - west output
+     - 448.3 ps from the pin edge
+     - 833.3 less 25 less 360. In r13 the clock reached the output flops
+       308 to 319 ps after the pin, and ``ready_q`` to ``sn_ready`` took
+       189 ps (86 ps clock-to-QN of an RVT scan flop, 24 ps of a buffer on
+       its output, 80 ps of reset gate and port buffer): -56.1 ps
+   * - west-edge latency cap
+     - 277 ps at SS from the ``clk_core`` pin to a west output flop's clock
+       pin
+     - 448.3 less about 150 ps of data path (an LVT scan flop's clock to
+       output, about 70 ps, then the reset gate and port buffer, about
+       80 ps, with no buffer on the flop output), less 21 ps kept for
+       detailed routing and extraction
+   * - west input
+     - 360 ps outside, 448.3 ps inside with latency
+     - +11.9 ps in r13 at SS. The cap also lowers the FF capture clock and
+       with it the hold delay cells on each input
+   * - macro read
+     - 240 ps clock to data (estimate)
+     - as at 1.125 GHz. +432 ps in r13
+   * - flow's west margins
+     - 0 ps in and out
+     - sign-off's margin on the west ports is the 360 ps budget itself.
+       Release 1.1's flow margins (80 ps in, 60 ps out) are misses at
+       833.3 ps that repair cannot close, and would hold it on those ports
+       ahead of the core. A few ps are kept only in the post-route ECO
+       (design review, S1)
+   * - power, sustained workload
+     - 71.8 mW at 1.125 GHz, 74.8 mW at 1.2 GHz
+     - release 1.2's bound at 1.125 GHz. In r13, 61% of the power follows
+       ``clk_core`` (its tree, the SRAM clock pins and its registers), and
+       that part grows by 0.0667 at 1.2 GHz, which gives the second figure
+       (design review, S4)
+
+Changes for the grade
+---------------------
+
+Each change has the report that asks for it. None changes the behaviour at
+the ports, the one-cycle commit check, the four-cycle path from snoop
+acceptance to the order table, or the names that the bench probes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - port-only copies of ``u_frontend.ready_q`` and the commit gate's
+       ``out_valid_q``, each driving only its port through the reset gate
+     - r13: the flop's output drove its internal loads and the port through
+       a buffer (24 ps on ``sn_ready``, -56.1 ps, and ``cm_valid``,
+       -31.1 ps)
+   * - the region table's overlap probe split by region group
+     - r13: ``probe_q[2]`` drove 38 loads through one inverter, the worst
+       core end at +5.8 ps
+   * - the front end's range match looked at
+     - r13: ``port_addr_q`` to ``match_range`` at +10.3 ps
+   * - ``REPLAYS`` counts a replay only when a packet is resent
+     - bench replays at 0.80 ns (design review, V2)
+   * - ``clk_core`` root buffer beside the OCC
+     - r13: the tree builder put it 100 um away, 16.5 ps of the west
+       outputs' clock
+   * - west-edge latency cap of 277 ps in the tree settings and the clock
+       tree check
+     - r13: the west output flops' clock at 308 to 319 ps
+   * - the 70 west output flops, and only they, sized and given a faster
+       threshold, and held at the west edge by query
+     - r13: 86 ps clock-to-QN of an RVT scan flop on ``sn_ready``
+   * - no large clock buffer on a rail piece fed from one end
+     - release 1.1's worst IR node (1.140%) was a BUFx16f trunk buffer beyond
+       the last M5 strap, on a rail piece fed from one end beside a line
+       buffer's halo
+
+The scheduler is not re-pipelined, since no run asks for it. No change reads
+or writes protocol state in a new way, so the pipeline model stands as it is
+(design review, S6). The ``REPLAYS`` count reads the scheduler's state but
+writes only the statistics counters.
+
 Test structures
 ===============
 
@@ -828,137 +941,42 @@ unknown after reset, and the targets that the sign-off command does not
 measure (utilization, insertion delay, skew, SLVT share, IR share, floorplan
 and scan checks).
 
-ECO 1: replay counts
-====================
+Replay counts
+=============
 
-Release 1.2 adds one register, ``REPLAYS`` at address 0x05, so that firmware
-can see how often the link replays packets. Bits [15:0] count the replays
-that an accepted NAK started and bits [31:16] those that a timeout started.
-The register, its counting rule and its outcomes are in the interface
-specification. The ID register's version field becomes 0x02. Release 1.1 is
-signed off and its views are with the NIC top, so the change is made as a
-functional ECO on the routed database of 1.1 (``12_eco``), and nothing that
-builds that database changes.
-
-Change
-------
+``REPLAYS`` at address 0x05 shows firmware how often the link replays
+packets. Bits [15:0] count the replays that an accepted NAK started and bits
+[31:16] those that a timeout started. The register, its counting rule and
+its outcomes are in the interface specification.
 
 A replay is counted one core cycle after the scheduler sets up the first
-packet that it resends for a NAK or a timeout. The count pulse is the
-scheduler's set-up strobe while its retry-bump flag is still set and the
-retry limit is not passed. The flag alone would not do, because it also
-falls when a replay finds nothing left to resend and when the net side's
-return replaces the replay, and neither is counted. A request whose packet
-passes the retry limit stops the scheduler in that cycle instead, so it is
-never counted. The scheduler gets three flops: the kind of the last replay
-request (NAK or timeout), and the registered count pulse with its kind. The
-region table gets the two 16-bit counters, which saturate at 0xFFFF, clear on
-a core reset and on any write to 0x05, and add a pulse that arrives in the
-clearing cycle after the clear. The register read mux gets 0x05, the ID word's version bits
-change, and an access to 0x05 is answered with OK.
+packet of it that is resent. The scheduler keeps the kind of the last replay
+request (NAK or timeout) and registers the count pulse with its kind, so that
+the two 16-bit counters sit beside the register file and take no logic from
+the scheduler's critical paths. The counters saturate at 0xFFFF, clear on a
+core reset and on any write to 0x05, and add a pulse that arrives in the
+clearing cycle after the clear. A request whose packet passes the retry
+limit stops the scheduler instead, and is never counted.
 
-The ECO also mends a race that the bench of ECO 1 found in the scheduler of
-release 1.1. When a NAK's replay request reaches the scheduler in the one
-idle cycle in which it starts the next entry step of a replay already under
-way, the step reads the entry at the old cursor and is not aborted, so the
-old replay goes on and the NAK's packet is not resent. For example, during
-the replay of NAK(150), NAK(153) arrives as packet 156 is set up, and packets
-157 to 161 follow while 153 waits for the timeout (about 1.9 us at the reset
-``TIMEOUT``). In 1.2 the idle state loads the restart flag from the request,
-so that step is dropped and the replay starts again from packet 153.
+When a replay request reaches the scheduler in the idle cycle in which it
+starts the next entry step of a replay already under way, the idle state
+loads the restart flag from the request. That step is dropped and the replay
+starts again from the new request's packet. Without it the old replay would
+go on and the new NAK's packet would wait for its timeout. For example,
+during the replay of NAK(150), NAK(153) arrives as packet 156 is set up, and
+packets 157 to 161 would follow while 153 waits about 1.9 us.
 
-The registers whose next state changes are the 32 read-data flops
-(``u_regions.reg_rdata``) and the two status flops (``u_regions.reg_status``)
-of the register file, and the scheduler's restart flag
-(``u_scheduler.restart_q``). The new registers are the 32 counter flops and
-the scheduler's three flops. No other register changes, and none is
-renamed.
-The count pulse is registered so that the counters sit beside the register
-file and take no logic from the scheduler's critical paths (the worst setup
-path of release 1.1 is inside the scheduler, at +26.8 ps at SS).
+History
+-------
 
-How it is built
----------------
-
-The RTL change and the bench change are patches in ``eco/``, applied by make
-to a copy of ``rtl/``, ``tb/`` and ``model/`` under ``build/``. The patched copy
-is synthesized with the project's synthesis script. The ECO stage then works
-on the routed database of 1.1:
-
-#. Take the fan-in cone of every changed and new register from the new
-   netlist, back to registers, macros and ports, which keep their names.
-#. Reuse every gate of that cone that the routed database already has with
-   the same function on the same inputs (buffers and inverter pairs looked
-   through, sizes ignored), and create the rest with an ``eco1_`` prefix.
-#. Connect the changed registers' D pins to the new cones and remove the
-   logic that no longer drives anything, with its hold delay cells.
-#. Place each new cell at the mean of the pins that it connects to.
-#. Make the new flops scan flops. Each takes the clock that the new netlist
-   gives it, on the nearest leaf of that clock's tree with at most three
-   added sinks per leaf, and the scan enable net of its chain neighbour.
-   The 35 flops are shared out so that the 16 chains stay equal to within
-   one flop (two or three each), and each joins its chain right behind the
-   nearest ``clk_core`` scan flop of that chain that is not the chain's
-   tail. No chain changes domain, so no lockup latch is added. The chain
-   file is written again with the new positions and inversions.
-#. Remove the fill around the new cells' places, and legalize the new cells
-   alone with every start cell locked.
-#. Route the nets whose pins changed (round 1), then repair slew,
-   capacitance, setup and hold on extracted wires at the post-route ECO's
-   margins (0 ps setup, 8 ps hold) and route again (round 2). Release 1.1
-   met these margins everywhere, so only paths that the change reached can
-   miss them. Start cells are kept from resizing, because a wider cell would
-   move its neighbours, so repair adds buffers and delay cells instead.
-#. Fill the gaps again, and write DEF, netlist, chain file and GDS. The
-   hand-off views of 1.2 (GDS, LEF, SS and FF Liberty, netlist, SPEF and mode
-   SDC) are written from this database as those of 1.1 are.
-
-The counters and the read mux cells go beside the register file (x = 43 to
-108 um, y = 85 to 140 um, with the read-data flops at x = 87 to 93 um), and
-the scheduler's flops and their cone beside the scheduler (x = 91 to 142 um,
-y = 109 to 141 um). Both areas are in the north band above the buffer macros.
-
-Estimate
---------
-
-The first estimate, from the RTL alone, was 320 cells added and 80 removed.
-It assumed that the new read mux would share nearly all of its gates with the
-old one. The synthesis of the patched copy builds the 32 read-data cones
-differently, though, so the patch report gives the estimate that the ECO is
-held to, before the first ECO run:
-
-================================================= =======
-Cells added                                       Count
-================================================= =======
-counter flops and scheduler flops                 35
-logic of the new cones that the database lacks    913
-hold delay cells on new scan links and paths      60
-setup and slew repair buffers                     20
-total                                             1,028
-================================================= =======
-
-Of the 1,286 cells in the new cones, 373 are reused from the routed database.
-The 511 cells of the old read mux that then drive nothing are removed. The
-nets routed again are the about 950 new nets, the nets that gain or lose a
-load (about 900) and those of the repair, about 2,000 of the block's 60,000
-signal nets (3.3%). No cell of 1.1 moves, the ports, pins and outline are
-kept, and the clock tree gains only the 35 flops as sinks.
-
-A patch at the D pins of the changed registers, which keeps the old read mux
-and selects the counts in front of it, would add about 50 cells. It is the
-fallback if the cone import misses a frozen target.
-
-Frozen design
--------------
-
-The ECO's sign-off configuration includes the block's limits unchanged,
-names the patched copy as its design, and proves the ECO netlist equal to the
-netlist synthesized from the patched RTL, with scan held off. It compares the
-final layout with the routed database of 1.1 and keeps ports, pins, pin order, outline, the clock tree and
-the placement of every start cell. Its ``except`` list names the new flops
-(clock tree, as added sinks) and the cells that the ECO removes, each with
-its reason. Base layers are not kept, since the change adds cells. Its
-figures (cells added, removed, resized and moved, nets rerouted) are bounded
-by goals: cells added at most twice the estimate above, cells removed at
-most twice the 511 that it counts, no start cell resized or moved, and nets
-rerouted at most 5% of the signal nets.
+Release 1.1 had no ``REPLAYS`` register, and its ID read 0x4C520104.
+Release 1.2 (ID 0x4C520204) added the register and the restart fix as a
+functional ECO on the routed database of 1.1, so that the top kept 1.1's
+outline and pins. Its RTL and bench changes were patches applied by make to a
+copy of the sources, and its sign-off configuration froze the ports, pins,
+clock tree and placement of 1.1. Release 1.3 folds the change into the RTL
+and lays the block out again. Its bench found that 1.2 counts one replay too
+many when an ACK makes the replay's first packet stale in the cycle after its
+set-up (design review, V2), so that nothing is resent. Release 1.3 counts a
+replay only when a packet is resent. Release 1.2 stays buildable at its own
+commit (README).
