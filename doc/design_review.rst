@@ -585,3 +585,111 @@ grade's implementation.
        the set-up packet goes stale, in the grade's RTL.
      - ``make bench-periods`` (replays at 0.80 ns fails today, listed as a
        miss); a gap sweep at the grade periods when the bench lock is lifted
+
+Review of the grade's plan
+--------------------------
+
+Before the grade's RTL and layout changes, its plan in the specification
+(section Speed grade 1.2 GHz) and the interface specification were read by
+one reviewer who had no part in them, against the requirements and the plan
+alone. Findings G1 to G9 follow. Where a finding needed a figure, it was
+measured on the database of trial r13 with the grade's func constraints
+after global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - serious
+     - The 277 ps west-edge cap leaves out the 5% late derate. With the
+       clock at 277 ps, 70 ps of flop and 80 ps of gate and port buffer,
+       the derated arrival is 1.05 times 427, 448.4 ps, against 448.3 ps.
+       The 21 ps said to be kept for routing is the derate itself.
+     - The cap is derived with the derate: 448.3 / 1.05 = 427.0 ps for
+       clock and data together, less the data path as laid out, less the
+       margin kept for routing and extraction. The figure is set in the
+       tree settings from the routed data path and checked by the clock
+       tree check.
+     - Clock tree check with the cap, seen to fail once; west outputs of
+       ``lre_1200`` in sign-off
+   * - G2
+     - serious
+     - The core reset's release is a timed path to the reset gates of
+       ``sn_ready`` and ``cm_valid``, and it starts at the reset
+       synchronizer, which no cap covers and which drives every synchronous
+       reset of the core. Measured in r13: ``u_rst_core.sync_q[1]`` to
+       ``sn_ready`` at -35.4 ps (clock at 318.5 ps, 60.5 ps clock to
+       output, 103 ps of four cells).
+     - A port copy of the core reset: a flop that equals ``core_rst_n`` in
+       every cycle (asynchronous assert from the port, the same next state
+       as the synchronizer and stretch counter), placed at the west edge
+       under the cap, and driving only the handshake outputs' reset gates.
+     - ``lre_1200`` setup on the west outputs; bench run resets at both
+       periods; equivalence of the netlist with the RTL
+   * - G3
+     - serious
+     - The cap moves the capture edge of the port-only copies earlier, and
+       the copies' D logic is the commit release and the buffer-level logic
+       of the one-cycle checks. In r13 the paths into ``ready_q`` and
+       ``out_valid_q`` had +29.5 ps and +68.0 ps at a clock of 308 to
+       319 ps, so 40 ps less clock would leave ``ready_q`` about -10 ps.
+     - The cap is set no lower than the copies' D paths allow, and
+       the flow repairs both sides of each copy together. The commit check
+       stays in one cycle.
+     - ``lre_1200`` setup at SS into the copies and from them to the ports
+   * - G4
+     - minor
+     - The plan said the cap lowers the FF capture clock of the west
+       inputs, but it covers only the 70 output flops. The inputs keep
+       their 175 to 186 ps at FF and their delay cells, at +11.9 ps of setup
+       in r13 before detailed routing.
+     - The claim is dropped from the specification. The inputs are watched
+       in every run record, flow and sign-off side by side.
+     - ``lre_1200`` setup on the west inputs; hold cells by the cell check
+   * - G5
+     - minor
+     - The 1.2 GHz power bound is looser than its own rule: 71.8 times
+       (1 + 0.0667 times 0.61) is 74.72 mW, not 74.8 mW.
+     - ``lre_1200`` holds its power to 74.7 mW as a goal, tighter than the
+       plan's figure.
+     - ``lre_1200`` power in sign-off
+   * - G6
+     - serious
+     - The interface specification excluded a replay from ``REPLAYS`` only
+       when it was replaced before its first packet was set up, so a NAK
+       whose set-up packet goes stale in the next cycle and resends nothing
+       was counted by the text, against the rule that only a replay that
+       resends a packet counts.
+     - The exclusions are written in terms of a packet being resent, and
+       the stale case is listed.
+     - ``tests/unit/stale_replay``; bench replays at 0.80 ns
+   * - G7
+     - serious
+     - No outcome was given for an ACK that meets the replay's first packet
+       one or two cycles after its set-up, though what leaves on TX and in
+       ``REPLAYS`` depends on that one cycle.
+     - A row in the interface specification's table of meeting requests
+       gives both outcomes.
+     - ``tests/unit/stale_replay`` sweeps the ACK over the window at both
+       periods
+   * - G8
+     - minor
+     - Figures that verification needs (the timeout, the core reset's
+       length, the replay example) were given in ns at 1.125 GHz only, the
+       same class of fault as S0.
+     - They are given in core cycles, with both grades' times.
+     - Bench runs timeouts and resets at both periods
+   * - G9
+     - minor
+     - The port-only copies have the same next state as their originals,
+       so synthesis could merge them and the buffer on the port path would
+       return.
+     - Synthesis keeps registers, and the copies are checked in the
+       synthesized netlist. The OCC runs at both periods already (S5).
+     - Count of the copies in the netlist; equivalence

@@ -336,7 +336,7 @@ read 0 and ignore writes.
      - TIMEOUT
      - RW
      - 0x00040020
-     - [15:0] timeout in units of 64 core cycles (32 is 1.82 us),
+     - [15:0] timeout in units of 64 core cycles (32 is 2,048 core cycles, 1.82 us at 1.125 GHz and 1.71 us at 1.2 GHz),
        [19:16] retry limit
    * - 0x04
      - LEVEL
@@ -862,10 +862,10 @@ until software enables the engine again and new lines are captured.
 Ring requests that arrive while the core is in reset are answered with BUSY
 and are not performed. A request pending when the reset begins is answered
 with OK or BUSY, and whatever it wrote is cleared by the reset. The core is
-in reset for at least 66 core cycles (58.7 ns), and that is long
-enough for the cfg side to see it, so no register access is performed
-twice, whatever the length of the reset pulse and whatever number of
-accesses came before it. The ring node itself keeps forwarding frames.
+in reset for at least 66 core cycles (58.7 ns at 1.125 GHz, 55.0 ns at
+1.2 GHz), and that is long enough for the cfg side to see it, so no
+register access is performed twice, whatever the length of the reset pulse
+and whatever number of accesses came before it. The ring node itself keeps forwarding frames.
 
 Net reset alone
 ---------------

@@ -490,7 +490,7 @@ has no reset pin. The reset synchronizer flops are not scanned.
 ======= ============= ========== ==========================================
 Domain  Synchronizer  Stretch    Internal reset ends after the port rises
 ======= ============= ========== ==========================================
-core    2 flops       64 cycles  66 core edges (58.7 ns)
+core    2 flops       64 cycles  66 core edges (58.7 ns, 55.0 at 1.2 GHz)
 net     2 flops       none       2 net edges (2.6 ns)
 cfg     2 flops       4 cycles   6 cfg edges (60 ns)
 ======= ============= ========== ==========================================
@@ -503,7 +503,8 @@ reset, the cfg side must already have seen the core in reset and copied its
 acknowledge toggle, which takes up to 30 ns (three cfg cycles). A one-cycle
 pulse on ``rst_core_n`` would otherwise release the core side after about
 2 ns, and the bridge would repeat its last access. With the stretch the core
-stays in reset for 66 cycles, 58.7 ns, whatever the length of the pulse.
+stays in reset for 66 cycles (58.7 ns, or 55.0 ns at 1.2 GHz), whatever the
+length of the pulse.
 
 The cfg stretch outlasts a ring frame. If ``rst_cfg_n`` rises during a frame,
 the rest of that frame (three words at most) has passed before the ring node
@@ -812,8 +813,9 @@ outputs failed there. The budgets below follow from it.
        detailed routing and extraction
    * - west input
      - 360 ps outside, 448.3 ps inside with latency
-     - +11.9 ps in r13 at SS. The cap also lowers the FF capture clock and
-       with it the hold delay cells on each input
+     - +11.9 ps in r13 at SS, before detailed routing. The cap covers the
+       output flops only, so the input flops keep their clock (175 to
+       186 ps at FF in r13) and their hold delay cells
    * - macro read
      - 240 ps clock to data (estimate)
      - as at 1.125 GHz. +432 ps in r13
@@ -964,7 +966,8 @@ loads the restart flag from the request. That step is dropped and the replay
 starts again from the new request's packet. Without it the old replay would
 go on and the new NAK's packet would wait for its timeout. For example,
 during the replay of NAK(150), NAK(153) arrives as packet 156 is set up, and
-packets 157 to 161 would follow while 153 waits about 1.9 us.
+packets 157 to 161 would follow while 153 waits for its timeout, about 2,100
+core cycles at the reset ``TIMEOUT``.
 
 History
 -------

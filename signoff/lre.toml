@@ -12,6 +12,12 @@ gds = "build/flow/12_eco.gds"
 figure = "ir_drop_pct"
 max = 1.5
 
+# Power of the sustained workload at 1.125 GHz: release 1.2's bound, which
+# the speed grade's layout keeps (specification, Speed grade 1.2 GHz)
+[[goal]]
+figure = "power_mw"
+max = 71.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lre_func.sdc"]

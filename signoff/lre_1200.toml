@@ -13,6 +13,12 @@ gds = "build/flow/12_eco.gds"
 figure = "ir_drop_pct"
 max = 1.5
 
+# Power of the sustained workload at 1.2 GHz: the 1.125 GHz bound with the
+# 61% that follows clk_core scaled by 1.2 / 1.125 (71.8 times 1.0407)
+[[goal]]
+figure = "power_mw"
+max = 74.7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lre_1200_func.sdc"]
