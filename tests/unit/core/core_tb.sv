@@ -531,10 +531,10 @@ module core_tb;
 
   // Tests
   task automatic test_registers();
-    reg_expect(0, REG_ID, 0, ACCESS_OK, 32'h4C520108);
+    reg_expect(0, REG_ID, 0, ACCESS_OK, 32'h4C520208);
     reg_expect(0, REG_TIMEOUT, 0, ACCESS_OK, 32'h00040020);
     reg_expect(1, REG_ID, 1, ACCESS_ERROR, 0);
-    reg_expect(0, 8'h05, 0, ACCESS_ERROR, 0);
+    reg_expect(0, 8'h05, 0, ACCESS_OK, 0);
     reg_expect(0, 8'h88, 0, ACCESS_OK, 0);
     reg_expect(1, 8'h88, 5, ACCESS_ERROR, 0);
     reg_expect(0, 8'h90, 0, ACCESS_ERROR, 0);
