@@ -177,7 +177,7 @@ check-floorplan: $(FLOW_DIR)/7_place.def
 # Unit tests of single units and of races that the bench does not reach
 unit-tests:
 	status=0; \
-	for unit in replays stale_replay; do $(MAKE) --no-print-directory -C tests/unit/$$unit || status=1; done; \
+	for unit in core edge replays stale_replay; do $(MAKE) --no-print-directory -C tests/unit/$$unit || status=1; done; \
 	exit $$status
 
 # The whole flow to GDS, then sign-off of the layout at both grades and the
