@@ -15,3 +15,4 @@ r12,6e342fa,signoff (1.1 and ECO 1),4,44332,57293,57.4,25.8,,0.0,4.3,,0,33078.37
 r13,cccf99e+,9_grt,4,45422,58746,57.6,-57.3,109.5,-213.1,10.0,0,,33078.375,,"trial of the ECO 1 RTL at clk_core 833.333 ps with the derived flow constraints (west at 360 ps), make trial-1200 THREADS=8, to global route only; setup, TNS and hold figures are the flow's own 9_grt.timing.rpt; in the func and capture constraints at SS -56.1 ps on 12 west outputs only (core +5.8 ps), hold at FF +8.4 ps, 5,859 hold cells, SLVT 4.5%; release 1.1's layout timed at 833.333 ps gives -40.3 ps on 40 core ends and 2 west outputs"
 r14,6e342fa,eco1-views,4,44332,57293,57.4,,,,,,,33078.375,,"release 1.2 rebuilt at its own commit in a fresh clone with no lock beside it, make eco1-views THREADS=4 in 394 s; 12_eco.def and 13_eco1.def byte for byte r10's and r12's, views equal the committed ones; --only lock,design: lock N/A, SIGNOFF PARTIAL"
 r15,0b810f7,bench,4,,,,,,,,,,,,"amended bench patch of 1.2: lre_eco1 and lre_1200 --only lock,design,bench,coverage,mutants both pass (coverage 99.907/99.389%, mutants 27 of 30); make bench-periods passes ack1000 at 0.888889 and commitwrap at 0.833333 ns, replays at 0.80 ns fails on the count race V2"
+r16,e05dbd6,bench,4,,,,,,,,,,,,"folded RTL, bench and model of 1.2: lre and lre_1200 --only lock,design,bench,coverage,mutants both pass (18 of 18 bench items, 27 of 30 mutants, same survivors as r15); early run of lre_1200 with the per-grade mode files passes sdc, constrained, exceptions on an older 7_place.def"
