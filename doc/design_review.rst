@@ -555,7 +555,11 @@ grade's implementation.
        pipeline model describes.
      - The model is updated and ``make model`` run before the scheduler's
        RTL changes.
-     - With the grade's RTL
+     - Release 1.3 changes neither how the scheduler reads protocol state
+       nor how it writes it: the count reads the states that the scheduler
+       already acts on and writes only the statistics counters, and the
+       other changes are register copies and a compare tree. The models
+       stand unchanged and were not run again.
    * - S7
      - minor
      - Mutants stand at 27 of 30, and one or two survivors in changed RTL
@@ -580,11 +584,12 @@ grade's implementation.
        nothing. The read after it returns 0x00000009 for 0x00000008. The
        window is one core cycle wide, and the bench meets it only at 0.80
        ns, where eight core cycles are exactly five net cycles.
-     - Not mended: the RTL of release 1.2 stays as released. The count must
-       follow the first header that the replay sends, or be taken back when
-       the set-up packet goes stale, in the grade's RTL.
-     - ``make bench-periods`` (replays at 0.80 ns fails today, listed as a
-       miss); a gap sweep at the grade periods when the bench lock is lifted
+     - Mended in release 1.3: the set-up only arms the count, and the count
+       is taken when the scheduler starts to read the first packet that the
+       replay resends. Release 1.2 keeps the miss.
+     - ``make bench-periods`` (replays at 0.80 ns); ``tests/unit/stale_replay``
+       sweeps the ACK over the window at both grade periods (fails 26 and 15
+       of 624 trials on the RTL of 1.2, passes on 1.3's)
 
 Review of the grade's plan
 --------------------------

@@ -713,26 +713,28 @@ restarts the engine.
 Replay counts
 -------------
 
-``REPLAYS`` counts each replay once, by the kind of request that started it.
-A replay is counted in the core cycle after the scheduler sets up the first
-packet that it resends, and a read whose access is decoded after that cycle
-sees the count. At the ports, a read whose request enters the ring after the
-replay's first header has left on ``tx_tdata`` sees the count, one that is
-answered before the NAK or the timeout happens does not, and one in between
-may see either. For example, after NAK(7) with packets 5 to 9 outstanding,
-packet 7 is set up again and ``REPLAYS`` goes from 0x00000000 to 0x00000001.
-A timeout of packet 7, now the oldest, then makes it 0x00010001. These requests are not
+``REPLAYS`` counts each replay once, by the kind of request that started it,
+and only if the replay resends a packet. It is counted in the core cycle
+after the scheduler starts to read the lines of the first packet that it
+resends, and a read whose access is decoded after that cycle sees the count.
+At the ports, a read whose request enters the ring after the replay's first
+header has left on ``tx_tdata`` sees the count, one that is answered before
+the NAK or the timeout happens does not, and one in between may see either.
+For example, after NAK(7) with packets 5 to 9 outstanding, packet 7 is sent
+again and ``REPLAYS`` goes from 0x00000000 to 0x00000001. A timeout of
+packet 7, now the oldest, then makes it 0x00010001. These requests are not
 counted:
 
 * a NAK or timeout that passes the retry limit, which stops the scheduler
   and sets ``STATUS[1]`` instead of replaying
 * a NAK(n) that is ignored because the replay started by NAK(n) is still
   outstanding, and a NAK that the stopped scheduler sees
-* a replay in which every packet is acknowledged before the scheduler
-  reaches it, so that nothing is resent
-* a NAK or timeout whose replay is replaced before its first packet is set
-  up, by a later NAK (only that one is counted) or by the net side leaving
-  reset
+* a replay that resends nothing, because every packet that it would resend
+  is acknowledged before the scheduler starts to read it. This includes an
+  ACK taken in the core cycle after the scheduler has set up the replay's
+  first packet: that packet is then skipped.
+* a NAK or timeout whose replay is replaced before it resends a packet, by
+  a later NAK (only that one is counted) or by the net side leaving reset
 
 The replay that follows a net reset is never counted. A NAK that the core
 takes in the cycle in which a timeout would start a replay wins, so that
@@ -789,6 +791,14 @@ Where requests meet
    * - a read of REPLAYS decoded in the core cycle in which a replay is
        counted
      - the read returns the value before the count
+   * - an ACK of a replay's first packet taken within a few core cycles of
+       the scheduler setting that packet up
+     - order free: if the scheduler has started to read the packet's lines,
+       the packet is resent (the replica drops it as a duplicate) and the
+       replay is counted; if not, the packet is skipped, the replay goes on
+       with the next packet that is still outstanding, and it is counted
+       only when that one is resent. ``REPLAYS`` always agrees with the
+       replay packets that leave on ``tx_tdata``
    * - an ACK or NAK outside the window or with another session
      - dropped, no effect
    * - NAK(n) again while the replay started by NAK(n) is outstanding

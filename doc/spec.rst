@@ -951,8 +951,11 @@ packets. Bits [15:0] count the replays that an accepted NAK started and bits
 [31:16] those that a timeout started. The register, its counting rule and
 its outcomes are in the interface specification.
 
-A replay is counted one core cycle after the scheduler sets up the first
-packet of it that is resent. The scheduler keeps the kind of the last replay
+A replay is counted one core cycle after the scheduler starts to read the
+lines of the first packet that it resends. The set-up of the replay's first
+packet arms the count, and a new request, the net side's return, a timeout
+step or the end of the replay disarm it, so a replay whose packets all turn
+stale counts nothing. The scheduler keeps the kind of the last replay
 request (NAK or timeout) and registers the count pulse with its kind, so that
 the two 16-bit counters sit beside the register file and take no logic from
 the scheduler's critical paths. The counters saturate at 0xFFFF, clear on a

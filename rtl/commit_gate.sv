@@ -10,6 +10,7 @@ module commit_gate
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  port_rst_n,
 
   // held commit from capture
   input  logic                                  push_valid,
@@ -37,8 +38,11 @@ module commit_gate
   logic [ENTRIES-1:0]               head_q;
   logic [3:0]                       tail_q;
   logic                             out_valid_q;
+  logic                             cm_valid_q;
 
-  assign cm_valid = out_valid_q & rst_n;
+  // cm_valid_q is a copy of out_valid_q that drives only the port gate, so
+  // that no internal load or buffer sits behind the west output flop
+  assign cm_valid = cm_valid_q & port_rst_n;
 
   // Release compare
   // Each entry keeps its region one-hot, so the select of its acknowledged
@@ -67,36 +71,48 @@ module commit_gate
   // The head pointer is one-hot, and the output flops take the head entry
   // whenever they are empty, whether it is released or not. Only cm_valid
   // and the head pointer wait for the compare. The output is refilled one
-  // cycle after a handshake, which keeps cm_ready off the wide load enable
+  // cycle after a handshake, which keeps cm_ready off the output select
   // (it arrives 360 ps into the cycle).
-  logic [N_REGIONS-1:0] head_select;
-  logic [REGION_W-1:0]  head_region;
-  logic [WORD_W-1:0]    head_word;
+  logic [ENTRIES-1:0]   offered;
+  logic [ENTRIES-1:0]   out_entry;
+  logic [N_REGIONS-1:0] out_select;
+  logic [REGION_W-1:0]  out_region;
+  logic [WORD_W-1:0]    out_word;
 
   assign queued = commit_used - {4'd0, out_valid_q};
   assign head_ready = (queued != 5'd0) & |(reached_now & head_q);
   assign handshake = out_valid_q & cm_ready;
   assign load = head_ready & ~out_valid_q;
 
+  // Output word
+  // While a word is offered, its entry sits just behind the head and stays
+  // counted in commit_used, so no push can overwrite it. The output flops
+  // reload it from there instead of holding their own value, which leaves
+  // them driving the ports alone.
+  assign offered = {head_q[0], head_q[ENTRIES-1:1]};
+  assign out_entry = out_valid_q ? offered : head_q;
+
   always_comb begin
-    head_select = '0;
-    head_word = '0;
+    out_select = '0;
+    out_word = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      head_select = head_select | (select_q[i] & {N_REGIONS{head_q[i]}});
-      head_word = head_word | (word_q[i] & {WORD_W{head_q[i]}});
+      out_select = out_select | (select_q[i] & {N_REGIONS{out_entry[i]}});
+      out_word = out_word | (word_q[i] & {WORD_W{out_entry[i]}});
     end
-    head_region = '0;
+    out_region = '0;
     for (int r = 0; r < N_REGIONS; r++) begin
-      head_region = head_region | (REGION_W'(r) & {REGION_W{head_select[r]}});
+      out_region = out_region | (REGION_W'(r) & {REGION_W{out_select[r]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      cm_valid_q <= 1'b0;
       head_q <= ENTRIES'(1);
     end else begin
       out_valid_q <= load | (out_valid_q & ~cm_ready);
+      cm_valid_q <= load | (out_valid_q & ~cm_ready);
       if (load) begin
         head_q <= {head_q[ENTRIES-2:0], head_q[ENTRIES-1]};
       end
@@ -104,10 +120,8 @@ module commit_gate
   end
 
   always_ff @(posedge clk) begin
-    if (!out_valid_q) begin
-      cm_region <= head_region;
-      cm_data <= head_word;
-    end
+    cm_region <= out_region;
+    cm_data <= out_word;
   end
 
   // Queue fill

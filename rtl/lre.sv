@@ -97,31 +97,40 @@ module lre
   // of the bridge, at 10 ns per cycle, sees the core in reset and copies its
   // toggle before the core leaves reset.
   logic core_rst_n;
+  logic core_port_rst_n;
   logic net_rst_n;
   logic cfg_rst_n;
 
   reset_sync #(
-    .STRETCH (64)
+    .STRETCH   (64),
+    .PORT_COPY (1)
   ) u_rst_core (
-    .clk      (clk_core_g),
-    .rst_in_n (rst_core_n),
-    .rst_n    (core_rst_n)
+    .clk        (clk_core_g),
+    .rst_in_n   (rst_core_n),
+    .rst_n      (core_rst_n),
+    .port_rst_n (core_port_rst_n)
   );
 
   reset_sync #(
     .STRETCH (0)
   ) u_rst_net (
-    .clk      (clk_net_g),
-    .rst_in_n (rst_net_n),
-    .rst_n    (net_rst_n)
+    .clk        (clk_net_g),
+    .rst_in_n   (rst_net_n),
+    .rst_n      (net_rst_n),
+    // verilator lint_off PINCONNECTEMPTY
+    .port_rst_n ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   reset_sync #(
     .STRETCH (4)
   ) u_rst_cfg (
-    .clk      (clk_cfg_g),
-    .rst_in_n (rst_cfg_n),
-    .rst_n    (cfg_rst_n)
+    .clk        (clk_cfg_g),
+    .rst_in_n   (rst_cfg_n),
+    .rst_n      (cfg_rst_n),
+    // verilator lint_off PINCONNECTEMPTY
+    .port_rst_n ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   // Peer-in-reset flags
@@ -236,6 +245,7 @@ module lre
   ) u_frontend (
     .clk           (clk_core_g),
     .rst_n         (core_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .sn_valid      (sn_valid),
     .sn_ready      (sn_ready),
     .sn_addr       (sn_addr),
@@ -374,6 +384,7 @@ module lre
   ) u_commit (
     .clk         (clk_core_g),
     .rst_n       (core_rst_n),
+    .port_rst_n  (core_port_rst_n),
     .push_valid  (commit_valid),
     .push_region (commit_region),
     .push_word   (commit_word),

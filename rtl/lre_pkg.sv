@@ -102,4 +102,26 @@ package lre_pkg;
   // Replay counts
   localparam int REPLAY_COUNT_W = 16;
 
+  // Line address compare
+  // a < b as a tree over 6-bit groups. A wide < operator becomes a ripple
+  // chain in synthesis, about a dozen cells deep for 21 bits.
+  localparam int COMPARE_GROUP_W = 6;
+  localparam int COMPARE_GROUPS = ADDR_W / COMPARE_GROUP_W;
+
+  function automatic logic line_below(logic [ADDR_W-1:0] a, logic [ADDR_W-1:0] b);
+    logic [COMPARE_GROUPS-1:0] less;
+    logic [COMPARE_GROUPS-1:0] equal;
+    for (int g = 0; g < COMPARE_GROUPS; g++) begin
+      less[g] = a[COMPARE_GROUP_W*g +: COMPARE_GROUP_W] < b[COMPARE_GROUP_W*g +: COMPARE_GROUP_W];
+      equal[g] = a[COMPARE_GROUP_W*g +: COMPARE_GROUP_W] == b[COMPARE_GROUP_W*g +: COMPARE_GROUP_W];
+    end
+    for (int span = 1; span < COMPARE_GROUPS; span = span * 2) begin
+      for (int g = 0; g + span < COMPARE_GROUPS; g = g + 2 * span) begin
+        less[g] = less[g + span] | (equal[g + span] & less[g]);
+        equal[g] = equal[g + span] & equal[g];
+      end
+    end
+    return less[0];
+  endfunction
+
 endpackage

@@ -184,6 +184,23 @@ module region_table
   // candidate itself, the same comparator tests for an empty range. Probe
   // and candidate are held one-hot, and each 42-bit compare is registered
   // in two halves and joined in the next cycle, to fit the cycle.
+  //
+  // Probe and candidate each select every bit of three 42-bit fields, 126
+  // loads per region bit, and one probe flop behind a buffer tree was the
+  // worst core path. Each 11-bit slice of each field therefore takes its
+  // selects from its own copies of the two registers, and probe_q and
+  // candidate_q keep the rest.
+  localparam int SLICE_W = 11;
+  localparam int SLICES = (ADDR_W + SLICE_W - 1) / SLICE_W;
+
+  logic [N_REGIONS-1:0]              probe_next;
+  logic [SLICES-1:0][N_REGIONS-1:0]  base_probe_q;
+  logic [SLICES-1:0][N_REGIONS-1:0]  limit_probe_q;
+  logic [SLICES-1:0][N_REGIONS-1:0]  line_probe_q;
+  logic [SLICES-1:0][N_REGIONS-1:0]  base_candidate_q;
+  logic [SLICES-1:0][N_REGIONS-1:0]  limit_candidate_q;
+  logic [SLICES-1:0][N_REGIONS-1:0]  line_candidate_q;
+
   logic [ADDR_W-1:0]        candidate_base;
   logic [ADDR_W-1:0]        candidate_limit;
   logic [ADDR_W-1:0]        candidate_line;
@@ -201,7 +218,9 @@ module region_table
 
   // Halves of a < b: high below, high equal, low below
   function automatic logic [2:0] split_below(logic [ADDR_W-1:0] a, logic [ADDR_W-1:0] b);
-    return {a[ADDR_W-1:21] < b[ADDR_W-1:21], a[ADDR_W-1:21] == b[ADDR_W-1:21], a[20:0] < b[20:0]};
+    return {line_below(ADDR_W'(a[ADDR_W-1:21]), ADDR_W'(b[ADDR_W-1:21])),
+            a[ADDR_W-1:21] == b[ADDR_W-1:21],
+            line_below(ADDR_W'(a[20:0]), ADDR_W'(b[20:0]))};
   endfunction
 
   function automatic logic join_below(logic [2:0] parts);
@@ -216,12 +235,14 @@ module region_table
     probe_limit = '0;
     probe_line = '0;
     for (int r = 0; r < N_REGIONS; r++) begin
-      candidate_base = candidate_base | (region_base[r] & {ADDR_W{candidate_q[r]}});
-      candidate_limit = candidate_limit | (region_limit[r] & {ADDR_W{candidate_q[r]}});
-      candidate_line = candidate_line | (region_commit[r][44:3] & {ADDR_W{candidate_q[r]}});
-      probe_base = probe_base | (region_base[r] & {ADDR_W{probe_q[r]}});
-      probe_limit = probe_limit | (region_limit[r] & {ADDR_W{probe_q[r]}});
-      probe_line = probe_line | (region_commit[r][44:3] & {ADDR_W{probe_q[r]}});
+      for (int b = 0; b < ADDR_W; b++) begin
+        candidate_base[b] = candidate_base[b] | (region_base[r][b] & base_candidate_q[b / SLICE_W][r]);
+        candidate_limit[b] = candidate_limit[b] | (region_limit[r][b] & limit_candidate_q[b / SLICE_W][r]);
+        candidate_line[b] = candidate_line[b] | (region_commit[r][b + 3] & line_candidate_q[b / SLICE_W][r]);
+        probe_base[b] = probe_base[b] | (region_base[r][b] & base_probe_q[b / SLICE_W][r]);
+        probe_limit[b] = probe_limit[b] | (region_limit[r][b] & limit_probe_q[b / SLICE_W][r]);
+        probe_line[b] = probe_line[b] | (region_commit[r][b + 3] & line_probe_q[b / SLICE_W][r]);
+      end
     end
   end
 
@@ -250,13 +271,45 @@ module region_table
   assign check_done = state_q == FINISH;
   assign check_refused = refuse_q;
 
+  // Probe and candidate registers
+  always_comb begin
+    probe_next = probe_q;
+    if (state_q == DECODE) begin
+      probe_next = N_REGIONS'(1);
+    end else if (state_q == CHECK) begin
+      probe_next = probe_q << 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_q <= '0;
+      base_probe_q <= '0;
+      limit_probe_q <= '0;
+      line_probe_q <= '0;
+      candidate_q <= '0;
+      base_candidate_q <= '0;
+      limit_candidate_q <= '0;
+      line_candidate_q <= '0;
+    end else begin
+      probe_q <= probe_next;
+      base_probe_q <= {SLICES{probe_next}};
+      limit_probe_q <= {SLICES{probe_next}};
+      line_probe_q <= {SLICES{probe_next}};
+      if (state_q == DECODE) begin
+        candidate_q <= region_hit;
+        base_candidate_q <= {SLICES{region_hit}};
+        limit_candidate_q <= {SLICES{region_hit}};
+        line_candidate_q <= {SLICES{region_hit}};
+      end
+    end
+  end
+
   // Access sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      probe_q <= '0;
       refuse_q <= 1'b0;
-      candidate_q <= '0;
       compared_q <= 1'b0;
     end else begin
       compared_q <= state_q == CHECK;
@@ -270,13 +323,10 @@ module region_table
           end
         end
         DECODE: begin
-          probe_q <= N_REGIONS'(1);
           refuse_q <= 1'b0;
-          candidate_q <= region_hit;
           state_q <= enable_request ? CHECK : IDLE;
         end
         CHECK: begin
-          probe_q <= probe_q << 1;
           if (probe_last) begin
             state_q <= DRAIN;
           end

@@ -1,13 +1,16 @@
 // Reset synchronizer: asynchronous assert, two-flop release, optional stretch
 module reset_sync #(
-  parameter int STRETCH = 0
+  parameter int STRETCH = 0,
+  parameter bit PORT_COPY = 0
 ) (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic port_rst_n
 );
 
   logic [1:0] sync_q;
+  logic       rst_next;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -19,6 +22,7 @@ module reset_sync #(
 
   if (STRETCH == 0) begin : g_direct
     assign rst_n = sync_q[1];
+    assign rst_next = sync_q[0];
   end else begin : g_stretch
     localparam int CountWidth = (STRETCH > 1) ? $clog2(STRETCH) : 1;
 
@@ -42,6 +46,34 @@ module reset_sync #(
     end
 
     assign rst_n = sync_q[1] & release_q;
+    assign rst_next = sync_q[0] & sync_q[1] & (release_q | (count_q == CountWidth'(STRETCH - 1)));
+  end
+
+  // Port copy
+  // A second flop that equals rst_n in every cycle: it asserts with the
+  // synchronizer and takes rst_n's next state. It gates only the domain's
+  // handshake outputs, so it can sit beside their pins while the
+  // synchronizer drives every synchronous reset of the domain.
+  if (PORT_COPY) begin : g_port
+    logic port_reset_q;
+
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        port_reset_q <= 1'b0;
+      end else begin
+        port_reset_q <= rst_next;
+      end
+    end
+
+    assign port_rst_n = port_reset_q;
+
+    assert property (@(posedge clk) port_reset_q === rst_n);
+  end else begin : g_no_port
+    // Without a copy the next state is unused
+    logic unused_next;
+
+    assign unused_next = rst_next;
+    assign port_rst_n = rst_n;
   end
 
 endmodule

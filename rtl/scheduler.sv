@@ -372,14 +372,19 @@ module scheduler
   assign replay_finished = idle && replay_pending_q && replay_done && !tags_busy;
 
   // Replay count pulse
-  // A replay counts once, when its first packet is set up while the bump
-  // flag still stands. The flag also falls when nothing is left to resend
-  // and when the net side's return takes over, and neither counts.
+  // A replay is armed when its first packet is set up while the bump flag
+  // still stands, and counts once, when a packet of it leaves READY for the
+  // line reads. Counting at the set-up itself was one too many where an ACK
+  // made that packet stale in READY or a later NAK replaced the replay there,
+  // since nothing was resent. A new request, the net side's return and the
+  // end of the replay disarm it uncounted.
   logic nak_request_q;
+  logic count_pending_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nak_request_q <= 1'b0;
+      count_pending_q <= 1'b0;
       replay_counted <= 1'b0;
       replay_by_nak <= 1'b0;
     end else begin
@@ -388,7 +393,13 @@ module scheduler
       end else if (timeout_step) begin
         nak_request_q <= 1'b0;
       end
-      replay_counted <= replay_setup && bump_q && !retry_over;
+
+      if (request_in || timeout_step || replay_finished || ready_go) begin
+        count_pending_q <= 1'b0;
+      end else if (replay_setup && bump_q && !retry_over) begin
+        count_pending_q <= 1'b1;
+      end
+      replay_counted <= ready_go && count_pending_q;
       replay_by_nak <= nak_request_q;
     end
   end

@@ -10,6 +10,7 @@ module snoop_frontend
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    port_rst_n,
 
   // snoop channel
   input  logic                                    sn_valid,
@@ -40,6 +41,7 @@ module snoop_frontend
 );
 
   logic                 ready_q;
+  logic                 sn_ready_q;
   logic                 handshake;
   logic                 port_valid_q;
   logic [ADDR_W-1:0]    port_addr_q;
@@ -47,8 +49,11 @@ module snoop_frontend
   logic [N_REGIONS-1:0] range_hit;
   logic [N_REGIONS-1:0] commit_hit;
 
-  assign sn_ready = ready_q & rst_n;
-  assign handshake = sn_valid & sn_ready;
+  // sn_ready_q is a copy of ready_q that drives only the port gate, so
+  // that no internal load or buffer sits behind the west output flop. Both
+  // take the same next state and synthesis keeps them apart.
+  assign sn_ready = sn_ready_q & port_rst_n;
+  assign handshake = sn_valid & ready_q & rst_n;
 
   // Port flops (E0)
   always_ff @(posedge clk) begin
@@ -65,28 +70,13 @@ module snoop_frontend
   end
 
   // Range and commit-line compare
-  // Each 42-bit compare is formed from two 21-bit halves side by side, which
-  // keeps synthesis from building one long carry chain.
-  localparam int HALF = ADDR_W / 2;
-
+  // The magnitude compares are trees (line_below). Written as two 21-bit
+  // halves, each half became a ripple chain in synthesis, the slowest path
+  // into E1.
   for (genvar r = 0; r < N_REGIONS; r++) begin : g_match
-    logic high_equal_base;
-    logic high_above_base;
-    logic low_at_base;
-    logic high_equal_limit;
-    logic high_below_limit;
-    logic low_below_limit;
-
-    assign high_equal_base = port_addr_q[ADDR_W-1:HALF] == region_base[r][ADDR_W-1:HALF];
-    assign high_above_base = port_addr_q[ADDR_W-1:HALF] > region_base[r][ADDR_W-1:HALF];
-    assign low_at_base = port_addr_q[HALF-1:0] >= region_base[r][HALF-1:0];
-    assign high_equal_limit = port_addr_q[ADDR_W-1:HALF] == region_limit[r][ADDR_W-1:HALF];
-    assign high_below_limit = port_addr_q[ADDR_W-1:HALF] < region_limit[r][ADDR_W-1:HALF];
-    assign low_below_limit = port_addr_q[HALF-1:0] < region_limit[r][HALF-1:0];
-
     assign range_hit[r] = region_enable[r]
-                          & (high_above_base | (high_equal_base & low_at_base))
-                          & (high_below_limit | (high_equal_limit & low_below_limit));
+                          & ~line_below(port_addr_q, region_base[r])
+                          & line_below(port_addr_q, region_limit[r]);
     assign commit_hit[r] = region_enable[r] & (port_addr_q == commit_line[r]);
   end
 
@@ -129,8 +119,10 @@ module snoop_frontend
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b1;
+      sn_ready_q <= 1'b1;
     end else begin
       ready_q <= ready_next;
+      sn_ready_q <= ready_next;
     end
   end
 

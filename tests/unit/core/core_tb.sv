@@ -92,7 +92,7 @@ module core_tb;
   logic                 port_release;
 
   snoop_frontend #(.N_REGIONS(N_REGIONS)) u_frontend (
-    .clk (clk_core), .rst_n (core_rst_n),
+    .clk (clk_core), .rst_n (core_rst_n), .port_rst_n (core_rst_n),
     .sn_valid, .sn_ready, .sn_addr, .sn_data,
     .region_base, .region_limit, .commit_line, .region_enable, .engine_enable,
     .buffer_used, .commit_used, .capture_valid, .commit_valid, .port_release,
@@ -144,7 +144,7 @@ module core_tb;
   );
 
   commit_gate #(.N_REGIONS(N_REGIONS)) u_commit (
-    .clk (clk_core), .rst_n (core_rst_n),
+    .clk (clk_core), .rst_n (core_rst_n), .port_rst_n (core_rst_n),
     .push_valid (commit_valid), .push_region (commit_region), .push_word (commit_word),
     .push_need (commit_need), .acked, .commit_used, .cm_valid, .cm_ready, .cm_region, .cm_data
   );
