@@ -27,11 +27,14 @@ endef
 # (RSZ-9495), on top of the margin that the flow asks for. The ECO stage
 # rebuilds no logic and copies no register, so its netlist keeps the RTL's
 # registers.
+# The grid builder feeds every rail that runs on past half a strap pitch
+# beyond its last strap, beside a macro halo, with a short strap of its own.
 HOLD_REPAIR_ARGS := -hold_missed_only
 ECO_REPAIR_ARGS  := -skip_remap -copy_registers off
+PDN_ARGS         := -feed_rail_ends
 
 define layout_stage
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' \
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' PDN_ARGS='$(PDN_ARGS)' \
 	laypnr -exit -no_splash -threads $(THREADS) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
