@@ -183,7 +183,7 @@ unit-tests:
 # failed. SIGNOFF_FLAGS takes --record when the figures are to be renewed in
 # runs/signoff.csv, and --release for a release.
 SIGNOFF_STEPS := gds equivalence-eco views check-views final-picture clock-reports interface-reports check-floorplan \
-                 occ-sim scan-sim xreset-sim check-clock-tree check-cells bench-periods unit-tests
+                 occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-periods unit-tests
 
 signoff:
 	@mkdir -p build/signoff-steps

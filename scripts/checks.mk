@@ -1,5 +1,5 @@
 # The project's own checks beside sign-off: scan shift, reset in four
-# states, clock tree figures, threshold flavours and utilization
+# states, clock tree figures, threshold flavours, utilization and pins
 
 FLOW_DIR   ?= build/flow
 CHECKS_DIR := build/checks
@@ -12,13 +12,14 @@ SCAN_NETLIST     ?= $(FLOW_DIR)/12_eco.v
 SCAN_CHAINS      ?= $(FLOW_DIR)/6_stitch.chains
 CLOCK_TREE_INPUT ?= $(FLOW_DIR)/12_eco.def
 CELLS_DEF        ?= $(FLOW_DIR)/12_eco.def
+PINS_LAYOUT      ?= $(FLOW_DIR)/12_eco.def
 
 # The simulator's command line is kept with the other tool commands
 CHECK_SIMULATOR = $(MAKE) -s --no-print-directory -f tools/checks.mk check-simulation CHECK_SIM_THREADS=$(CHECK_THREADS)
 
 CLOCK_TREE = timeout 1800 openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
 
-.PHONY: scan-sim xreset-sim check-clock-tree check-cells
+.PHONY: scan-sim xreset-sim check-clock-tree check-cells check-pins
 
 # Each check first runs its bad case from tests/cases, which must fail with
 # the miss it was written for. $(1) log, $(2) text of the miss, $(3) command
@@ -67,3 +68,11 @@ check-cells: $(CELLS_DEF)
 	$(call failing_case,$(CHECKS_DIR)/cells_bad_case.log,$(slvt_miss),python3 scripts/check_cells.py tests/cases/cells_slvt_over.def)
 	$(call failing_case,$(CHECKS_DIR)/cells_hold_bad_case.log,$(hold_miss),python3 scripts/check_cells.py --hold-limit 3 tests/cases/cells_hold_over.def)
 	python3 scripts/check_cells.py --hold-limit $(HOLD_CELL_LIMIT) $(CELLS_DEF)
+
+# Outline, pin names, layers, shapes and order against release 1.1's LEF
+# The reference views/lre.pins is written from the committed views/lre.lef
+# by check_pins.py --write-reference. The bad case has sn_ready one M6 track
+# higher.
+check-pins: $(PINS_LAYOUT)
+	$(call failing_case,$(CHECKS_DIR)/pins_bad_case.log,pin sn_ready moved,python3 scripts/check_pins.py tests/cases/pins_moved/lre.def)
+	python3 scripts/check_pins.py $(PINS_LAYOUT)
