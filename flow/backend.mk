@@ -31,11 +31,17 @@ $(FLOW_DIR)/12_eco.clock_%.rpt: $(FLOW_DIR)/12_eco.odb flow/clock_report.tcl
 
 clock-reports: $(CLOCK_REPORTS)
 
-# Worst slack of each interface in the func mode, one session a corner
-INTERFACE_REPORTS := $(foreach corner,slow fast,$(FLOW_DIR)/12_eco.interfaces_$(corner).rpt)
+# Worst slack of each interface in the func mode of each grade, one session
+# a corner. The 1.125 GHz reports keep their release names.
+INTERFACE_REPORTS := $(foreach corner,slow fast,$(FLOW_DIR)/12_eco.interfaces_$(corner).rpt \
+                       $(FLOW_DIR)/12_eco.interfaces_1200_$(corner).rpt)
+
+$(FLOW_DIR)/12_eco.interfaces_1200_%.rpt: $(FLOW_DIR)/12_eco.odb flow/interface_report.tcl constraints/lre_1200_func.sdc
+	CORNER=$* SDC=constraints/lre_1200_func.sdc REPORT=$@ $(call layout_stage,interface_report)
+	test -s $@
 
 $(FLOW_DIR)/12_eco.interfaces_%.rpt: $(FLOW_DIR)/12_eco.odb flow/interface_report.tcl constraints/lre_func.sdc
-	CORNER=$* REPORT=$@ $(call layout_stage,interface_report)
+	CORNER=$* SDC=constraints/lre_func.sdc REPORT=$@ $(call layout_stage,interface_report)
 	test -s $@
 
 interface-reports: $(INTERFACE_REPORTS)

@@ -1,5 +1,5 @@
 # Worst setup and hold slack of each interface of the ECO layout, timed
-# with the func mode's sign-off constraints at one corner, on extracted
+# with a func mode's sign-off constraints at one corner, on extracted
 # wires. A report with no limit: it fails only where it cannot time an
 # interface.
 
@@ -21,7 +21,11 @@ if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
 read_db $flow_dir/$stage.odb
-read_sdc constraints/lre_func.sdc
+set sdc constraints/lre_func.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
@@ -38,7 +42,7 @@ set interfaces {
 
 set code $corner_code($corner)
 set lines {}
-lappend lines "Interface timing of the ECO layout, func mode (constraints/lre_func.sdc), $code, extracted wires"
+lappend lines "Interface timing of the ECO layout, func mode ($sdc), $code, extracted wires"
 lappend lines ""
 lappend lines [format "%-6s %-4s %-5s %9s  %s" edge dir check "slack ps" "worst path"]
 set failed {}
