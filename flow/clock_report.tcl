@@ -32,6 +32,10 @@ if {[info exists ::env(EXTRACT)]} {
 # port clock in front of the OCC gates, the lockup latches are open while
 # the clock is low, and registers on the falling edge see the rising edge
 # half a period late. All three are listed apart from the tree sinks.
+set west_flops {}
+foreach name [west_output_flops] {
+  lappend west_flops [string map {\\ {}} $name]
+}
 set sinks [all_registers -clock_pins]
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -65,6 +69,9 @@ foreach pin $sinks {
           set edge falling
         }
         lappend arrival($clock,$edge) $time
+        if {$clock eq "clk_core" && [regsub {/[^/]+$} $name {}] in $west_flops} {
+          lappend arrival($clock,west_out) $time
+        }
       }
     }
     $paths finish
@@ -76,7 +83,7 @@ set report [open $file w]
 puts $report "Clock arrival at $corner, rising edge, late, from the clock pin (ps)\n"
 puts $report [format "%-10s %-10s %7s %8s %8s %8s %8s" clock sinks count min mean max spread]
 foreach clock {clk_core clk_net clk_cfg scan_clk} {
-  foreach kind {registers macros falling lockups occ} {
+  foreach kind {registers west_out macros falling lockups occ} {
     if {![info exists arrival($clock,$kind)]} {
       continue
     }
@@ -92,6 +99,16 @@ foreach clock {clk_core clk_net clk_cfg scan_clk} {
   }
 }
 puts $report ""
+
+# West-edge latency cap, nominal in the settings
+set west_limit [expr {$west_latency_cap * $clock_late_derate}]
+if {[info exists arrival(clk_core,west_out)]} {
+  set west_latest [lindex [lsort -real $arrival(clk_core,west_out)] end]
+  puts $report [format "West-edge cap %.1f ps nominal, %.1f ps with the late derate: latest %.1f ps at %s, %s\n" \
+    $west_latency_cap $west_limit $west_latest $corner [expr {$west_latest > $west_limit ? "over the cap" : "within it"}]]
+} else {
+  puts $report "West-edge cap: no clk_core arrival at a west output flop\n"
+}
 close $report
 report_clock_skew >> $file
 report_clock_latency >> $file

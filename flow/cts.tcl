@@ -85,6 +85,31 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 
+# Root buffers beside their root cells
+# Left to the tree builder, the clk_core root buffer stood 100 um from the
+# OCC, and the OCC's OR cell drove that wire itself (16.5 ps in run r13).
+# Each buffer on a root net moves next to its root cell, so that the buffer
+# drives the long wire.
+foreach name $clock_root_cells {
+  set root [$block findInst $name]
+  set box [$root getBBox]
+  foreach output [$root getITerms] {
+    if {![$output isOutputSignal]} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+      }
+      lassign [$buffer getLocation] old_x old_y
+      $buffer setLocation [expr {[$box xMin] - [[$buffer getMaster] getWidth]}] [$box yMin]
+      puts [format "cts: root buffer %s of %s moved %.1f um" [$buffer getName] $name \
+        [expr {(abs([$box xMin] - $old_x) + abs([$box yMin] - $old_y)) / double($dbu)}]]
+    }
+  }
+}
+
 # SRAM clock buffers
 # Each macro gets a buffer of its own beside its clock pin, fed from the
 # net in front of the leaf buffer of its nearest register. Hung on the leaf
@@ -128,6 +153,57 @@ estimate_parasitics -placement
 
 report_cts -out_file $flow_dir/8_cts.tree.rpt
 repair_margins
+
+# West-edge latency
+# A leaf that clocks west output flops later than the cap hands them to a
+# buffer of their own, fed one level further up the tree, which skips one
+# buffer stage. The other sinks of the leaf stay where they are.
+set west_limit [expr {$west_latency_cap * $clock_late_derate}]
+set west_late {}
+foreach entry [west_arrivals] {
+  if {[lindex $entry 0] > $west_limit} {
+    lappend west_late [lindex $entry 1]
+  }
+}
+puts [format "cts: west output flops at %.1f ps at the latest, cap %.1f ps with the late derate, %d over it" \
+  [lindex [lindex [west_arrivals] 0] 0] $west_limit [llength $west_late]]
+set groups [dict create]
+foreach name $west_late {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  dict lappend groups [[[$clock_pin getNet] getFirstOutput] getInst] $clock_pin
+}
+set count 0
+dict for {leaf clock_pins} $groups {
+  set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    continue
+  }
+  set upper [[[$parent getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[$parent getInst] getMaster] west_clock_$count]
+  set net [odb::dbNet_create $block west_clock_net_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lassign [[$clock_pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $clock_pins]}] [expr {$sum_y / [llength $clock_pins]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [llength $clock_pins] west output flops of [$leaf getName] moved to west_clock_$count on [$upper getName]"
+  incr count
+}
+if {$count > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: west output flops at %.1f ps at the latest after the move" [lindex [lindex [west_arrivals] 0] 0]]
+}
 
 # Setup and hold repair
 # The hold reserve along the west edge is opened for the delay cells.

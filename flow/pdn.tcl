@@ -80,7 +80,12 @@ add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_st
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-pdngen
+# Rail ends
+# Rails stop at the macro halos. Release 1.1's worst static drop (1.140%) was
+# a BUFx16f clock buffer on a rail piece 3.7 um past the last VDD strap in a
+# pair channel, fed from one end only. A rail that runs on past half a strap
+# pitch beyond its last strap gets a short strap at its end.
+pdngen {*}$pdn_args
 check_power_grid -net VDD
 check_power_grid -net VSS
 

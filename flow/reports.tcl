@@ -174,3 +174,43 @@ proc recover_hold_cells {margin} {
   puts [format "hold recovery: %d delay cells removed, %d kept, margin %.1f ps" $removed $kept $margin]
   return $removed
 }
+
+# Latest rising arrival of one clock at a register clock pin, in ps, or
+# nothing where that clock does not reach it
+proc clock_arrival {pin clock} {
+  set latest {}
+  foreach vertex [sta::Pin_vertices $pin] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) .*clock prop} [$path tag] -> name] && $name eq $clock} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# clk_core arrival at each west output flop, latest first, as pairs of
+# arrival and database name
+proc west_arrivals {} {
+  set names [dict create]
+  foreach name [west_output_flops] {
+    dict set names [string map {\\ {}} $name] $name
+  }
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    regsub {/[^/]+$} [get_full_name $pin] {} name
+    if {[dict exists $names $name]} {
+      set arrival [clock_arrival $pin clk_core]
+      if {$arrival ne ""} {
+        lappend found [list $arrival [dict get $names $name]]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 0 $found]
+}

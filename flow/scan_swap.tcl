@@ -17,6 +17,9 @@ proc excluded {name} {
   return 0
 }
 
+set west_flops [west_output_flops]
+puts "scan: [llength $west_flops] west output flops take $west_output_flop"
+
 # Swap
 # The kit's scan flop has extra pins, so the instance is made again under
 # its own name with the same nets. Until the chains are stitched, SI takes
@@ -38,6 +41,9 @@ foreach inst [$block getInsts] {
   }
 
   set twin [$db findMaster [dict get $scan_swap $base]$suffix]
+  if {$name in $west_flops} {
+    set twin [$db findMaster $west_output_flop]
+  }
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -74,5 +80,38 @@ puts "scan: $swapped flops swapped, [llength $kept] left plain, [llength $unexpe
 if {[llength $unexpected]} {
   puts "scan: no scan twin for [lrange $unexpected 0 19]"
 }
+
+# West output flops at the west edge
+# The strip spans the west output pins and a little more, and starts east of
+# the hold reserve, which the input delay cells take.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set low {}
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach pattern $west_output_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      if {$low eq "" || [$box yMin] < $low} {
+        set low [$box yMin]
+      }
+      if {$high eq "" || [$box yMax] > $high} {
+        set high [$box yMax]
+      }
+    }
+  }
+}
+set reach [expr {round($west_output_reach * $dbu)}]
+set x0 [expr {[$core xMin] + round($hold_reserve_width * $dbu)}]
+set x1 [expr {$x0 + round($west_output_depth * $dbu)}]
+set y0 [expr {max([$core yMin], $low - $reach)}]
+set y1 [expr {min([$core yMax], $high + $reach)}]
+set region [odb::dbRegion_create $block west_outputs]
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+foreach name [west_output_flops 1] {
+  $region addInst [$block findInst $name]
+}
+puts [format "scan: west output flops held in (%.1f, %.1f) to (%.1f, %.1f)" [expr {$x0 / double($dbu)}] \
+  [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 
 save_stage 4_scan

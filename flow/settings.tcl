@@ -12,9 +12,9 @@ if {[info exists ::env(THREADS)]} {
 set_thread_count $threads
 set design lre
 
-# Options of the tool set-up for the repair commands, beyond OpenROAD's own
-# set. HOLD_REPAIR_ARGS go to every hold repair, ECO_REPAIR_ARGS to every
-# repair of the ECO stage.
+# Options of the tool set-up beyond OpenROAD's own set. HOLD_REPAIR_ARGS go
+# to every hold repair, ECO_REPAIR_ARGS to every repair of the ECO stage and
+# PDN_ARGS to the grid builder.
 set hold_repair_args {}
 if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
   set hold_repair_args $::env(HOLD_REPAIR_ARGS)
@@ -22,6 +22,10 @@ if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
 set eco_repair_args {}
 if {[info exists ::env(ECO_REPAIR_ARGS)]} {
   set eco_repair_args $::env(ECO_REPAIR_ARGS)
+}
+set pdn_args {}
+if {[info exists ::env(PDN_ARGS)]} {
+  set pdn_args $::env(PDN_ARGS)
 }
 
 # Kit
@@ -146,6 +150,69 @@ set pin_layers(north) {M5 M7}
 set pin_layers(south) {M5 M7}
 set pin_end_clearance 2.0
 
+# West output flops
+# The registers that drive the west outputs are the only scan flops with a
+# faster threshold and a larger size. SDFHx4 in SLVT gives 41 ps from clock
+# to QN at SS into 3 fF, against 92 ps for the RVT SDFHx1 that the other
+# flops keep. They are found from the ports' fan-in and held in a strip at
+# the west edge, east of the hold reserve, beside their pins. The core reset
+# synchronizer gates sn_ready and cm_valid, so its flops are held there too,
+# but keep their cells.
+set west_output_ports {sn_ready cm_valid cm_region* cm_data*}
+set west_output_flop SDFHx4_ASAP7_75t_SL
+set west_output_depth 8.0
+set west_output_reach 3.0
+
+# Registers in the fan-in of the west outputs, through logic alone, by
+# their database names. The reset synchronizers are left out unless asked
+# for.
+proc west_output_flops {{with_resets 0}} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $::west_output_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set flops {}
+  array set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[info exists seen([$net getName])]} {
+      continue
+    }
+    set seen([$net getName]) 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[regexp {^(DFF|SDF|DLL|DHL|ASYNC)} [[$inst getMaster] getName]]} {
+        set excluded 0
+        foreach pattern $::scan_exclude {
+          if {[string match $pattern $name]} {
+            set excluded 1
+          }
+        }
+        if {(!$excluded || $with_resets) && $name ni $flops} {
+          lappend flops $name
+        }
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
 # Power grid
 set rail_width 0.018
 set strap_width(M5) 0.120
@@ -196,6 +263,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_cluster_size 24
 set macro_clock_pin clk
+
+# West-edge latency cap
+# The west outputs have 833.3 - 25 - 360 = 448.3 ps after the clock edge at
+# the pin, or 427.0 ps before the 5% late derate. The fast flop, the reset
+# gate, the port buffer and the wire to the pin are given 150 ps of it, as
+# in the west output budget of 1.125 GHz, which leaves 277 ps of nominal
+# clk_core latency at the west output flops at SS. The stage's own timing
+# carries the constraints' late derate.
+set west_latency_cap 277.0
+set clock_late_derate 1.05
 
 # Timing repair
 # Hold uncertainty is the constraints' 8 ps. Hold repair takes LVT delay

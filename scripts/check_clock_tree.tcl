@@ -221,6 +221,37 @@ foreach domain $domains($mode) {
     }
   }
   puts [format "%-9s %-6s %7d %9d %11.1f %9.1f  %-12s %s" $clock $corner_name [llength $sinks] $repeaters $latest $skew $limits $result]
+
+  # West-edge latency cap at SS, over the flops that drive the west outputs
+  if {$clock eq "clk_core" && $corner eq "slow"} {
+    set west {}
+    foreach name [west_output_flops] {
+      lappend west [string map {\\ {}} $name]
+    }
+    set west_latest -1e30
+    set west_count 0
+    foreach pin $sinks {
+      regsub {/[^/]+$} [get_full_name $pin] {} name
+      if {$name in $west} {
+        incr west_count
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $west_latest} {
+          set west_latest $arrival
+          set west_pin [get_full_name $pin]
+        }
+      }
+    }
+    if {$west_count == 0} {
+      lappend misses "clk_core: no west output flop below [lindex $domain 2]"
+    } else {
+      puts [format "%-9s %-6s %7d %9s %11.1f %9s  %-12s %s" west_out $corner_name $west_count - $west_latest - \
+        [format "%.0f cap" $west_latency_cap] [expr {$west_latest > $west_latency_cap ? "MISS" : "ok"}]]
+      if {$west_latest > $west_latency_cap} {
+        lappend misses [format "clk_core: west-edge latency %.1f ps at SS, over the cap of %.1f (%s)" \
+          $west_latest $west_latency_cap $west_pin]
+      }
+    }
+  }
 }
 
 # Verdict

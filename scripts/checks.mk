@@ -41,13 +41,17 @@ scan-sim: $(SCAN_NETLIST)
 xreset-sim:
 	SIMULATOR='$(CHECK_SIMULATOR)' RTL_FILES='$(RTL_FILES)' tests/xreset/run.sh
 
-# Insertion delay and skew of the functional trees at both corners
+# Insertion delay and skew of the functional trees at both corners, and
+# the west-edge latency cap at SS. The second bad case meets the insertion
+# and skew limits and misses only the cap.
 # Shift mode is left out: with ENA held at 1 by case analysis the timer
 # passes no rising edge through the kit's ICG, so scan_clk reaches only the
 # cfg registers there, and neither scan_clk nor shift has a tree limit.
 check-clock-tree: $(CLOCK_TREE_INPUT)
 	$(call failing_case,$(CHECKS_DIR)/clock_tree_bad_case.log,clk_core: insertion,\
 	  CLOCK_TREE_INPUT=tests/cases/clock_tree_slow/lre.def CLOCK_TREE_SDC=tests/cases/clock_tree_slow/func.sdc $(CLOCK_TREE))
+	$(call failing_case,$(CHECKS_DIR)/clock_tree_west_case.log,clk_core: west-edge latency,\
+	  CLOCK_TREE_INPUT=tests/cases/clock_tree_west_late/lre.def CLOCK_TREE_SDC=tests/cases/clock_tree_west_late/func.sdc $(CLOCK_TREE))
 	@failed=; \
 	for run in func:slow func:fast; do \
 	  log=$(CHECKS_DIR)/clock_tree_$${run%:*}_$${run#*:}.log; \
