@@ -176,14 +176,17 @@ check-floorplan: $(FLOW_DIR)/7_place.def
 
 # Unit tests of single units and of races that the bench does not reach
 unit-tests:
-	$(MAKE) --no-print-directory -C tests/unit/replays
+	status=0; \
+	for unit in core edge replays stale_replay; do $(MAKE) --no-print-directory -C tests/unit/$$unit || status=1; done; \
+	exit $$status
 
 # The whole flow to GDS, then sign-off of the layout at both grades and the
 # project's own checks. Every step runs, and the target fails if any of them
 # failed. SIGNOFF_FLAGS takes --record when the figures are to be renewed in
 # runs/signoff.csv, and --release for a release.
 SIGNOFF_STEPS := gds equivalence-eco views check-views final-picture clock-reports interface-reports check-floorplan \
-                 occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-periods unit-tests
+                 occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-periods unit-tests \
+                 power-split power-bad-cases
 
 signoff:
 	@mkdir -p build/signoff-steps

@@ -336,7 +336,7 @@ read 0 and ignore writes.
      - TIMEOUT
      - RW
      - 0x00040020
-     - [15:0] timeout in units of 64 core cycles (32 is 1.82 us),
+     - [15:0] timeout in units of 64 core cycles (32 is 2,048 core cycles, 1.82 us at 1.125 GHz and 1.71 us at 1.2 GHz),
        [19:16] retry limit
    * - 0x04
      - LEVEL
@@ -713,26 +713,28 @@ restarts the engine.
 Replay counts
 -------------
 
-``REPLAYS`` counts each replay once, by the kind of request that started it.
-A replay is counted in the core cycle after the scheduler sets up the first
-packet that it resends, and a read whose access is decoded after that cycle
-sees the count. At the ports, a read whose request enters the ring after the
-replay's first header has left on ``tx_tdata`` sees the count, one that is
-answered before the NAK or the timeout happens does not, and one in between
-may see either. For example, after NAK(7) with packets 5 to 9 outstanding,
-packet 7 is set up again and ``REPLAYS`` goes from 0x00000000 to 0x00000001.
-A timeout of packet 7, now the oldest, then makes it 0x00010001. These requests are not
+``REPLAYS`` counts each replay once, by the kind of request that started it,
+and only if the replay resends a packet. It is counted in the core cycle
+after the scheduler starts to read the lines of the first packet that it
+resends, and a read whose access is decoded after that cycle sees the count.
+At the ports, a read whose request enters the ring after the replay's first
+header has left on ``tx_tdata`` sees the count, one that is answered before
+the NAK or the timeout happens does not, and one in between may see either.
+For example, after NAK(7) with packets 5 to 9 outstanding, packet 7 is sent
+again and ``REPLAYS`` goes from 0x00000000 to 0x00000001. A timeout of
+packet 7, now the oldest, then makes it 0x00010001. These requests are not
 counted:
 
 * a NAK or timeout that passes the retry limit, which stops the scheduler
   and sets ``STATUS[1]`` instead of replaying
 * a NAK(n) that is ignored because the replay started by NAK(n) is still
   outstanding, and a NAK that the stopped scheduler sees
-* a replay in which every packet is acknowledged before the scheduler
-  reaches it, so that nothing is resent
-* a NAK or timeout whose replay is replaced before its first packet is set
-  up, by a later NAK (only that one is counted) or by the net side leaving
-  reset
+* a replay that resends nothing, because every packet that it would resend
+  is acknowledged before the scheduler starts to read it. This includes an
+  ACK taken in the core cycle after the scheduler has set up the replay's
+  first packet: that packet is then skipped.
+* a NAK or timeout whose replay is replaced before it resends a packet, by
+  a later NAK (only that one is counted) or by the net side leaving reset
 
 The replay that follows a net reset is never counted. A NAK that the core
 takes in the cycle in which a timeout would start a replay wins, so that
@@ -789,6 +791,14 @@ Where requests meet
    * - a read of REPLAYS decoded in the core cycle in which a replay is
        counted
      - the read returns the value before the count
+   * - an ACK of a replay's first packet taken within a few core cycles of
+       the scheduler setting that packet up
+     - order free: if the scheduler has started to read the packet's lines,
+       the packet is resent (the replica drops it as a duplicate) and the
+       replay is counted; if not, the packet is skipped, the replay goes on
+       with the next packet that is still outstanding, and it is counted
+       only when that one is resent. ``REPLAYS`` always agrees with the
+       replay packets that leave on ``tx_tdata``
    * - an ACK or NAK outside the window or with another session
      - dropped, no effect
    * - NAK(n) again while the replay started by NAK(n) is outstanding
@@ -862,10 +872,10 @@ until software enables the engine again and new lines are captured.
 Ring requests that arrive while the core is in reset are answered with BUSY
 and are not performed. A request pending when the reset begins is answered
 with OK or BUSY, and whatever it wrote is cleared by the reset. The core is
-in reset for at least 66 core cycles (58.7 ns), and that is long
-enough for the cfg side to see it, so no register access is performed
-twice, whatever the length of the reset pulse and whatever number of
-accesses came before it. The ring node itself keeps forwarding frames.
+in reset for at least 66 core cycles (58.7 ns at 1.125 GHz, 55.0 ns at
+1.2 GHz), and that is long enough for the cfg side to see it, so no
+register access is performed twice, whatever the length of the reset pulse
+and whatever number of accesses came before it. The ring node itself keeps forwarding frames.
 
 Net reset alone
 ---------------

@@ -13,6 +13,12 @@ gds = "build/flow/12_eco.gds"
 figure = "ir_drop_pct"
 max = 1.5
 
+# Power of the sustained workload at 1.2 GHz: the 1.125 GHz bound with the
+# 61% that follows clk_core scaled by 1.2 / 1.125 (71.8 times 1.0407)
+[[goal]]
+figure = "power_mw"
+max = 74.7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lre_1200_func.sdc"]
@@ -52,8 +58,8 @@ reason = "test controls that the tester sets before a pattern and holds through 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_rst_core.sync_q"]
-reason = "the core reset asserts at once and leaves through the two-flop reset synchronizer of clk_core"
+to = ["u_rst_core.sync_q", "u_rst_core.g_port.port_reset_q"]
+reason = "the core reset asserts at once and leaves through the two-flop reset synchronizer of clk_core; the port copy beside the west pins takes the raw reset the same way and the synchronizer's next state, so it equals the internal reset in every cycle"
 
 [[crossing]]
 scheme = "reset"
