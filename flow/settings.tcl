@@ -265,12 +265,12 @@ set clock_cluster_size 24
 set macro_clock_pin clk
 
 # West-edge latency cap
-# The west outputs have 833.3 - 25 - 360 = 448.3 ps after the clock edge at
-# the pin, or 427.0 ps before the 5% late derate. The fast flop, the reset
-# gate, the port buffer and the wire to the pin are given 150 ps of it, as
-# in the west output budget of 1.125 GHz, which leaves 277 ps of nominal
-# clk_core latency at the west output flops at SS. The stage's own timing
-# carries the constraints' late derate.
+# The specification caps the clk_core latency at the west output flops at
+# 277 ps at SS: the 448.3 ps from the clock edge at the pin, less about
+# 150 ps from the flop's clock pin to the port and 21 ps kept for detailed
+# routing and extraction. Like the insertion limit it holds the nominal
+# arrival. The stage's own timing carries the constraints' 5% late derate,
+# so the tree stage compares 1.05 times the cap.
 set west_latency_cap 277.0
 set clock_late_derate 1.05
 
