@@ -167,7 +167,7 @@ west output is the reset port copy into ``sn_ready`` (+69.5 ps).
      - 0
      - 0
    * - static IR drop at 1.2 GHz, VDD and VSS
-     - not finished for this record
+     - 1.004%, 1.032%
      - 1.5%
    * - static IR drop at 1.125 GHz, VDD and VSS
      - 0.976%, 0.996%
@@ -200,6 +200,9 @@ x = 164.56 um beside line buffer 3 and the in-flight table. In r19 at
    * - 1.125 GHz (72.06 mW)
      - 0.976%, 6.83 mV at ``u_linebuf_2.u_macro`` (117.12, 46.22)
      - 0.996%, 6.97 mV at ``u_inflight_table.u_macro`` (153.84, 122.93)
+   * - 1.2 GHz (75.01 mW)
+     - 1.004%, 7.03 mV at the same pin
+     - 1.032%, 7.23 mV at the same pin
 
 The worst nodes are now the macros' own supply pins. The drop analysis
 draws each macro's fixed 4 mW or 2.5 mW at one point in its middle, and the
@@ -216,8 +219,9 @@ Not run or weak
 - DRC, LVS and the other sign-off groups. Only slack and electrical ran at
   both grades, and clocks, power and ir at 1.125 GHz, power and ir at
   1.2 GHz.
-- Power of the sustained workload at 1.125 GHz is 72.06 mW in sign-off,
-  0.26 mW over the grade's budget of 71.8 mW. It was not looked into. Equivalence, the scan shift simulation and the views
+- Power of the sustained workload is 72.06 mW at 1.125 GHz and 75.01 mW at
+  1.2 GHz in sign-off, 0.26 and 0.21 mW over the budgets of 71.8 and
+  74.8 mW. It was not looked into. Equivalence, the scan shift simulation and the views
   were not run on r19.
 - Run r17's reports of the clock trees and first detailed route were
   overwritten by a rebuild of its folder, so only its global route and ECO
