@@ -11,16 +11,57 @@ and registers is given in the specification and the interface specification.
 These notes cover what the top needs to place, supply, clock, time and test
 the two copies.
 
-The block is signed off. Every figure below names the run that measured it,
-and the runs are recorded in the repository's run table. The figures are
-those of run r09 at commit ab9a934, the sign-off of release 1.1 from a
-clean checkout, and the views are built from the same database. Release
-1.0's figures are in the records of runs r06 and r07.
+Release 1.3 is the current one. It has two speed grades of one layout:
+``clk_core`` at 888.889 ps (1.125 GHz) and at 833.333 ps (1.2 GHz). The
+grade is chosen at the top by the constraints it times the block with, and
+nothing in the block differs. Every figure below names the run that
+measured it, and the runs are recorded in the repository's run table. Where
+a section still gives release 1.1's figures (run r09 at commit ab9a934), it
+says so, and those of 1.0 are in the records of runs r06 and r07.
+
+Release 1.3
+===========
+
+Release 1.3 has the function of release 1.2 with the ``REPLAYS`` count
+mended (design review, V2), laid out again so that the same block meets
+1.2 GHz. For the top:
+
+* The LEF equals release 1.1's byte for byte (``views/lre.lef``), so the
+  outline, pins, pin order and layers are unchanged, and either grade drops
+  into the same floorplan. ``make check-pins`` compares the pins with
+  ``views/lre.pins``, written from that LEF.
+* Each grade has its own mode constraints. The top times a 1.125 GHz part
+  with ``sdc/lre_func.sdc``, ``sdc/lre_shift.sdc`` and
+  ``sdc/lre_capture.sdc``, and a 1.2 GHz part with ``sdc/lre_1200_func.sdc``,
+  ``sdc/lre_1200_shift.sdc`` and ``sdc/lre_1200_capture.sdc``. Each sets the
+  core period once (``grade_1125.sdc`` or ``grade_1200.sdc``) and sources the
+  mode body (``mode_MODE.sdc``) and the shared files from its own folder.
+  Port budgets are the same at both grades.
+* One pair of Liberty models serves both grades. They are timed with the
+  1.125 GHz func constraints, and the 1.2 GHz ones give the same arcs (only
+  the leakage figure differs, in its sixth digit).
+* The block is a new layout, so the netlist, SPEF, GDS and scan chains are
+  new. Test patterns must be generated again from ``lre.v`` and the chain
+  file ``build/flow/6_stitch.chains``.
+* Software cannot tell 1.3 from 1.2 by the block: ID reads 0x4C520204 in
+  both, and the register map is the same. The only difference that software
+  can see is that ``REPLAYS`` no longer counts a NAK whose replay resends
+  nothing. Where firmware must know, it reads the NIC's own revision, which
+  the chip sets.
+* The grade changes are in the specification, section Speed grade 1.2 GHz:
+  the west output flops are SDFHx4 SLVT registers beside their pins, each
+  driving only its port, and ``sn_ready`` and ``cm_valid`` are gated by a
+  copy of the core reset in the same strip.
+
+The power of the sustained workload is over its budget at both grades
+(72.06 mW against 71.8 mW at 1.125 GHz, 75.01 mW against 74.7 mW at
+1.2 GHz, run r19), and the cause is not yet found. The top's power plan
+should take these figures.
 
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1 with ECO 1: the ``REPLAYS`` register at 0x05, the
+Release 1.2 (commit 6e342fa) is release 1.1 with ECO 1: the ``REPLAYS`` register at 0x05, the
 ID version 0x02 (ID reads 0x4C520204), and the scheduler's replay race
 mended (design review V1). It was made on the routed database of 1.1, so for
 the top:
@@ -92,8 +133,13 @@ running the flow.
    * - ``lre_ss.spef``, ``lre_ff.spef``
      - parasitics of the routed block
    * - ``sdc/lre_func.sdc``, ``sdc/lre_shift.sdc``, ``sdc/lre_capture.sdc``
-     - the sign-off constraints of the three modes
-   * - ``sdc/clocks.sdc``, ``sdc/scan_clock.sdc``, ``sdc/clock_cells.sdc``,
+     - the sign-off constraints of the three modes at 1.125 GHz
+   * - ``sdc/lre_1200_func.sdc``, ``sdc/lre_1200_shift.sdc``,
+       ``sdc/lre_1200_capture.sdc``
+     - the same at 1.2 GHz
+   * - ``sdc/grade_1125.sdc``, ``sdc/grade_1200.sdc``, ``sdc/mode_func.sdc``,
+       ``sdc/mode_shift.sdc``, ``sdc/mode_capture.sdc``, ``sdc/clocks.sdc``,
+       ``sdc/scan_clock.sdc``, ``sdc/clock_cells.sdc``,
        ``sdc/interfaces.sdc``, ``sdc/crossings.sdc``, ``sdc/derates.sdc``
      - the files that the mode constraints source from their own folder
 
@@ -248,7 +294,7 @@ Clocks
      - Source at the top
    * - clk_core
      - northeast corner
-     - 888.889 ps (1.125 GHz)
+     - 888.889 ps (1.125 GHz), or 833.333 ps (1.2 GHz) in the faster grade
      - host-fabric spine, shared by both copies
    * - clk_net
      - east edge, middle
@@ -376,7 +422,7 @@ constraints give the same figures per mode.
 On the west edge, for example, ``sn_*`` and ``cm_ready`` must reach the block
 no later than 360 ps after the clk_core edge reaches its pin. The block's
 outputs there are valid no later than 528.9 ps after that edge (888.889 less
-360), which leaves the host agent 360 ps. On the east edge the outputs are
+360), or 473.3 ps in the 1.2 GHz grade, which leaves the host agent 360 ps. On the east edge the outputs are
 valid 640 ps after the clk_net edge.
 
 In capture mode the ring ports count from scan_clk, because the cfg domain
@@ -410,7 +456,8 @@ transfer, and its handshake outputs are low.
      - Outputs held low in reset
    * - core
      - ``rst_core_n``
-     - 66 core cycles (58.7 ns), however short the pulse
+     - 66 core cycles (58.7 ns, or 55.0 ns at 1.2 GHz), however short the
+       pulse
      - ``sn_ready``, ``cm_valid``
    * - net
      - ``rst_net_n``

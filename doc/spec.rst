@@ -806,11 +806,14 @@ outputs failed there. The budgets below follow from it.
        its output, 80 ps of reset gate and port buffer): -56.1 ps
    * - west-edge latency cap
      - 277 ps at SS from the ``clk_core`` pin to a west output flop's clock
-       pin
-     - 448.3 less about 150 ps of data path (an LVT scan flop's clock to
-       output, about 70 ps, then the reset gate and port buffer, about
-       80 ps, with no buffer on the flop output), less 21 ps kept for
-       detailed routing and extraction
+       pin, on the nominal arrival as the insertion limit is
+     - 448.3 / 1.05 for the late derate leaves 427.0 ps for clock and data
+       together, and 150 ps of it go to the slowest data path that the cap
+       allows (flop, reset gate, port buffer and wire, with no buffer on
+       the flop output). The margin for routing comes from the data path:
+       the west output flops are SDFHx4 in SLVT at the west edge (41 ps
+       clock to QN at SS against 86 to 92 ps for the RVT flop), so the
+       path takes about 100 ps (design review, G1)
    * - west input
      - 360 ps outside, 448.3 ps inside with latency
      - +11.9 ps in r13 at SS, before detailed routing. The cap covers the
@@ -847,7 +850,8 @@ acceptance to the order table, or the names that the bench probes.
    * - Change
      - Reason
    * - port-only copies of ``u_frontend.ready_q`` and the commit gate's
-       ``out_valid_q``, each driving only its port through the reset gate
+       ``out_valid_q`` (``sn_ready_q``, ``cm_valid_q``), each driving only
+       its port through the reset gate
      - r13: the flop's output drove its internal loads and the port through
        a buffer (24 ps on ``sn_ready``, -56.1 ps, and ``cm_valid``,
        -31.1 ps)
@@ -867,10 +871,20 @@ acceptance to the order table, or the names that the bench probes.
    * - the 70 west output flops, and only they, sized and given a faster
        threshold, and held at the west edge by query
      - r13: 86 ps clock-to-QN of an RVT scan flop on ``sn_ready``
-   * - no large clock buffer on a rail piece fed from one end
+   * - a short M5 strap wherever a rail runs on more than half a strap
+       pitch past its last strap (five straps on this floorplan, one at
+       x = 128.17 um)
      - release 1.1's worst IR node (1.140%) was a BUFx16f trunk buffer beyond
        the last M5 strap, on a rail piece fed from one end beside a line
        buffer's halo
+   * - ``u_rst_core.g_port.port_reset_q``, a copy of the core reset that
+       gates only ``sn_ready`` and ``cm_valid``, in the west strip
+     - the r13 database: the synchronizer's release reached ``sn_ready`` at
+       -35.4 ps (design review, G2)
+   * - the ``cm_region`` and ``cm_data`` flops reload their offered entry
+       every cycle instead of holding through their own output
+     - with the hold loop each of these flops drove its port and its own
+       mux, so a buffer sat behind it
 
 The scheduler is not re-pipelined, since no run asks for it. No change reads
 or writes protocol state in a new way, so the pipeline model stands as it is
