@@ -155,7 +155,7 @@ SIGNOFF_1200_CONFIG := signoff/lre_1200.toml
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_1200_CHECKS ?= lock,design,bench
 
-.PHONY: bench-1200 early-1200 benches unit-tests
+.PHONY: bench-1200 early-1200 earlies benches unit-tests
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 4 --out build/signoff-bench
@@ -168,6 +168,10 @@ early: $(FLOW_DIR)/7_place.def
 
 early-1200: $(FLOW_DIR)/7_place.def
 	signoff run $(SIGNOFF_1200_CONFIG) --early $(FLOW_DIR)/7_place.def --out build/signoff-1200-early
+
+# Both early runs side by side, each on its own thread mostly
+earlies: $(FLOW_DIR)/7_place.def
+	$(MAKE) --no-print-directory -j 2 --output-sync=target early early-1200
 
 # Floorplan and scan targets, with the check's own failing case first
 check-floorplan: $(FLOW_DIR)/7_place.def
@@ -206,8 +210,8 @@ benches:
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
 # after it, which are counted as failed without being run.
-CI_STEPS := benches synth floorplan pdn scan gpl stitch place equivalence early early-1200 check-floorplan
-CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence early early-1200 check-floorplan
+CI_STEPS := benches synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
+CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 # The early runs hold the lock checks, so the bench runs leave them out
 CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants BENCH_1200_CHECKS=design,bench
 
@@ -224,7 +228,7 @@ ci:
 	  else \
 	    echo "CI $$step: FAIL ($$(( $$(date +%s) - start )) s), last lines of build/ci/$$step.log:"; \
 	    tail -12 build/ci/$$step.log | cut -c1-240 | sed 's/^/    /'; failed=$$((failed + 1)); \
-	    case " $(filter-out equivalence early early-1200 check-floorplan,$(CI_FLOW)) " in *" $$step "*) blocked=$$step;; esac; \
+	    case " $(filter-out equivalence earlies check-floorplan,$(CI_FLOW)) " in *" $$step "*) blocked=$$step;; esac; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \

@@ -698,3 +698,20 @@ after global route.
      - Synthesis keeps registers, and the copies are checked in the
        synthesized netlist. The OCC runs at both periods already (S5).
      - Count of the copies in the netlist; equivalence
+
+Status in release 1.3
+---------------------
+
+The grade's implementation (runs r16 to r20) closes S2 (west outputs
+positive at both grades, west-edge latency under its cap and checked by the
+clock tree check, which fails its bad case), S6 (no model change needed,
+see its row), V2, and G1 to G9 as their rows give. S4 is measured but not
+met: the routed layout draws 72.06 mW at 1.125 GHz and 75.01 mW at 1.2 GHz
+in sign-off against 71.8 and 74.7 mW, and the cause of the 0.53 mW rise
+over release 1.2 (0.41 mW in the clk_core tree, 0.22 mW in the registers)
+is not yet found. S7 came true: the grade's RTL leaves the locked bench at
+24 of 30 mutants. The extra testbench (``tests/extra``) catches two of the
+six survivors, which brings both configurations to 26 of 30 outside a
+release, but sign-off counts an extra bench at no release, so the mutant
+bar stays open there. ``tests/extra/README.rst`` names the test that each of
+the four other survivors lacks.
