@@ -56,7 +56,12 @@ mended (design review, V2), laid out again so that the same block meets
 The power of the sustained workload is over its budget at both grades
 (72.06 mW against 71.8 mW at 1.125 GHz, 75.01 mW against 74.7 mW at
 1.2 GHz, run r19), and the cause is not yet found. The top's power plan
-should take these figures.
+should take these figures. Sign-off's crossing check also fails on the core
+reset's port copy, whose release reads the synchronizer's first stage (run
+r20). Until that is mended, a release of ``rst_core_n`` close to a
+``clk_core`` edge can let ``sn_ready`` and ``cm_valid`` leave reset one
+core cycle apart from the logic behind them, so the top should release
+``rst_core_n`` while ``sn_valid`` is low. Release 1.3 is not signed off.
 
 Release 1.2
 ===========
