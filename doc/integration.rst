@@ -57,11 +57,13 @@ The power of the sustained workload is over its budget at both grades
 (72.06 mW against 71.8 mW at 1.125 GHz, 75.01 mW against 74.7 mW at
 1.2 GHz, run r19), and the cause is not yet found. The top's power plan
 should take these figures. Sign-off's crossing check also fails on the core
-reset's port copy, whose release reads the synchronizer's first stage (run
-r20). Until that is mended, a release of ``rst_core_n`` close to a
-``clk_core`` edge can let ``sn_ready`` and ``cm_valid`` leave reset one
-core cycle apart from the logic behind them, so the top should release
-``rst_core_n`` while ``sn_valid`` is low. Release 1.3 is not signed off.
+reset's port copy, whose next state reads the synchronizer's first stage
+(run r20). It reads it only through an AND with the second stage, which is
+low in every cycle in which the first stage can still be settling, so the
+copy never samples an unsettled value and equals the internal reset in
+every cycle (its assertion held in every run). The structure still breaks
+the rule that a synchronizer's first stage feeds one flop, and it stays
+open until the copy reads only the second stage. Release 1.3 is not signed off.
 
 Release 1.2
 ===========

@@ -42,9 +42,13 @@ mutants (26 of 30 with the extra bench, 24 of 30 by the locked bench alone,
 which is what binds at a release) and coverage (99.91% lines, 99.404%
 branches) among them.
 
-The crossing fault is real. Listing the port copy as a second capture of
-the reset was wrong, and the copy's next state reads the first stage of the
-synchronizer, so that stage feeds two flops. We changed the copy to take its
+The crossing fault is structural. Listing the port copy as a second
+capture of the reset was wrong, and the copy's next state reads the first
+stage of the synchronizer, so that stage feeds two flops. It reads it only
+through an AND with the second stage, which is low in every cycle in which
+the first stage can still be settling, so the copy never samples an
+unsettled value, and its assertion (the copy equals the internal reset)
+held in every run. We changed the copy to take its
 release from ``sync_q[1]`` (the same next state, because ``sync_q[1]`` high
 implies ``sync_q[0]`` high) and ran the crossing check on a new synthesis.
 It still reported the first stage as feeding the copy, and the copy as an
