@@ -709,7 +709,10 @@ see its row), V2, and G1 to G9 as their rows give. S4 is measured but not
 met: the routed layout draws 72.06 mW at 1.125 GHz and 75.01 mW at 1.2 GHz
 in sign-off against 71.8 and 74.7 mW, and the cause of the 0.53 mW rise
 over release 1.2 (0.41 mW in the clk_core tree, 0.22 mW in the registers)
-is not yet found. S7 came true: the grade's RTL leaves the locked bench at
+is not yet found. G2's port copy passes every timing and function check,
+but its next state reads the synchronizer's first stage, which breaks the
+crossing check's rule that a first stage feeds one flop (run r20), so that
+row stays open until the copy reads the second stage alone. S7 came true: the grade's RTL leaves the locked bench at
 24 of 30 mutants. The extra testbench (``tests/extra``) catches two of the
 six survivors, which brings both configurations to 26 of 30 outside a
 release, but sign-off counts an extra bench at no release, so the mutant
