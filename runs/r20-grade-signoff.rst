@@ -55,12 +55,12 @@ It still reported the first stage as feeding the copy, and the copy as an
 unlisted reset capture of ``rst_core_n``. That change is not committed, and
 the item is listed in ``signoff/pending`` with the layout as it is.
 
-.. list-table:: Figures of lre (1.125 GHz) and, from run r19, lre_1200
+.. list-table:: Figures of lre (1.125 GHz) and lre_1200 (1.2 GHz)
    :header-rows: 1
 
    * - Figure
      - lre, r20
-     - lre_1200, r19
+     - lre_1200, r20
    * - setup at SS, func and capture
      - +72.4 ps
      - +16.9 ps
@@ -96,6 +96,13 @@ combinational logic         3.75         3.78         3.84
 block                       51.00        53.95        50.48
 =========================== ============ ============ =============
 
-Not run: ``--release`` (items are open), and the sign-off of ``lre_1200``
-on this run had not ended when this record was written; its figures above
-are run r19's sign-off groups on the same layout.
+Sign-off of lre_1200 followed, on the same layout::
+
+    FAIL  crossings    16 of 17 items passed   (the same item as lre)
+    OPEN  goals        5 of 6 items passed     (power_mw 75.007, at most 74.7)
+    SIGNOFF FAIL lre_1200 (not signed off): 27 passed; failed: crossings; open: goals
+
+Its figures equal those of r19 in the table above (setup +16.9 ps, IR
+1.004% and 1.032%, power 75.01 mW). The whole run took 121 minutes at 8
+threads. Not run: ``--release``, since items are open. The crossing item
+was listed in ``signoff/pending`` after the run, at a later commit.

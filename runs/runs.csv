@@ -19,4 +19,4 @@ r16,e05dbd6,bench,4,,,,,,,,,,,,"folded RTL, bench and model of 1.2: lre and lre_
 r17,e05dbd6,12_eco,4,45422,,57.3,-24.0,112.8,-24.0,10.7,,,33078.375,,"released flow at 833.333 ps on the folded RTL, make gds THREADS=8; global route as trial r13 (-57.3 ps on 59 west outputs); after route and ECO one end left, u_frontend.ready_q to sn_ready (RVT scan flop, clock 285.7 ps), which the ECO cannot size; record r17-grade1200-layout.rst"
 r18,aba9307,signoff (slack and electrical at 1.2 GHz),4,45422,57003,57.1,26.3,99.3,0.0,10.1,0,0,33078.375,,"grade flow on the folded RTL: 70 west output flops SDFHx4 SLVT held at the west edge with the core reset synchronizer, root buffers beside the OCC, west-edge cap 277 ps met unaided (257.8 ps), rail-end straps; sign-off at 1.2 GHz setup +34.8 ps, west out +49.0 ps, hold +6.2 ps; SLVT 3.0%, 4,560 HB cells"
 r19,66fd5a6,signoff (slack and electrical at both grades; clocks at 1.125 GHz; power and ir),4,45696,57473,57.4,16.1,100.5,0.0,10.1,0,0,33078.375,,"grade flow on the grade RTL from main; sign-off setup +16.9 ps at 1.2 GHz and +72.4 ps at 1.125 GHz (both sn_valid to ready_q), west out +69.5 and +125.1 ps, hold +6.2 ps; clk_core 281.2 ps insertion and 30.4 ps skew at SS, west-edge 263.0 ps; SLVT 3.0%, 4,592 HB cells; IR 0.976%/0.996% at 1.125 GHz and 1.004%/1.032% at 1.2 GHz (VDD/VSS), worst at SRAM supply pins; power 72.06 and 75.01 mW, over the 71.8 and 74.8 mW budgets"
-r20,7376005,signoff (lre whole; lre_1200 see record),4,45696,57473,57.4,72.4,,0.0,6.2,0,0,33078.375,10030,"make signoff THREADS=8 --record from a clean clone; layout byte for byte r19; 18 of 18 own steps pass; SIGNOFF FAIL lre, 27 passed: crossings fails on the core reset port copy fed from the first synchronizer stage, power 72.06 mW over the 71.8 mW goal (open); LEF equals release 1.1's"
+r20,7376005,signoff (lre and lre_1200 whole),4,45696,57473,57.4,72.4,,0.0,6.2,0,0,33078.375,10030,"make signoff THREADS=8 --record from a clean clone; layout byte for byte r19; 18 of 18 own steps pass; SIGNOFF FAIL lre, 27 passed: crossings fails on the core reset port copy fed from the first synchronizer stage, power 72.06 and 75.01 mW over the 71.8 and 74.7 mW goals (open); lre_1200 the same, 27 passed; LEF equals release 1.1's"
