@@ -22,7 +22,8 @@ module reset_sync #(
 
   if (STRETCH == 0) begin : g_direct
     assign rst_n = sync_q[1];
-    assign rst_next = sync_q[0];
+    // Without a stretch the copy releases one cycle after rst_n
+    assign rst_next = sync_q[1];
   end else begin : g_stretch
     localparam int CountWidth = (STRETCH > 1) ? $clog2(STRETCH) : 1;
 
@@ -46,19 +47,24 @@ module reset_sync #(
     end
 
     assign rst_n = sync_q[1] & release_q;
-    assign rst_next = sync_q[0] & sync_q[1] & (release_q | (count_q == CountWidth'(STRETCH - 1)));
+    // The next state of rst_n, read from the second stage and the stretch
+    // alone: release_q rises only while sync_q[1] is high, so sync_q[0] is
+    // high then too unless the reset asserts, which clears the copy at once.
+    assign rst_next = sync_q[1] & (release_q | (count_q == CountWidth'(STRETCH - 1)));
   end
 
   // Port copy
-  // A second flop that equals rst_n in every cycle: it asserts with the
-  // synchronizer and takes rst_n's next state. It gates only the domain's
-  // handshake outputs, so it can sit beside their pins while the
-  // synchronizer drives every synchronous reset of the domain.
+  // A second flop that equals rst_n in every cycle when the reset is
+  // stretched. It takes rst_n's next state, and the synchronizer's last stage
+  // clears it at once, so the raw reset reaches the two synchronizer flops
+  // alone and the first stage feeds the second and nothing else. It gates
+  // only the domain's handshake outputs, so it can sit beside their pins
+  // while the synchronizer drives every synchronous reset of the domain.
   if (PORT_COPY) begin : g_port
     logic port_reset_q;
 
-    always_ff @(posedge clk or negedge rst_in_n) begin
-      if (!rst_in_n) begin
+    always_ff @(posedge clk or negedge sync_q[1]) begin
+      if (!sync_q[1]) begin
         port_reset_q <= 1'b0;
       end else begin
         port_reset_q <= rst_next;
@@ -67,7 +73,9 @@ module reset_sync #(
 
     assign port_rst_n = port_reset_q;
 
-    assert property (@(posedge clk) port_reset_q === rst_n);
+    if (STRETCH > 0) begin : g_equal
+      assert property (@(posedge clk) port_reset_q === rst_n);
+    end
   end else begin : g_no_port
     // Without a copy the next state is unused
     logic unused_next;

@@ -58,8 +58,8 @@ reason = "test controls that the tester sets before a pattern and holds through 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_rst_core.sync_q", "u_rst_core.g_port.port_reset_q"]
-reason = "the core reset asserts at once and leaves through the two-flop reset synchronizer of clk_core; the port copy beside the west pins takes the raw reset the same way and the synchronizer's next state, so it equals the internal reset in every cycle"
+to = ["u_rst_core.sync_q"]
+reason = "the core reset asserts at once and leaves through the two-flop reset synchronizer of clk_core; the port copy beside the west pins is cleared by the synchronizer's last stage and takes the next state of the stretched reset, so the raw reset reaches the two synchronizer flops alone"
 
 [[crossing]]
 scheme = "reset"
