@@ -105,6 +105,58 @@ proc first_stage {inst domain} {
   return 0
 }
 
+# Source of a crossing
+# A register whose output reaches, through logic alone, a register of
+# another domain. Sign-off's crossing check takes every load of such a
+# register as part of the crossing, so a scan output behind it fails there.
+# A search that grows past its bound counts as a source.
+proc crossing_source {inst domain} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  array set seen {}
+  set visited 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[info exists seen([$net getName])]} {
+      continue
+    }
+    set seen([$net getName]) 1
+    if {[incr visited] > 2000} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set base [base_of $load]
+      if {[is_sequential $base]} {
+        if {[domain_of $load] ne $domain} {
+          return 1
+        }
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A chain's last flop drives its scan output in every mode
+proc fit_for_tail {item} {
+  lassign $item inst domain
+  return [expr {![first_stage $inst $domain] && ![crossing_source $inst $domain]}]
+}
+
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -157,7 +209,8 @@ foreach domain $chain_order {
 
 # Chains
 # Lengths differ by one flop at most. A chain never ends on the first stage
-# of a synchronizer, which would put it on a scan output.
+# of a synchronizer or on the source of a crossing, either of which would
+# put the crossing on a scan output.
 set chains {}
 set next 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -166,10 +219,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr next $length
   set end [expr {$length - 1}]
   set last [lindex $members $end]
-  if {[first_stage [lindex $last 0] [lindex $last 1]]} {
+  if {![fit_for_tail $last]} {
     for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
       set candidate [lindex $members $k]
-      if {![first_stage [lindex $candidate 0] [lindex $candidate 1]]} {
+      if {[fit_for_tail $candidate]} {
         lset members $k $last
         lset members $end $candidate
         break
