@@ -878,7 +878,10 @@ acceptance to the order table, or the names that the bench probes.
        the last M5 strap, on a rail piece fed from one end beside a line
        buffer's halo
    * - ``u_rst_core.g_port.port_reset_q``, a copy of the core reset that
-       gates only ``sn_ready`` and ``cm_valid``, in the west strip
+       gates only ``sn_ready`` and ``cm_valid``, in the west strip; it is
+       cleared by the synchronizer's second stage and takes the stretched
+       reset's next state from that stage and the stretch counter, so the
+       raw reset reaches the two synchronizer flops alone
      - the r13 database: the synchronizer's release reached ``sn_ready`` at
        -35.4 ps (design review, G2)
    * - the ``cm_region`` and ``cm_data`` flops reload their offered entry
