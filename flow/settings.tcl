@@ -266,11 +266,11 @@ set macro_clock_pin clk
 
 # West-edge latency cap
 # The specification caps the clk_core latency at the west output flops at
-# 277 ps at SS: the 448.3 ps from the clock edge at the pin, less about
-# 150 ps from the flop's clock pin to the port and 21 ps kept for detailed
-# routing and extraction. Like the insertion limit it holds the nominal
-# arrival. The stage's own timing carries the constraints' 5% late derate,
-# so the tree stage compares 1.05 times the cap.
+# 277 ps at SS: the 448.3 ps from the clock edge at the pin, divided by the
+# 5% late derate, leaves 427 ps for clock and data, and the slowest data
+# path that the cap allows takes 150 ps of it. Like the insertion limit it
+# holds the nominal arrival. The stage's own timing carries the late
+# derate, so the tree stage compares 1.05 times the cap.
 set west_latency_cap 277.0
 set clock_late_derate 1.05
 
