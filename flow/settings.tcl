@@ -314,12 +314,13 @@ set eco_hold_margin 8
 
 # Global route
 # The platform takes a quarter off every layer for the detailed router. M6
-# keeps 15%: over the line buffers, which block M1 to M4, it is the only
+# keeps 10%: over the line buffers, which block M1 to M4, it is the only
 # horizontal layer, and the write data from the capture buffer in the west
-# strip to line buffers 1 to 3 crosses line buffer 0 there, one track over
-# capacity on up to ten edges with a quarter off. M6 holds no cell pins and
-# few vias, so the detailed router needs less room on it than below.
-set global_route_adjustments {M2-M5 0.25 M6 0.15 M7 0.25}
+# strip to line buffers 1 to 3 crosses line buffer 0 there. With 15% off,
+# one M6 edge west of line buffer 0 stayed one track over the reduced
+# capacity (run r21), with the physical tracks free. M6 holds no cell pins
+# and few vias, so the detailed router needs less room on it than below.
+set global_route_adjustments {M2-M5 0.25 M6 0.10 M7 0.25}
 
 # Fill
 # The filler of each gap takes the threshold implant of its neighbours.
