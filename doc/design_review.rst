@@ -702,19 +702,20 @@ after global route.
 Status in release 1.3
 ---------------------
 
-The grade's implementation (runs r16 to r20) closes S2 (west outputs
+The grade's implementation (runs r16 to r22) closes S2 (west outputs
 positive at both grades, west-edge latency under its cap and checked by the
 clock tree check, which fails its bad case), S6 (no model change needed,
-see its row), V2, and G1 to G9 as their rows give. S4 is measured but not
-met: the routed layout draws 72.06 mW at 1.125 GHz and 75.01 mW at 1.2 GHz
-in sign-off against 71.8 and 74.7 mW, and the cause of the 0.53 mW rise
-over release 1.2 (0.41 mW in the clk_core tree, 0.22 mW in the registers)
-is not yet found. G2's port copy passes every timing and function check,
-but its next state reads the synchronizer's first stage, which breaks the
-crossing check's rule that a first stage feeds one flop (run r20), so that
-row stays open until the copy reads the second stage alone. S7 came true: the grade's RTL leaves the locked bench at
-24 of 30 mutants. The extra testbench (``tests/extra``) catches two of the
-six survivors, which brings both configurations to 26 of 30 outside a
-release, but sign-off counts an extra bench at no release, so the mutant
-bar stays open there. ``tests/extra/README.rst`` names the test that each of
-the four other survivors lacks.
+see its row), V2, and G1 to G9 as their rows give. G2's port copy first
+read the synchronizer's first stage in its next state, which broke the
+crossing check's rule that a first stage feeds one flop (run r20). It is
+now cleared by the second stage and takes its next state from the second
+stage and the stretch counter, and the crossing check passes (runs r21 and
+r22). S4 is met, narrowly: 71.76 mW at 1.125 GHz and 74.69 mW at 1.2 GHz in
+sign-off (run r22). The 0.34 mW that run r20 drew over run r21 sat in the
+clk_core tree, where the tree builder had put 979 buffers against 885. S7
+came true: the grade's RTL leaves the locked bench at 24 of 30 mutants. The
+extra testbench (``tests/extra``) catches two of the six survivors, which
+brings both configurations to 26 of 30 outside a release, but sign-off
+counts an extra bench at no release, so the mutant bar is not met at a
+release. ``tests/extra/README.rst`` names the test that each of the four
+other survivors lacks.

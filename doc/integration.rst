@@ -38,8 +38,9 @@ mended (design review, V2), laid out again so that the same block meets
   mode body (``mode_MODE.sdc``) and the shared files from its own folder.
   Port budgets are the same at both grades.
 * One pair of Liberty models serves both grades. They are timed with the
-  1.125 GHz func constraints, and the 1.2 GHz ones give the same arcs (only
-  the leakage figure differs, in its sixth digit).
+  1.125 GHz func constraints. Written with the 1.2 GHz ones, they give the
+  same arcs, and only the leakage figure and the clock's minimum period
+  (793.9 ps at SS) differ, in the sixth digit.
 * The block is a new layout, so the netlist, SPEF, GDS and scan chains are
   new. Test patterns must be generated again from ``lre.v`` and the chain
   file ``build/flow/6_stitch.chains``.
@@ -53,17 +54,12 @@ mended (design review, V2), laid out again so that the same block meets
   driving only its port, and ``sn_ready`` and ``cm_valid`` are gated by a
   copy of the core reset in the same strip.
 
-The power of the sustained workload is over its budget at both grades
-(72.06 mW against 71.8 mW at 1.125 GHz, 75.01 mW against 74.7 mW at
-1.2 GHz, run r19), and the cause is not yet found. The top's power plan
-should take these figures. Sign-off's crossing check also fails on the core
-reset's port copy, whose next state reads the synchronizer's first stage
-(run r20). It reads it only through an AND with the second stage, which is
-low in every cycle in which the first stage can still be settling, so the
-copy never samples an unsettled value and equals the internal reset in
-every cycle (its assertion held in every run). The structure still breaks
-the rule that a synchronizer's first stage feeds one flop, and it stays
-open until the copy reads only the second stage. Release 1.3 is not signed off.
+The power of the sustained workload is 71.76 mW at 1.125 GHz and 74.69 mW
+at 1.2 GHz (run r22), within the budgets of 71.8 and 74.7 mW by less than
+0.05 mW, so the top's power plan should take the budgets rather than these
+figures. The core reset's port copy is cleared by the reset synchronizer's
+second stage, so ``rst_core_n`` reaches the synchronizer alone, as in
+release 1.2.
 
 Release 1.2
 ===========

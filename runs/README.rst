@@ -6,8 +6,7 @@ Runs
 a record here (``rNN-*.rst``) with its reports, diagnosis and fix.
 ``signoff.csv`` holds the figures that the last sign-off run with
 ``--record`` wrote for each configuration, against which later runs are
-compared: run r09 for ``lre`` (release 1.1) and run r11 for ``lre_eco1``
-(ECO 1, release 1.2).
+compared: run r22 for ``lre`` and ``lre_1200`` (release 1.3 candidate).
 
 .. list-table:: Columns of ``runs.csv``
    :header-rows: 1

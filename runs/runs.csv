@@ -20,3 +20,5 @@ r17,e05dbd6,12_eco,4,45422,,57.3,-24.0,112.8,-24.0,10.7,,,33078.375,,"released f
 r18,aba9307,signoff (slack and electrical at 1.2 GHz),4,45422,57003,57.1,26.3,99.3,0.0,10.1,0,0,33078.375,,"grade flow on the folded RTL: 70 west output flops SDFHx4 SLVT held at the west edge with the core reset synchronizer, root buffers beside the OCC, west-edge cap 277 ps met unaided (257.8 ps), rail-end straps; sign-off at 1.2 GHz setup +34.8 ps, west out +49.0 ps, hold +6.2 ps; SLVT 3.0%, 4,560 HB cells"
 r19,66fd5a6,signoff (slack and electrical at both grades; clocks at 1.125 GHz; power and ir),4,45696,57473,57.4,16.1,100.5,0.0,10.1,0,0,33078.375,,"grade flow on the grade RTL from main; sign-off setup +16.9 ps at 1.2 GHz and +72.4 ps at 1.125 GHz (both sn_valid to ready_q), west out +69.5 and +125.1 ps, hold +6.2 ps; clk_core 281.2 ps insertion and 30.4 ps skew at SS, west-edge 263.0 ps; SLVT 3.0%, 4,592 HB cells; IR 0.976%/0.996% at 1.125 GHz and 1.004%/1.032% at 1.2 GHz (VDD/VSS), worst at SRAM supply pins; power 72.06 and 75.01 mW, over the 71.8 and 74.8 mW budgets"
 r20,7376005,signoff (lre and lre_1200 whole),4,45696,57473,57.4,72.4,,0.0,6.2,0,0,33078.375,10030,"make signoff THREADS=8 --record from a clean clone; layout byte for byte r19; 18 of 18 own steps pass; SIGNOFF FAIL lre, 27 passed: crossings fails on the core reset port copy fed from the first synchronizer stage, power 72.06 and 75.01 mW over the 71.8 and 74.7 mW goals (open); lre_1200 the same, 27 passed; LEF equals release 1.1's"
+r21,0b27ef8,signoff (lre and lre_1200 whole),4,45593,57445,57.3,102.9,,0.0,1.1,1,0,33078.375,10013,"make signoff THREADS=8 --record from a clean clone on a new machine, 66.5 min; reset port copy cleared by sync_q[1] and no chain tail on a crossing source; 18 of 18 own steps pass; SIGNOFF PASS lre and lre_1200 (29 passed); setup +102.9 and +47.3 ps, hold +1.1 ps at FF shift; power 71.72 and 74.64 mW; clk_core tree 885 buffers against 979 in r20; one M6 edge one track over the reduced capacity at global route; record r21-crossing-power.rst"
+r22,5f85e02,signoff (lre and lre_1200 whole),4,45593,57494,57.3,104.5,,0.0,0.9,0,0,33078.375,10015,"make signoff THREADS=8 --record from a clean clone, 66.5 min; M6 keeps 10% for the router; 18 of 18 own steps pass; SIGNOFF PASS lre and lre_1200 (29 passed); setup +104.5 and +48.9 ps, hold +0.9 ps at FF shift; power 71.76 and 74.69 mW; global route overflow 0; record r22-release-candidate.rst"
