@@ -22,3 +22,4 @@ r19,66fd5a6,signoff (slack and electrical at both grades; clocks at 1.125 GHz; p
 r20,7376005,signoff (lre and lre_1200 whole),4,45696,57473,57.4,72.4,,0.0,6.2,0,0,33078.375,10030,"make signoff THREADS=8 --record from a clean clone; layout byte for byte r19; 18 of 18 own steps pass; SIGNOFF FAIL lre, 27 passed: crossings fails on the core reset port copy fed from the first synchronizer stage, power 72.06 and 75.01 mW over the 71.8 and 74.7 mW goals (open); lre_1200 the same, 27 passed; LEF equals release 1.1's"
 r21,0b27ef8,signoff (lre and lre_1200 whole),4,45593,57445,57.3,102.9,,0.0,1.1,1,0,33078.375,10013,"make signoff THREADS=8 --record from a clean clone on a new machine, 66.5 min; reset port copy cleared by sync_q[1] and no chain tail on a crossing source; 18 of 18 own steps pass; SIGNOFF PASS lre and lre_1200 (29 passed); setup +102.9 and +47.3 ps, hold +1.1 ps at FF shift; power 71.72 and 74.64 mW; clk_core tree 885 buffers against 979 in r20; one M6 edge one track over the reduced capacity at global route; record r21-crossing-power.rst"
 r22,5f85e02,signoff (lre and lre_1200 whole),4,45593,57494,57.3,104.5,,0.0,0.9,0,0,33078.375,10015,"make signoff THREADS=8 --record from a clean clone, 66.5 min; M6 keeps 10% for the router; 18 of 18 own steps pass; SIGNOFF PASS lre and lre_1200 (29 passed); setup +104.5 and +48.9 ps, hold +0.9 ps at FF shift; power 71.76 and 74.69 mW; global route overflow 0; record r22-release-candidate.rst"
+r23,04dfcb7,signoff --release (lre and lre_1200 whole),4,45593,57494,57.3,104.5,,0.0,0.9,0,0,33078.375,10015,"make signoff THREADS=8 --release in the clone of r22, 41.1 min; 18 of 18 own steps pass; record finds r22 figures; SIGNOFF FAIL lre and lre_1200, 29 passed, failed: mutants (locked bench 24 of 30, 80% against 85%); record r23-release-attempt.rst"
