@@ -188,7 +188,7 @@ unit-tests:
 # project's own checks. Every step runs, and the target fails if any of them
 # failed. SIGNOFF_FLAGS takes --record when the figures are to be renewed in
 # runs/signoff.csv, and --release for a release.
-SIGNOFF_STEPS := gds equivalence-eco views check-views final-picture clock-reports interface-reports check-floorplan \
+SIGNOFF_STEPS := gds equivalence-eco views check-views check-grade-views final-picture clock-reports interface-reports check-floorplan \
                  occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-periods unit-tests \
                  power-split power-bad-cases
 

@@ -40,7 +40,10 @@ mended (design review, V2), laid out again so that the same block meets
 * One pair of Liberty models serves both grades. They are timed with the
   1.125 GHz func constraints. Written with the 1.2 GHz ones, they give the
   same arcs, and only the leakage figure and the clock's minimum period
-  (793.9 ps at SS) differ, in the sixth digit.
+  (793.9 ps at SS) differ, in the sixth digit. ``make check-grade-views``
+  writes the 1.2 GHz pair, one corner a session, and fails on any other
+  difference or on one of 0.1% or more in those two figures; it is one of
+  the own steps of ``make signoff``.
 * The block is a new layout, so the netlist, SPEF, GDS and scan chains are
   new. Test patterns must be generated again from ``lre.v`` and the chain
   file ``build/flow/6_stitch.chains``.

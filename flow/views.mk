@@ -1,6 +1,6 @@
 # Hand-off views of the lre block, written from the final database
 
-.PHONY: views check-views
+.PHONY: views check-views check-grade-views
 
 VIEWS_STAGE ?= 12_eco
 VIEWS_DIR   ?= build/views
@@ -65,6 +65,28 @@ endef
 $(eval $(call views_corner,ss,slow))
 $(eval $(call views_corner,ff,fast))
 
+# The same models timed with the 1.2 GHz func constraints, again one corner
+# a session, for the check that one pair of models serves both grades
+VIEWS_1200_DIR := $(VIEWS_DIR)/grade_1200
+VIEWS_1200_MODEL_SDC := $(VIEWS_DIR)/work/sdc/lre_1200_func.sdc
+
+# $(1) suffix of the files, $(2) corner of the layout settings
+define views_1200_corner
+$(VIEWS_1200_DIR)/lre_$(1).lib: private FLOW_DIR := $(VIEWS_1200_DIR)/work/$(1)
+$(VIEWS_1200_DIR)/lre_$(1).lib: private THREADS := 4
+$(VIEWS_1200_DIR)/lre_$(1).lib: $(VIEWS_SOURCE).odb flow/views_timing.tcl flow/settings.tcl \
+    $(VIEWS_1200_MODEL_SDC) $(filter-out %/lre_func.sdc,$(VIEWS_MODEL_SDC)) | $(VIEWS_1200_DIR)/work/$(1)/logs
+	CORNER=$(2) VIEWS_SOURCE=$(VIEWS_SOURCE).odb VIEWS_DIR=$(VIEWS_1200_DIR) VIEWS_SDC=$(VIEWS_1200_MODEL_SDC) \
+	  $$(call layout_stage,views_timing)
+	test -s $$@
+endef
+
+$(VIEWS_1200_DIR)/work/%/logs:
+	mkdir -p $@
+
+$(eval $(call views_1200_corner,ss,slow))
+$(eval $(call views_1200_corner,ff,fast))
+
 # Own test of the views, on its bad case first. The committed LEF and
 # Liberty must equal the ones just built.
 check-views: $(VIEWS_FILES)
@@ -73,3 +95,11 @@ check-views: $(VIEWS_FILES)
 	cmp $(VIEWS_DIR)/lre.lef views/lre.lef
 	cmp $(VIEWS_DIR)/lre_ss.lib views/lre_ss.lib
 	cmp $(VIEWS_DIR)/lre_ff.lib views/lre_ff.lib
+
+# Own test that the committed models serve the 1.2 GHz grade: written with
+# that grade's func constraints, they must differ only in leakage and in the
+# clocks' minimum periods, and those by less than 0.1%. The bad cases first.
+check-grade-views: $(VIEWS_1200_DIR)/lre_ss.lib $(VIEWS_1200_DIR)/lre_ff.lib
+	python3 scripts/compare_grade_models.py --self-test views/lre_ss.lib
+	python3 scripts/compare_grade_models.py views/lre_ss.lib $(VIEWS_1200_DIR)/lre_ss.lib
+	python3 scripts/compare_grade_models.py views/lre_ff.lib $(VIEWS_1200_DIR)/lre_ff.lib
