@@ -718,4 +718,8 @@ extra testbench (``tests/extra``) catches two of the six survivors, which
 brings both configurations to 26 of 30 outside a release, but sign-off
 counts an extra bench at no release, so the mutant bar is not met at a
 release. ``tests/extra/README.rst`` names the test that each of the four
-other survivors lacks.
+other survivors lacks. A third attempt ran each of the locked bench's 13
+runs at seeds 1 to 16 and both core periods against each survivor (run
+r24, 2,496 runs) and caught none, so S7 stays open as its row foresaw: the
+miss is listed in the bench's pending list with its figure and cause, and
+each survivor gets its test when the bench lock is lifted.

@@ -64,10 +64,12 @@ figures. The core reset's port copy is cleared by the reset synchronizer's
 second stage, so ``rst_core_n`` reaches the synchronizer alone, as in
 release 1.2.
 
-Release 1.3 passes sign-off at both grades (run r22) but is not released,
-because the locked testbench alone catches 24 of 30 mutants at a release
-(run r23), below the bar of 85%. The views of run r22 are what a release
-would ship.
+Release 1.3 passes sign-off at both grades (run r22), but not at a
+release: there the locked testbench alone counts, and it catches 24 of 30
+mutants (run r23), below the bar of 85%. Three attempts missed that bar
+(runs r23 and r24), so the item stays listed and the release goes on from
+the routed database of run r22, not signed off at a release. The views are
+those of run r22.
 
 Release 1.2
 ===========

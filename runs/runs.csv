@@ -23,3 +23,4 @@ r20,7376005,signoff (lre and lre_1200 whole),4,45696,57473,57.4,72.4,,0.0,6.2,0,
 r21,0b27ef8,signoff (lre and lre_1200 whole),4,45593,57445,57.3,102.9,,0.0,1.1,1,0,33078.375,10013,"make signoff THREADS=8 --record from a clean clone on a new machine, 66.5 min; reset port copy cleared by sync_q[1] and no chain tail on a crossing source; 18 of 18 own steps pass; SIGNOFF PASS lre and lre_1200 (29 passed); setup +102.9 and +47.3 ps, hold +1.1 ps at FF shift; power 71.72 and 74.64 mW; clk_core tree 885 buffers against 979 in r20; one M6 edge one track over the reduced capacity at global route; record r21-crossing-power.rst"
 r22,5f85e02,signoff (lre and lre_1200 whole),4,45593,57494,57.3,104.5,,0.0,0.9,0,0,33078.375,10015,"make signoff THREADS=8 --record from a clean clone, 66.5 min; M6 keeps 10% for the router; 18 of 18 own steps pass; SIGNOFF PASS lre and lre_1200 (29 passed); setup +104.5 and +48.9 ps, hold +0.9 ps at FF shift; power 71.76 and 74.69 mW; global route overflow 0; record r22-release-candidate.rst"
 r23,04dfcb7,signoff --release (lre and lre_1200 whole),4,45593,57494,57.3,104.5,,0.0,0.9,0,0,33078.375,10015,"make signoff THREADS=8 --release in the clone of r22, 41.1 min; 18 of 18 own steps pass; record finds r22 figures; SIGNOFF FAIL lre and lre_1200, 29 passed, failed: mutants (locked bench 24 of 30, 80% against 85%); record r23-release-attempt.rst"
+r24,5f85e02,mutant probe (locked bench),4,,,,,,,,,,,,"third attempt at the release mutant bar: sign-off's mutant build of the locked bench, survivors 6 8 11 21 26 29, all 13 runs at seeds 1 to 16 and both core periods, 2496 runs, none caught; record r24-mutant-scan.rst"
