@@ -68,8 +68,10 @@ Release 1.3 passes sign-off at both grades (run r22), but not at a
 release: there the locked testbench alone counts, and it catches 24 of 30
 mutants (run r23), below the bar of 85%. Three attempts missed that bar
 (runs r23 and r24), so the item stays listed and the release goes on from
-the routed database of run r22, not signed off at a release. The views are
-those of run r22.
+the routed database of run r22, not signed off at a release. Release 1.3 is
+commit e702076, whose release run r25 rebuilt the layout from a clean
+checkout byte for byte and failed on the mutant bar alone. The views are
+those of runs r22 and r25.
 
 Release 1.2
 ===========
