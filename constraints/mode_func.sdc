@@ -13,7 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Clock selection
 # The scan-side gates are closed, but the timer passes no constant through a
 # gate's enable latch, so scan_clk would still reach every register behind
-# the OCCs. We tie each gate output low, and also cut the gate's clock arc,
+# the OCCs. Each gate output is tied low, and the gate's clock arc is cut,
 # because the clock network that check_setup and all_registers use follows
 # arcs and ignores constants.
 set core_gate [clock_cell u_occ_core/u_scan_gate/u_icg]
@@ -61,7 +61,7 @@ set_max_delay 5280 -ignore_clock_latency -from [get_ports occ_capture] -to [get_
 
 # Scan chain ends
 # Once stitched, the chains start and end on registers of every domain. With
-# scan_en low they carry nothing, and we hold them to the tester's 4 ns plus
+# scan_en low they carry nothing, and they are held to the tester's 4 ns plus
 # the core period, the shortest of the domains.
 set scan_inputs [get_ports -quiet scan_in*]
 if {[llength $scan_inputs] > 0} {

@@ -14,8 +14,8 @@ set_case_analysis 1 [get_ports scan_en]
 # clk_core and clk_net keep running in shift, for the OCC synchronizers.
 # The functional gates are closed, but the timer passes no constant through
 # a gate's enable latch, so clk_core and clk_net would still reach every
-# register behind the OCCs. We tie each gate output low, and also cut the
-# gate's clock arc, because the clock network that check_setup and
+# register behind the OCCs. Each gate output is tied low, and the gate's
+# clock arc is cut, because the clock network that check_setup and
 # all_registers use follows arcs and ignores constants.
 set core_gate [clock_cell u_occ_core/u_func_gate/u_icg]
 set net_gate [clock_cell u_occ_net/u_func_gate/u_icg]

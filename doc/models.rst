@@ -2,7 +2,7 @@
 Murphi models
 =============
 
-We check the replication protocol and the core pipeline with two small
+The replication protocol and the core pipeline are checked with two small
 Murphi models. The message model (``models/replication.m``) follows packets,
 acknowledgements and held commits between the engine and one replica over a
 lossy network. The pipeline model (``models/pipeline.m``) follows the capture,
@@ -74,7 +74,7 @@ the engine still holds that packet.
 The timeout (1.82 us at reset) is far longer than a round trip, so in the
 model it fires only when the channels hold nothing of the current session.
 
-A message lives in the network for a bounded time. We model this by dropping
+A message lives in the network for a bounded time. The model bounds it by dropping
 any message of the session numbered x - 4 when the engine starts packet x.
 Without some such bound no sequence modulus is safe, because a delayed
 message would be taken for a newer one with the same number.
@@ -174,7 +174,7 @@ regions                    8                 2
 
 Modulo 7 is the smallest region sequence at which an entry still waiting for
 up to three lines is told apart from one whose lines are all acknowledged.
-With four slots the model ran past its time limit, so we use three, which
+With four slots the model ran past its time limit, so it uses three, which
 still fills the buffer, the crossing and the commit queue.
 
 How the model is built
@@ -194,7 +194,7 @@ NAK(0) stands for both a NAK of the oldest packet and a timeout. A NAK(n)
 beyond the oldest packet appears as ACK(n - 1) followed by NAK(0). Retry
 counts are left to the message model.
 
-For deadlock we use a bounded progress check in place of a liveness property,
+For deadlock a bounded progress check stands in place of a liveness property,
 because the liveness pass alone took longer than the time limit. From every
 state a rule runs a drain cycle by cycle, with the host idle, ``cm_ready``
 high, the net side popping and every complete packet acknowledged, and the
@@ -318,7 +318,7 @@ up in ``tests/cases/replay_read_after_ack.txt``.
 **R14 has a cycle of margin.** A line's own write takes the port in the cycle
 after its claim at E2, and capture wins the port, so even a scheduler that
 counted from the claim would read the slot only after the E4 write. It fails
-only if lines still in E0 or E1 are counted. We keep the written pointer.
+only if lines still in E0 or E1 are counted. The written pointer stays.
 
 **The NAK hold is needed and enough.** With three packets in flight and the
 first lost, a replica that sends one NAK per out-of-order packet sends NAK(0)

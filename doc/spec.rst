@@ -41,7 +41,7 @@ trailer). At 781.25 MHz that is 312.5 million lines per second, or 160 Gb/s of
 line data on the 200 Gb/s stream, which is one line every 3.6 core cycles.
 
 The number of regions is the parameter ``N_REGIONS`` (4 to 16 are
-accepted), and the block is built with 4. We chose it from the first
+accepted), and the block is built with 4, chosen from the first
 synthesis, which gave 44,237 cells at four regions and 49,901 at eight.
 Placed, the four-region block has 49,369 cells, the nearest to the planned
 50,000. Each region costs about 1,430 cells.
@@ -94,7 +94,7 @@ high).
 The block has three modes. In func mode the functional clocks run. In shift
 mode scan_clk shifts 16 chains. In capture mode each OCC gives two pulses of
 its functional clock per capture request. At the tester only one OCC is
-enabled per capture, but we time both domains in one capture mode because
+enabled per capture, but both domains are timed in one capture mode because
 paths between the domains are asynchronous in all modes, so this is a
 superset.
 
@@ -557,7 +557,7 @@ every corner, and figures that depend on them are estimates. Their pins
 are all on one vertical edge, on M4, they block M1 to M4 only, and their
 inputs need 50 ps of hold at every corner. Since that 50 ps comes from the
 typical view as well, the flow's hold repair gives it the same 10% as the
-delays, a 5 ps guard band, which sign-off does not add. For the IR-drop analysis we take
+delays, a 5 ps guard band, which sign-off does not add. The IR-drop analysis takes
 4 mW per fakeram_256x128 and 2.5 mW per fakeram_256x64, 21 mW in all.
 
 Floorplan

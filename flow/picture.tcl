@@ -24,7 +24,7 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
 # Picture size
-# The README shows the picture 480 pixels wide. We draw it at 2.5 times
+# The README shows the picture 480 pixels wide. It is drawn at 2.5 times
 # that, because the viewer leaves out every cell less than a pixel tall,
 # and a row is only half a pixel at 480. The port labels stand outside the
 # die, where they do not cover the cells. At the north and south edges the

@@ -4,7 +4,7 @@ r01: first synthesis and region count
 
 The first full synthesis at eight regions gave 49,901 cells, and placement
 brought that to 55,505 placed cells (taps aside). The plan put the block at
-about 50,000 placed cells, with ``N_REGIONS`` as the knob, so we synthesized
+about 50,000 placed cells, with ``N_REGIONS`` as the knob, so the block was synthesized
 at four and six regions as well. Each region costs about 1,430 cells, more
 than the 900 the plan assumed, and the TX crossing alone is near 30,000 cells
 of flops and their enable and read multiplexers.

@@ -11,8 +11,8 @@ in shift the west inputs are timed against ``scan_clk`` with a minimum of 0,
 and ``scan_clk`` reaches the port flops through the core OCC and the whole
 ``clk_core`` tree, 231 ps at FF. That same path is the worst hold in the
 block (shift, FF, ``sn_data[279]``, +5.9 ps). A lower ``clk_core`` latency at
-the west strip would need fewer delay cells, so we tried the trunk of the
-plan before deciding on it.
+the west strip would need fewer delay cells, so the trunk of the
+plan was tried before deciding on it.
 
 The trial ran the clock tree stage with a trunk of BUFx16f (SLVT) repeaters
 60 um apart along the north band, 6 um below the core's top edge, from the

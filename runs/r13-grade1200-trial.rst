@@ -2,7 +2,7 @@
 r13: trial layout of release 1.2's function at 833.333 ps
 =============================================================
 
-Before the 1.2 GHz grade is implemented we wanted to know which paths the
+Before the 1.2 GHz grade is implemented, this trial finds which paths the
 shorter core period breaks and why. This trial synthesized the ECO 1 patched
 RTL with the flow constraints derived for clk_core at 833.333 ps, and ran the
 released flow and floorplan on it up to global route, in a flow folder of its
@@ -400,8 +400,8 @@ energy on every clock edge, and the ``clk_core`` tree and its 13,140
 registers switch on every cycle whatever the data does. The rest is paced by
 ``clk_net`` and by the traffic, which the faster core does not change, since
 the sustained workload is bound by the MAC port (4 lines in 10 ``clk_net``
-cycles at either grade). We measured both grades on the routed layout of
-release 1.2 and on the global-route trial at 833.333 ps, and derive one
+cycles at either grade). Both grades were measured on the routed layout of
+release 1.2 and on the global-route trial at 833.333 ps, which gives one
 budget for the layout from the split.
 
 Method
@@ -468,8 +468,8 @@ Sign-off adds a fixed figure to each SRAM instance (``macro_mw`` in the
 limits, 4.0 mW for each of the four ``fakeram_256x128`` and 2.5 mW for each
 of the two ``fakeram_256x64``, 21.0 mW in all) to the Liberty power of the
 macro group. Its internal, switching and leakage figures leave that out, and
-add up to 50.53 mW. We compare Liberty with Liberty and add the 21.0 mW only
-to the totals.
+add up to 50.53 mW. Liberty is compared with Liberty, and the 21.0 mW is
+added only to the totals.
 
 ============================== ======== ======== ==========
 Figure (mW), 0.888889 ns       sign-off this run difference
@@ -675,7 +675,7 @@ and 8.78, 19.15 and 20.28, 3.85 and 3.88, 19.21 and 20.44). By kind it reads
 internal 40.73 and 43.27 mW, switching 9.68 and 10.08, and leakage 0.82 at
 both.
 
-To see how far the trial's estimate is from extraction, we estimated the
+To see how far the trial's estimate is from extraction, the trial estimated the
 routed release 1.2 layout from its own global routes and ran it on the same
 activity. The estimate reads 51.14 and 54.08 mW, 0.66 and 0.69 mW (1.3%)
 above extraction, nearly all of it in the clock tree (8.74 against 8.27 mW).

@@ -48,7 +48,7 @@ stage of the synchronizer, so that stage feeds two flops. It reads it only
 through an AND with the second stage, which is low in every cycle in which
 the first stage can still be settling, so the copy never samples an
 unsettled value, and its assertion (the copy equals the internal reset)
-held in every run. We changed the copy to take its
+held in every run. The copy was changed to take its
 release from ``sync_q[1]`` (the same next state, because ``sync_q[1]`` high
 implies ``sync_q[0]`` high) and ran the crossing check on a new synthesis.
 It still reported the first stage as feeding the copy, and the copy as an
