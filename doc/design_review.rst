@@ -712,7 +712,9 @@ now cleared by the second stage and takes its next state from the second
 stage and the stretch counter, and the crossing check passes (runs r21 and
 r22). S4 is met, narrowly: 71.76 mW at 1.125 GHz and 74.69 mW at 1.2 GHz in
 sign-off (run r22). The 0.34 mW that run r20 drew over run r21 sat in the
-clk_core tree, where the tree builder had put 979 buffers against 885. S7
+clk_core tree, where the tree builder had put 979 buffers against 885; at
+equal sink density it had split the same sinks into about 11% more leaves
+(run r26). S7
 came true: the grade's RTL leaves the locked bench at 24 of 30 mutants. The
 extra testbench (``tests/extra``) catches two of the six survivors, which
 brings both configurations to 26 of 30 outside a release, but sign-off

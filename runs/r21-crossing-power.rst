@@ -51,8 +51,8 @@ block (without fixed SRAM) 51.00     50.68
 sign-off power             72.06     71.72
 ========================== ========= =========
 
-We did not trace why the builder needed 94 more leaf buffers on r20's
-placement.
+Why the builder needed 94 more leaf buffers on r20's placement was not
+traced here; run r26 (``runs/r26-tree-buffers.rst``) looks at it.
 
 Results
 =======
