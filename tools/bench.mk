@@ -1,6 +1,9 @@
-# Testbench runs in the four-state simulator, one per test, with the same
-# plusargs as the sign-off runs
-BENCH_TESTS ?= workload ack1000 backpressure loss regions ring resets bridge commitwrap oneline control random replays
+# Testbench runs in the four-state simulator, one per test and core period,
+# with the plusargs of the sign-off runs (test,seed where the seed is not
+# BENCH_SEED). Only these runs time the two fixed latencies, so make signoff
+# runs every test at both grade periods.
+BENCH_TESTS ?= workload ack1000 backpressure loss regions ring resets bridge commitwrap oneline,11 control random replays
+BENCH_PERIODS ?= 0.888889 0.833333
 BENCH_SEED ?= 1
 BENCH_DIR ?= build/bench-four-state
 BENCH_FILES = rtl/lre_pkg.sv $(filter-out rtl/lre_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -9,18 +12,21 @@ BENCH_FILES = rtl/lre_pkg.sv $(filter-out rtl/lre_pkg.sv,$(sort $(wildcard rtl/*
 
 .PHONY: bench-four-state
 bench-four-state:
+	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
-	status=0; for test in $(BENCH_TESTS); do \
+	status=0; for period in $(BENCH_PERIODS); do for entry in $(BENCH_TESTS); do \
+	  test=$${entry%%,*}; seed=$(BENCH_SEED); case $$entry in *,*) seed=$${entry#*,};; esac; \
+	  log=$(BENCH_DIR)/$$test@$$period.log; \
 	  poppy sim --threads 1 --seed $(BENCH_SEED) --top lre_tb $(BENCH_FILES) \
-	    +test=$$test +seed=$(BENCH_SEED) +period_ns=0.888889 > $(BENCH_DIR)/$$test.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(BENCH_DIR)/$$test.log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $(BENCH_DIR)/$$test.log; \
-	  then echo "$$test: pass"; else echo "$$test: FAIL"; status=1; fi; \
-	done; exit $$status
+	    +test=$$test +seed=$$seed +period_ns=$$period > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; \
+	  then echo "$$test at $$period ns: pass"; \
+	  else echo "$$test at $$period ns: FAIL ($$log)"; grep -m 3 'BENCH ERROR\|BENCH FAIL\|rror' $$log; status=1; fi; \
+	done; done; exit $$status
 
-# Runs at core periods that no sign-off configuration gives them: ack1000
-# at 888.889 ps, commitwrap at 833.333 ps, and replays at 800 ps, below both
-# grades. Each entry is test@period_ns.
-PERIOD_RUNS ?= ack1000@0.888889 commitwrap@0.833333 replays@0.80
+# Runs at a core period that no grade gives them: replays at 800 ps, below
+# both grades. Each entry is test@period_ns.
+PERIOD_RUNS ?= replays@0.80
 PERIOD_SRC ?= .
 PERIOD_DIR ?= build/bench-periods
 PERIOD_FILES = $(PERIOD_SRC)/rtl/lre_pkg.sv $(filter-out %/lre_pkg.sv,$(sort $(wildcard $(PERIOD_SRC)/rtl/*.sv))) \
