@@ -148,7 +148,7 @@ occ-sim:
 # Sign-off runs
 # Configuration lre signs off the layout at 1.125 GHz, lre_1200 the same
 # layout at 1.2 GHz. Each runs twelve of the bench's thirteen runs, and
-# make bench-periods runs each one at the other grade's period too.
+# make bench-latencies runs all thirteen at both grade periods.
 SIGNOFF_CONFIG := signoff/lre.toml
 SIGNOFF_1200_CONFIG := signoff/lre_1200.toml
 
@@ -178,6 +178,14 @@ check-floorplan: $(FLOW_DIR)/7_place.def
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR)
 
+# The whole four-state bench at both grade periods, which alone times the
+# two fixed latencies, and the worst of each. The summary's bad cases first.
+.PHONY: bench-latencies
+bench-latencies:
+	python3 scripts/bench_latencies.py --self-test
+	$(MAKE) --no-print-directory bench-four-state
+	python3 scripts/bench_latencies.py --dir $(BENCH_DIR) --tests "$(BENCH_TESTS)" --periods "$(BENCH_PERIODS)"
+
 # Unit tests of single units and of races that the bench does not reach
 unit-tests:
 	status=0; \
@@ -189,7 +197,7 @@ unit-tests:
 # failed. SIGNOFF_FLAGS takes --record when the figures are to be renewed in
 # runs/signoff.csv, and --release for a release.
 SIGNOFF_STEPS := gds equivalence-eco views check-views check-grade-views final-picture clock-reports interface-reports check-floorplan \
-                 occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-periods unit-tests \
+                 occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-latencies bench-periods unit-tests \
                  power-split power-bad-cases
 
 signoff:
