@@ -1,7 +1,8 @@
 # Testbench runs in the four-state simulator, one per test and core period,
 # with the plusargs of the sign-off runs (test,seed where the seed is not
 # BENCH_SEED). Only these runs time the two fixed latencies, so make signoff
-# runs every test at both grade periods.
+# runs every test at both grade periods. A failed assertion only prints an
+# ERROR line and sets the exit status, so a run passes on both as well.
 BENCH_TESTS ?= workload ack1000 backpressure loss regions ring resets bridge commitwrap oneline,11 control random replays
 BENCH_PERIODS ?= 0.888889 0.833333
 BENCH_SEED ?= 1
@@ -18,8 +19,8 @@ bench-four-state:
 	  test=$${entry%%,*}; seed=$(BENCH_SEED); case $$entry in *,*) seed=$${entry#*,};; esac; \
 	  log=$(BENCH_DIR)/$$test@$$period.log; \
 	  poppy sim --threads 1 --seed $(BENCH_SEED) --top lre_tb $(BENCH_FILES) \
-	    +test=$$test +seed=$$seed +period_ns=$$period > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; \
+	    +test=$$test +seed=$$seed +period_ns=$$period > $$log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|BENCH ERROR\|^ERROR' $$log; \
 	  then echo "$$test at $$period ns: pass"; \
 	  else echo "$$test at $$period ns: FAIL ($$log)"; grep -m 3 'BENCH ERROR\|BENCH FAIL\|rror' $$log; status=1; fi; \
 	done; done; exit $$status
@@ -39,8 +40,8 @@ bench-periods:
 	status=0; for entry in $(PERIOD_RUNS); do \
 	  test=$${entry%@*}; period=$${entry#*@}; log=$(PERIOD_DIR)/$$test-$$period.log; \
 	  poppy sim --threads 1 --seed $(BENCH_SEED) --top lre_tb $(PERIOD_FILES) \
-	    +test=$$test +seed=$(BENCH_SEED) +period_ns=$$period > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; \
+	    +test=$$test +seed=$(BENCH_SEED) +period_ns=$$period > $$log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|BENCH ERROR\|^ERROR' $$log; \
 	  then echo "$$test at $$period ns: pass"; \
 	  else echo "$$test at $$period ns: FAIL ($$log)"; grep -m 3 'BENCH ERROR\|BENCH FAIL\|rror' $$log; status=1; fi; \
 	done; exit $$status
