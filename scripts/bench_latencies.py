@@ -26,6 +26,8 @@ def read_run(path):
         faults.append(f"{path}: no BENCH PASS")
     if any("BENCH FAIL" in line or "BENCH ERROR" in line for line in lines):
         faults.append(f"{path}: BENCH FAIL or BENCH ERROR")
+    if any(line.startswith("ERROR") or "assertion failed" in line for line in lines):
+        faults.append(f"{path}: simulator error or failed assertion")
     if any("latency not measured" in line for line in lines):
         faults.append(f"{path}: the build left the probes out")
 
@@ -116,6 +118,7 @@ BAD = {
     "commit line missing": GOOD.replace("[10.0 ns] commit check: 3 releases timed, worst 1 core cycles, limit 1\n", ""),
     "unparsed summary": GOOD.replace("20 lines timed", "twenty lines timed"),
     "bench error": GOOD + "BENCH ERROR line 0x1 reached the order table late\n",
+    "failed assertion": GOOD + "ERROR: rtl/retire.sv:170: concurrent assertion failed\n",
     "no pass line": GOOD.replace("BENCH PASS", "BENCH FAIL (1 errors)"),
     "probes left out": GOOD.replace("[0.0 ns] test workload", "[9.0 ns] capture and commit latency not measured: no probes"),
     "nothing timed at all": QUIET,
