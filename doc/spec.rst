@@ -366,7 +366,7 @@ at index packet sequence modulo 256, holds these fields:
 ==================== ====== ==============================================
 Field                Bits   Use
 ==================== ====== ==============================================
-packet sequence      16     checks the entry against the window
+packet sequence      16     check field for simulation only
 first slot           8      where a replay starts reading
 line count           3      1 to 4
 send time            16     timestamp in units of 64 core cycles
@@ -374,9 +374,13 @@ retry count          4      compared with the retry limit
 line regions         16     4 bits for each of the four lines
 ==================== ====== ==============================================
 
-That is 63 bits of the 64-bit word. At most 256 packets can be in flight,
-because each holds at least one of 256 lines, so two packets in flight do
-not share an index. The scheduler owns the table's port and grants the
+That is 63 bits of the 64-bit word. No logic reads the packet sequence.
+The window already makes the index unique, so the field serves the
+assertions of the scheduler and the retire unit, which compare it with the
+packet that they expect at that index whenever an entry is read back. A
+fault in the field therefore shows in a simulation with assertions and at
+no port. At most 256 packets can be in flight, because each holds at least
+one of 256 lines, so two packets in flight do not share an index. The scheduler owns the table's port and grants the
 retire unit's reads.
 
 The header and each ACK or NAK carry a 16-bit session number that software
