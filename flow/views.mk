@@ -13,11 +13,16 @@ VIEWS_MODE_SDC := $(foreach grade,lre lre_1200,$(foreach mode,func shift capture
 VIEWS_SDC_HELPERS := $(notdir $(filter-out constraints/lre_%.sdc,$(wildcard constraints/*.sdc)))
 VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(VIEWS_MODE_SDC)) $(VIEWS_SDC_HELPERS))
 
-# The models are timed in func mode without the driving cells
+# The models are timed without the driving cells, in func mode for the
+# main pair and in each test mode for its own pair
+VIEWS_TEST_MODES := shift capture
 VIEWS_MODEL_SDC := $(addprefix $(VIEWS_DIR)/work/sdc/,lre_func.sdc $(VIEWS_SDC_HELPERS))
+VIEWS_HELPER_SDC := $(filter-out %/lre_func.sdc,$(VIEWS_MODEL_SDC))
+
+VIEWS_TEST_MODELS := $(foreach mode,$(VIEWS_TEST_MODES),$(foreach corner,ss ff,lre_$(mode)_$(corner).lib))
 
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,lre.gds lre.lef lre.v lre_pwr.v \
-                 lre_ss.lib lre_ff.lib lre_ss.spef lre_ff.spef) $(VIEWS_SDC)
+                 lre_ss.lib lre_ff.lib lre_ss.spef lre_ff.spef $(VIEWS_TEST_MODELS)) $(VIEWS_SDC)
 
 views: $(VIEWS_FILES)
 
@@ -65,6 +70,24 @@ endef
 $(eval $(call views_corner,ss,slow))
 $(eval $(call views_corner,ff,fast))
 
+# Test mode models of one corner, each in a session of its own. The session
+# extracts again into its work folder, which gives the same SPEF as the
+# delivered one without waiting for the func session.
+# $(1) mode, $(2) suffix of the files, $(3) corner of the layout settings,
+# $(4) folder of the model, $(5) constraints of the mode
+define views_mode_corner
+$(4)/lre_$(1)_$(2).lib: private FLOW_DIR := $(4)/work/$(1)_$(2)
+$(4)/lre_$(1)_$(2).lib: private THREADS := 4
+$(4)/lre_$(1)_$(2).lib: $(VIEWS_SOURCE).odb flow/views_timing.tcl flow/settings.tcl \
+    $(5) $(VIEWS_HELPER_SDC) | $(4)/work/$(1)_$(2)/logs
+	CORNER=$(3) VIEWS_MODE=$(1) VIEWS_SOURCE=$(VIEWS_SOURCE).odb VIEWS_DIR=$(4) VIEWS_SDC=$(5) \
+	  VIEWS_SPEF=$(4)/work/$(1)_$(2)/lre_$(2).spef $$(call layout_stage,views_timing)
+	test -s $$@
+endef
+
+$(foreach mode,$(VIEWS_TEST_MODES),$(eval $(call views_mode_corner,$(mode),ss,slow,$(VIEWS_DIR),$(VIEWS_DIR)/work/sdc/lre_$(mode).sdc)))
+$(foreach mode,$(VIEWS_TEST_MODES),$(eval $(call views_mode_corner,$(mode),ff,fast,$(VIEWS_DIR),$(VIEWS_DIR)/work/sdc/lre_$(mode).sdc)))
+
 # The same models timed with the 1.2 GHz func constraints, again one corner
 # a session, for the check that one pair of models serves both grades
 VIEWS_1200_DIR := $(VIEWS_DIR)/grade_1200
@@ -87,19 +110,27 @@ $(VIEWS_1200_DIR)/work/%/logs:
 $(eval $(call views_1200_corner,ss,slow))
 $(eval $(call views_1200_corner,ff,fast))
 
+# Test mode models with the 1.2 GHz constraints
+$(foreach mode,$(VIEWS_TEST_MODES),$(eval $(call views_mode_corner,$(mode),ss,slow,$(VIEWS_1200_DIR),$(VIEWS_DIR)/work/sdc/lre_1200_$(mode).sdc)))
+$(foreach mode,$(VIEWS_TEST_MODES),$(eval $(call views_mode_corner,$(mode),ff,fast,$(VIEWS_1200_DIR),$(VIEWS_DIR)/work/sdc/lre_1200_$(mode).sdc)))
+
 # Own test of the views, on its bad case first. The committed LEF and
 # Liberty must equal the ones just built.
+VIEWS_MODELS := lre_ss.lib lre_ff.lib $(VIEWS_TEST_MODELS)
+
 check-views: $(VIEWS_FILES)
 	python3 scripts/check_views.py --self-test
 	python3 scripts/check_views.py --views-dir $(VIEWS_DIR)
 	cmp $(VIEWS_DIR)/lre.lef views/lre.lef
-	cmp $(VIEWS_DIR)/lre_ss.lib views/lre_ss.lib
-	cmp $(VIEWS_DIR)/lre_ff.lib views/lre_ff.lib
+	for model in $(VIEWS_MODELS); do cmp $(VIEWS_DIR)/$$model views/$$model || exit 1; done
 
 # Own test that the committed models serve the 1.2 GHz grade: written with
-# that grade's func constraints, they must differ only in leakage and in the
-# clocks' minimum periods, and those by less than 0.1%. The bad cases first.
-check-grade-views: $(VIEWS_1200_DIR)/lre_ss.lib $(VIEWS_1200_DIR)/lre_ff.lib
+# that grade's constraints of their mode, they must differ only in leakage
+# and in the clocks' minimum periods, and those by less than 0.1%. The bad
+# cases first.
+check-grade-views: $(addprefix $(VIEWS_1200_DIR)/,$(VIEWS_MODELS))
 	python3 scripts/compare_grade_models.py --self-test views/lre_ss.lib
-	python3 scripts/compare_grade_models.py views/lre_ss.lib $(VIEWS_1200_DIR)/lre_ss.lib
-	python3 scripts/compare_grade_models.py views/lre_ff.lib $(VIEWS_1200_DIR)/lre_ff.lib
+	python3 scripts/compare_grade_models.py --self-test views/lre_shift_ss.lib
+	for model in $(VIEWS_MODELS); do \
+	  python3 scripts/compare_grade_models.py views/$$model $(VIEWS_1200_DIR)/$$model || exit 1; \
+	done

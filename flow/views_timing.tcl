@@ -1,9 +1,20 @@
-# Liberty model and SPEF of the lre block at one corner
+# Liberty model and SPEF of the lre block at one corner, in one mode
 
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 set code [string tolower $corner_code($corner)]
+
+# Func models keep the plain names. A test mode's model has its own library
+# name, because the top may load it beside the func pair.
+set mode func
+if {[info exists ::env(VIEWS_MODE)]} {
+  set mode $::env(VIEWS_MODE)
+}
+set model lre_$code
+if {$mode ne "func"} {
+  set model lre_${mode}_$code
+}
 
 # One corner per session, because with several loaded the fast model takes
 # the slow corner's clock-to-output delays
@@ -17,23 +28,27 @@ foreach lib $libs($corner) {
 }
 read_db $::env(VIEWS_SOURCE)
 
-# Func mode without driving cells, since the model would otherwise count the
-# clock port's driver into every arc and the top counts its own
+# Mode constraints without driving cells, since the model would otherwise
+# count the clock port's driver into every arc and the top counts its own
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 source $rc_script
 
 # Parasitics
 # The kit has one set of extraction rules, so both corners take the same
-# resistance and capacitance. The model is timed on the SPEF as delivered.
+# resistance and capacitance. The model is timed on the SPEF as written,
+# which is the delivered one for the func pair and a work copy otherwise.
 set spef $views_dir/lre_$code.spef
+if {[info exists ::env(VIEWS_SPEF)]} {
+  set spef $::env(VIEWS_SPEF)
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 
 # Model
-set raw_lib $views_dir/work/lre_${code}_raw.lib
-write_timing_model -library_name lre_$code -cell_name $design $raw_lib
+set raw_lib $views_dir/work/${model}_raw.lib
+write_timing_model -library_name $model -cell_name $design $raw_lib
 set file [open $raw_lib]
 set raw [read $file]
 close $file
@@ -66,8 +81,8 @@ set raw [string replace $raw $area_at $area_end [format "    area : %.3f;\n    c
 if {[string range $raw 0 1] eq "/*"} {
   set raw [string range $raw [expr {[string first "\n" $raw] + 1}] end]
 }
-set file [open $views_dir/lre_$code.lib w]
-puts $file "/* Written by make views (flow/views_timing.tcl) at $corner_code($corner), func mode, from the routed database */"
+set file [open $views_dir/$model.lib w]
+puts $file "/* Written by make views (flow/views_timing.tcl) at $corner_code($corner), $mode mode, from the routed database */"
 puts -nonewline $file $raw
 close $file
-puts [format "views: lre_%s.lib and lre_%s.spef written, leakage %.3f uW" $code $code [expr {$leakage * 1e-6}]]
+puts [format "views: %s.lib written from %s, leakage %.3f uW" $model [file tail $spef] [expr {$leakage * 1e-6}]]

@@ -131,7 +131,8 @@ what = "constant_output"
 names = ["tx_tkeep[0]", "tx_tkeep[1]", "tx_tkeep[2]", "tx_tkeep[3]"]
 reason = "every TX beat carries at least its first four bytes, so the low four tkeep bits are always set (Interface specification, TX packets)"
 
-# Hand-off views, committed and rebuilt by make views before each run
+# Hand-off views, committed and rebuilt by make views before each run: the
+# LEF, and Liberty of each mode at SS and FF
 [[rebuilt]]
 committed = "views/lre.lef"
 built = "build/views/lre.lef"
@@ -143,6 +144,22 @@ built = "build/views/lre_ss.lib"
 [[rebuilt]]
 committed = "views/lre_ff.lib"
 built = "build/views/lre_ff.lib"
+
+[[rebuilt]]
+committed = "views/lre_shift_ss.lib"
+built = "build/views/lre_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/lre_shift_ff.lib"
+built = "build/views/lre_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/lre_capture_ss.lib"
+built = "build/views/lre_capture_ss.lib"
+
+[[rebuilt]]
+committed = "views/lre_capture_ff.lib"
+built = "build/views/lre_capture_ff.lib"
 
 # Second bench of the same top: region enable checks over the whole line
 # address, ring requests that meet a busy node, and ACKs right after a net
