@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the hand-off views of the lre block to its netlist, pin plan and func constraints."""
+"""Holds the hand-off views of the lre block to its netlist, pin plan and mode constraints."""
 
 import argparse
 import fnmatch
@@ -12,10 +12,20 @@ CORNERS = ("ss", "ff")
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYERS = {"M8", "M9"}
 
-# In func mode the scan-side gates are closed, so scan_clk clocks no
-# register. The south ports, whose budgets count from scan_clk, are timed
-# against the domain that takes them, through their set_max_delay bounds.
-TEST_CLOCK = "scan_clk"
+# Liberty models by mode, each file name at both corners
+MODELS = (("func", "lre_%s.lib"), ("shift", "lre_shift_%s.lib"), ("capture", "lre_capture_%s.lib"))
+
+# Clock of each functional domain's registers in each mode. In func mode the
+# scan-side gates are closed, so scan_clk clocks no register, and the south
+# ports, whose budgets count from scan_clk, are timed against the domain
+# that takes them through their set_max_delay bounds. In shift scan_clk
+# clocks every scan flop, and in capture it clocks the cfg domain through
+# the test clock mux.
+DOMAIN_CLOCKS = {
+    "func": {"clk_core": "clk_core", "clk_net": "clk_net", "clk_cfg": "clk_cfg"},
+    "shift": {"clk_core": "scan_clk", "clk_net": "scan_clk", "clk_cfg": "scan_clk"},
+    "capture": {"clk_core": "clk_core", "clk_net": "clk_net", "clk_cfg": "scan_clk"},
+}
 
 # Each reset is synchronized in its own domain
 RESET_DOMAINS = {"rst_core_n": "clk_core", "rst_net_n": "clk_net", "rst_cfg_n": "clk_cfg"}
@@ -24,6 +34,10 @@ SETUP_ARCS = ("setup_rising", "setup_falling", "recovery_rising", "recovery_fall
 HOLD_ARCS = ("hold_rising", "hold_falling", "removal_rising", "removal_falling")
 OUTPUT_ARCS = ("rising_edge", "falling_edge")
 EDGES = ("west", "east", "north", "south")
+
+# Arcs that the top times: a test mode model that equals the func model in
+# all of these adds nothing
+TOP_ARCS = SETUP_ARCS + HOLD_ARCS + OUTPUT_ARCS + ("combinational", "minimum_period")
 
 
 class Miss(Exception):
@@ -291,6 +305,37 @@ def liberty_cell(library, path):
     return model
 
 
+def timed_arcs(library):
+    """Tables of the arcs that the top times, with their templates' indices written out."""
+    templates = {child[1]: (child[2].get("index_1"), child[2].get("index_2"))
+                 for child in library[3] if child[0] == "lu_table_template"}
+    arcs = {}
+
+    def add_pin(group, bus):
+        name = group[1]
+        if bus and re.fullmatch(r"\d+", name):
+            name = "%s[%s]" % (bus, name)
+        for timing in group[3]:
+            attributes = timing[2]
+            kind = attributes.get("timing_type", "combinational")
+            if timing[0] != "timing" or kind not in TOP_ARCS:
+                continue
+            key = (name, attributes.get("related_pin"), kind, attributes.get("timing_sense"),
+                   attributes.get("sdf_cond"))
+            tables = {table[0]: (templates.get(table[1], table[1]), table[2].get("values")) for table in timing[3]}
+            arcs.setdefault(key, []).append(tables)
+
+    cell = next(child for child in library[3] if child[0] == "cell" and child[1] == DESIGN)
+    for child in cell[3]:
+        if child[0] == "pin":
+            add_pin(child, None)
+        elif child[0] == "bus":
+            for grandchild in child[3]:
+                if grandchild[0] == "pin":
+                    add_pin(grandchild, child[1])
+    return arcs
+
+
 def largest_value(timing):
     """Largest number in the delay tables of a timing group."""
     values = []
@@ -303,18 +348,27 @@ def largest_value(timing):
 # Pin plan
 
 def tcl_commands(text):
-    """Top-level commands of a Tcl file, continuations joined, proc bodies left out."""
+    """Top-level commands of a Tcl file, continuations and open brackets joined, proc bodies left out."""
     text = re.sub(r"\\\n\s*", " ", text)
     commands = []
     depth = 0
     in_proc = False
+    pending = ""
     for line in text.split("\n"):
+        if pending:
+            line = pending + " " + line.strip()
+            pending = ""
+        if line.count("[") > line.count("]") and not line.strip().startswith("#"):
+            pending = line
+            continue
         stripped = line.strip()
         if depth == 0:
             in_proc = stripped.startswith("proc ")
         if not in_proc and stripped and not stripped.startswith("#"):
             commands.append(stripped)
         depth += line.count("{") - line.count("}")
+    if pending:
+        raise Miss("a bracket is not closed: '%s'" % pending.strip()[:80])
     return commands
 
 
@@ -373,10 +427,11 @@ def pin_plan(pins_path, settings_path, ports):
     return plan
 
 
-# Func constraints
+# Mode constraints
 
-def sdc_ports(expression, variables, ports, where):
-    """Ports that a target of an SDC command names."""
+def sdc_ports(expression, variables, ports, where, clock_ports=()):
+    """Ports that a target of an SDC command names. A list of cells or
+    registers names none."""
     expression = expression.strip()
     if expression.startswith("$"):
         name = expression[1:]
@@ -389,7 +444,10 @@ def sdc_ports(expression, variables, ports, where):
         return [port for port in ports if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)]
     match = re.fullmatch(r"\[all_inputs(\s+-no_clocks)?\]", expression)
     if match:
-        return [port for port, direction in ports.items() if direction == "input"]
+        return [port for port, direction in ports.items()
+                if direction == "input" and not (match.group(1) and port in clock_ports)]
+    if re.fullmatch(r"\[(all_registers|get_cells|get_pins)\s.*\]", expression):
+        return []
     match = re.fullmatch(r"\[all_outputs\]", expression)
     if match:
         return [port for port, direction in ports.items() if direction == "output"]
@@ -425,9 +483,10 @@ def split_options(text):
 
 
 def read_constraints(path, ports, constraints=None, variables=None):
-    """Clocks, port delays, case analysis and port bounds of one mode."""
+    """Clocks, port delays, case analysis, false paths and port bounds of one mode."""
     if constraints is None:
-        constraints = {"clocks": {}, "delays": {}, "case": set(), "bounds_from": {}, "bounds_to": set()}
+        constraints = {"clocks": {}, "delays": {}, "case": set(), "false_from": set(), "bounds_from": {},
+                       "bounds_to": set()}
         variables = {}
     folder = os.path.dirname(path)
     for command in tcl_commands(read_text(path)):
@@ -442,8 +501,9 @@ def read_constraints(path, ports, constraints=None, variables=None):
             if not match:
                 raise Miss("%s: cannot follow the source" % where)
             read_constraints(os.path.join(folder, match.group(1)), ports, constraints, variables)
-        elif name == "set" and len(words) == 3 and words[2].startswith("[get_ports"):
-            variables[words[1]] = sdc_ports(words[2], variables, ports, where)
+        elif name == "set" and len(words) == 3 and re.match(r"\[(get_ports|all_inputs|all_outputs|all_registers)\b",
+                                                            words[2]):
+            variables[words[1]] = sdc_ports(words[2], variables, ports, where, set(constraints["clocks"].values()))
         elif name == "create_clock":
             options = dict(zip(words[1:-1:2], words[2:-1:2]))
             target = sdc_ports(words[-1], variables, ports, where)
@@ -456,6 +516,13 @@ def read_constraints(path, ports, constraints=None, variables=None):
             clock = words[words.index("-clock") + 1]
             for port in sdc_ports(words[-1], variables, ports, where):
                 constraints["delays"].setdefault(port, set()).add(clock)
+        elif name == "set_false_path":
+            # A false path from ports alone, for setup and hold, leaves them no arcs
+            options = [word for word in words[1:] if word.startswith("-")]
+            if options == ["-from"]:
+                start = words[words.index("-from") + 1]
+                if sdc_clocks(start) is None:
+                    constraints["false_from"].update(sdc_ports(start, variables, ports, where))
         elif name == "set_case_analysis":
             if words[-1].startswith("[get_ports") or words[-1].startswith("$"):
                 constraints["case"].update(sdc_ports(words[-1], variables, ports, where))
@@ -475,29 +542,30 @@ def read_constraints(path, ports, constraints=None, variables=None):
     return constraints
 
 
-def expected_clocks(port, direction, constraints, constant):
+def expected_clocks(port, direction, constraints, constant, mode):
     """Clocks that the port must have arcs against, and those that it may have."""
-    functional = sorted(clock for clock in constraints["clocks"] if clock != TEST_CLOCK)
-    if port in constraints["case"] or port in constant:
+    registers = set(DOMAIN_CLOCKS[mode].values())
+    if port in constraints["case"] or port in constant or port in constraints["false_from"]:
         return set(), set()
     clocks = constraints["delays"].get(port)
     if not clocks:
         return None
-    if TEST_CLOCK not in clocks:
-        return set(clocks), set(clocks)
     bound = constraints["bounds_from"].get(port, set())
     if bound and "*" not in bound:
         return set(bound), set(bound)
     if port in RESET_DOMAINS:
-        return {RESET_DOMAINS[port]}, {RESET_DOMAINS[port]}
+        domain = {DOMAIN_CLOCKS[mode][RESET_DOMAINS[port]]}
+        return domain, domain
     if bound or port in constraints["bounds_to"]:
-        return {"any"}, set(functional)
-    return set(), set(functional)
+        return {"any"}, registers
+    if clocks <= registers:
+        return set(clocks), set(clocks)
+    return set(), registers
 
 
 # Checks
 
-def check(views_dir, pins_path, settings_path, sdc_path):
+def check(views_dir, pins_path, settings_path, sdc_dir):
     misses = []
     netlist = read_netlist(os.path.join(views_dir, "lre.v"))
     ports = netlist["ports"]
@@ -564,16 +632,34 @@ def check(views_dir, pins_path, settings_path, sdc_path):
         misses.append("lre.lef: obstruction on %s, above the signal layers" % layer)
 
     # Liberty models
+    func_arcs = {}
+    for mode, pattern in MODELS:
+        misses += check_models(views_dir, mode, pattern, os.path.join(sdc_dir, "lre_%s.sdc" % mode), netlist,
+                               constant, func_arcs)
+    return misses
+
+
+def check_models(views_dir, mode, pattern, sdc_path, netlist, constant, func_arcs):
+    """The pair of Liberty models of one mode against its constraints, and
+    a test mode's against the func pair."""
+    misses = []
+    ports = netlist["ports"]
     constraints = read_constraints(sdc_path, ports)
     clock_ports = {port: clock for clock, port in constraints["clocks"].items()}
     tree = {}
     for corner in CORNERS:
-        path = os.path.join(views_dir, "lre_%s.lib" % corner)
+        path = os.path.join(views_dir, pattern % corner)
         library = read_liberty(path)
         model = liberty_cell(library, path)
         label = os.path.basename(path)
-        if not read_text(path).startswith("/*") or "make views" not in read_text(path).split("\n")[0]:
+        first_line = read_text(path).split("\n")[0]
+        if not first_line.startswith("/*") or "make views" not in first_line:
             misses.append("%s: the first line does not name its generator" % label)
+        elif not re.search(r"\b%s\b.* %s mode" % (corner.upper(), mode), first_line):
+            misses.append("%s: the first line does not name %s mode at %s" % (label, mode, corner.upper()))
+        name = os.path.splitext(label)[0]
+        if library[1] != name:
+            misses.append("%s: library %s, not %s" % (label, library[1], name))
         for attribute in ("area", "cell_leakage_power"):
             try:
                 if float(model["attributes"].get(attribute, "0")) <= 0:
@@ -598,9 +684,9 @@ def check(views_dir, pins_path, settings_path, sdc_path):
                 if not pin["clock"]:
                     misses.append("%s: clock pin %s is not marked as a clock" % (label, name))
                 continue
-            expected = expected_clocks(name, direction, constraints, constant)
+            expected = expected_clocks(name, direction, constraints, constant, mode)
             if expected is None:
-                misses.append("%s: port %s has no delay in the func constraints" % (label, name))
+                misses.append("%s: port %s has no delay in the %s constraints" % (label, name, mode))
                 continue
             required, allowed = expected
             arcs = [(related, kind) for related, kind, timing in pin["arcs"]]
@@ -616,12 +702,12 @@ def check(views_dir, pins_path, settings_path, sdc_path):
                     if not any(kind in kind_types and (clock == "any" or clock_ports.get(related) == clock)
                                for related, kind in arcs):
                         misses.append("%s: pin %s has no %s arc against %s" % (
-                            label, name, kind_name, "a functional clock" if clock == "any" else clock))
+                            label, name, kind_name, "a register clock" if clock == "any" else clock))
 
         # Insertion delay of every clock that some port is timed against
         timed = set()
         for name in ports:
-            expected = expected_clocks(name, ports[name], constraints, constant)
+            expected = expected_clocks(name, ports[name], constraints, constant, mode)
             if name not in clock_ports and expected:
                 timed |= expected[0] - {"any"}
         for clock in sorted(timed):
@@ -635,13 +721,21 @@ def check(views_dir, pins_path, settings_path, sdc_path):
             if "max_clock_tree_path" in kinds:
                 tree[(corner, clock)] = largest_value(kinds["max_clock_tree_path"])
 
+        # A test mode model that the top would time exactly as the func
+        # model of its corner is not shipped
+        arcs = timed_arcs(library)
+        if mode == "func":
+            func_arcs[corner] = arcs
+        elif arcs == func_arcs.get(corner):
+            misses.append("%s: every timed arc equals that of %s" % (label, MODELS[0][1] % corner))
+
     # The fast model must have the shorter trees, which a model written with
     # both corners loaded would not
     for clock in sorted({clock for corner, clock in tree}):
         slow, fast = tree.get(("ss", clock)), tree.get(("ff", clock))
         if slow is not None and fast is not None and not fast < slow:
-            misses.append("lre_ff.lib: clock %s has %.1f of insertion delay, not less than the %.1f of lre_ss.lib"
-                          % (clock, fast, slow))
+            misses.append("%s: clock %s has %.1f of insertion delay, not less than the %.1f of %s"
+                          % (pattern % "ff", clock, fast, slow, pattern % "ss"))
     return misses
 
 
@@ -652,9 +746,9 @@ def signal_layer_names(settings_path):
     return ["M%d" % level for level in range(1, int(match.group(1)) + 1)]
 
 
-def run(views_dir, pins_path, settings_path, sdc_path):
+def run(views_dir, pins_path, settings_path, sdc_dir):
     try:
-        return check(views_dir, pins_path, settings_path, sdc_path)
+        return check(views_dir, pins_path, settings_path, sdc_dir)
     except Miss as miss:
         return ["cannot check: %s" % miss]
 
@@ -665,7 +759,8 @@ def main():
     parser.add_argument("--views-dir", default="build/views")
     parser.add_argument("--pins", default=os.path.join(root, "flow", "pins.tcl"))
     parser.add_argument("--settings", default=os.path.join(root, "flow", "settings.tcl"))
-    parser.add_argument("--sdc", default=os.path.join(root, "constraints", "lre_func.sdc"))
+    parser.add_argument("--sdc-dir", default=os.path.join(root, "constraints"),
+                        help="folder of the mode constraints lre_func.sdc, lre_shift.sdc and lre_capture.sdc")
     parser.add_argument("--self-test", action="store_true",
                         help="run on the bad case in tests/cases/views_bad, which must fail exactly as its expected.txt says")
     args = parser.parse_args()
@@ -674,7 +769,7 @@ def main():
     # that a failure to read it does not count as a pass
     if args.self_test:
         case = os.path.join(root, "tests", "cases", "views_bad")
-        found = run(case, args.pins, args.settings, args.sdc)
+        found = run(case, args.pins, args.settings, args.sdc_dir)
         expected = [line.strip() for line in open(os.path.join(case, "expected.txt")) if line.strip()]
         for line in found:
             print("bad case: " + line)
@@ -687,7 +782,7 @@ def main():
         print("self-test: %s" % ("PASS, the bad case fails as expected" if found and not absent and not extra else "FAIL"))
         return 1 if absent or extra or not found else 0
 
-    misses = run(args.views_dir, args.pins, args.settings, args.sdc)
+    misses = run(args.views_dir, args.pins, args.settings, args.sdc_dir)
     for line in misses:
         print(line)
     print("views check: %s" % ("FAIL (%d misses)" % len(misses) if misses else "PASS"))

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Holds that one pair of Liberty models of the lre block serves both speed grades.
+"""Holds that a committed Liberty model of the lre block serves both speed grades.
 
-The committed models are written with the 1.125 GHz func constraints. The
-same layout's models written with the 1.2 GHz func constraints must equal
-them line by line, except for the block's leakage and the values of the
-minimum_period arcs, which may differ by less than TOLERANCE (relative).
-Any other difference, a missing or extra line, or a file without those
-figures is a miss.
+The committed models are written with the 1.125 GHz constraints of their
+mode. The same layout's model written with the 1.2 GHz constraints of that
+mode must equal it line by line, except for the block's leakage and the
+values of the minimum_period arcs, which may differ by less than TOLERANCE
+(relative). Any other difference, a missing or extra line, or a file
+without those figures is a miss.
 """
 
 import argparse
