@@ -139,8 +139,11 @@ running the flow.
    * - ``lre_ss.lib``, ``lre_ff.lib``
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func mode,
        with the die area (33,078.375 um2) and the block's leakage at that
-       corner (1,035.8 uW at SS, 793.5 uW at FF, an estimate because the
+       corner (1,065.4 uW at SS, 796.6 uW at FF, an estimate because the
        SRAMs' share rests on their typical view)
+   * - ``lre_shift_ss.lib``, ``lre_shift_ff.lib``,
+       ``lre_capture_ss.lib``, ``lre_capture_ff.lib``
+     - the same models timed in shift and in capture mode
    * - ``lre.v``
      - routed netlist with the scan chains stitched, without taps and fill
    * - ``lre_pwr.v``
@@ -158,25 +161,152 @@ running the flow.
        ``sdc/interfaces.sdc``, ``sdc/crossings.sdc``, ``sdc/derates.sdc``
      - the files that the mode constraints source from their own folder
 
+Liberty models by mode
+----------------------
+
+Each mode has its own pair of models, written from the same routed database
+and SPEF as the others, one corner per layout session. Every model holds one
+cell, ``lre``, in a library named after its file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 10 16 34
+
+   * - File
+     - Mode
+     - Corner
+     - Grades
+     - Written with
+   * - ``lre_ss.lib``
+     - func
+     - SS
+     - 1.125, 1.2 GHz
+     - ``lre_func.sdc``
+   * - ``lre_ff.lib``
+     - func
+     - FF
+     - 1.125, 1.2 GHz
+     - ``lre_func.sdc``
+   * - ``lre_shift_ss.lib``
+     - shift
+     - SS
+     - 1.125, 1.2 GHz
+     - ``lre_shift.sdc``
+   * - ``lre_shift_ff.lib``
+     - shift
+     - FF
+     - 1.125, 1.2 GHz
+     - ``lre_shift.sdc``
+   * - ``lre_capture_ss.lib``
+     - capture
+     - SS
+     - 1.125, 1.2 GHz
+     - ``lre_capture.sdc``
+   * - ``lre_capture_ff.lib``
+     - capture
+     - FF
+     - 1.125, 1.2 GHz
+     - ``lre_capture.sdc``
+
+The top times each of its modes with the block's models of that mode: the
+func pair with its func constraints, the shift pair with its shift
+constraints and the capture pair with its capture constraints. A timing run
+must read only the model of its own mode and corner. The library names
+differ, so all six can be read into one session, but they hold the same
+cell. OpenSTA (3.1.0) then matches each later model's arcs against the
+first model read and warns about every arc that the first one lacks. The
+top's mode constraints must set ``test_mode``, ``scan_en`` and, in capture,
+``occ_core_en`` and ``occ_net_en`` as the block's do, because a port held by
+case analysis has no arcs in the model.
+
+One set of models serves both grades. ``make check-grade-views`` writes all
+six again with the 1.2 GHz constraints of their mode and compares them line
+by line with the committed ones. They differ only in the leakage figure
+(by less than 2e-5 relative) and in the minimum period of clk_core in the
+func and capture models (793.89972 against 793.89978 ps at SS). The check
+fails on any other difference, or on one of 0.1% or more in those two
+figures.
+
+The shift and capture models differ from the func pair as follows.
+
+* Shift: every output is timed from scan_clk, and ``scan_in``, the resets
+  and the OCC controls are the only inputs with arcs. The west, east and
+  north inputs have none, because shift captures nothing from them, and the
+  top may let them change at any time during shift. ``occ_capture`` keeps
+  its func arcs against clk_core and clk_net, and ``occ_core_en`` and
+  ``occ_net_en`` are timed against their OCC's clock, so the top must keep
+  clk_core and clk_net running in shift. Those two pins reach only the OCC
+  flops there (15 ps of insertion delay at SS), while scan_clk reaches every
+  scan flop (333 ps).
+* Capture: the model has the func model's arcs, with the same values, for
+  the west and east ports and the other south ports, and the same minimum
+  periods of clk_core and clk_net. The ring ports, ``rst_cfg_n`` and
+  ``scan_out[15]``, whose chain ends in the cfg domain, count from scan_clk
+  instead of clk_cfg, because the test clock mux gives the cfg domain
+  scan_clk while ``test_mode`` is high. Their arcs move by the longer
+  scan_clk path, 64 to 74 ps at SS and 44 to 51 ps at FF at the smallest
+  slew and load.
+
+.. list-table:: Examples at SS (late rising values at the smallest slew and load)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Arc
+     - func
+     - shift
+     - capture
+   * - ``cm_valid`` clock to output
+     - 340.4 ps from clk_core
+     - 406.4 ps from scan_clk
+     - as func
+   * - ``ring_out_valid`` clock to output
+     - 314.5 ps from clk_cfg
+     - 384.6 ps from scan_clk
+     - 384.6 ps from scan_clk
+   * - ``ring_in_valid`` setup, hold
+     - 366.5, -162.3 ps to clk_cfg
+     - none
+     - 302.5, -88.8 ps to scan_clk
+   * - ``sn_data[0]`` setup, hold
+     - 236.7, -116.1 ps to clk_core
+     - none
+     - as func
+   * - ``scan_in[0]`` setup, hold
+     - 286.4, -200.4 ps to clk_net
+     - 218.3, -124.1 ps to scan_clk
+     - as func
+   * - minimum period of clk_core, clk_net
+     - 793.9, 1178.9 ps
+     - 277.6, 281.6 ps
+     - as func
+   * - minimum period of clk_cfg, scan_clk
+     - 1286.8 ps, none
+     - none, 1388.9 ps
+     - none, 1286.8 ps
+
+``make check-views`` holds each pair to the constraints of its mode: every
+port has setup and hold or clock-to-output arcs against the clocks that the
+mode times it with and against no other, and a port that the mode holds by
+case analysis or declares false from has none. It also fails when a shift or
+capture model would time every arc as the func model of its corner does,
+since the top would gain nothing from it.
+
 A few points about the views need care at the top:
 
 * The GDS holds no SRAM layout. The chip GDS must place the memories' own
   layout in those cells once it exists, and until then DRC and LVS of the
   chip see the six macros as empty boxes.
-* The Liberty models are timed in func mode on the extracted parasitics,
-  without the clock ports' driving cells, so the top's clock drivers are not
-  counted twice. They carry no shift or capture arcs. Flat timing of the top
-  in those modes, and any check of the top's clock trees into the block,
-  reads ``lre.v`` and the SPEF instead.
+* Every model is timed on the extracted parasitics without the clock ports'
+  driving cells, so the top's clock drivers are not counted twice.
 * The kit has one set of extraction rules, so both SPEF files carry the same
   resistance and capacitance.
-* The Liberty models give the input setup and hold arcs against the clock
+* The func models give the input setup and hold arcs against the clock
   pins, the clock-to-output arcs, and each clock pin with its insertion
-  delay (clk_core rising 262 to 280 ps at SS, by the slew at the pin).
+  delay (clk_core rising 267 to 286 ps at SS, by the slew at the pin).
   ``test_mode``, ``scan_en``, ``occ_core_en`` and ``occ_net_en`` have no
   arcs, because func mode holds them by case analysis or bounds them by
-  ``set_max_delay`` alone. The resets
-  and ``occ_capture`` are timed against their synchronizer's clock.
+  ``set_max_delay`` alone. The resets and ``occ_capture`` are timed against
+  their synchronizer's clock.
 * The SRAMs have typical Liberty only and carry a 10% derate at every corner.
   Every timing figure that runs through a macro, in the views and in these
   notes, is an estimate.
