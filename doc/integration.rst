@@ -11,13 +11,27 @@ and registers is given in the specification and the interface specification.
 These notes cover what the top needs to place, supply, clock, time and test
 the two copies.
 
-Release 1.3 is the current one. It has two speed grades of one layout:
+Release 1.3.1 is the current one. It is release 1.3's layout, byte for
+byte, with shift and capture models beside the func pair, a testbench that
+alone meets the mutant bar, and sign-off at a release. It has two speed
+grades of one layout:
 ``clk_core`` at 888.889 ps (1.125 GHz) and at 833.333 ps (1.2 GHz). The
 grade is chosen at the top by the constraints it times the block with, and
 nothing in the block differs. Every figure below names the run that
 measured it, and the runs are recorded in the repository's run table. Where
 a section still gives release 1.1's figures (run r09 at commit ab9a934), it
 says so, and those of 1.0 are in the records of runs r06 and r07.
+
+Release 1.3.1
+=============
+
+Nothing that the top places, routes or connects changes from release 1.3:
+the GDS, netlist, SPEF, LEF and func models are those of run r22. The top
+gains four Liberty models (``lre_shift_ss.lib``, ``lre_shift_ff.lib``,
+``lre_capture_ss.lib`` and ``lre_capture_ff.lib``), so that it can time its
+scan chains and at-speed capture through the block without the flat netlist
+(section Liberty models by mode). The testbench and the latency checks
+changed, and neither reaches the layout.
 
 Release 1.3
 ===========
@@ -37,13 +51,14 @@ mended (design review, V2), laid out again so that the same block meets
   core period once (``grade_1125.sdc`` or ``grade_1200.sdc``) and sources the
   mode body (``mode_MODE.sdc``) and the shared files from its own folder.
   Port budgets are the same at both grades.
-* One pair of Liberty models serves both grades. They are timed with the
-  1.125 GHz func constraints. Written with the 1.2 GHz ones, they give the
-  same arcs, and only the leakage figure and the clock's minimum period
-  (793.9 ps at SS) differ, in the sixth digit. ``make check-grade-views``
-  writes the 1.2 GHz pair, one corner a session, and fails on any other
-  difference or on one of 0.1% or more in those two figures; it is one of
-  the own steps of ``make signoff``.
+* One set of Liberty models serves both grades. They are timed with the
+  1.125 GHz constraints of their mode. Written with the 1.2 GHz ones, they
+  give the same arcs, and only the leakage figure and the clock's minimum
+  period (793.9 ps at SS) differ, in the sixth digit. ``make
+  check-grade-views`` writes the 1.2 GHz models, one corner a session, and
+  fails on any other difference or on one of 0.1% or more in those two
+  figures. It is one of the own steps of ``make signoff``. Release 1.3 had
+  the func pair only.
 * The block is a new layout, so the netlist, SPEF, GDS and scan chains are
   new. Test patterns must be generated again from ``lre.v`` and the chain
   file ``build/flow/6_stitch.chains``.
@@ -750,8 +765,8 @@ Not checked
   not by timing a top with them.
 * Nothing inside the SRAMs: their layout (empty in the GDS), their timing
   beyond the typical model with its derate, and their DRC and LVS.
-* Shift and capture timing through the Liberty models, which hold func mode
-  only.
+* Shift and capture timing of a top through the Liberty models. The models
+  were checked against the block's mode constraints, not used at a top.
 * Dynamic IR drop. Only the static drop was analysed.
 * The replica's acknowledgement latency, which the block cannot see. The
   throughput figure rests on the 700 ns assumed above and was measured in the
