@@ -218,7 +218,7 @@ benches:
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
 # after it, which are counted as failed without being run.
-CI_STEPS := benches synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
+CI_STEPS := benches bench-latencies synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 # The early runs hold the lock checks, so the bench runs leave them out
 CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants BENCH_1200_CHECKS=design,bench
