@@ -1757,6 +1757,168 @@ module lre_tb;
     drain(10_000);
     check_quiet_registers();
     read_back_regions();
+
+    // enables over the whole line address
+    disable_regions();
+    enables_directed();
+    enables_random(96);
+    disable_regions();
+    read_back_regions();
+  endtask
+
+  // Enables over the whole line address. The model applies the enable rule
+  // of the interface specification to every RCTRL write, so the access
+  // result, STATUS and RCTRL are all compared with that rule.
+  int enables_tried = 0;
+  int enables_refused = 0;
+
+  task automatic try_enable(input int region);
+    bit refused;
+    refused = model.predict_write(region_addr(region, FIELD_RCTRL), 32'd1) == RESULT_ERROR;
+    enables_tried++;
+    enables_refused += refused;
+    reg_write(region_addr(region, FIELD_RCTRL), 32'd1);
+    reg_check({8'd0, ADDR_STATUS});
+    reg_check(region_addr(region, FIELD_RCTRL));
+    if (refused)
+      reg_write({8'd0, ADDR_STATUS}, 32'd1);
+  endtask
+
+  task automatic disable_regions();
+    for (int r = 0; r < model.n_regions; r++)
+      if (model.region_on[r])
+        reg_write(region_addr(r, FIELD_RCTRL), 32'd0);
+  endtask
+
+  typedef struct {
+    int          region;
+    logic [41:0] base;
+    logic [41:0] limit;
+    logic [44:0] commit;
+    bit          enable;
+  } enable_case_t;
+
+  // Ranges just above 2^39 differ only below bit 39, inside the upper
+  // groups of the compare. Then region 2 keeps bits 22 to 32 of its base
+  // set while the other regions are compared with each other. A case with
+  // region -1 disables every region.
+  task automatic enables_directed();
+    logic [41:0] high;
+    enable_case_t cases [$];
+
+    high = 42'd1 << 39;
+    cases.push_back('{0, high, high + (42'd1 << 22), 45'h100, 1});
+    cases.push_back('{1, high + (42'd1 << 21), high + (42'd1 << 23), 45'h200, 1});
+    cases.push_back('{1, high - (42'd1 << 21), high + 42'd1, 45'h200, 1});
+    cases.push_back('{1, high + (42'd1 << 22), high + (42'd1 << 22) + 42'd8, 45'h200, 1});
+    cases.push_back('{-1, '0, '0, '0, 0});
+    cases.push_back('{2, 42'h1_FFC0_0000, 42'h1_FFC0_0040, 45'h300, 0});
+    cases.push_back('{3, 42'h100, 42'h200, 45'h400, 1});
+    cases.push_back('{1, 42'h180, 42'h300, 45'h500, 1});
+    cases.push_back('{0, 42'h0, 42'h101, 45'h600, 1});
+    cases.push_back('{0, 42'h0, 42'h100, 45'h600, 1});
+    cases.push_back('{2, 42'h1_FFC0_0000, 42'h1_FFC0_0040, 45'h300, 1});
+    cases.push_back('{-1, '0, '0, '0, 0});
+
+    foreach (cases[i]) begin
+      if (cases[i].region < 0) begin
+        disable_regions();
+        continue;
+      end
+      set_region(cases[i].region, cases[i].base, cases[i].limit, cases[i].commit);
+      if (cases[i].enable)
+        try_enable(cases[i].region);
+    end
+  endtask
+
+  function automatic logic [41:0] random_address();
+    return {10'($urandom), $urandom};
+  endfunction
+
+  // The anchor's bits from bit `split` up, random bits below
+  function automatic logic [41:0] anchored(logic [41:0] anchor, int split);
+    logic [41:0] low;
+    low = (split >= 42) ? '1 : ((42'd1 << split) - 42'd1);
+    return (anchor & ~low) | (random_address() & low);
+  endfunction
+
+  // Settings drawn around one anchor, so that two regions first differ at
+  // any bit and every group of the compare is decided both ways. Some
+  // ranges are empty or reversed, and some commit words share a line with
+  // another region's.
+  task automatic draw_region(input int region, input logic [41:0] anchor);
+    logic [41:0] base;
+    logic [41:0] limit;
+    logic [44:0] commit;
+    int split;
+    int span;
+    int pick;
+
+    split = $urandom_range(0, 42);
+    base = anchored(anchor, split);
+    span = (split < 3) ? split : $urandom_range(split - 3, split + 1);
+    pick = $urandom_range(0, 19);
+    if (pick == 0)
+      limit = base;
+    else if (pick == 1)
+      limit = base - 42'($urandom_range(1, 4));
+    else if (pick == 2)
+      limit = base + 42'd1;
+    else
+      limit = base + (random_address() & ((span >= 42) ? '1 : ((42'd1 << span) - 42'd1))) + 42'd1;
+
+    pick = $urandom_range(0, 9);
+    if (pick == 0)
+      commit = {model.commit_word[$urandom_range(0, model.n_regions - 1)][44:3], 3'($urandom)};
+    else if (pick == 1)
+      commit = {anchored(anchor, $urandom_range(0, 42)), 3'($urandom)};
+    else
+      commit = {3'($urandom), random_address(), 3'($urandom)};
+    set_region(region, base, limit, commit);
+  endtask
+
+  // A refused write to an enabled region leaves the register as it was
+  task automatic write_enabled_region(input int region);
+    int field;
+    field = $urandom_range(FIELD_BASE_LO, FIELD_COMMIT_HI);
+    reg_write_expect(region_addr(region, field), $urandom, RESULT_ERROR);
+    reg_check({8'd0, ADDR_STATUS});
+    reg_write({8'd0, ADDR_STATUS}, 32'd4);
+    reg_check(region_addr(region, field));
+  endtask
+
+  task automatic enables_random(input int trials);
+    logic [41:0] anchor;
+    int order [$];
+
+    for (int trial = 0; trial < trials; trial++) begin
+      anchor = random_address();
+      for (int r = 0; r < model.n_regions; r++)
+        if (model.region_on[r] && $urandom_range(0, 1) == 0)
+          reg_write(region_addr(r, FIELD_RCTRL), 32'd0);
+      for (int r = 0; r < model.n_regions; r++)
+        if (!model.region_on[r] && $urandom_range(0, 2) != 0)
+          draw_region(r, anchor);
+
+      order.delete();
+      for (int r = 0; r < model.n_regions; r++)
+        order.push_back(r);
+      order.shuffle();
+      foreach (order[i])
+        try_enable(order[i]);
+
+      if ($urandom_range(0, 3) == 0) begin
+        foreach (order[i]) begin
+          if (model.region_on[order[i]]) begin
+            write_enabled_region(order[i]);
+            break;
+          end
+        end
+      end
+    end
+    info($sformatf("region enables: %0d tried, %0d refused", enables_tried, enables_refused));
+    if (enables_refused == 0 || enables_refused == enables_tried)
+      error("the enable checks never reached both outcomes");
   endtask
 
   // ------------------------------------------------------------------
@@ -2019,6 +2181,182 @@ module lre_tb;
     wait_cfg(4);
     reg_check({8'd0, ADDR_TIMEOUT});
     read_back_regions();
+
+    // a second write 4 to 28 cycles after the first
+    for (int gap = 0; gap <= 24; gap++)
+      second_write(gap);
+    info($sformatf("second write to a busy node: served %0d times of 25", second_writes_served));
+    if (second_writes_served == 0 || second_writes_served == 25)
+      error("the second write was never both forwarded and served");
+
+    // a write cut by a cfg reset or a core reset
+    for (int delay = 0; delay <= 120; delay += 7)
+      reset_during_write(0, delay);
+    for (int delay = 0; delay <= 120; delay += 11)
+      reset_during_write(1, delay);
+    info($sformatf("write cut by a reset: %0d of 18 performed at the cfg reset, %0d responses at the core reset",
+                   cut_writes_performed, cut_writes_answered));
+    reg_check({8'd0, ADDR_ID});
+    read_back_regions();
+  endtask
+
+  // Write A and then write B to the same register of this node, B's first
+  // word a swept number of cycles after A's last. B is forwarded unchanged
+  // while A is open and served once A is answered, and the register holds
+  // the last write served.
+  int second_writes_served = 0;
+
+  task automatic second_write(input int gap);
+    logic [15:0] addr;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] words;
+    int length;
+    int start;
+    int first_start;
+    int arrival;
+    bit timed_out;
+    bit served;
+    bit forwarded;
+
+    addr = region_addr(gap % model.n_regions, gap % 6);
+    first_value = $urandom;
+    second_value = ~first_value ^ 32'(gap << 8);
+    first = u_ring.request(1, 4'(2 * gap), addr, first_value);
+    second = u_ring.request(1, 4'(2 * gap + 1), addr, second_value);
+    u_ring.word0_cycle.delete();
+    u_ring.send_frame(first, 4 + gap);
+    u_ring.send_frame(second);
+    u_ring.wait_sent();
+    arrival = u_ring.word0_cycle[1];
+
+    served = 0;
+    forwarded = 0;
+    first_start = 0;
+    for (int i = 0; i < 2; i++) begin
+      u_ring.next_burst(words, length, start, 60, timed_out);
+      if (timed_out) begin
+        error($sformatf("second write %0d cycles behind the first: %0d of 2 frames came back", gap + 4, i));
+        break;
+      end
+      if (words == second && length == 4)
+        forwarded = 1;
+      else if (words == {4'h1, ring_node_id, 2'd3, 2'd0, first[51:0]} && length == 4)
+        first_start = start;
+      else if (words == {4'h1, ring_node_id, 2'd3, 2'd0, second[51:0]} && length == 4)
+        served = 1;
+      else
+        error($sformatf("second write %0d cycles behind the first: frame 0x%h (%0d words) on ring_out",
+                        gap + 4, words, length));
+    end
+    wait_cfg(8);
+    if (u_ring.burst_words.size() != 0)
+      error($sformatf("second write %0d cycles behind the first: %0d more frames on ring_out",
+                      gap + 4, u_ring.burst_words.size()));
+    u_ring.burst_words.delete();
+    u_ring.burst_length.delete();
+    u_ring.burst_start.delete();
+
+    if (first_start == 0)
+      error($sformatf("second write %0d cycles behind the first: no OK response to the first", gap + 4));
+    else if (served && arrival + 2 < first_start)
+      error($sformatf("a write arriving at cycle %0d was served before the response to the earlier one at %0d",
+                      arrival, first_start));
+    else if (forwarded && arrival > first_start + 6)
+      error($sformatf("a write arriving at cycle %0d was forwarded after the response to the earlier one at %0d",
+                      arrival, first_start));
+
+    void'(model.reg_write(addr, first_value));
+    if (served)
+      void'(model.reg_write(addr, second_value));
+    reg_check(addr);
+    second_writes_served += served;
+  endtask
+
+  int cut_writes_performed = 0;
+  int cut_writes_answered = 0;
+
+  // A write to this node cut by a cfg reset or a core reset a swept time
+  // after its first word. After the cfg reset the register holds the old or
+  // the new value, and no frame leaves after the reset. After the core reset
+  // the register is cleared, and at most one response comes, with OK or
+  // BUSY.
+  task automatic reset_during_write(input bit core, input int delay);
+    logic [15:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [63:0] frame;
+    int reset_cycle;
+    int responses;
+
+    addr = region_addr(model.n_regions - 1, FIELD_BASE_LO);
+    old_value = $urandom;
+    new_value = ~old_value;
+    reg_write(addr, old_value);
+    frame = u_ring.request(1, 4'(delay), addr, new_value);
+    u_ring.burst_words.delete();
+    u_ring.burst_length.delete();
+    u_ring.burst_start.delete();
+    u_ring.word0_cycle.delete();
+    u_ring.send_frame(frame, 0);
+    wait (u_ring.word0_cycle.size() > 0);
+
+    // The wait ends a quarter nanosecond off the whole ns, so a cfg reset
+    // falls at any point of the cfg period but never on a cfg edge.
+    wait_ns(real'(delay) + 0.25);
+    reset_cycle = cfg_cycle;
+    if (core) begin
+      assert_core_reset();
+      wait_ns(15);
+      release_core_reset();
+      while (core_since_release < 68)
+        @(posedge clk_core);
+      wait_cfg(4);
+    end else begin
+      rst_cfg_n = 0;
+      #0.01;
+      if (ring_out_valid !== 1'b0)
+        error("ring_out_valid did not fall with rst_cfg_n");
+      wait_ns(15);
+      release_cfg_reset();
+      while (cfg_since_release < 7)
+        @(posedge clk_cfg);
+    end
+    u_ring.wait_sent();
+    wait_cfg(40);
+
+    responses = 0;
+    while (u_ring.burst_words.size() > 0) begin
+      logic [63:0] words;
+      int start;
+      words = u_ring.burst_words.pop_front();
+      start = u_ring.burst_start.pop_front();
+      void'(u_ring.burst_length.pop_front());
+      if (!core && start > reset_cycle)
+        error($sformatf("cfg reset %0d ns into a write: frame 0x%h on ring_out after it", delay, words));
+      else if (words[63:54] !== {4'h1, ring_node_id, 2'd3} || words[51:0] !== frame[51:0]
+               || (words[53:52] !== RESULT_OK && !(core && words[53:52] === RESULT_BUSY)))
+        error($sformatf("%s reset %0d ns into a write: frame 0x%h on ring_out", core ? "core" : "cfg", delay, words));
+      responses++;
+    end
+    if (responses > 1)
+      error($sformatf("%s reset %0d ns into a write: %0d responses", core ? "core" : "cfg", delay, responses));
+
+    if (core) begin
+      cut_writes_answered += responses;
+      reg_check(addr);
+    end else begin
+      reg_read(addr, value);
+      if (value === new_value) begin
+        void'(model.reg_write(addr, new_value));
+        cut_writes_performed++;
+      end else if (value !== old_value)
+        error($sformatf("cfg reset %0d ns into a write: register reads 0x%h, written 0x%h then 0x%h",
+                        delay, value, old_value, new_value));
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -2580,6 +2918,7 @@ module lre_tb;
   // resets: each domain alone in mid-traffic, first access after each
 
   task automatic test_resets();
+    int replayed;
     logic [31:0] value;
     logic [1:0] result;
     logic [15:0] stale_session;
@@ -2728,7 +3067,103 @@ module lre_tb;
     run_traffic(300);
     drain(10_000);
     check_quiet_registers();
+
+    // frames from the first net cycle after a net reset
+    replica_deaf = 1;
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h0004_FFFF);
+    replayed = model.packets_replayed;
+    for (int round = 0; round < 24; round++)
+      net_reset_round(round);
+    info($sformatf("24 net reset rounds: %0d packets replayed", model.packets_replayed - replayed));
+    reg_write({8'd0, ADDR_TIMEOUT}, {12'd0, TIMEOUT_RESET});
+    replica_deaf = 0;
+    check_quiet_registers();
     test_capture_pulses();
+  endtask
+
+  task automatic wait_tx_quiet(input int cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge clk_net);
+      quiet = (tx_tvalid === 1'b1 || tx_in_frame) ? 0 : quiet + 1;
+    end
+  endtask
+
+  task automatic wait_rx_idle();
+    while (rx_beat_data.size() > 0 || response_due.size() > 0)
+      @(posedge clk_net);
+  endtask
+
+  // Lines of region 0 and a commit go out while the replica stays silent.
+  // A net reset comes between packets, and 1 to 7 ACK or NAK frames wait
+  // for its end, so the first is taken in the first net cycle after it.
+  // Frames after the fourth may find the queue full, so they repeat the
+  // fourth one's number and change nothing whether they are taken or not.
+  task automatic net_reset_round(input int round);
+    int lines;
+    int frames;
+    int span;
+    int released;
+    int new_packets;
+    bit nak_first;
+    logic [15:0] first;
+    logic [15:0] last;
+    logic [15:0] number [$];
+    realtime give_up;
+
+    lines = 1 + (round * 5) % 12;
+    frames = 1 + round % 7;
+    nak_first = round % 3 == 2;
+    released = cm_released;
+    first = model.next_packet;
+    push_lines(0, lines, bursts_issued);
+    bursts_issued++;
+    push_commit(0);
+    wait_items();
+    give_up = $realtime + 2000.0;
+    while (model.unsent > 0 && $realtime < give_up)
+      @(posedge clk_net);
+    if (model.unsent > 0)
+      error($sformatf("net reset round %0d: %0d lines not sent after 2000 ns", round, model.unsent));
+    last = 16'(model.next_packet - 1);
+    span = int'(16'(last - first)) + 1;
+    for (int i = 0; i < frames; i++)
+      number.push_back(16'(first + 16'(((i < 4 ? i : 3) * span) / frames)));
+    if (nak_first)
+      number[0] = last;
+
+    // net reset between packets
+    wait_tx_quiet(4);
+    new_packets = model.packets_new;
+    assert_net_reset();
+    for (int i = frames - 1; i >= 0; i--)
+      inject(nak_first && i == 0, model.session(), number[i], FORM_GOOD);
+    first_rx_pending = 1;
+    repeat (1 + round % 4) @(posedge clk_net);
+    release_net_reset();
+
+    // then ACKs of the last packet, spaced, until the commit leaves
+    for (int i = 0; i < 3 && cm_released == released; i++) begin
+      wait_rx_idle();
+      repeat (40) @(posedge clk_net);
+      inject(0, model.session(), last, FORM_GOOD);
+      wait_rx_idle();
+      give_up = $realtime + core_ns(400);
+      while (cm_released == released && $realtime < give_up)
+        @(posedge clk_core);
+    end
+    if (cm_released != released + 1)
+      error($sformatf("net reset round %0d: %0d commits released, expected 1", round, cm_released - released));
+    if (first_rx_index < 2 || first_rx_index > 4)
+      error($sformatf("net reset round %0d: first RX beat taken at net edge %0d after the release",
+                      round, first_rx_index));
+
+    wait_tx_quiet(64);
+    if (model.packets_new != new_packets)
+      error($sformatf("net reset round %0d: %0d new packets after the net reset, with no line to send",
+                      round, model.packets_new - new_packets));
+    reg_check({8'd0, ADDR_LEVEL});
   endtask
 
   // ------------------------------------------------------------------
@@ -3602,6 +4037,7 @@ module lre_tb;
       "commitwrap": limit_ns = 400_000;
       "resets", "bridge", "ring": limit_ns = 150_000;
       "replays": limit_ns = 300_000;
+      "regions": limit_ns = 1_000_000;
       default: limit_ns = 80_000;
     endcase
     fork
