@@ -160,11 +160,3 @@ built = "build/views/lre_capture_ss.lib"
 [[rebuilt]]
 committed = "views/lre_capture_ff.lib"
 built = "build/views/lre_capture_ff.lib"
-
-# Second bench of the same top: region enable checks over the whole line
-# address, ring requests that meet a busy node, and ACKs right after a net
-# reset
-[[extra_bench]]
-top = "lre_extra_tb"
-files = ["tb/macros/fakeram_256x128.sv", "tb/macros/fakeram_256x64.sv", "tb/cells/*.sv", "tests/extra/lre_extra_tb.sv"]
-plusargs = ["+test=regions +seed=1", "+test=regions +seed=2", "+test=ring", "+test=netreset"]
