@@ -716,7 +716,7 @@ clk_core tree, where the tree builder had put 979 buffers against 885; at
 equal sink density it had split the same sinks into about 11% more leaves
 (run r26). S7
 came true: the grade's RTL leaves the locked bench at 24 of 30 mutants. The
-extra testbench (``tests/extra``) catches two of the six survivors, which
+extra testbench (``tests/extra`` of release 1.3) catches two of the six survivors, which
 brings both configurations to 26 of 30 outside a release, but sign-off
 counts an extra bench at no release, so the mutant bar is not met at a
 release. ``tests/extra/README.rst`` names the test that each of the four
@@ -724,4 +724,134 @@ other survivors lacks. A third attempt ran each of the locked bench's 13
 runs at seeds 1 to 16 and both core periods against each survivor (run
 r24, 2,496 runs) and caught none, so S7 stays open as its row foresaw: the
 miss is listed in the bench's pending list with its figure and cause, and
-each survivor gets its test when the bench lock is lifted.
+each survivor gets its test when the bench lock is lifted. Release 1.3.1
+closes S7 (T1 below).
+
+Review of release 1.3.1
+-----------------------
+
+The plan of release 1.3.1 was reviewed against the requirements and the
+runs of release 1.3. Findings T1 to T5 follow, with their status in 1.3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 24 19 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - serious
+     - The release run of 1.3 (r25) fails at both grades on mutants alone,
+       24 of 30 against 26. The locked bench cannot reach mutants 11 and 29
+       of the grade's region compare, and the extra bench that catches them
+       counts at no release. All three attempts ran the locked bench, so
+       none could add a test.
+     - The lock of the bench is lifted after the grade's release. The main
+       bench takes the region enable checks, and survivors 6, 8, 21 and 26
+       get a test where a port shows them.
+     - ``--release`` of both configurations, mutants by the main bench
+       alone
+     - Closed in the bench. The regions run now checks enables over the
+       whole line address and catches mutants 11 and 29, the ring run takes
+       the second-write and reset sweeps, and the resets run the net-reset
+       rounds, so each configuration keeps twelve runs and the extra bench
+       is gone. The main bench alone catches 26 of 30 and 20 of 20 in both
+       configurations. Survivors 6, 8, 21 and 26 have no port that shows
+       them (rows M6 to M26).
+   * - T2
+     - minor
+     - The specification said that the in-flight entry's packet sequence
+       checks the entry against the window, but only assertions read it.
+       Mutant 26 inverts one of its bits and survives, because the mutant
+       build leaves assertions out.
+     - The specification says that no logic reads the field and that it
+       serves the assertions of the scheduler and retire unit.
+     - Specification, section Scheduler, in-flight table and retire;
+       survivor list
+     - Closed. A copy of the RTL with mutant 26 put in by hand fails the
+       scheduler's assertion 800 times in the four-state workload run and
+       130 times in oneline. Both runs still printed ``BENCH PASS`` and
+       passed, so the four-state runs now also fail on the simulator's exit
+       status and its ERROR lines.
+   * - T3
+     - minor
+     - The Liberty models carried func arcs only, so the top could time its
+       scan chains and at-speed capture through the block only from the
+       flat netlist and SPEF.
+     - Shift and capture Liberty at SS and FF of the one layout, checked
+       like the func pair.
+     - ``[[rebuilt]]`` in both configurations; ``make check-views``
+     - Closed (run r27). All four differ from func and ship, and one set of
+       six models serves both grades (``make check-grade-views``).
+   * - T4
+     - minor, stands
+     - Power is met by 0.04 and 0.015 mW, while the tree builder's
+       clustering moves clk_core tree power by about 0.4 mW between
+       near-equal placements (r26), and shift hold at FF has 0.9 ps. Both
+       repeat exactly at a fixed thread count.
+     - None in 1.3.1, which keeps the layout. A later power change starts
+       from these figures.
+     - Power and hold of each release run
+     - Stands. The layout is r22's byte for byte, so the figures are
+       r22's.
+   * - T5
+     - minor
+     - The two latencies that the architecture fixes are asserted only in
+       four-state runs, because the Verilator build leaves the probes out.
+       ``make signoff`` ran three of those runs, and the whole four-state
+       bench last ran at c75d752, before the grade changed the front end
+       and the commit gate.
+     - The four-state bench at both grade periods becomes an own step of
+       ``make signoff``, and the README gives the worst of each figure.
+     - ``make bench-latencies`` in the release run
+     - Closed. ``make bench-latencies`` runs all 13 tests at 888.889 and
+       833.333 ps. The worst is 4 core cycles from snoop acceptance to the
+       order-table write and 1 core cycle for the commit check, reached in
+       12 of the 12 runs that time any (ring captures nothing), at both
+       periods.
+   * - M6
+     - none
+     - Survivor 6: the ack crossing's core side is ready as soon as a clear
+       ends, so after a net reset the core takes ACK events up to 15 core
+       cycles sooner.
+     - None needed.
+     - None can show it
+     - Stands. The interface specification (sections ACK and NAK
+       processing, Net reset alone) bounds neither the time from an
+       accepted frame to the commit that it releases nor the order of that
+       commit against the replay that the net reset starts, so the same
+       commits and packets leave, at most in another order between the
+       commit channel and the TX port.
+   * - M8
+     - none
+     - Survivor 8: the bridge loads its held write data in every cfg cycle,
+       not only when a request is handed over.
+     - None needed.
+     - None can show it
+     - Stands. By the ring protocol the node changes its write data only
+       while it collects a request and when read data returns, and a
+       request for this node that arrives while one is open is forwarded,
+       not collected, so the held data is still the open request's own
+       when the core copies it.
+   * - M21
+     - none
+     - Survivor 21: the first stage of the in-flight port owner resets to
+       the wrong value.
+     - None needed.
+     - None can show it
+     - Stands. The wrong owner reaches the last stage for one cycle, two
+       core cycles after a core reset ends, when by the reset state the
+       engine is disabled and the buffer empty, so the scheduler is idle
+       and no in-flight read is taken back.
+   * - M26
+     - none
+     - Survivor 26: bit 14 of the in-flight entry is written inverted.
+     - None needed.
+     - T2
+     - Stands in sign-off, whose mutant build leaves assertions out. The bit
+       is in the packet sequence field, which only assertions read (T2),
+       and the four-state runs catch it through them.
