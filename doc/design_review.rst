@@ -761,7 +761,7 @@ runs of release 1.3. Findings T1 to T5 follow, with their status in 1.3.1.
        rounds, so each configuration keeps twelve runs and the extra bench
        is gone. The main bench alone catches 26 of 30 and 20 of 20 in both
        configurations. Survivors 6, 8, 21 and 26 have no port that shows
-       them (rows M6 to M26).
+       them (rows M6 to M26). The release run r28 passes at both grades.
    * - T2
      - minor
      - The specification said that the in-flight entry's packet sequence
@@ -796,8 +796,8 @@ runs of release 1.3. Findings T1 to T5 follow, with their status in 1.3.1.
      - None in 1.3.1, which keeps the layout. A later power change starts
        from these figures.
      - Power and hold of each release run
-     - Stands. The layout is r22's byte for byte, so the figures are
-       r22's.
+     - Stands. The layout is r22's byte for byte, and run r28 found r22's
+       figures again.
    * - T5
      - minor
      - The two latencies that the architecture fixes are asserted only in
@@ -812,7 +812,7 @@ runs of release 1.3. Findings T1 to T5 follow, with their status in 1.3.1.
        833.333 ps. The worst is 4 core cycles from snoop acceptance to the
        order-table write and 1 core cycle for the commit check, reached in
        12 of the 12 runs that time any (ring captures nothing), at both
-       periods.
+       periods (run r28).
    * - M6
      - none
      - Survivor 6: the ack crossing's core side is ready as soon as a clear

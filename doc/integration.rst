@@ -13,7 +13,8 @@ the two copies.
 
 Release 1.3.1 is the current one. It is release 1.3's layout, byte for
 byte, with shift and capture models beside the func pair, a testbench that
-alone meets the mutant bar, and sign-off at a release. It has two speed
+alone meets the mutant bar, and sign-off at a release (run r28, commit
+ec5eacd). It has two speed
 grades of one layout:
 ``clk_core`` at 888.889 ps (1.125 GHz) and at 833.333 ps (1.2 GHz). The
 grade is chosen at the top by the constraints it times the block with, and
