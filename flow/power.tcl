@@ -107,6 +107,7 @@ foreach register [all_registers -cells] {
   dict set registers [get_full_name $register] 1
 }
 set names {internal switching leakage}
+set sequential_cells {}
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
   set outputs [get_pins -of_objects $inst -filter "direction == output"]
@@ -129,6 +130,10 @@ foreach inst [get_cells *] {
     set clocks -
   }
   lassign [sta::instance_power $inst $scene] internal switching leakage
+  set instance_group($name) $group
+  if {$group eq "sequential"} {
+    lappend sequential_cells [list $inst $clocks $internal $switching $leakage]
+  }
   foreach kind $names value [list $internal $switching $leakage] {
     set key "$group,$clocks,$kind"
     if {![info exists sums($key)]} {
@@ -158,6 +163,98 @@ if {$macro_clocks ne "clk_core"} {
   error "power: SRAM clocks are {$macro_clocks}, not clk_core alone"
 }
 
+# Register groups
+# A group is one register array of a module instance on one clock, and one
+# entry of it when the array has two dimensions. The flat netlist keeps the
+# hierarchy in the instance name (u_tx_cross.line_q[3][127]), and a $ starts
+# the suffix that synthesis adds.
+proc register_group {name} {
+  regsub {\$.*} $name {} name
+  if {![regexp {^([^.]+)\.(.+)$} $name -> module path]} {
+    set module $::design
+    set path $name
+  }
+  set indices [regexp -all -inline {\[[0-9]+\]} $path]
+  regsub -all {\[[0-9]+\]} $path {} array
+  set entry -
+  if {[llength $indices] > 1} {
+    set entry [string trim [lindex $indices 0] {[]}]
+  }
+  return [list $module $array $entry]
+}
+
+set group_keys {}
+set clock_pins {}
+foreach record $sequential_cells {
+  lassign $record inst clocks internal switching leakage
+  set name [get_full_name $inst]
+  set key [list {*}[register_group $name] $clocks]
+  if {![info exists group_index($key)]} {
+    set index [llength $group_keys]
+    set group_index($key) $index
+    lappend group_keys $key
+    foreach field {registers internal switching leakage toggles toggles_max toggled} {
+      set group_sums($index,$field) 0
+    }
+  }
+  set index $group_index($key)
+  incr group_sums($index,registers)
+  foreach field {internal switching leakage} value [list $internal $switching $leakage] {
+    set group_sums($index,$field) [expr {$group_sums($index,$field) + $value}]
+  }
+
+  # Output toggles per cycle of the register's own clock
+  if {$clocks ne "none" && [llength [split $clocks +]] == 1} {
+    set period [sta::time_ui_sta [get_property [get_clocks $clocks] period]]
+    set rate 0.0
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set rate [expr {max($rate, [lindex [get_property $pin activity] 0] * $period)}]
+    }
+    set group_sums($index,toggles) [expr {$group_sums($index,toggles) + $rate}]
+    set group_sums($index,toggles_max) [expr {max($group_sums($index,toggles_max), $rate)}]
+    incr group_sums($index,toggled)
+  }
+
+  set clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"]
+  if {[llength $clock_pin] != 1} {
+    error "power: $name has [llength $clock_pin] register clock pins"
+  }
+  lappend clock_pins $clock_pin
+  set register_index($inst) $index
+  set net [get_nets -of_objects $clock_pin]
+  set net_name [get_full_name $net]
+  set leaf_net($net_name) $net
+  dict incr leaf_registers($net_name) $index
+}
+
+# Leaf nets
+# The net at a register clock pin and its driver, with the driver's power
+# before any activity below is changed. A port drives no cell.
+foreach net_name [lsort [array names leaf_net]] {
+  set net $leaf_net($net_name)
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] > 1} {
+    error "power: leaf net $net_name has [llength $drivers] drivers"
+  }
+  if {[llength $drivers] == 1} {
+    set driver [get_cells -of_objects $drivers]
+    set driver_name [get_full_name $driver]
+    set leaf_cell($net_name) [get_property $driver ref_name]
+    set leaf_group($net_name) $instance_group($driver_name)
+    set leaf_clocks($net_name) [clock_names $drivers]
+    lassign [sta::instance_power $driver $scene] internal switching leakage
+  } else {
+    set driver_name [get_full_name [get_ports -of_objects $net]]
+    set leaf_cell($net_name) port
+    set leaf_group($net_name) port
+    set leaf_clocks($net_name) -
+    lassign {0.0 0.0 0.0} internal switching leakage
+  }
+  set leaf_driver($net_name) $driver_name
+  set leaf_power($net_name) [list $internal $switching $leakage [expr {$internal + $switching + $leakage}]]
+  set leaf_sinks($net_name) [llength [get_pins -of_objects $net -filter "direction == input"]]
+}
+
 # SRAM clock pins
 # The macro Liberty gives each clock edge a fixed energy. Their share is
 # what the macros lose when the clock pins alone have no activity, which
@@ -177,6 +274,24 @@ foreach inst $macros(clk_core) {
   set macro_after [expr {$macro_after + [lindex [sta::instance_power $inst $scene] 0]}]
 }
 set macro_clock_power [expr {$macro_before - $macro_after}]
+
+# Register clock pins
+# Measured the same way: the internal power that each register loses when
+# its clock pin alone has no activity.
+set_power_activity -pins $clock_pins -density 0 -duty 0.5
+for {set index 0} {$index < [llength $group_keys]} {incr index} {
+  set group_sums($index,clock_pin) 0.0
+}
+foreach record $sequential_cells {
+  lassign $record inst clocks internal
+  set index $register_index($inst)
+  set clock_pin_power [expr {$internal - [lindex [sta::instance_power $inst $scene] 0]}]
+  if {$clock_pin_power < -1e-3 * $internal || $clock_pin_power > 1.001 * $internal} {
+    error [format "power: %s has %.4e W of clock pin power against %.4e W internal" \
+      [get_full_name $inst] $clock_pin_power $internal]
+  }
+  set group_sums($index,clock_pin) [expr {$group_sums($index,clock_pin) + $clock_pin_power}]
+}
 
 # Report
 proc watts {values} {
@@ -216,7 +331,41 @@ foreach master $macro_masters {
   lappend lines [format {"%s": %d} $master [llength [get_cells -quiet -filter "ref_name == $master" *]]]
 }
 puts $file "  \"macros\": \{[join $lines {, }]\},"
-puts $file [format {  "macro_clock_pins": {"pins": %d, "internal": %.6e}} [llength $macro_clock_pins] $macro_clock_power]
+puts $file [format {  "macro_clock_pins": {"pins": %d, "internal": %.6e},} [llength $macro_clock_pins] $macro_clock_power]
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+puts $file "  \"register_groups\": \{"
+puts $file "    \"groups\": \["
+set lines {}
+for {set index 0} {$index < [llength $group_keys]} {incr index} {
+  lassign [lindex $group_keys $index] module array entry clocks
+  set values {}
+  foreach kind {internal switching leakage} {
+    lappend values $group_sums($index,$kind)
+  }
+  lappend values [expr [join $values +]]
+  lappend lines [format {      {"module": %s, "array": %s, "entry": %s, "clocks": %s, "registers": %d, "clock_pin": %.6e, "power": %s, "toggles": {"registers": %d, "sum": %.6e, "max": %.6e}}} \
+    [json_string $module] [json_string $array] [json_string $entry] [json_string $clocks] \
+    $group_sums($index,registers) $group_sums($index,clock_pin) [watts $values] \
+    $group_sums($index,toggled) $group_sums($index,toggles) $group_sums($index,toggles_max)]
+}
+puts $file "[join $lines ,\n]\n    \],"
+puts $file "    \"leaves\": \["
+set lines {}
+foreach net_name [lsort [array names leaf_net]] {
+  set shares {}
+  dict for {index count} $leaf_registers($net_name) {
+    lappend shares "\[$index, $count\]"
+  }
+  lappend lines [format {      {"net": %s, "driver": %s, "cell": %s, "group": %s, "clocks": %s, "sinks": %d, "registers": [%s], "power": %s}} \
+    [json_string $net_name] [json_string $leaf_driver($net_name)] [json_string $leaf_cell($net_name)] \
+    [json_string $leaf_group($net_name)] [json_string $leaf_clocks($net_name)] $leaf_sinks($net_name) \
+    [join $shares {, }] [watts $leaf_power($net_name)]]
+}
+puts $file "[join $lines ,\n]\n    \]"
+puts $file "  \}"
 puts $file "\}"
 close $file
 

@@ -94,17 +94,26 @@ $(foreach period,$(POWER_PERIODS),$(eval $(call power_period,final,$(POWER_FINAL
 power-split: power-split-final
 
 # Checks that must fail: activity on under half of the pins, and a run at
-# the other grade's period than the mode's, both on the routed layout.
-# The scripts' own bad cases run first.
+# the other grade's period than the mode's, both on the routed layout, and
+# register groups short of one group. The scripts' own bad cases run first.
 POWER_BAD_DIR := $(POWER_DIR)/bad_cases
 
 $(POWER_BAD_DIR)/partial.saif: $(POWER_DIR)/final/0.888889/pins.saif
 	@mkdir -p $(@D)
 	python3 scripts/saif_pins.py --drop-instances '_0*' --saif $< --out $@
 
-power-bad-cases: $(POWER_BAD_DIR)/partial.saif $(POWER_DIR)/final/lre.spef $(POWER_SDC_DEPS)
+$(POWER_BAD_DIR)/groups.json: $(POWER_DIR)/final/0.888889/power.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["register_groups"]["groups"].pop(); \
+	  json.dump(report, open(sys.argv[2], "w"))' $< $@
+
+power-bad-cases: $(POWER_BAD_DIR)/partial.saif $(POWER_BAD_DIR)/groups.json $(POWER_DIR)/final/0.833333/power.json \
+    $(POWER_DIR)/final/lre.spef $(POWER_SDC_DEPS)
 	python3 scripts/saif_pins.py --self-test
 	python3 scripts/power_split.py --self-test
+	$(call failing_case,$(POWER_BAD_DIR)/groups.log,register groups on,\
+	  python3 scripts/power_split.py --out $(POWER_BAD_DIR)/groups.rst $(POWER_BAD_DIR)/groups.json \
+	  $(POWER_DIR)/final/0.833333/power.json)
 	$(call failing_case,$(POWER_BAD_DIR)/partial.log,below 95%,\
 	  POWER_NETLIST=$(POWER_FINAL_NETLIST) POWER_SPEF=$(POWER_DIR)/final/lre.spef POWER_SAIF=$(POWER_BAD_DIR)/partial.saif \
 	  POWER_SDC=$(POWER_SDC_0.888889) POWER_REPORT=$(POWER_BAD_DIR)/partial.json \

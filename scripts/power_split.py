@@ -3,7 +3,8 @@
 
 Reads the reports of flow/power.tcl, one per period, and writes
 reStructuredText tables: groups, kinds and parts with the ratio of the
-faster period to the slower, and against the sign-off's figures where given.
+faster period to the slower, against the sign-off's figures where given,
+and the registers by register group.
 """
 
 import argparse
@@ -56,6 +57,187 @@ def parts(report):
     if abs(sum(result.values()) - total) > 1e-3 * total:
         raise ValueError(f'parts add up to {sum(result.values()):.6e} W, the block to {total:.6e} W')
     return result
+
+
+# Smallest register group with a row of its own, as small as a gated group gets
+GATED_SIZE = 32
+
+
+def register_groups(report):
+    """The report's register groups and leaf nets, checked against its registers and trees."""
+    groups = report['register_groups']['groups']
+    leaves = report['register_groups']['leaves']
+    registers = {entry['clocks']: entry for entry in report['by_clock'] if entry['group'] == 'sequential'}
+    found = {}
+    for group in groups:
+        if not -1e-3 * group['power']['internal'] <= group['clock_pin'] <= 1.001 * group['power']['internal'] + 1e-15:
+            raise ValueError(f"{group['module']} {group['array']}: clock pin power outside its internal power")
+        count, power = found.get(group['clocks'], (0, 0.0))
+        found[group['clocks']] = (count + group['registers'], power + dynamic(group['power']))
+    if set(found) != set(registers):
+        raise ValueError(f'register groups on {sorted(found)}, registers on {sorted(registers)}')
+    for clocks, (count, power) in found.items():
+        expected = dynamic(registers[clocks]['power'])
+        if count != registers[clocks]['cells'] or abs(power - expected) > 1e-3 * expected + 1e-12:
+            raise ValueError(f'register groups on {clocks} add up to {count} registers and {power:.6e} W, '
+                             f"the registers to {registers[clocks]['cells']} and {expected:.6e} W")
+
+    trees = {entry['clocks']: dynamic(entry['power']) for entry in report['by_clock'] if entry['group'] == 'clock'}
+    leaf_power = {}
+    held = 0
+    for leaf in leaves:
+        counts = [count for index, count in leaf['registers'] if 0 <= index < len(groups)]
+        if len(counts) != len(leaf['registers']) or sum(counts) > leaf['sinks']:
+            raise ValueError(f"leaf net {leaf['net']}: {sum(counts)} registers of known groups on {leaf['sinks']} sinks")
+        held += sum(counts)
+        if leaf['group'] == 'clock':
+            leaf_power[leaf['clocks']] = leaf_power.get(leaf['clocks'], 0.0) + dynamic(leaf['power'])
+    if held != sum(group['registers'] for group in groups):
+        raise ValueError(f"leaf nets hold {held} registers, the groups {sum(group['registers'] for group in groups)}")
+    for clocks, power in leaf_power.items():
+        if power > 1.001 * trees.get(clocks, 0.0):
+            raise ValueError(f'leaf buffers of {clocks} take {power:.6e} W, its tree {trees.get(clocks, 0.0):.6e} W')
+    return groups, leaves, leaf_power, trees
+
+
+def aggregate(groups, leaves, key_of):
+    """Sums of the groups under each key, with the leaf buffers of the nets where the key holds most sinks."""
+    rows = {}
+    for group in groups:
+        key = key_of(group)
+        if key is None:
+            continue
+        row = rows.setdefault(key, dict.fromkeys(
+            ['registers', 'clock_pin', 'internal', 'switching', 'leaf', 'alone', 'toggled', 'toggles', 'toggles_max'], 0.0))
+        row['clocks'] = group['clocks']
+        row['registers'] += group['registers']
+        row['clock_pin'] += group['clock_pin']
+        row['internal'] += group['power']['internal']
+        row['switching'] += group['power']['switching']
+        row['toggled'] += group['toggles']['registers']
+        row['toggles'] += group['toggles']['sum']
+        row['toggles_max'] = max(row['toggles_max'], group['toggles']['max'])
+    for leaf in leaves:
+        if leaf['group'] != 'clock':
+            continue
+        held = {}
+        for index, count in leaf['registers']:
+            key = key_of(groups[index])
+            if key is not None:
+                held[key] = held.get(key, 0) + count
+        for key, count in held.items():
+            if 2 * count > leaf['sinks']:
+                rows[key]['leaf'] += dynamic(leaf['power']) * count / leaf['sinks']
+                if count == leaf['sinks']:
+                    rows[key]['alone'] += dynamic(leaf['power'])
+    return rows
+
+
+def module_key(group):
+    return group['module'], group['clocks']
+
+
+def array_keys(groups):
+    """Each array of GATED_SIZE flops or more alone, and the rest of its module, small rests together."""
+    sizes = {}
+    for group in groups:
+        key = group['module'], group['array'], group['clocks']
+        sizes[key] = sizes.get(key, 0) + group['registers']
+    rests = {}
+    for (module, array, clocks), size in sizes.items():
+        if size < GATED_SIZE:
+            rests[module, clocks] = rests.get((module, clocks), 0) + size
+
+    def key_of(group):
+        module, array, clocks = group['module'], group['array'], group['clocks']
+        if sizes[module, array, clocks] >= GATED_SIZE:
+            return f'{module} {array}', clocks
+        if rests[module, clocks] >= GATED_SIZE:
+            return f'{module}, other', clocks
+        return f'modules, rests below {GATED_SIZE}', clocks
+    return key_of
+
+
+def entry_keys(groups):
+    """Each entry of GATED_SIZE flops or more of a two-dimensional array, and nothing else."""
+    sizes = {}
+    for group in groups:
+        if group['entry'] != '-':
+            key = group['module'], group['array'], group['entry'], group['clocks']
+            sizes[key] = sizes.get(key, 0) + group['registers']
+
+    def key_of(group):
+        key = group['module'], group['array'], group['entry'], group['clocks']
+        if sizes.get(key, 0) < GATED_SIZE:
+            return None
+        return f"{group['module']} {group['array']}[{group['entry']}]", group['clocks']
+    return key_of
+
+
+def fraction(value, whole, digits=1):
+    return f'{100 * value / whole:.{digits}f}%' if whole > 0 else '-'
+
+
+def toggles(row):
+    if not row['toggled']:
+        return '-', '-'
+    return fraction(row['toggles'], row['toggled'], 2), fraction(row['toggles_max'], 1.0, 2)
+
+
+def group_table(report, key_of):
+    """Register groups of one period, by the dynamic power of their registers."""
+    groups, leaves, _, _ = register_groups(report)
+    rows = aggregate(groups, leaves, key_of)
+    core = sum(row['internal'] + row['switching'] for (_, clocks), row in rows.items() if clocks == 'clk_core')
+    lines = []
+    for (label, clocks), row in sorted(rows.items(), key=lambda item: -(item[1]['internal'] + item[1]['switching'])):
+        power = row['internal'] + row['switching']
+        lines.append([label, clocks, f"{row['registers']:.0f}", f"{1e3 * row['clock_pin']:.3f}",
+                      f"{1e3 * (row['internal'] - row['clock_pin']):.3f}", f"{1e3 * row['switching']:.3f}",
+                      f'{1e3 * power:.3f}', fraction(power, core) if clocks == 'clk_core' else '-',
+                      f"{1e3 * row['leaf']:.3f}", fraction(row['alone'], row['leaf'], 0) if row['leaf'] else '-',
+                      *toggles(row)])
+    header = ['group', 'clock', 'flops', 'clock pins', 'other internal', 'switching', 'registers',
+              'share', 'leaf', 'alone', 'Q toggles', 'max']
+    return table(header, lines)
+
+
+def summary_table(slow, fast, key_of):
+    """Groups at both periods, by the dynamic power of their registers at the slower one."""
+    tables = []
+    for report in (slow, fast):
+        groups, leaves, _, _ = register_groups(report)
+        tables.append(aggregate(groups, leaves, key_of))
+    core = sum(row['internal'] + row['switching'] for (_, clocks), row in tables[0].items() if clocks == 'clk_core')
+    if set(tables[0]) != set(tables[1]):
+        raise ValueError('the two periods have different register groups')
+    lines = []
+    for key, row in sorted(tables[0].items(), key=lambda item: -(item[1]['internal'] + item[1]['switching'])):
+        label, clocks = key
+        power = row['internal'] + row['switching']
+        other = tables[1][key]
+        lines.append([label, clocks, f"{row['registers']:.0f}", f'{1e3 * power:.3f}',
+                      f"{1e3 * (other['internal'] + other['switching']):.3f}",
+                      f"{1e3 * row['leaf']:.3f}", f"{1e3 * other['leaf']:.3f}",
+                      fraction(row['alone'], row['leaf'], 0) if row['leaf'] else '-',
+                      fraction(power, core) if clocks == 'clk_core' else '-', *toggles(row)])
+    slow_ns, fast_ns = f"{slow['clk_core_period']:.6f}", f"{fast['clk_core_period']:.6f}"
+    header = ['group', 'clock', 'flops', f'registers {slow_ns}', f'registers {fast_ns}',
+              f'leaf {slow_ns}', f'leaf {fast_ns}', 'alone', 'share', 'Q toggles', 'max']
+    return table(header, lines)
+
+
+def leaf_lines(report):
+    """One sentence a clock on its leaf buffers and how much of them the groups take."""
+    groups, leaves, leaf_power, trees = register_groups(report)
+    taken = aggregate(groups, leaves, array_keys(groups))
+    lines = []
+    for clocks in sorted(leaf_power):
+        nets = sum(1 for leaf in leaves if leaf['group'] == 'clock' and leaf['clocks'] == clocks)
+        share = sum(row['leaf'] for (_, row_clocks), row in taken.items() if row_clocks == clocks)
+        lines.append(f"{clocks}: {nets} leaf buffers take {mw(leaf_power[clocks])} of the tree's "
+                     f"{mw(trees.get(clocks, 0.0))} mW, and {mw(share)} mW of that goes to the groups above.")
+    return lines
 
 
 def table(header, rows, widths=None):
@@ -193,6 +375,90 @@ def self_test():
         pass
     else:
         raise AssertionError('an SRAM off clk_core was taken')
+
+    def with_groups(report, scale):
+        def group(module, array, entry, clocks, registers, milliwatts, clock_pin):
+            return {'module': module, 'array': array, 'entry': entry, 'clocks': clocks, 'registers': registers,
+                    'clock_pin': clock_pin * milliwatts * 1e-3,
+                    'power': {'internal': milliwatts * 1e-3, 'switching': 0.0, 'leakage': 0.0,
+                              'total': milliwatts * 1e-3},
+                    'toggles': {'registers': registers, 'sum': 0.02 * registers, 'max': 0.05}}
+
+        def leaf(net, clocks, sinks, registers, milliwatts):
+            return {'net': net, 'driver': net, 'cell': 'BUFx4_ASAP7_75t_SL', 'group': 'clock', 'clocks': clocks,
+                    'sinks': sinks, 'registers': registers,
+                    'power': {'internal': milliwatts * 1e-3, 'switching': 0.0, 'leakage': 0.0,
+                              'total': milliwatts * 1e-3}}
+        groups = [group('u_tx_cross', 'line_q', '0', 'clk_core', 40, 1.5 * scale, 0.9),
+                  group('u_tx_cross', 'line_q', '1', 'clk_core', 40, 1.5 * scale, 0.9),
+                  group('u_regions', 'region_base', '-', 'clk_core', 20, 1.0 * scale, 1.0),
+                  group('u_packer', 'crc_q', '-', 'clk_net', 32, 1.0, 0.8),
+                  group('u_ring', 'data_q', '-', 'clk_cfg', 8, 0.1, 1.0)]
+        leaves = [leaf('leaf_0', 'clk_core', 40, [[0, 40]], 0.4 * scale),
+                  leaf('leaf_1', 'clk_core', 62, [[1, 40], [2, 20]], 0.6 * scale),
+                  leaf('leaf_2', 'clk_net', 32, [[3, 32]], 0.2),
+                  leaf('clk_cfg', 'clk_cfg', 10, [[4, 8]], 0.0)]
+        leaves[3].update(group='port', cell='port')
+        for entry in report['by_clock']:
+            if entry['group'] == 'sequential':
+                entry['cells'] = sum(group['registers'] for group in groups if group['clocks'] == entry['clocks'])
+        report['register_groups'] = {'groups': groups, 'leaves': leaves}
+        return report
+
+    slow, fast = with_groups(report(0.888889, 1.0), 1.0), with_groups(report(0.833333, 0.888889 / 0.833333), 0.888889 / 0.833333)
+    groups, leaves, leaf_power, _ = register_groups(slow)
+    assert abs(leaf_power['clk_core'] - 1.0e-3) < 1e-12, leaf_power
+    rows = aggregate(groups, leaves, array_keys(groups))
+    line_q = rows['u_tx_cross line_q', 'clk_core']
+    assert line_q['registers'] == 80 and abs(line_q['leaf'] - 0.4e-3 - 0.6e-3 * 40 / 62) < 1e-12, line_q
+    assert abs(line_q['alone'] - 0.4e-3) < 1e-12 and abs(line_q['toggles'] / line_q['toggled'] - 0.02) < 1e-12
+    assert rows[f'modules, rests below {GATED_SIZE}', 'clk_core']['leaf'] == 0.0, rows
+    rows = aggregate(groups, leaves, entry_keys(groups))
+    assert set(rows) == {('u_tx_cross line_q[0]', 'clk_core'), ('u_tx_cross line_q[1]', 'clk_core')}, rows
+    assert rows['u_tx_cross line_q[0]', 'clk_core']['alone'] == rows['u_tx_cross line_q[0]', 'clk_core']['leaf']
+    assert rows['u_tx_cross line_q[1]', 'clk_core']['alone'] == 0.0
+    text = group_table(slow, array_keys(groups))
+    line = next(line.split() for line in text.splitlines() if line.startswith('u_tx_cross line_q'))
+    assert line[2:] == ['clk_core', '80', '2.700', '0.300', '0.000', '3.000', '75.0%', '0.787', '51%', '2.00%', '5.00%'], line
+    text = summary_table(slow, fast, module_key)
+    line = next(line.split() for line in text.splitlines() if line.startswith('u_tx_cross'))
+    assert line[1:] == ['clk_core', '80', '3.000', '3.200', '0.787', '0.840', '51%', '75.0%', '2.00%', '5.00%'], line
+
+    # Groups must add up to the registers of each clock, and a leaf net holds no more registers than sinks
+    broken = with_groups(report(0.888889, 1.0), 1.0)
+    del broken['register_groups']['groups'][2]
+    broken['register_groups']['leaves'][1]['registers'] = [[1, 40]]
+    cases = [('a group that is missing', broken, 'add up to 80 registers')]
+    broken = with_groups(report(0.888889, 1.0), 1.0)
+    broken['register_groups']['groups'][0]['power']['internal'] += 0.1e-3
+    cases.append(('a group with more power than its registers', broken, 'add up to 100 registers and 4.1'))
+    broken = with_groups(report(0.888889, 1.0), 1.0)
+    broken['register_groups']['leaves'][1]['sinks'] = 50
+    cases.append(('a leaf net with more registers than sinks', broken, '60 registers of known groups on 50 sinks'))
+    broken = with_groups(report(0.888889, 1.0), 1.0)
+    broken['register_groups']['leaves'][3]['registers'] = [[4, 7]]
+    cases.append(('a register on no leaf net', broken, 'leaf nets hold 139 registers'))
+    broken = with_groups(report(0.888889, 1.0), 1.0)
+    broken['register_groups']['groups'][3]['clock_pin'] = 1.1e-3
+    cases.append(('clock pin power above internal power', broken, 'clock pin power outside'))
+    broken = with_groups(report(0.888889, 1.0), 1.0)
+    broken['register_groups']['leaves'][2]['power']['internal'] = 1e-3
+    cases.append(('leaf buffers above their tree', broken, 'leaf buffers of clk_net'))
+    for name, case, message in cases:
+        try:
+            register_groups(case)
+        except ValueError as error:
+            if message not in str(error):
+                raise AssertionError(f'{name} failed with "{error}"') from error
+        else:
+            raise AssertionError(f'{name} was taken')
+    broken = report(0.888889, 1.0)
+    try:
+        register_groups(broken)
+    except KeyError:
+        pass
+    else:
+        raise AssertionError('a report without register groups was taken')
     print('power_split: self-test passed')
 
 
@@ -236,6 +502,24 @@ def main():
             if abs(signoff['figures']['period_clk_core_ns'] - slow['clk_core_period']) > 1e-5:
                 raise ValueError('the sign-off report is at another period')
             text += ['Against the sign-off at the slower period:', '', validation_table(slow, signoff, adder), '']
+        key_of = array_keys(register_groups(slow)[0])
+        text += [
+            f'Register groups, dynamic power in mW. A group is a register array of {GATED_SIZE} flops or more in a '
+            f'module instance, or the rest of that module, on one clock. Rests below {GATED_SIZE} flops share one '
+            'row per clock. '
+            '"clock pins" is the internal power that the registers lose when their clock pins alone are held '
+            'still. "leaf" is the power of the leaf buffers on whose nets the group holds more than half of the '
+            'sinks, split by sink count, and "alone" the part of it from nets that clock the group alone. The rest '
+            'of "leaf" is an estimate, and the tree above the leaves is not split. "share" is of the clk_core '
+            'registers. "Q toggles" is the mean fraction of its clock\'s cycles in which a register output toggles, '
+            'which for a flop clocked in every cycle is the fraction of edges with D != Q, and "max" that of the '
+            'busiest register of the group.', '']
+        for report in (slow, fast):
+            text += [f"Register groups at {report['clk_core_period']:.6f} ns:", '', *leaf_lines(report), '',
+                     group_table(report, key_of), '']
+        text += ['Register groups by module, at both periods:', '', summary_table(slow, fast, module_key), '',
+                 f'Entries of {GATED_SIZE} flops or more of two-dimensional arrays, at both periods:', '',
+                 summary_table(slow, fast, entry_keys(register_groups(slow)[0])), '']
     except (OSError, KeyError, ValueError) as error:
         print(f'power_split: {error}', file=sys.stderr)
         return 1
