@@ -22,7 +22,8 @@
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/sync_2ff.sv",
-    "rtl/tx_crossing.sv"
+    "rtl/tx_crossing.sv",
+    "rtl/version_ties.sv"
   ],
   "inc": [],
   "clocks": [
@@ -70,6 +71,7 @@
       "tb/macros/fakeram_256x128.sv",
       "tb/macros/fakeram_256x64.sv",
       "tb/cells/*.sv",
+      "cells/*.sv",
       "model/lre_model.sv",
       "tb/ring_master.sv",
       "tb/lre_tb.sv"

@@ -513,6 +513,7 @@ module lre
 
   tx_crossing u_tx_cross (
     .clk_core        (clk_core_g),
+    .scan_en         (scan_en),
     .core_rst_n      (core_rst_n),
     .net_rst_in_core (net_rst_in_core),
     .wr_valid        (tx_wr_valid),

@@ -118,6 +118,13 @@ module region_table
     end
   end
 
+  // ID version field, from tie cells
+  logic [7:0] version;
+
+  version_ties u_version (
+    .version (version)
+  );
+
   // Access result
   logic [31:0] read_word;
   logic [1:0]  access_status;
@@ -153,7 +160,7 @@ module region_table
     end else begin
       case (addr_q[3:0])
         REG_ID[3:0]: begin
-          read_word = {ID_CODE, ID_VERSION, 8'(N_REGIONS)};
+          read_word = {ID_CODE, version, 8'(N_REGIONS)};
           access_status = write_q ? ACCESS_ERROR : ACCESS_OK;
         end
         REG_CTRL[3:0]: begin
@@ -477,6 +484,9 @@ module region_table
       end
     end
   end
+
+  // The tie cells give this release's version
+  assert property (@(posedge clk) version == ID_VERSION);
 
   // Accesses are serial, so no request arrives while one is being answered
   assert property (@(posedge clk) disable iff (!rst_n) reg_req |-> state_q == IDLE);

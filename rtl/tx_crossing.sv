@@ -5,6 +5,7 @@
 module tx_crossing (
   // core side
   input  logic         clk_core,
+  input  logic         scan_en,
   input  logic         core_rst_n,
   input  logic         net_rst_in_core,  // net rst_n through sync_2ff, low in reset
   input  logic         wr_valid,
@@ -57,8 +58,8 @@ module tx_crossing (
     return (ahead >= behind) ? 4'(ahead - behind) : 4'(ahead + 5'd24 - behind);
   endfunction
 
-  logic [LineWidth-1:0]   line_q   [Depth];
-  logic [HeaderWidth-1:0] header_q [Depth];
+  logic [LineWidth-1:0]   line_entry   [Depth];
+  logic [HeaderWidth-1:0] header_entry [Depth];
 
   logic       core_clear;
   logic       core_clear_q;
@@ -120,16 +121,32 @@ module tx_crossing (
   assign room = core_ready_q && level_q != 4'(Depth);
   assign push = wr_valid && room;
 
-  // The free entry at the write pointer takes wr_entry in every cycle with
-  // room, and a push then keeps it. This leaves wr_valid off the enables of
-  // 612 registers. The reader never looks past the entries it has counted.
+  // Entries
+  // Each entry has a clock gate of its own, opened by a push to it, so its
+  // flops take wr_entry with no hold multiplexer. The gate's clock arrives
+  // ahead of the entry's, so the enable is kept to a decode of flops (the
+  // scheduler's write, the ready flag, the level and the write pointer).
+  // The gates close one cycle into a clear, when the ready flag falls, and
+  // scan_en opens all of them for shifting.
   for (genvar i = 0; i < Depth; i++) begin : g_entry
-    always_ff @(posedge clk_core) begin
-      if (room && wr_select_q[i]) begin
-        line_q[i] <= wr_entry[611:100];
-        header_q[i] <= wr_entry[99:0];
-      end
+    logic                   entry_clk;
+    logic [LineWidth-1:0]   line_q;
+    logic [HeaderWidth-1:0] header_q;
+
+    clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (push && wr_select_q[i]),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line_q <= wr_entry[611:100];
+      header_q <= wr_entry[99:0];
     end
+
+    assign line_entry[i] = line_q;
+    assign header_entry[i] = header_q;
   end
 
   always_ff @(posedge clk_core) begin
@@ -257,11 +274,11 @@ module tx_crossing (
     rd_hdr2 = '0;
     rd_hdr3 = '0;
     for (int i = 0; i < Depth; i++) begin
-      rd_line = rd_line | ({LineWidth{rd_select_q[i]}} & line_q[i]);
-      rd_hdr0 = rd_hdr0 | ({HeaderWidth{rd_select_q[i]}} & header_q[i]);
-      rd_hdr1 = rd_hdr1 | ({HeaderWidth{rd_select_q[(i + Depth - 1) % Depth]}} & header_q[i]);
-      rd_hdr2 = rd_hdr2 | ({HeaderWidth{rd_select_q[(i + Depth - 2) % Depth]}} & header_q[i]);
-      rd_hdr3 = rd_hdr3 | ({HeaderWidth{rd_select_q[(i + Depth - 3) % Depth]}} & header_q[i]);
+      rd_line = rd_line | ({LineWidth{rd_select_q[i]}} & line_entry[i]);
+      rd_hdr0 = rd_hdr0 | ({HeaderWidth{rd_select_q[i]}} & header_entry[i]);
+      rd_hdr1 = rd_hdr1 | ({HeaderWidth{rd_select_q[(i + Depth - 1) % Depth]}} & header_entry[i]);
+      rd_hdr2 = rd_hdr2 | ({HeaderWidth{rd_select_q[(i + Depth - 2) % Depth]}} & header_entry[i]);
+      rd_hdr3 = rd_hdr3 | ({HeaderWidth{rd_select_q[(i + Depth - 3) % Depth]}} & header_entry[i]);
     end
   end
 

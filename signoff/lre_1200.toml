@@ -104,7 +104,7 @@ reason = "the result is held from the acknowledge toggle until the next request,
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tx_cross.line_q", "u_tx_cross.header_q"]
+from = ["u_tx_cross.g_entry*"]
 to = ["u_packer.*"]
 reason = "entries of the TX crossing, written before the Gray write pointer moves and read by the packer only behind the synchronized pointer"
 

@@ -38,7 +38,7 @@ for entry in "${cases[@]}"; do
     reason="cannot read${missing:- the RTL file list}"
   else
     {
-      ls tb/macros/*.sv tb/cells/*.sv
+      ls tb/macros/*.sv tb/cells/*.sv cells/*.sv
       printf '%s\n' $design
       echo tests/xreset/tb_xreset.sv
     } > "$dir/files.f"

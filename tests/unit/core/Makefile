@@ -5,6 +5,7 @@ VERILATOR ?= verilator
 
 FILES := rtl/lre_pkg.sv rtl/region_table.sv rtl/snoop_frontend.sv rtl/capture.sv \
          rtl/commit_gate.sv rtl/scheduler.sv rtl/retire.sv rtl/sync_2ff.sv rtl/tx_crossing.sv \
+         rtl/clock_gate.sv rtl/version_ties.sv tb/cells/ICGx2_ASAP7_75t_L.sv cells/TIEHIx1_ASAP7_75t_L.sv cells/TIELOx1_ASAP7_75t_L.sv \
          rtl/sram_256x128.sv rtl/sram_256x64.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv
 
 .PHONY: all core

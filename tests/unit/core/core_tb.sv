@@ -200,7 +200,7 @@ module core_tb;
   logic             rd_pop = 1'b0;
 
   tx_crossing u_tx_cross (
-    .clk_core (clk_core), .core_rst_n (core_rst_n), .net_rst_in_core,
+    .clk_core (clk_core), .scan_en (1'b0), .core_rst_n (core_rst_n), .net_rst_in_core,
     .wr_valid (tx_wr_valid), .wr_entry (tx_wr_entry), .level_core (tx_level), .full (tx_full),
     .clk_net (clk_net), .net_rst_n (net_rst_n), .core_rst_in_net,
     .rd_count, .rd_hdr0 (rd_hdr[0]), .rd_hdr1 (rd_hdr[1]), .rd_hdr2 (rd_hdr[2]), .rd_hdr3 (rd_hdr[3]),

@@ -6,9 +6,9 @@ SEEDS ?= 1 2 3 4
 
 crc32_FILES := rtl/crc32_update.sv
 crc32_SEEDS := 1
-tx_crossing_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/tx_crossing.sv
+tx_crossing_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/tx_crossing.sv rtl/clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv
 ack_crossing_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ack_crossing.sv
-packer_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/tx_crossing.sv rtl/crc32_update.sv rtl/packer.sv
+packer_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/tx_crossing.sv rtl/clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv rtl/crc32_update.sv rtl/packer.sv
 ack_receiver_FILES := rtl/reset_sync.sv rtl/crc32_update.sv rtl/ack_receiver.sv
 ring_bridge_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ring_node.sv rtl/reg_bridge.sv
 
@@ -17,7 +17,7 @@ TESTS := crc32 tx_crossing ack_crossing packer ack_receiver ring_bridge
 # Every unit is linted on its own with all warnings
 LINT := crc32_update tx_crossing ack_crossing packer ack_receiver ring_node reg_bridge sync_2ff sram_256x128 sram_256x64
 crc32_update_LINT := rtl/crc32_update.sv
-tx_crossing_LINT := rtl/tx_crossing.sv rtl/sync_2ff.sv
+tx_crossing_LINT := rtl/tx_crossing.sv rtl/sync_2ff.sv rtl/clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv
 ack_crossing_LINT := rtl/ack_crossing.sv rtl/sync_2ff.sv
 packer_LINT := rtl/packer.sv rtl/crc32_update.sv
 ack_receiver_LINT := rtl/ack_receiver.sv rtl/crc32_update.sv

@@ -56,6 +56,7 @@ module tx_crossing_tb;
 
   tx_crossing dut (
     .clk_core        (clk_core),
+    .scan_en         (1'b0),
     .core_rst_n      (core_rst_n),
     .net_rst_in_core (net_rst_in_core),
     .wr_valid        (wr_valid),

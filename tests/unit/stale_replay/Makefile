@@ -5,7 +5,7 @@ VERILATOR ?= verilator
 PERIODS ?= 0.888889 0.833333
 
 FILES := rtl/lre_pkg.sv $(filter-out rtl/lre_pkg.sv,$(patsubst $(ROOT)/%,%,$(sort $(wildcard $(ROOT)/rtl/*.sv)))) \
-         $(patsubst $(ROOT)/%,%,$(sort $(wildcard $(ROOT)/tb/cells/*.sv $(ROOT)/tb/macros/*.sv)))
+         $(patsubst $(ROOT)/%,%,$(sort $(wildcard $(ROOT)/tb/cells/*.sv $(ROOT)/cells/*.sv $(ROOT)/tb/macros/*.sv)))
 
 .PHONY: all stale_replay
 
