@@ -8,7 +8,7 @@ BENCH_PERIODS ?= 0.888889 0.833333
 BENCH_SEED ?= 1
 BENCH_DIR ?= build/bench-four-state
 BENCH_FILES = rtl/lre_pkg.sv $(filter-out rtl/lre_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-              $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv)) \
+              $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv cells/*.sv)) \
               $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
 
 .PHONY: bench-four-state
@@ -31,7 +31,7 @@ PERIOD_RUNS ?= replays@0.80
 PERIOD_SRC ?= .
 PERIOD_DIR ?= build/bench-periods
 PERIOD_FILES = $(PERIOD_SRC)/rtl/lre_pkg.sv $(filter-out %/lre_pkg.sv,$(sort $(wildcard $(PERIOD_SRC)/rtl/*.sv))) \
-               $(sort $(wildcard $(PERIOD_SRC)/tb/macros/*.sv)) $(sort $(wildcard $(PERIOD_SRC)/tb/cells/*.sv)) \
+               $(sort $(wildcard $(PERIOD_SRC)/tb/macros/*.sv)) $(sort $(wildcard $(PERIOD_SRC)/tb/cells/*.sv $(PERIOD_SRC)/cells/*.sv)) \
                $(sort $(wildcard $(PERIOD_SRC)/model/*.sv)) $(sort $(wildcard $(PERIOD_SRC)/tb/*.sv))
 
 .PHONY: bench-periods

@@ -53,7 +53,7 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # Instantiated clock and test cells
 # The clock gates, muxes and OR cells of the clock controllers are placed by
 # hand in the RTL, and the constraints and floorplan find them by name.
-set kit_cells [get_cells -quiet -hierarchical {*u_icg *u_or *u_mux *u_select_inv}]
+set kit_cells [get_cells -quiet -hierarchical {*u_icg *u_or *u_mux *u_select_inv *u_version/u_tie_*}]
 if {[llength $kit_cells]} {
   set_dont_touch $kit_cells
 }
