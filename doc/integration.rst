@@ -671,6 +671,188 @@ The cfg domain runs on scan_clk whenever ``test_mode`` is high, so a scan_clk
 pulse with ``scan_en`` low captures the cfg domain at 100 MHz. The core and
 net domains see no scan_clk edge in capture.
 
+Spare cells
+===========
+
+From release 1.4 on, the layout carries spare cells, so that a later fix
+can be made in the metal layers alone. The power grid stage lays them out
+(``flow/spares.tcl``) before scan and placement, and nothing after it may
+move, resize or reconnect them.
+
+The core (214.11 by 139.86 um) is split into 7 by 5 tiles of 30.59 by
+27.97 um, and each tile gets one cluster of 15 cells. The count comes from
+the cells we expect release 1.4 to place: release 1.3.1 placed 57,494, and
+the clock gates remove about 7,000 hold multiplexers, so about 50,500. One
+percent of that is 505 cells, or 33.7 clusters. Seven columns by five rows
+keep the core's aspect ratio of 1.53 (the square root of 33.7 times 1.53
+is 7.2). A cluster goes into the free row span nearest the centre of its
+tile, no further than half the tile's shorter side (14 um). It keeps out of
+the taps, the 6 um hold reserve along the west edge, the strip of the west
+output flops and the regions of both OCCs. The three tiles over the backs
+of the two middle line buffers reach no row and get no cluster, so the
+block has 32 clusters and 480 spare cells, each cluster a row span 6.21 um
+wide. No cluster lies more than 4.2 um from its tile's centre.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Cells
+     - Library cell (RVT)
+     - Inputs
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - none, they drive the cluster's own inputs
+   * - ``inv1``, ``inv2``
+     - ``INVx1``, ``INVx2``
+     - high
+   * - ``buf``
+     - ``BUFx2``
+     - low
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1``
+     - low
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1``
+     - high
+   * - ``aoi21``, ``aoi22``
+     - ``AOI21x1``, ``AOI22x1``
+     - high
+   * - ``oai21``
+     - ``OAI21x1``
+     - low
+   * - ``oai22``
+     - ``OAI22x1``
+     - high
+   * - ``xor2``
+     - ``XOR2x1``
+     - high
+   * - ``flop``
+     - ``SDFHx1``
+     - ``D`` low, ``CLK``, ``SE`` and ``SI`` high
+
+A cell is named ``spare_ROW_COLUMN_KIND``, with tile row 0 at the south edge
+and column 0 at the west edge, for example ``spare_1_2_nor2_0``. Each
+input is tied to the level at which the cell leaks least in the kit's
+typical Liberty, and every output is left open, so no spare switches. The
+spare flop takes its clock from the tie-high cell. It must not sit on a
+clock net, because the tree builder stops at a dont_touch register there,
+and with a tied clock it also stays out of the scan chains. All spare cells
+are fixed and dont_touch, and so are the two tie nets of each cluster.
+Repair at placement, after the trees and on global routes reports the 64
+tie outputs and leaves them as they are. The spare cells count as placed
+cells and in power.
+
+The largest distance from a standard cell to the centre of its nearest
+cluster is held to 24 um. That is half a tile's diagonal (20.7 um) plus half
+a cluster's width (3.1 um), which a cluster may move to clear a tap or a
+keep-out. Measured over every row position of the power grid stage's
+layout in the trial build below, the farthest point is 21.5 um from a
+cluster centre, on the east edge of the core at y = 116 um. On that trial
+build of release 1.3.1's netlist with the spare cells:
+
+.. list-table:: Spare cells on release 1.3.1's netlist (trial build)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Placement
+     - Clock trees
+     - Global route
+   * - placed cells, release 1.3.1 without spare cells
+     - 51,724
+     - 57,835
+     - 58,050
+   * - placed cells with spare cells
+     - 52,175
+     - 58,355
+     - 59,266
+   * - spare share
+     - 0.92%
+     - 0.82%
+     - 0.81%
+   * - farthest cell from a cluster
+     - 21.2 um
+     - 21.2 um
+     - 21.2 um
+
+The trial resynthesized the same RTL (45,599 cells against 45,593), so the
+difference between the two rows is not the spare cells alone. Every spare
+cell stood where the power grid stage put it, with its ties, after global
+routing and after the post-route ECO, and the clock trees had the same
+sinks as without spare cells (13,230 on the ``clk_core`` tree). The
+placement of release 1.4's netlist (commit c31e258, 38,955 cells from
+synthesis) has 43,813 placed cells, of which the spare cells are 1.10%, and
+no cell lies more than 21.3 um from a cluster.
+
+``make check-floorplan`` holds the spare cells to this plan on the placed
+layout: 0.8% to 1.25% of the placed cells, every cluster with an inverter,
+a buffer, NAND2, NOR2, AOI, OAI, XOR2, a scan flop and both tie cells, the
+24 um bound, every input on a tie cell of its own cluster, every output
+open, no spare cell in a chain, and every spare cell fixed, unmoved and
+connected as in the power grid stage's layout. With ``--final`` it holds
+a later layout to the same rules.
+
+The version field of the ID register (bits 15:8) comes from eight tie cells,
+``u_regions.u_version.u_tie_0`` to ``u_tie_7``, where ``u_tie_i`` sets bit
+i. Release 1.4 reads version 0x02 (ID 0x4C520204), so ``u_tie_1`` is a
+tie-high cell and the other seven are tie-low. The check holds them to that
+polarity and to within 5 um of the cells they drive, next to the read
+multiplexer. It also holds the twelve clock gates of the TX crossing
+(``u_tx_cross.g_entry[i].u_gate.u_icg``) to within 10 um of the centre of
+the crossing's registers, counted from the nearest row where that centre
+falls on a macro. Each entry's 612 flops spread over the whole crossing,
+about 120 um across in release 1.3.1, so the centre of one entry's flops
+lies within about 5 um (120 um over the square root of 612) of the
+crossing's centre, and the bound allows twice that. In the placement of
+release 1.4's netlist the version ties stand within 0.6 um of their loads.
+The crossing's centre there falls on line buffer 3, 6.9 um from the
+nearest row, and the twelve gates stood together 62 um from it, toward the
+``clk_core`` pin, so the check fails until the flow places the gates. On a
+layout whose RTL has no ``version_ties`` module or no gate in
+``tx_crossing``, these two items report that they do not apply.
+
+Metal-only changes
+==================
+
+Release 1.4.1 is planned as the first change made on the layout of release
+1.4 in the metal layers alone. The cells, their places and every layer up to
+M1 stay as they are, so the top takes the new GDS, netlist and SPEF without
+a new floorplan. The steps are:
+
+#. The fix is made in the RTL, as a patch in ``eco/`` that make applies to a
+   copy, and the patched RTL is synthesized. Release 1.4's RTL, scripts and
+   database stay frozen.
+#. The patched netlist is compared with release 1.4's. Registers keep their
+   names, so the cones of logic in front of the changed registers and ports
+   give the gates to add or remove. A small change is mapped onto spare
+   cells by hand, a larger one by a script that takes, for each new gate,
+   the nearest free spare of that function. A new register takes a
+   cluster's spare flop. Its clock pin then moves from the tie onto the
+   nearest leaf net of its clock tree, and it stays out of the scan chains.
+#. The change is made on the routed database of release 1.4. Each spare
+   input that is used comes off its tie net and goes onto its new net, the
+   outputs go onto their loads. Logic that is no longer needed stays in
+   place as new spare cells, with its inputs moved onto the tie nets of the
+   nearest cluster, so that none floats. The touched nets lose
+   their wires and are routed again incrementally. No cell moves, and no
+   cell is added, removed or resized.
+#. The version field is changed in the same step. For version 0x03, the
+   multiplexer input that ``u_tie_0`` drives moves onto a tie-high output,
+   either ``u_tie_1`` or the tie-high cell of the nearest cluster.
+#. The ECO netlist is proven equal to the patched RTL, and the ECO has its
+   own sign-off configuration with the same limits and a ``[frozen]`` table
+   that lists the cells it reconnected. The whole sign-off is run on it.
+#. The GDS of the change is compared with release 1.4's layer by layer, and
+   only M2 to M7 and the vias V1 to V6 may differ. Signal routes keep to M2
+   and above and reach the cell pins through V1, so the masks up to M1 and
+   V0 are reused. A difference on any of those layers means that the change
+   is not metal-only.
+
+The floorplan check will report the spare cells that such a change uses as
+reconnected. Before release 1.4.1, the check needs a list of the cells that
+the change may reconnect, taken from the ECO.
+
 Throughput and the replica
 ==========================
 

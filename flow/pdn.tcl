@@ -89,4 +89,5 @@ pdngen {*}$pdn_args
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+source flow/spares.tcl
 save_stage 3_pdn

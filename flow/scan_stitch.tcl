@@ -163,12 +163,14 @@ proc center_of {inst} {
 }
 
 # Scan flops by domain
+# The spare flops stay out of the chains. Their clock and scan pins are
+# tied, and a metal-only change connects them where it needs them.
 set flop_count 0
 foreach domain [concat $domain_order none] {
   set flops($domain) {}
 }
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [base_of $inst]]} {
+  if {[string match SDFH* [base_of $inst]] && ![string match spare_* [$inst getName]]} {
     set domain [domain_of $inst]
     lappend flops($domain) [concat [list $inst $domain] [center_of $inst]]
     incr flop_count

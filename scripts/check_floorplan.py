@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed lre block and the layout settings to the floorplan and scan targets."""
+"""Holds the placed lre block and the layout settings to the floorplan, scan and spare-cell targets."""
 
 import argparse
 import glob
@@ -29,6 +29,29 @@ PIN_SIDES = [
     (r"ring_|clk_cfg$|clk_core$", "north", {"M5", "M7"}),
     (r"scan_|occ_|test_mode$|rst_", "south", {"M5", "M7"}),
 ]
+
+# Spare cells
+# One cluster per tile of a 7 x 5 grid over the core. The share band takes
+# the count at placement and at the end of the flow, and the reach is half
+# a tile's diagonal (20.7 um) and half a cluster's width (3.1 um).
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+SPARE_SHARE = (0.008, 0.0125)
+SPARE_REACH = 24.0
+SPARE_KINDS = ["INV", "BUF", "NAND2", "NOR2", "AOI", "OAI", "XOR2", "SDFH", "TIEHI", "TIELO"]
+NOT_PLACED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram)")
+
+# Version tie cells of the ID register, bit i from u_tie_i, and the TX
+# crossing's clock gates. Each check applies where the layout's RTL has the
+# wrapper or the gates. A gate drives one entry's 612 flops, which spread
+# over the whole crossing (about 120 um across), so their centre lies within
+# about 5 um of the crossing's, and the bound allows twice that beyond the
+# nearest row.
+VERSION = 0x02
+VERSION_TIE = re.compile(r"^u_regions\.u_version\.u_tie_(\d)$")
+VERSION_REACH = 5.0
+TX_GATE = re.compile(r"^u_tx_cross\.g_entry\[(\d+)\]\.u_gate\.u_icg$")
+TX_GATES = 12
+TX_GATE_REACH = 10.0
 
 SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_REGISTER = re.compile(r"^(DFF|DHL|DLL|ASYNC)")
@@ -65,6 +88,8 @@ def read_def(path, sizes):
     if not rows:
         raise Miss("no rows in %s" % path)
     site_height = sizes[rows[0][0]][1]
+    design["rows"] = [(int(r[1]) / scale, int(r[2]) / scale, (int(r[1]) + int(r[3]) * int(r[4])) / scale,
+                       int(r[2]) / scale + site_height) for r in rows]
     design["core"] = [
         min(int(r[1]) for r in rows) / scale,
         min(int(r[2]) for r in rows) / scale,
@@ -72,6 +97,7 @@ def read_def(path, sizes):
         max(int(r[2]) for r in rows) / scale + site_height,
     ]
 
+    design["status"] = {}
     for tokens in statements(text, "COMPONENTS"):
         name, master = tokens[1], tokens[2]
         place = None
@@ -79,6 +105,7 @@ def read_def(path, sizes):
             if status in tokens:
                 at = tokens.index(status)
                 place = (int(tokens[at + 2]) / scale, int(tokens[at + 3]) / scale, tokens[at + 5])
+                design["status"][name] = status
         design["components"][name] = (master, place)
 
     for tokens in statements(text, "PINS"):
@@ -108,6 +135,20 @@ def read_lef_sizes(lef_dir):
     if not sizes:
         raise Miss("no cell sizes in %s" % lef_dir)
     return sizes
+
+
+def read_lef_pins(lef_dir):
+    """Signal pins of each cell with their direction."""
+    pins = {}
+    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            for pin, direction, use in re.findall(r"^\s*PIN (\S+)\s+DIRECTION (\S+) ;(?:\s+USE (\S+) ;)?", body, re.M):
+                if use not in ("POWER", "GROUND"):
+                    pins.setdefault(name, {})[pin] = direction
+    if not pins:
+        raise Miss("no cell pins in %s" % lef_dir)
+    return pins
 
 
 def read_settings(path):
@@ -294,6 +335,255 @@ def check_clock_controllers(design, sizes):
     return "; ".join(figures), misses
 
 
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def centre_of(component, sizes):
+    box = box_of(component, sizes)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def pin_nets(design):
+    """Net of each instance pin."""
+    nets = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            nets[(inst, pin)] = net
+    return nets
+
+
+def spare_clusters(design):
+    clusters = {}
+    for name in design["components"]:
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault((int(match.group(1)), int(match.group(2))), []).append(name)
+    return clusters
+
+
+def chained_names(chains_path):
+    if not os.path.isfile(chains_path):
+        raise Miss("cannot read %s" % chains_path)
+    names = set()
+    for line in open(chains_path):
+        fields = line.split()
+        if len(fields) > 2 and fields[0] not in ("#", "chain"):
+            names.add(fields[2])
+    return names
+
+
+def check_spares(design, reference, sizes, lef_pins, chains_path):
+    """Spare clusters: count, spread, ties, open outputs, no chain, and as placed before placement."""
+    misses = []
+    components = design["components"]
+    clusters = spare_clusters(design)
+    spares = [name for names in clusters.values() for name in names]
+    if not clusters:
+        return "", ["no spare cells"]
+
+    # Count against the placed cells
+    placed = [n for n, c in components.items() if not NOT_PLACED_CELLS.match(c[0])]
+    share = len(spares) / float(len(placed))
+    figure = "%d spare cells in %d clusters, %.2f%% of %d placed cells" % (len(spares), len(clusters), 100 * share, len(placed))
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        misses.append("spare cells are %.2f%% of the placed cells, outside %.2f%% to %.2f%%"
+                      % (100 * share, 100 * SPARE_SHARE[0], 100 * SPARE_SHARE[1]))
+
+    # Mix of each cluster
+    for key, names in sorted(clusters.items()):
+        masters = [components[n][0] for n in names]
+        for kind in SPARE_KINDS:
+            if not any(m.startswith(kind) for m in masters):
+                misses.append("cluster spare_%d_%d has no %s" % (key[0], key[1], kind))
+
+    # Spread, from every other standard cell to the nearest cluster centre
+    centres = {}
+    for key, names in clusters.items():
+        points = [centre_of(components[n], sizes) for n in names if components[n][1]]
+        if len(points) != len(names):
+            misses.append("cluster spare_%d_%d has unplaced cells" % key)
+            continue
+        centres[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    worst, where = 0.0, None
+    for name in placed:
+        if SPARE.match(name) or components[name][1] is None:
+            continue
+        x, y = centre_of(components[name], sizes)
+        nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.values())
+        if nearest > worst:
+            worst, where = nearest, name
+    figure += ", farthest cell %.1f um from a cluster" % worst
+    if worst > SPARE_REACH:
+        misses.append("%s is %.1f um from the nearest spare cluster, over %.1f" % (where, worst, SPARE_REACH))
+
+    # Inputs on their own cluster's tie cells, outputs open
+    nets = pin_nets(design)
+    for name in sorted(spares):
+        master = components[name][0]
+        if master not in lef_pins:
+            raise Miss("no pins of %s" % master)
+        prefix = "spare_%s_%s" % SPARE.match(name).group(1, 2)
+        ties = {(prefix + "_tiehi", "H"), (prefix + "_tielo", "L")}
+        for pin, direction in sorted(lef_pins[master].items()):
+            net = nets.get((name, pin))
+            others = [p for p in design["nets"].get(net, []) if p != (name, pin)]
+            if master.startswith("TIE"):
+                strays = [p for p in others if not p[0].startswith(prefix + "_")]
+                if strays:
+                    misses.append("tie cell %s drives %s %s outside its cluster" % (name, strays[0][0], strays[0][1]))
+            elif direction == "INPUT":
+                if net is None or not ties & set(others):
+                    misses.append("spare %s pin %s is not tied to its own cluster's tie cell" % (name, pin))
+            elif others:
+                misses.append("spare %s output %s drives %s %s" % (name, pin, others[0][0], others[0][1]))
+
+    # No spare in a scan chain
+    for name in sorted(chained_names(chains_path) & set(spares)):
+        misses.append("spare %s is in a scan chain" % name)
+
+    # As the power grid stage placed and tied them
+    before = spare_clusters(reference)
+    created = sorted(n for names in before.values() for n in names)
+    if not created:
+        misses.append("no spare cells in the power grid stage's layout")
+    reference_nets = pin_nets(reference)
+
+    def peers(layout, layout_nets, name, pin):
+        """The driver of an input pin's net, or the loads of an output pin's net."""
+        members = layout["nets"].get(layout_nets.get((name, pin)), [])
+        output = lef_pins[layout["components"][name][0]][pin] == "OUTPUT"
+        found = []
+        for inst, other in members:
+            if (inst, other) == (name, pin):
+                continue
+            driver = inst == "PIN" or lef_pins.get(layout["components"].get(inst, ("",))[0], {}).get(other) == "OUTPUT"
+            if output or driver:
+                found.append((inst, other))
+        return sorted(found)
+
+    for name in created:
+        if name not in components:
+            misses.append("spare %s was removed" % name)
+            continue
+        if components[name][0] != reference["components"][name][0]:
+            misses.append("spare %s is %s, not %s" % (name, components[name][0], reference["components"][name][0]))
+        if components[name][1] != reference["components"][name][1]:
+            was, now = reference["components"][name][1], components[name][1]
+            misses.append("spare %s moved from (%.3f, %.3f) %s to %s" % (
+                name, was[0], was[1], was[2], "(%.3f, %.3f) %s" % now if now else "no place"))
+        if design["status"].get(name) != "FIXED":
+            misses.append("spare %s is %s, not FIXED" % (name, design["status"].get(name)))
+        for pin in lef_pins.get(components[name][0], {}):
+            if peers(reference, reference_nets, name, pin) != peers(design, nets, name, pin):
+                misses.append("spare %s pin %s was reconnected" % (name, pin))
+    added = sorted(set(spares) - set(created))
+    if added:
+        misses.append("%d spare cells that the power grid stage did not make, such as %s" % (len(added), added[0]))
+    return figure, misses
+
+
+def rtl_has(rtl_dir, pattern, module=None):
+    """Whether the layout's RTL copy matches a pattern, in one module's file or in any file."""
+    files = glob.glob(os.path.join(rtl_dir, "*.sv"))
+    if not files:
+        raise Miss("no RTL copy in %s" % rtl_dir)
+    for path in files:
+        text = open(path).read()
+        if module and not re.search(r"^\s*module\s+%s\b" % module, text, re.M):
+            continue
+        if re.search(pattern, text, re.M):
+            return True
+    return False
+
+
+def check_version_ties(design, sizes, rtl_dir):
+    """Eight tie cells set the ID's version field and stand beside the cells they drive."""
+    if not rtl_has(rtl_dir, r"^\s*module\s+version_ties\b"):
+        return "not in this release (no version_ties in the RTL)", []
+    misses = []
+    components = design["components"]
+    ties = {}
+    for name, component in components.items():
+        match = VERSION_TIE.match(plain_name(name))
+        if match:
+            ties[int(match.group(1))] = name
+    for bit in range(8):
+        if bit not in ties:
+            misses.append("no version tie cell u_tie_%d" % bit)
+    version = 0
+    for bit, name in sorted(ties.items()):
+        master = components[name][0]
+        if not re.match(r"^TIE(HI|LO)", master):
+            misses.append("version tie %s is %s, not a tie cell" % (plain_name(name), master))
+        elif master.startswith("TIEHI"):
+            version |= 1 << bit
+    expected = sum(VERSION & (1 << bit) for bit in ties)
+    if version != expected:
+        misses.append("version ties give 0x%02x, not 0x%02x" % (version, VERSION))
+    nets = pin_nets(design)
+    farthest = 0.0
+    for bit, name in sorted(ties.items()):
+        if components[name][1] is None:
+            misses.append("version tie %s is not placed" % plain_name(name))
+            continue
+        x, y = centre_of(components[name], sizes)
+        pin = "H" if components[name][0].startswith("TIEHI") else "L"
+        loads = [p for p in design["nets"].get(nets.get((name, pin)), []) if p[0] not in (name, "PIN")]
+        if not loads:
+            misses.append("version tie %s drives nothing" % plain_name(name))
+        for load, load_pin in loads:
+            lx, ly = centre_of(components[load], sizes)
+            distance = ((x - lx) ** 2 + (y - ly) ** 2) ** 0.5
+            farthest = max(farthest, distance)
+            if distance > VERSION_REACH:
+                misses.append("version tie %s is %.1f um from %s, over %.0f" % (plain_name(name), distance, plain_name(load), VERSION_REACH))
+    return "version 0x%02x from %d tie cells, farthest load %.1f um" % (version, len(ties), farthest), misses
+
+
+def check_tx_gates(design, sizes, rtl_dir):
+    """The TX crossing's clock gates stand together at the centre of its registers."""
+    if not rtl_has(rtl_dir, r"^\s*clock_gate\b", module="tx_crossing"):
+        return "not in this release (no clock_gate in tx_crossing)", []
+    misses = []
+    components = design["components"]
+    gates = {}
+    registers = []
+    for name, component in components.items():
+        plain = plain_name(name)
+        match = TX_GATE.match(plain)
+        if match:
+            gates[int(match.group(1))] = name
+        elif plain.startswith("u_tx_cross.") and re.match(r"^(SDFH|DFF)", component[0]) and component[1]:
+            registers.append(centre_of(component, sizes))
+    for entry in range(TX_GATES):
+        if entry not in gates:
+            misses.append("no clock gate of TX crossing entry %d" % entry)
+    if not registers:
+        misses.append("no placed registers in u_tx_cross")
+        return "", misses
+    cx = sum(p[0] for p in registers) / len(registers)
+    cy = sum(p[1] for p in registers) / len(registers)
+
+    # The centre may fall on a macro, and the gates then stand at the
+    # nearest rows
+    to_rows = min(((max(r[0] - cx, 0, cx - r[2])) ** 2 + (max(r[1] - cy, 0, cy - r[3])) ** 2) ** 0.5
+                  for r in design["rows"])
+    reach = to_rows + TX_GATE_REACH
+    farthest = 0.0
+    for entry, name in sorted(gates.items()):
+        if not components[name][0].startswith("ICG") or components[name][1] is None:
+            misses.append("clock gate %s is %s, or not placed" % (plain_name(name), components[name][0]))
+            continue
+        x, y = centre_of(components[name], sizes)
+        distance = ((x - cx) ** 2 + (y - cy) ** 2) ** 0.5
+        farthest = max(farthest, distance)
+        if distance > reach:
+            misses.append("clock gate of entry %d is %.1f um from the crossing's centre, over %.1f" % (entry, distance, reach))
+    return "%d gates, centre of %d registers at (%.1f, %.1f), %.1f um from a row, farthest gate %.1f um (at most %.1f)" % (
+        len(gates), len(registers), cx, cy, to_rows, farthest, reach), misses
+
+
 def check_chains(design, chains_path, exclude):
     misses = []
     if not os.path.isfile(chains_path):
@@ -381,7 +671,7 @@ def check_chains(design, chains_path, exclude):
         if kinds and ".meta" in kinds[-1][0]:
             misses.append("chain %d ends on the synchronizer stage %s" % (chain, kinds[-1][0]))
 
-    unchained = [n for n, c in components.items() if SCAN_FLOP.match(c[0]) and n not in chained]
+    unchained = [n for n, c in components.items() if SCAN_FLOP.match(c[0]) and n not in chained and not SPARE.match(n)]
     if unchained:
         misses.append("%d scan flops in no chain, such as %s" % (len(unchained), unchained[0]))
     plain = [n for n, c in components.items() if PLAIN_REGISTER.match(c[0]) and not n.startswith("scan_lockup")
@@ -391,41 +681,54 @@ def check_chains(design, chains_path, exclude):
     return misses
 
 
-def run(flow_dir, settings_path, lef_dir):
+FLOORPLAN_ITEMS = ("settings", "utilization", "outline", "macros", "clocks", "pins", "chains")
+RELEASE_ITEMS = ("spares", "version", "tx gates")
+
+
+def run(flow_dir, settings_path, lef_dir, rtl_dir=None, final=None, items=FLOORPLAN_ITEMS + RELEASE_ITEMS):
     results = []
+    rtl_dir = rtl_dir or os.path.join(flow_dir, "1_synth", "source", "rtl")
 
     def record(name, action):
         try:
             figure, misses = action()
         except Miss as error:
             figure, misses = "", ["cannot check: %s" % error]
-        except (KeyError, ValueError, IndexError) as error:
+        except (KeyError, ValueError, IndexError, TypeError, ZeroDivisionError) as error:
             figure, misses = "", ["cannot check: %s %s" % (type(error).__name__, error)]
         results.append((name, figure, misses))
 
     sizes = {}
+    lef_pins = {}
     designs = {}
+    stages = ["7_place"] + (["4_scan"] if set(items) & set(FLOORPLAN_ITEMS) else []) + \
+        (["3_pdn"] if "spares" in items else [])
 
     def load():
         sizes.update(read_lef_sizes(lef_dir))
-        for stage in ("4_scan", "7_place"):
-            path = os.path.join(flow_dir, stage + ".def")
-            designs[stage] = read_def(path, sizes)
+        if "spares" in items:
+            lef_pins.update(read_lef_pins(lef_dir))
+        for stage in stages:
+            designs[stage] = read_def(os.path.join(flow_dir, stage + ".def"), sizes)
+        if final:
+            designs["final"] = read_def(final, sizes)
         return "", []
 
     record("inputs", load)
     if results[-1][2]:
         return results
+    placed = designs["7_place"]
+    chains_path = os.path.join(flow_dir, "6_stitch.chains")
     settings = {}
 
-    def settings_check():
-        settings.update(read_settings(settings_path))
-        return "", check_settings(settings)
+    if "settings" in items:
+        def settings_check():
+            settings.update(read_settings(settings_path))
+            return "", check_settings(settings)
 
-    record("settings", settings_check)
-    if results[-1][2] and not settings:
-        return results
-    placed = designs["7_place"]
+        record("settings", settings_check)
+        if results[-1][2] and not settings:
+            return results
 
     def utilization_check():
         start = utilization(designs["4_scan"], sizes)
@@ -435,18 +738,31 @@ def run(flow_dir, settings_path, lef_dir):
             ["starting utilization %.1f%%, not %.0f%% +- %.0f" % (100 * start, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE)]
         return figure, misses
 
-    record("utilization", utilization_check)
-    record("outline", lambda: check_outline(placed))
-
     def macro_check():
         figures, misses = check_macros(placed, sizes, float(settings["macro_halo"]))
         return "; ".join(figures), misses
 
-    record("macros", macro_check)
-    record("clocks", lambda: check_clock_controllers(placed, sizes))
-    record("pins", lambda: ("%d signal pins" % sum(1 for p in placed["pins"].values() if not p[2]), check_pins(placed)))
     exclude = settings.get("scan_exclude", "").strip("{}").split()
-    record("chains", lambda: ("", check_chains(placed, os.path.join(flow_dir, "6_stitch.chains"), exclude)))
+    checks = {
+        "utilization": utilization_check,
+        "outline": lambda: check_outline(placed),
+        "macros": macro_check,
+        "clocks": lambda: check_clock_controllers(placed, sizes),
+        "pins": lambda: ("%d signal pins" % sum(1 for p in placed["pins"].values() if not p[2]), check_pins(placed)),
+        "chains": lambda: ("", check_chains(placed, chains_path, exclude)),
+        "spares": lambda: check_spares(placed, designs["3_pdn"], sizes, lef_pins, chains_path),
+        "version": lambda: check_version_ties(placed, sizes, rtl_dir),
+        "tx gates": lambda: check_tx_gates(placed, sizes, rtl_dir),
+    }
+    for name in items:
+        if name in checks:
+            record(name, checks[name])
+
+    # The final layout is held to the same spare, tie and gate placement
+    if final:
+        record("spares end", lambda: check_spares(designs["final"], designs["3_pdn"], sizes, lef_pins, chains_path))
+        record("version end", lambda: check_version_ties(designs["final"], sizes, rtl_dir))
+        record("tx gates end", lambda: check_tx_gates(designs["final"], sizes, rtl_dir))
     return results
 
 
@@ -467,27 +783,35 @@ def main():
     parser.add_argument("--flow-dir", default=os.environ.get("FLOW_DIR", "build/flow"))
     parser.add_argument("--settings", default=os.path.join(root, "flow", "settings.tcl"))
     parser.add_argument("--lef-dir", default=os.path.join(flow_home, "platforms", "asap7", "lef"))
+    parser.add_argument("--rtl-dir", help="RTL that the layout was synthesized from (default: the flow's own copy)")
+    parser.add_argument("--final", help="a later DEF (routed or final) held to the same spare cells, version ties and gates")
     parser.add_argument("--self-test", action="store_true",
-                        help="run on the bad case in tests/cases/floorplan_bad, which must fail as its expected.txt says")
+                        help="run on the bad cases in tests/cases, each of which must fail as its expected.txt says")
     args = parser.parse_args()
 
-    # The bad case must give every miss that expected.txt lists, and must be
-    # read in full, so that a failure to read it does not count as a pass
+    # Each bad case must give every miss that its expected.txt lists, and
+    # must be read in full, so that a failure to read it does not count as
+    # a pass. The second case holds the release items alone.
     if args.self_test:
-        case = os.path.join(root, "tests", "cases", "floorplan_bad")
-        results = report(run(case, os.path.join(case, "settings.tcl"), args.lef_dir))
-        found = ["%s: %s" % (name, miss) for name, figure, misses in results for miss in misses]
-        expected = [line.strip() for line in open(os.path.join(case, "expected.txt")) if line.strip()]
-        absent = [e for e in expected if not any(f.startswith(e.split(": ")[0] + ": ") and e.split(": ", 1)[1] in f for f in found)]
-        unread = [f for f in found if "cannot check" in f]
-        for line in absent:
-            print("self-test: expected miss not found: " + line)
-        for line in unread:
-            print("self-test: " + line)
-        print("self-test: %s" % ("PASS, the bad case fails as expected" if not absent and not unread else "FAIL"))
-        return 1 if absent or unread else 0
+        failed = False
+        for case_name, items in (("floorplan_bad", FLOORPLAN_ITEMS), ("floorplan_spares_bad", RELEASE_ITEMS)):
+            case = os.path.join(root, "tests", "cases", case_name)
+            print("self-test: %s" % case_name)
+            results = report(run(case, os.path.join(case, "settings.tcl"), args.lef_dir,
+                                 rtl_dir=os.path.join(case, "rtl"), items=items))
+            found = ["%s: %s" % (name, miss) for name, figure, misses in results for miss in misses]
+            expected = [line.strip() for line in open(os.path.join(case, "expected.txt")) if line.strip()]
+            absent = [e for e in expected if not any(f.startswith(e.split(": ")[0] + ": ") and e.split(": ", 1)[1] in f for f in found)]
+            unread = [f for f in found if "cannot check" in f]
+            for line in absent:
+                print("self-test: expected miss not found: " + line)
+            for line in unread:
+                print("self-test: " + line)
+            failed = failed or bool(absent or unread)
+        print("self-test: %s" % ("FAIL" if failed else "PASS, the bad cases fail as expected"))
+        return 1 if failed else 0
 
-    results = report(run(args.flow_dir, args.settings, args.lef_dir))
+    results = report(run(args.flow_dir, args.settings, args.lef_dir, rtl_dir=args.rtl_dir, final=args.final))
     failed = [name for name, figure, misses in results if misses]
     print("floorplan check: %s" % ("FAIL (%s)" % ", ".join(failed) if failed else "PASS"))
     return 1 if failed else 0
