@@ -768,6 +768,68 @@ clk_net   FF     103.9            6.2
 clk_cfg   FF     79.0             1.5
 ========= ====== ================ ==========
 
+Clock gating
+============
+
+From release 1.4 the registers that hold their value most cycles get their
+clock through a clock gate. Each gate is the ``clock_gate`` wrapper around
+one ICG cell, with ``scan_en`` on its test pin. In func and capture mode a
+gate follows its functional enable, and in shift mode ``scan_en`` opens
+every gate, so the chains shift through gated registers as through any
+other.
+
+Only the TX crossing is gated. It holds 7,140 of clk_core's registers
+(twelve entries of 612 bits, some of which synthesis ties off), and each
+entry is written about once every 43 core cycles in the sustained
+workload. Run r29 put 12.78 mW of release 1.3.1's 71.76 mW in these
+registers and their leaf buffers, 51.8% of clk_core's register power, and
+their bits toggle in 1.6% of cycles. Each entry has a gate of its own,
+``u_tx_cross.g_entry[i].u_gate``, opened by a push to that entry. The gate
+replaces the entry's hold multiplexers, so the entry's D pins take
+``wr_entry`` directly, and a stuck-open gate would overwrite a stored line.
+
+The enable is ``push && wr_select_q[i]``. It is a decode of registers alone
+(the scheduler's write, the core-side ready flag, the level and the one-hot
+write pointer), because the gate's clock pin is reached about 150 ps ahead
+of the entry's registers, which are a gate and a subtree further down. The
+ready flag is cleared in the first cycle of a clear, so from the second
+edge of a reset every enable is known and 0, and the four-state runs see no
+unknown clock.
+
+These groups stay on the ungated clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Registers
+     - Reason
+   * - Commit gate entries and region table
+     - They sit in the west strip. A gate there adds a stage in front of
+       the one-cycle commit check and would raise the west port flops
+       toward their 277 ps latency cap. Together with their leaves they
+       take 4.26 mW (run r29), which the target does not need.
+   * - West and east port registers
+     - Their clock sets the interface budgets.
+   * - Capture, front-end and packer data
+     - They change in 8% to 21% of cycles, so a gate saves far less per
+       flop than in the crossing.
+   * - Synchronizers, reset synchronizers and the OCCs
+     - Their clocks must run in every cycle.
+   * - Groups of fewer than about 32 flops, and the SRAM clock pins
+     - The gate would cost about what it saves, and the macros' pin
+       latency is not derived.
+
+The twelve gates sit together at the centre of the crossing. Bit b of
+every entry shares its D and Q nets with the same bit of the other eleven
+entries, so the placer puts the twelve copies of a bit side by side and
+each entry spreads over the whole crossing. Each gate therefore drives a
+subtree over the whole crossing (about 0.085 sinks per square micrometre
+against 0.8 on the ungated clk_core net), and the tree builder clusters
+each net from its own density. The scan chains walk each gate's registers
+as a group before the core domain's ungated flops, so that no chain link
+joins two gated subtrees.
+
 Speed grade 1.2 GHz
 ===================
 
