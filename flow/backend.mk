@@ -2,7 +2,7 @@
 # Included by the Makefile after its own layout rules, whose macros these
 # stages reuse.
 
-.PHONY: cts grt route final eco gds final-picture clock-reports interface-reports
+.PHONY: cts grt route final eco gds final-picture clock-reports interface-reports gate-reports
 
 # Layout stages
 $(eval $(call layout,cts,cts,8_cts,$(FLOW_DIR)/7_place.odb))
@@ -45,6 +45,19 @@ $(FLOW_DIR)/12_eco.interfaces_%.rpt: $(FLOW_DIR)/12_eco.odb flow/interface_repor
 	test -s $@
 
 interface-reports: $(INTERFACE_REPORTS)
+
+# Enable setup and hold of the power-saving clock gates in each mode of
+# each grade, one session a mode and corner
+GATE_SDCS := lre_func lre_shift lre_capture lre_1200_func lre_1200_shift lre_1200_capture
+GATE_REPORTS := $(foreach sdc,$(GATE_SDCS),$(foreach corner,slow fast,$(FLOW_DIR)/12_eco.gates_$(sdc)_$(corner).rpt))
+
+$(FLOW_DIR)/12_eco.gates_%.rpt: $(FLOW_DIR)/12_eco.odb flow/gate_report.tcl $(wildcard constraints/*.sdc)
+	STAGE=12_eco EXTRACT=1 CORNER=$(lastword $(subst _, ,$*)) SDC=constraints/$(patsubst %_$(lastword $(subst _, ,$*)),%,$*).sdc \
+	  REPORT=$@.new $(call layout_stage,gate_report)
+	mv $@.new $@
+
+.PHONY: gate-reports
+gate-reports: $(GATE_REPORTS)
 # GDS
 # The routed DEF is streamed by KLayout with the kit's layer map, and each
 # standard cell takes its layout from the kit. The SRAM macros have no

@@ -1,6 +1,7 @@
 # Insertion delay and skew of each clock tree at one corner
 
 source flow/settings.tcl
+source flow/reports.tcl
 
 # One corner per session, because the timer keeps the arrivals of the first
 # corner alone at each pin
@@ -48,6 +49,7 @@ foreach pin [get_pins $macro_pins] {
     lappend sinks $pin
   }
 }
+set core_arrival [dict create]
 foreach pin $sinks {
   set name [get_full_name $pin]
   set kind registers
@@ -69,6 +71,9 @@ foreach pin $sinks {
           set edge falling
         }
         lappend arrival($clock,$edge) $time
+        if {$clock eq "clk_core"} {
+          dict set core_arrival $name $time
+        }
         if {$clock eq "clk_core" && [regsub {/[^/]+$} $name {}] in $west_flops} {
           lappend arrival($clock,west_out) $time
         }
@@ -99,6 +104,59 @@ foreach clock {clk_core clk_net clk_cfg scan_clk} {
   }
 }
 puts $report ""
+
+# Gated branches
+# Each power-saving gate's subtree, traced through its buffers: the gate's
+# own arrival, its tree buffers, and its registers' arrivals. The ungated
+# line holds every other clk_core register.
+proc spread_line {label count values} {
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [format "%-36s %6s %7d %8.1f %8.1f %8.1f" $label $count [llength $values] \
+    [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+}
+
+set gated_pins [dict create]
+set gate_lines {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $clock_cells} {
+    continue
+  }
+  lassign [gated_subtree [[$inst findITerm GCLK] getNet]] buffers below
+  set values {}
+  foreach pin $below {
+    set key [string map {\\ {}} $pin]
+    dict set gated_pins $key 1
+    if {[dict exists $core_arrival $key]} {
+      lappend values [dict get $core_arrival $key]
+    }
+  }
+  set gate_arrival [clock_arrival [get_pins [$inst getName]/CLK] clk_core]
+  if {[llength $values] == 0 || $gate_arrival eq ""} {
+    lappend gate_lines [format "%-36s no clk_core arrival" [$inst getName]]
+    continue
+  }
+  lappend gate_lines "[spread_line [$inst getName] $buffers $values] [format %8.1f $gate_arrival]"
+  lappend gated_values {*}$values
+}
+set ungated_values {}
+dict for {name time} $core_arrival {
+  if {![dict exists $gated_pins $name] && ![string match u_occ_* $name] && ![string match scan_lockup_* $name]
+      && [regsub {/[^/]+$} $name {}] ni [concat $macro_pins]} {
+    lappend ungated_values $time
+  }
+}
+if {[llength $gate_lines]} {
+  puts $report "Gated branches of clk_core (ps; buffers of each subtree, arrival at the gate's clock pin last)\n"
+  puts $report [format "%-36s %6s %7s %8s %8s %8s %8s" gate buffers sinks min mean max gate]
+  puts $report [join $gate_lines \n]
+  puts $report [spread_line "all gated registers" "" $gated_values]
+  puts $report [spread_line "ungated registers" "" $ungated_values]
+  puts $report ""
+}
 
 # West-edge latency cap, nominal in the settings
 set west_limit [expr {$west_latency_cap * $clock_late_derate}]

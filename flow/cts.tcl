@@ -81,9 +81,90 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Trees
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+# Power-saving clock gates
+# Every clock gate outside the clock controllers, with the net it drives.
+set power_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $clock_cells} {
+    lappend power_gates $inst
+  }
+}
+set gated_nets {}
+foreach gate $power_gates {
+  lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+
+# Sink clustering
+# Each net gets its own cluster size and diameter from its sink density,
+# measured as the density a sink sees in its 10 um bin. A leaf may carry
+# the load at which a BUFx8 SLVT leaf reaches its slew target at SS. Each
+# sink adds its clock pin and its share of the cluster's wire, about
+# 0.7 / sqrt(density) um for random sinks, so a sparse gated net takes
+# fewer sinks a leaf over a wider diameter than the dense root net. A
+# cluster of that size covers size / density, and its diameter is taken as
+# the diagonal of a square of that area, since clusters tile the sinks.
+proc sink_clustering {net_name} {
+  global clock_leaf_load clock_sink_pin_load clock_wire_load clock_density_bin
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set bins [dict create]
+  set sinks 0
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    dict incr bins [expr {int($x / ($clock_density_bin * $dbu))}],[expr {int($y / ($clock_density_bin * $dbu))}]
+    incr sinks
+  }
+  set seen 0.0
+  dict for {bin count} $bins {
+    set seen [expr {$seen + $count * $count}]
+  }
+  set density [expr {$seen / $sinks / ($clock_density_bin * $clock_density_bin)}]
+  set sink_load [expr {$clock_sink_pin_load + $clock_wire_load * 0.7 / sqrt($density)}]
+  set size [expr {max(4, int($clock_leaf_load / $sink_load))}]
+  set diameter [expr {sqrt(2.0 * $size / $density)}]
+  puts [format "cts: %s: %d sinks, %.3f sinks/um2, %.2f fF a sink, cluster size %d, diameter %.1f um" \
+    $net_name $sinks $density $sink_load $size $diameter]
+  return [list $size $diameter]
+}
+
+# Gated trees
+# One call a net, each with its own clustering.
+foreach net $gated_nets {
+  lassign [sink_clustering $net] size diameter
+  clock_tree_synthesis -clk_nets $net -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -sink_clustering_size $size -sink_clustering_max_diameter $diameter
+}
+
+# Gate clock pins
+# With the gates on the root net, the tree builder traces through them to
+# their registers and builds a root tree over all of them again (run r30:
+# 573 leaves and twice the wire of release 1.3.1's tree, which clocks in
+# every cycle). The gates come off the net here and go back onto the
+# finished tree below.
+set gate_pins {}
+foreach gate $power_gates {
+  set pin [$gate findITerm CLK]
+  lappend gate_pins $pin
+  $pin disconnect
+}
+
+# Root trees
+# On the dense root nets a diameter bound at the derived figure (8.2 um on
+# clk_core) cut the clusters to 12 sinks on average, 505 leaves where the
+# size bound alone gave 223 with the same skew (run r30). These nets take
+# the size bound alone, and the sparse gated nets above need the diameter
+# to fill their clusters.
+foreach net $tree_nets {
+  lassign [sink_clustering $net] size diameter
+  clock_tree_synthesis -clk_nets $net -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -sink_clustering_size $size
+}
 
 # Root buffers beside their root cells
 # Left to the tree builder, the clk_core root buffer stood 100 um from the
@@ -153,6 +234,112 @@ estimate_parasitics -placement
 
 report_cts -out_file $flow_dir/8_cts.tree.rpt
 repair_margins
+
+# Gate taps
+# The gates hang together on one buffer beside them. It is first fed from
+# the root buffer's net, which gives the delay from a tap through the
+# buffer, the gates and their subtrees to the gated registers. The buffer
+# then moves to the net of clk_core's tree whose arrival brings the gated
+# registers nearest the mean of the ungated ones. The best candidates by
+# that first estimate are tried in turn, since a far tap adds wire.
+if {[llength $gate_pins]} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $gate_pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set gate_x [expr {$sum_x / [llength $gate_pins]}]
+  set gate_y [expr {$sum_y / [llength $gate_pins]}]
+  set tap_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] gate_clock_tap]
+  set tap_net [odb::dbNet_create $block gate_clock_tap_net]
+  $tap_net setSigType CLOCK
+  [$tap_buffer findITerm Y] connect $tap_net
+  foreach pin $gate_pins {
+    $pin connect $tap_net
+  }
+  $tap_buffer setLocation $gate_x $gate_y
+  $tap_buffer setPlacementStatus PLACED
+
+  set root_buffer [[[[$block findInst u_occ_core.u_or] findITerm Y] getNet] getFirstOutput]
+  set first_net [[[[$root_buffer getInst] findITerm Y] getNet] getName]
+  [$tap_buffer findITerm A] connect [$block findNet $first_net]
+  global_connect
+  estimate_parasitics -placement
+  lassign [gated_and_ungated $gate_pins] gated_mean ungated_mean
+  set tap_arrival [clock_arrival [get_pins [[$root_buffer getInst] getName]/Y] clk_core]
+  puts [format "cts: gates tapped at %s (%.1f ps): gated registers %.1f ps, ungated %.1f ps" \
+    $first_net $tap_arrival $gated_mean $ungated_mean]
+  set through [expr {$gated_mean - $tap_arrival}]
+
+  set candidates {}
+  set nets [list [$block findNet $first_net]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] || $inst eq $tap_buffer} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend nets $output
+      set arrival [clock_arrival [get_pins [$inst getName]/Y] clk_core]
+      if {$arrival ne ""} {
+        lappend candidates [list [expr {abs($arrival + $through - $ungated_mean)}] [$output getName] $arrival]
+      }
+    }
+  }
+  set best [list [expr {abs($gated_mean - $ungated_mean)}] $first_net]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$gate_tap_tries - 1}]] {
+    lassign $candidate offset name arrival
+    [$tap_buffer findITerm A] disconnect
+    [$tap_buffer findITerm A] connect [$block findNet $name]
+    estimate_parasitics -placement
+    lassign [gated_and_ungated $gate_pins] gated_mean ungated_mean
+    puts [format "cts: gates tapped at %s (%.1f ps): gated registers %.1f ps, ungated %.1f ps" \
+      $name $arrival $gated_mean $ungated_mean]
+    if {abs($gated_mean - $ungated_mean) < [lindex $best 0]} {
+      set best [list [expr {abs($gated_mean - $ungated_mean)}] $name]
+    }
+  }
+  [$tap_buffer findITerm A] disconnect
+  [$tap_buffer findITerm A] connect [$block findNet [lindex $best 1]]
+  estimate_parasitics -placement
+  lassign [gated_and_ungated $gate_pins] gated_mean ungated_mean
+
+  # A second buffer in front of the tap delays the gated registers by one
+  # buffer, where they are that much early.
+  if {$gated_mean < $ungated_mean - $gate_tap_step / 2} {
+    set delay_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] gate_clock_delay]
+    set delay_net [odb::dbNet_create $block gate_clock_delay_net]
+    $delay_net setSigType CLOCK
+    [$delay_buffer findITerm A] connect [$block findNet [lindex $best 1]]
+    [$delay_buffer findITerm Y] connect $delay_net
+    [$tap_buffer findITerm A] disconnect
+    [$tap_buffer findITerm A] connect $delay_net
+    $delay_buffer setLocation $gate_x $gate_y
+    $delay_buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    lassign [gated_and_ungated $gate_pins] delayed_mean delayed_ungated
+    puts [format "cts: gates behind a second buffer: gated registers %.1f ps, ungated %.1f ps" $delayed_mean $delayed_ungated]
+    if {abs($delayed_mean - $delayed_ungated) < abs($gated_mean - $ungated_mean)} {
+      set gated_mean $delayed_mean
+      set ungated_mean $delayed_ungated
+    } else {
+      [$tap_buffer findITerm A] disconnect
+      [$tap_buffer findITerm A] connect [$block findNet [lindex $best 1]]
+      odb::dbInst_destroy $delay_buffer
+      odb::dbNet_destroy $delay_net
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [gated_and_ungated $gate_pins] gated_mean ungated_mean
+  puts [format "cts: gates on %s: gated registers %.1f ps, ungated %.1f ps" [lindex $best 1] $gated_mean $ungated_mean]
+}
 
 # West-edge latency
 # A leaf that clocks west output flops later than the cap hands them to a

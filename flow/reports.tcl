@@ -214,3 +214,66 @@ proc west_arrivals {} {
   }
   return [lsort -real -decreasing -index 0 $found]
 }
+
+# Registers below each power-saving gate, traced through its tree buffers,
+# as pairs of buffer count and clock pin names
+proc gated_subtree {net} {
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match {BUF*} [[$inst getMaster] getName]]} {
+      incr buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [gated_subtree [$output getNet]] more below
+          incr buffers $more
+          lappend sinks {*}$below
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+# Mean clk_core arrival of the registers behind the given gate clock pins,
+# and of every other clk_core register
+proc gated_and_ungated {gate_pins} {
+  set gated [dict create]
+  foreach pin $gate_pins {
+    lassign [gated_subtree [[[$pin getInst] findITerm GCLK] getNet]] buffers below
+    foreach name $below {
+      dict set gated [string map {\\ {}} $name] 1
+    }
+  }
+  set gated_sum 0.0
+  set gated_count 0
+  set ungated_sum 0.0
+  set ungated_count 0
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_occ_* $name] || [string match scan_lockup_* $name]} {
+      continue
+    }
+    set arrival [clock_arrival $pin clk_core]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {[dict exists $gated $name]} {
+      set gated_sum [expr {$gated_sum + $arrival}]
+      incr gated_count
+    } else {
+      set ungated_sum [expr {$ungated_sum + $arrival}]
+      incr ungated_count
+    }
+  }
+  if {!$gated_count || !$ungated_count} {
+    error "cts: no clk_core arrival at the gated ($gated_count) or ungated ($ungated_count) registers"
+  }
+  return [list [expr {$gated_sum / $gated_count}] [expr {$ungated_sum / $ungated_count}]]
+}

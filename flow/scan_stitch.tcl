@@ -162,19 +162,48 @@ proc center_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Power-saving gate in front of a flop, or nothing
+proc gate_of {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set source [$driver getInst]
+  if {[string match ICG* [base_of $source]] && [$source getName] ni $::clock_cells} {
+    return [$source getName]
+  }
+  return {}
+}
+
 # Scan flops by domain
 # The spare flops stay out of the chains. Their clock and scan pins are
-# tied, and a metal-only change connects them where it needs them.
+# tied, and a metal-only change connects them where it needs them. The
+# flops behind each power-saving gate form a group of their own.
 set flop_count 0
 foreach domain [concat $domain_order none] {
   set flops($domain) {}
 }
+set gated_groups {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [base_of $inst]] && ![string match spare_* [$inst getName]]} {
     set domain [domain_of $inst]
-    lappend flops($domain) [concat [list $inst $domain] [center_of $inst]]
+    set item [concat [list $inst $domain] [center_of $inst]]
+    set gate [gate_of $inst]
+    if {$gate eq ""} {
+      lappend flops($domain) $item
+    } else {
+      if {$gate ni $gated_groups} {
+        lappend gated_groups $gate
+        set flops($gate) {}
+      }
+      lappend flops($gate) $item
+    }
     incr flop_count
   }
+}
+set gated_groups [lsort -dictionary $gated_groups]
+foreach gate $gated_groups {
+  puts "scan: [llength $flops($gate)] flops behind $gate"
 }
 set chain_length [expr {$flop_count / $scan_chains}]
 set longer_chains [expr {$flop_count % $scan_chains}]
@@ -189,7 +218,15 @@ foreach domain [concat $domain_order none] {
 # stands between the other two, because the constraints bound only the
 # core-net and core-cfg crossings. Strips run from east to west, so the
 # chains leave the net strip into the nearest core strip.
-set chain_order {clk_net clk_core clk_cfg scan_clk none}
+#
+# The flops behind one power-saving gate are walked as a group, ahead of
+# the core domain's ungated flops. The twelve TX crossing entries share
+# their bit positions, so a walk over all of them by location would pass
+# from gate to gate at almost every link, and each such link would need
+# hold delay for the skew between two gated subtrees. A group's walk uses
+# strips about two flop pitches wide (sqrt(count) / 2 of them for a group
+# spread evenly over its area), so that its links stay short.
+set chain_order [concat clk_net $gated_groups clk_core clk_cfg scan_clk none]
 set order {}
 foreach domain $chain_order {
   set members [lsort -integer -decreasing -index 2 $flops($domain)]
@@ -198,6 +235,9 @@ foreach domain $chain_order {
     continue
   }
   set strips [expr {max(1, round($count / double($chain_length)))}]
+  if {$domain in $gated_groups} {
+    set strips [expr {max(1, round(sqrt($count) / 2))}]
+  }
   for {set strip 0} {$strip < $strips} {incr strip} {
     set first [expr {$strip * $count / $strips}]
     set last [expr {($strip + 1) * $count / $strips - 1}]

@@ -261,7 +261,18 @@ set clock_estimate_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
-set clock_cluster_size 24
+# Clustering is derived per clock net in the tree stage. The leaf load is
+# what BUFx8 SLVT drives at SS with a 30 ps output slew from a 40 ps input
+# (16.5 fF by its table). A scan flop's clock pin is 0.45 fF and a clock
+# wire 0.17 fF/um on the estimate's layers.
+set clock_leaf_load 16.5
+set clock_sink_pin_load 0.45
+set clock_wire_load 0.17
+set clock_density_bin 10.0
+# Tree nets tried as the gates' tap, and the delay of one tap buffer with
+# its wire
+set gate_tap_tries 6
+set gate_tap_step 20.0
 set macro_clock_pin clk
 
 # West-edge latency cap
