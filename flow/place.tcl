@@ -32,6 +32,107 @@ set reserve [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
   [expr {[$core xMin] + round($hold_reserve_width * $dbu)}] [$core yMax]]
 $reserve setSoft
 
+# Clock gates of the TX crossing
+# Each gate drives a subtree over the whole crossing, since every entry
+# spreads over it, so the twelve gates are fixed together at the centre of
+# the crossing's registers, in two rows of six on the nearest free rows.
+# Left to the placer they stood 62 um from that centre, toward the clk_core
+# pin, and each subtree then started at one end of its registers.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $clock_cells} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates]} {
+  set names {}
+  foreach inst $gates {
+    lappend names [$inst getName]
+  }
+  set gates {}
+  foreach name [lsort -dictionary $names] {
+    lappend gates [$block findInst $name]
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_tx_cross.g_entry* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+
+  # Fixed cells and macros with their halos, which the gates must clear
+  set halo [expr {round($macro_halo * $dbu)}]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set margin [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+      lappend fixed [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  proc span_free {fixed x_low y_low x_high y_high} {
+    foreach box $fixed {
+      lassign $box a b c d
+      if {$x_low < $c && $x_high > $a && $y_low < $d && $y_high > $b} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set master [[lindex $gates 0] getMaster]
+  set width [expr {6 * [$master getWidth]}]
+  set site [expr {round($site_width * $dbu)}]
+  set best {}
+  foreach lower [$block getRows] {
+    set lower_box [$lower getBBox]
+    if {abs([$lower_box yMax] - $center_y) > 40 * $dbu} {
+      continue
+    }
+    foreach upper [$block getRows] {
+      set upper_box [$upper getBBox]
+      if {[$upper_box yMin] != [$lower_box yMax]} {
+        continue
+      }
+      set x_low [expr {max([$lower_box xMin], [$upper_box xMin])}]
+      set x_high [expr {min([$lower_box xMax], [$upper_box xMax]) - $width}]
+      for {set x $x_low} {$x <= $x_high} {incr x $site} {
+        set distance [expr {abs($x + $width / 2 - $center_x) + abs([$lower_box yMax] - $center_y)}]
+        if {$best ne "" && $distance >= [lindex $best 0]} {
+          continue
+        }
+        if {[span_free $fixed $x [$lower_box yMin] [expr {$x + $width}] [$upper_box yMax]]} {
+          set best [list $distance $x $lower $upper]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "place: no free span for the TX crossing's clock gates"
+  }
+  lassign $best distance x lower upper
+  set k 0
+  foreach inst $gates {
+    set row [expr {$k < 6 ? $lower : $upper}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$x + ($k % 6) * [$master getWidth]}] [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr k
+  }
+  puts [format "place: %d clock gates fixed at (%.1f, %.1f) um, %.1f um from the centre of the crossing's registers" \
+    [llength $gates] [expr {($x + $width / 2) / double($dbu)}] [expr {[[$lower getBBox] yMax] / double($dbu)}] \
+    [expr {$distance / double($dbu)}]]
+}
+
 # Placement and repair
 # Routability-driven: the placer looks at global routes and swells cells
 # where they crowd, which the packer's logic in the east strip needs.

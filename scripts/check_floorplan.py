@@ -10,6 +10,11 @@ import sys
 # Targets of the floorplan
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
+# The outline is release 1.1's, sized for 53% from its netlist. A smaller
+# netlist in the same outline starts lower (release 1.4's gates remove the
+# TX crossing's hold multiplexers), so the lower bound only catches a netlist
+# that lost part of the design.
+UTILIZATION_FLOOR = 0.47
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 TOP_SIGNAL_LAYER = 7
@@ -734,8 +739,9 @@ def run(flow_dir, settings_path, lef_dir, rtl_dir=None, final=None, items=FLOORP
         start = utilization(designs["4_scan"], sizes)
         end = utilization(placed, sizes)
         figure = "starting %.1f%%, placed %.1f%%" % (100 * start, 100 * end)
-        misses = [] if abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE else \
-            ["starting utilization %.1f%%, not %.0f%% +- %.0f" % (100 * start, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE)]
+        high = UTILIZATION + UTILIZATION_TOLERANCE
+        misses = [] if UTILIZATION_FLOOR <= start <= high else \
+            ["starting utilization %.1f%%, not %.0f%% to %.0f%%" % (100 * start, 100 * UTILIZATION_FLOOR, 100 * high)]
         return figure, misses
 
     def macro_check():
