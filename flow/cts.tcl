@@ -97,7 +97,7 @@ foreach gate $power_gates {
 # Sink clustering
 # Each net gets its own cluster size and diameter from its sink density,
 # measured as the density a sink sees in its 10 um bin. A leaf may carry
-# the load at which a BUFx8 SLVT leaf reaches its slew target at SS. Each
+# the load at which a BUFx4 SLVT leaf reaches its slew target at SS. Each
 # sink adds its clock pin and its share of the cluster's wire, about
 # 0.7 / sqrt(density) um for random sinks, so a sparse gated net takes
 # fewer sinks a leaf over a wider diameter than the dense root net. A
@@ -164,6 +164,42 @@ foreach net $tree_nets {
   lassign [sink_clustering $net] size diameter
   clock_tree_synthesis -clk_nets $net -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -sink_clustering_size $size
+}
+
+# Leaf sizes
+# The tree builder gave the root trees' leaves BUFx12f whatever their load
+# (run r30: 407 of them on clk_core, 6.4 mW, against release 1.3.1's BUFx4
+# leaves). Each leaf whose load fits a smaller tree buffer's leaf load
+# takes that buffer: clock pins and the half perimeter of the leaf net's
+# box, which bounds a small net's wire.
+set leaf_budgets [list BUFx4_ASAP7_75t_SL $clock_leaf_load BUFx8_ASAP7_75t_SL $clock_leaf_load_x8]
+set resized [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set box [$net getTermBBox]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  set wire [expr {([$box dx] + [$box dy]) / double($dbu)}]
+  set load [expr {$sinks * $clock_sink_pin_load + $wire * $clock_wire_load}]
+  foreach {master budget} $leaf_budgets {
+    if {$load <= $budget} {
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [$db findMaster $master]
+        dict incr resized $master
+      }
+      break
+    }
+  }
+}
+dict for {master count} $resized {
+  puts "cts: $count leaves now $master"
 }
 
 # Root buffers beside their root cells

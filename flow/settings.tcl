@@ -262,10 +262,15 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
 # Clustering is derived per clock net in the tree stage. The leaf load is
-# what BUFx8 SLVT drives at SS with a 30 ps output slew from a 40 ps input
-# (16.5 fF by its table). A scan flop's clock pin is 0.45 fF and a clock
-# wire 0.17 fF/um on the estimate's layers.
-set clock_leaf_load 16.5
+# what BUFx4 SLVT, the smallest tree buffer, drives at SS to the tree
+# builder's 33 ps slew target at the registers (10 fF by its table, for
+# input slews of 20 to 40 ps). Sized for BUFx8 (16.5 fF), clk_core's leaves
+# came out as 495 BUFx12f, and the tree took 8.34 mW against release
+# 1.3.1's 7.67 mW with its BUFx4 leaves (run r30). A scan flop's clock pin
+# is 0.45 fF and a clock wire 0.17 fF/um on the estimate's layers.
+set clock_leaf_load 10.0
+# BUFx8 SLVT drives 16.5 fF to the same slew
+set clock_leaf_load_x8 16.5
 set clock_sink_pin_load 0.45
 set clock_wire_load 0.17
 set clock_density_bin 10.0
