@@ -178,6 +178,12 @@ check-floorplan: $(FLOW_DIR)/7_place.def
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR)
 
+# The same check on the final layout, which also holds the spare cells
+# unmoved and unconnected through the clock trees, routing and the ECO
+.PHONY: check-floorplan-final
+check-floorplan-final: $(FLOW_DIR)/12_eco.def $(FLOW_DIR)/7_place.def
+	python3 scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --final $(FLOW_DIR)/12_eco.def
+
 # The whole four-state bench at both grade periods, which alone times the
 # two fixed latencies, and the worst of each. The summary's bad cases first.
 .PHONY: bench-latencies
@@ -196,7 +202,8 @@ unit-tests:
 # project's own checks. Every step runs, and the target fails if any of them
 # failed. SIGNOFF_FLAGS takes --record when the figures are to be renewed in
 # runs/signoff.csv, and --release for a release.
-SIGNOFF_STEPS := gds equivalence-eco views check-views check-grade-views final-picture clock-reports interface-reports check-floorplan \
+SIGNOFF_STEPS := gds equivalence-eco views check-views check-grade-views final-picture clock-reports interface-reports gate-reports \
+                 check-floorplan check-floorplan-final \
                  occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-latencies bench-periods unit-tests \
                  power-split power-bad-cases
 
