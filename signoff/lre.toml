@@ -12,11 +12,12 @@ gds = "build/flow/12_eco.gds"
 figure = "ir_drop_pct"
 max = 1.5
 
-# Power of the sustained workload at 1.125 GHz: release 1.2's bound, which
-# the speed grade's layout keeps (specification, Speed grade 1.2 GHz)
+# Power of the sustained workload at 1.125 GHz: release 1.4's bound, which
+# the TX crossing's clock gates bring down from release 1.3.1's 71.76 mW
+# (specification, Clock gating)
 [[goal]]
 figure = "power_mw"
-max = 71.8
+max = 63.0
 
 [[mode]]
 name = "func"

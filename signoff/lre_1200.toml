@@ -13,11 +13,12 @@ gds = "build/flow/12_eco.gds"
 figure = "ir_drop_pct"
 max = 1.5
 
-# Power of the sustained workload at 1.2 GHz: the 1.125 GHz bound with the
-# 61% that follows clk_core scaled by 1.2 / 1.125 (71.8 times 1.0407)
+# Power of the sustained workload at 1.2 GHz: release 1.4's bound, 2.5 mW
+# above the 1.125 GHz one for the part that follows clk_core
+# (specification, Clock gating)
 [[goal]]
 figure = "power_mw"
-max = 74.7
+max = 65.5
 
 [[mode]]
 name = "func"
