@@ -100,7 +100,7 @@ POWER_BAD_DIR := $(POWER_DIR)/bad_cases
 
 $(POWER_BAD_DIR)/partial.saif: $(POWER_DIR)/final/0.888889/pins.saif
 	@mkdir -p $(@D)
-	python3 scripts/saif_pins.py --drop-instances '_0*' --saif $< --out $@
+	python3 scripts/saif_pins.py --drop-instances '_[0-9]*' --saif $< --out $@
 
 $(POWER_BAD_DIR)/groups.json: $(POWER_DIR)/final/0.888889/power.json
 	@mkdir -p $(@D)

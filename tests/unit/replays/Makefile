@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/unit-replays
 VERILATOR ?= verilator
 RTL_DIR ?= rtl
 
-FILES := $(RTL_DIR)/lre_pkg.sv $(RTL_DIR)/region_table.sv
+FILES := $(RTL_DIR)/lre_pkg.sv $(RTL_DIR)/region_table.sv $(RTL_DIR)/version_ties.sv cells/TIEHIx1_ASAP7_75t_L.sv cells/TIELOx1_ASAP7_75t_L.sv
 
 .PHONY: all replays
 
