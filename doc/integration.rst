@@ -806,9 +806,11 @@ about 120 um across in release 1.3.1, so the centre of one entry's flops
 lies within about 5 um (120 um over the square root of 612) of the
 crossing's centre, and the bound allows twice that. In the placement of
 release 1.4's netlist the version ties stand within 0.6 um of their loads.
-The crossing's centre there falls on line buffer 3, 6.9 um from the
-nearest row, and the twelve gates stood together 62 um from it, toward the
-``clk_core`` pin, so the check fails until the flow places the gates. On a
+The crossing's centre there falls on line buffer 3, about 7 um from the
+nearest row. Left to the placer, the twelve gates stood together 62 um from
+it, toward the ``clk_core`` pin, so placement now fixes them in two rows of
+six on the nearest free rows, and the farthest gate is 13.7 um from the
+centre against a bound of 17.7 um (run r30). On a
 layout whose RTL has no ``version_ties`` module or no gate in
 ``tx_crossing``, these two items report that they do not apply.
 
