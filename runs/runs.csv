@@ -28,3 +28,6 @@ r25,e702076,signoff --release (lre and lre_1200 whole),4,45593,57494,57.3,104.5,
 r26,7376005,8_cts (probe),4,45696,,,,,,,,,,,"tree-stage rebuild of r20's commit at 8 threads beside r25's database: clk_core root net 13230 sinks both, 897 against 807 tree buffers (869 against 776 leaves), 15.2 against 17.1 sinks a leaf at every leaf wire length, sink density equal (16th-neighbour distance 2.96 against 2.93 um); the extra buffers come from the tree builder's clustering, not from density; record r26-tree-buffers.rst"
 r27,a3fc822,views (shift and capture),4,,,,,,,,,,,,"shift and capture Liberty at SS and FF from r22's database, one mode and corner a session: none equals the func model (shift: 23 inputs with arcs, outputs from scan_clk; capture: ring ports, rst_cfg_n and scan_out[15] from scan_clk), so all four ship; the 1.2 GHz builds differ in leakage and minimum period alone, so one set of six serves both grades; record r27-test-mode-views.rst"
 r28,ec5eacd,signoff --release (lre and lre_1200 whole),4,45593,57494,57.3,104.5,,0.0,0.9,0,0,33078.375,10015,"make signoff THREADS=8 --release from a clean clone, 71.2 min; 20 of 20 own steps pass (bench-latencies new: 4 and 1 core cycles at both grade periods); GDS, DEF, netlist and SPEF equal r22's byte for byte; six Liberty models rebuilt equal; record 19/19 and 21/21; SIGNOFF PASS lre and lre_1200, 30 passed each, mutants 26 of 30 and 20 of 20 by the main bench alone; release 1.3.1; record r28-release-1.3.1.rst"
+r29,de01c09+,power split (r22 layout),4,,,,,,,,,,,,"make power-split and power-bad-cases on r22's DEF, netlist, SPEF and SAIF; TX crossing 12.78 mW of registers and leaves at 1.125 GHz (51.8% of clk_core register power); record r29-register-groups.rst"
+r30,c31e258+,9_grt (trials),4,38955,50508,,,,,,0,,33078.375,,"gated RTL to global route, five tree-stage trials: group chain walk (SI hold cells 5128 to 61), gates detached and tapped back (gated 311.1 against ungated 298.9 ps), gates fixed at the crossing centre, leaves sized to BUFx4 (sign-off power 64.3 to 59.43 mW); record r30-gated-trial.rst"
+r31,0931c80,signoff (lre and lre_1200 whole),4,38949,50362,,79.4,,0.0,2.9,0,0,33078.375,9014.6,"make signoff THREADS=8 --record, 44.8 min; 20 of 22 own steps (unit-tests and power-bad-cases failed on release 1.3.1 names, mended in cabe87b); SIGNOFF PASS lre and lre_1200 (29 passed); power 59.43 and 61.52 mW, setup +79.4 and +23.8 ps; record r31-record-1.4.rst"
