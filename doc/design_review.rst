@@ -855,3 +855,56 @@ runs of release 1.3. Findings T1 to T5 follow, with their status in 1.3.1.
      - Stands in sign-off, whose mutant build leaves assertions out. The bit
        is in the packet sequence field, which only assertions read (T2),
        and the four-state runs catch it through them.
+
+Review of release 1.4
+---------------------
+
+The plan of release 1.4 (clock gating and spare cells) was reviewed before
+the RTL. Findings P1 to P4 follow, with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 24 19 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status in 1.4
+   * - P1
+     - serious, in part
+     - The locked bench of 1.3.1 meets the mutant bar exactly, so any new
+       survivor in the gated RTL would fail the release.
+     - The gate replaces the hold multiplexers, so a stuck-open enable
+       corrupts stored lines. The mutant check runs on the new RTL before
+       layout.
+     - Mutant checks of ``lre`` and ``lre_1200`` on c31e258; run r31
+     - Closed: 26 of 30 and 20 of 20 in both, the same four survivors.
+   * - P2
+     - serious
+     - Gating the commit gate's entries in the west strip would add a
+       stage in front of the one-cycle commit check and raise the west
+       port flops over their 277 ps cap.
+     - The commit gate and region table stay ungated. The gates hang on a
+       tap of the built tree, so the gated registers land in the domain's
+       spread.
+     - Run r30 (trial), run r31 (clock and gate reports)
+     - Closed: west edge 253.3 ps, insertion 305.0 ps, spread 54.2 ps at
+       SS, commit check and west paths met at 1.2 GHz (setup +23.8 ps).
+   * - P3
+     - minor
+     - Removing the hold multiplexers raises the SLVT share.
+     - SLVT share watched.
+     - Run r30 stage reports
+     - Closed: 4.7% of cells at global route, against 28%.
+   * - P4
+     - minor
+     - Each entry spreads over the whole crossing, so clustering from the
+       core net's density would put about 1,470 leaves on the gated nets,
+       and chains by location would join gated subtrees at every link.
+     - Clustering per net from its own density, gates fixed at the
+       crossing's centre, chains walk each gate's flops as a group.
+     - Run r30 (trials A to E)
+     - Closed: 72 to 84 tree buffers a gated net, SI hold cells in the
+       crossing 61 against 5,128.
