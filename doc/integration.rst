@@ -11,17 +11,50 @@ and registers is given in the specification and the interface specification.
 These notes cover what the top needs to place, supply, clock, time and test
 the two copies.
 
-Release 1.3.1 is the current one. It is release 1.3's layout, byte for
-byte, with shift and capture models beside the func pair, a testbench that
-alone meets the mutant bar, and sign-off at a release (run r28, commit
-ec5eacd). It has two speed
-grades of one layout:
-``clk_core`` at 888.889 ps (1.125 GHz) and at 833.333 ps (1.2 GHz). The
-grade is chosen at the top by the constraints it times the block with, and
-nothing in the block differs. Every figure below names the run that
+Release 1.4 is the current one. It gates the clocks of the TX crossing
+and lays the block out again in the same outline and pins, with spare cells
+for changes in the metal layers alone. It has two speed grades of one
+layout: ``clk_core`` at 888.889 ps (1.125 GHz) and at 833.333 ps (1.2 GHz).
+The grade is chosen at the top by the constraints it times the block with,
+and nothing in the block differs. Every figure below names the run that
 measured it, and the runs are recorded in the repository's run table. Where
 a section still gives release 1.1's figures (run r09 at commit ab9a934), it
 says so, and those of 1.0 are in the records of runs r06 and r07.
+
+Release 1.4
+===========
+
+Release 1.4 has the function of release 1.3. Its figures come from run r31
+(commit 0931c80), the sign-off run with ``--record`` of this layout. For the
+top:
+
+* The LEF equals release 1.1's byte for byte (``views/lre.lef``), so the
+  outline, pins, pin order and layers are unchanged and either grade drops
+  into the same floorplan.
+* The block is a new layout, so the netlist, SPEF, GDS, the six Liberty
+  models and the scan chains are new. Test patterns must be generated again
+  from ``lre.v`` and the chain file ``build/flow/6_stitch.chains``. The
+  mode constraints are those of release 1.3.
+* Each of the twelve TX crossing entries takes its clock through a gate of
+  its own (``u_tx_cross.g_entry[i].u_gate.u_icg``, an ``ICGx2`` cell), with
+  ``scan_en`` on its test pin (specification, Clock gating). In shift every
+  gate is open. In capture a gate passes the capture pulses only where its
+  enable, which comes from scan flops, is 1, so pattern generation must
+  model the gate cell rather than treat its output as a clock root.
+* The power of the sustained workload falls to 59.43 mW at 1.125 GHz and
+  61.52 mW at 1.2 GHz (run r31), from 71.76 and 74.69 mW in release 1.3.
+  The top's power plan may take 63.0 and 65.5 mW, the goals of this
+  release.
+* The latest ``clk_core`` arrival at a register rises from 283.2 to
+  305.0 ps at SS and its spread from 31.7 to 54.2 ps, because the gated
+  registers sit a gate and a subtree below the root. The west port flops
+  are not gated, and their latest arrival is 253.3 ps against the cap of
+  277 ps, so the port budgets stand (section Clocks).
+* The layout carries 480 spare cells in 32 clusters and takes the ID's
+  version field from eight tie cells, so that release 1.4.1 can be made in
+  the metal layers alone (sections Spare cells and Metal-only changes).
+  ID still reads 0x4C520204 and the register map is unchanged, so software
+  cannot tell 1.4 from 1.3 by the block.
 
 Release 1.3.1
 =============
@@ -420,27 +453,30 @@ measured from its M8 and M9 pins with 4 mW for each fakeram_256x128 and
 2.5 mW for each fakeram_256x64, so the top must keep its own drop to those
 pins within 1.5%.
 
-.. list-table:: IR drop and power
+.. list-table:: IR drop and power, release 1.4
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 18 21 21
 
    * - Figure
      - Limit
-     - Measured
-     - Run
+     - 1.125 GHz (r31)
+     - 1.2 GHz (r31)
    * - static IR drop, VDD
      - 1.5%
-     - 1.140%
-     - r09
+     - 0.959%
+     - 0.987%
    * - static IR drop, VSS
      - 1.5%
-     - 1.110%
-     - r09
-   * - power in the sustained workload (estimate, 40.2 mW of it the SRAMs'
-       own figures)
-     -
-     - 71.5 mW
-     - r09
+     - 0.975%
+     - 1.011%
+   * - power in the sustained workload (estimate, 40.07 mW of it at
+       1.125 GHz the SRAMs' own figures)
+     - 63.0, 65.5 mW (goals)
+     - 59.43 mW
+     - 61.52 mW
+
+The worst VDD node is line buffer 2's supply pin and the worst VSS node the
+in-flight table's, both SRAM pins.
 
 Clocks
 ======
@@ -478,59 +514,74 @@ already spent within them, and the top treats each clock pin as a single
 sink. Any skew at the top between a neighbour's clock and the block's pin
 comes out of the top's share of the budget.
 
-.. list-table:: Clock trees, from the pin through the OCC to the registers
+.. list-table:: Clock trees of release 1.4, from the pin through the OCC to the registers (run r31)
    :header-rows: 1
-   :widths: 16 18 16 16 16 18
+   :widths: 22 12 18 16 16 16
 
    * - Clock
      - Corner
-     - Insertion
-     - Skew
+     - Latest arrival
+     - Spread
      - Limit
-     - Run
+     - West port flops
    * - clk_core
      - SS
-     - 274.4 ps
-     - 28.0 ps
+     - 305.0 ps
+     - 54.2 ps
      - 350 ps, 80 ps
-     - r09
+     - 253.3 ps (cap 277 ps)
    * - clk_core
      - FF
-     - 176.8 ps
-     - 18.1 ps
+     - 209.0 ps
+     - 28.6 ps
      -
-     - r09
+     - 184.2 ps
+   * - clk_core, gated registers
+     - SS
+     - 305.0 ps
+     - 22.6 ps
+     -
+     -
+   * - clk_core, ungated registers
+     - SS
+     - 298.0 ps
+     - 47.3 ps
+     -
+     -
    * - clk_net
      - SS
-     - 162.1 ps
-     - 9.6 ps
+     - 168.3 ps
+     - 10.0 ps
      - 350 ps, 80 ps
-     - r09
+     -
    * - clk_net
      - FF
-     - 103.9 ps
-     - 6.2 ps
+     - 106.4 ps
+     - 6.1 ps
      -
-     - r09
+     -
    * - clk_cfg
      - SS
-     - 123.4 ps
-     - 1.3 ps
+     - 155.9 ps
+     - 14.7 ps
      -
-     - r09
+     -
    * - clk_cfg
      - FF
-     - 79.0 ps
-     - 1.5 ps
+     - 102.1 ps
+     - 8.6 ps
      -
-     - r09
+     -
 
-These figures are taken on the extracted routed layout and are estimates,
-because the macros' clock pins load the trees through their typical-only
-models. scan_clk has no tree limit. It reaches the registers through the
-port buffer, its own root buffer, the OCCs and the functional trees. Its
-mean arrival at the port registers in shift mode is 307 ps at SS and 204 ps
-at FF (sign-off clock check, r09).
+The figures are the late arrival from the clock pin at the registers, with
+the late derate, on the extracted routed layout (``make clock-reports``,
+``build/flow/12_eco.clock_slow.rpt`` and ``clock_fast.rpt``). They are
+estimates, because the macros' clock pins load the trees through their
+typical-only models. The twelve gates' clock pins are reached at 156.6 to
+157.4 ps at SS, and each gate drives 72 to 84 buffers and 595 or 596
+registers. scan_clk has no tree limit. It reaches the registers through the
+port buffer, its own root buffer, the OCCs and the functional trees, from
+276.1 to 351.1 ps at SS and from 183.8 to 245.3 ps at FF.
 
 Port budgets
 ============
@@ -876,15 +927,15 @@ Slower acknowledgements lower the rate but lose nothing.
    * - TX lines per 10 net cycles, ACKs within 700 ns
      - 4.0
      - 4.000
-     - r09
+     - r31
    * - TX lines per 10 net cycles, ACKs at 1,000 ns
      - recorded only
-     - 2.959
-     - r09
+     - 2.968 at 1.2 GHz
+     - r31
    * - capture lines per core cycle, 16-line bursts
      - 1.0
      - 1.000
-     - r09
+     - r31
 
 The replication protocol also relies on the replica and the network for the
 following:
@@ -903,44 +954,49 @@ following:
 Timing results
 ==============
 
-Worst slack per mode and corner, on extracted parasitics with 5% OCV. Paths
-through a macro rest on its typical-only model, so these are estimates.
+Worst slack per mode and corner of release 1.4, by the sign-off command on
+extracted parasitics with 5% OCV (run r31). Paths through a macro rest on
+its typical-only model, so these are estimates. Hold does not depend on the
+grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 16 16 20
+   :widths: 14 18 18 18 16 16
 
    * - Mode
-     - Setup SS
-     - Setup FF
+     - Setup SS, 1.125 and 1.2 GHz
+     - Setup FF, 1.125 and 1.2 GHz
      - Hold SS
      - Hold FF
      - Run
    * - func
-     - +26.8 ps
-     - +238.9 ps
-     - +41.7 ps
-     - +4.2 ps
-     - r09
+     - +79.4, +23.8 ps
+     - +237.1, +181.5 ps
+     - +27.8 ps
+     - +2.9 ps
+     - r31
    * - shift
-     - +602.9 ps
-     - +749.9 ps
-     - +41.7 ps
-     - +5.0 ps
-     - r09
+     - +590.5, +535.0 ps
+     - +734.1, +678.6 ps
+     - +27.8 ps
+     - +4.5 ps
+     - r31
    * - capture
-     - +26.8 ps
-     - +238.9 ps
-     - +41.7 ps
-     - +4.2 ps
-     - r09
+     - +79.4, +23.8 ps
+     - +237.1, +181.5 ps
+     - +27.8 ps
+     - +2.9 ps
+     - r31
 
-Setup at SS is an inner core path (scheduler), and the worst hold at FF in
-func and capture is a west input. Setup at FF is the west output
-``sn_ready``. On the west interface, by the flow's func timing (r09), the
-inputs keep +108.9 ps of setup at SS and the outputs +62.7 ps. Run r09 also
-found no DRC marker beyond the classes that a stock block shows, and a
-clean LVS, with the SRAMs as empty cells.
+Setup at SS is the west input ``cm_ready`` into the commit gate's
+``commit_used`` register, and setup at FF the west output ``sn_ready``.
+The worst hold at FF in func and capture is the west input ``sn_data[16]``,
+and in shift the scan input ``scan_in[14]``. By the flow's func timing at
+SS (``make interface-reports``, r31), the west inputs keep +66.0 ps of
+setup and the outputs +116.9 ps. The twelve gates' enable checks are met in
+every mode at SS and FF (``make gate-reports``, r31). Run r31 also found no
+DRC marker beyond the classes that a stock block shows, and a clean LVS,
+with the SRAMs as empty cells.
 
 Not checked
 ===========
@@ -953,6 +1009,10 @@ Not checked
 * Shift and capture timing of a top through the Liberty models. The models
   were checked against the block's mode constraints, not used at a top.
 * Dynamic IR drop. Only the static drop was analysed.
+* Capture through the clock gates with generated patterns. The scan shift
+  simulation shifts every chain through the open gates, and the gates'
+  enable timing is checked in capture mode, but no pattern generator was
+  run on the block.
 * The replica's acknowledgement latency, which the block cannot see. The
   throughput figure rests on the 700 ns assumed above and was measured in the
   testbench only.
