@@ -45,9 +45,10 @@ top:
   61.52 mW at 1.2 GHz (run r31), from 71.76 and 74.69 mW in release 1.3.
   The top's power plan may take 63.0 and 65.5 mW, the goals of this
   release.
-* The latest ``clk_core`` arrival at a register rises from 283.2 to
-  305.0 ps at SS and its spread from 31.7 to 54.2 ps, because the gated
-  registers sit a gate and a subtree below the root. The west port flops
+* The latest ``clk_core`` arrival at a register rises from 274.8 to
+  305.0 ps at SS and its spread from 11.0 to 54.2 ps (the flow's clock
+  report on the layouts of runs r22 and r31), because the gated registers
+  sit a gate and a subtree below the root. The west port flops
   are not gated, and their latest arrival is 253.3 ps against the cap of
   277 ps, so the port budgets stand (section Clocks).
 * The layout carries 480 spare cells in 32 clusters and takes the ID's
