@@ -6,7 +6,8 @@ Run r31 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the working
 tree of commit 0931c80 (build folder ``/var/cache/rtl14-build``), 44.8
 minutes. Both configurations ended in ``SIGNOFF PASS`` (29 passed each),
 and the figures were written to ``runs/signoff.csv``. It is not the release
-run, which has not been made.
+run, which had not been made then; run r32 is
+(``runs/r32-release-1.4.rst``).
 
 Two of the 22 own steps failed, both on scripts that named release 1.3.1's
 files: ``unit-tests`` (the replay-count test did not compile the version tie
