@@ -304,7 +304,9 @@ Registers
 =========
 
 Registers are 32 bits wide and addressed by word. Fields that are not listed
-read 0 and ignore writes.
+read 0 and ignore writes. The table gives release 1.4.1. Entries marked
+"(1.4.1)" changed from release 1.4, which reads ID 0x4C520204, has no
+``STATUS[3]`` and takes a ``TIMEOUT`` write of any value.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +320,9 @@ read 0 and ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x4C520204
-     - [31:16] 0x4C52, [15:8] version 0x02, [7:0] ``N_REGIONS``, which
-       is 4
+     - 0x4C520304 (1.4.1)
+     - [31:16] 0x4C52, [15:8] version 0x03 (1.4.1; 0x02 in release 1.4),
+       [7:0] ``N_REGIONS``, which is 4
    * - 0x01
      - CTRL
      - RW
@@ -330,14 +332,16 @@ read 0 and ignore writes.
      - STATUS
      - RO, W1C
      - 0
-     - [0] enable refused, [1] retry limit passed, [2] region write refused.
-       Writing 1 clears [0] or [2]. Only a core reset clears [1].
+     - [0] enable refused, [1] retry limit passed, [2] region write refused,
+       [3] timeout write refused (1.4.1). Writing 1 clears [0], [2] or [3].
+       Only a core reset clears [1]. A core reset clears all four.
    * - 0x03
      - TIMEOUT
      - RW
      - 0x00040020
      - [15:0] timeout in units of 64 core cycles (32 is 2,048 core cycles, 1.82 us at 1.125 GHz and 1.71 us at 1.2 GHz),
-       [19:16] retry limit
+       [19:16] retry limit. A write with [15:0] = 0 is refused (1.4.1):
+       section Timeout write refused.
    * - 0x04
      - LEVEL
      - RO
@@ -414,7 +418,8 @@ register blocks of regions 4 to 15 (0x30 to 0x8F) are absent.
      - Write
    * - ID, CTRL, STATUS, TIMEOUT, LEVEL, REPLAYS
      - OK
-     - OK for CTRL, STATUS, TIMEOUT and REPLAYS, ERROR for ID and LEVEL
+     - OK for CTRL, STATUS, TIMEOUT and REPLAYS, ERROR for ID and LEVEL,
+       and ERROR for a write to TIMEOUT with [15:0] = 0 (1.4.1)
    * - registers of a present region (r below ``N_REGIONS``)
      - OK
      - OK, except the refusals below, and ERROR for RSTAT
@@ -431,6 +436,35 @@ register blocks of regions 4 to 15 (0x30 to 0x8F) are absent.
 
 Release 1.1 has no REPLAYS register. There address 0x05 gives ERROR like
 0x06, and ID reads 0x4C520104 (version 0x01).
+
+Timeout write refused
+---------------------
+
+``TIMEOUT[15:0]`` = 0 would time every packet out as soon as it is sent, so
+the replays would use up the retry limit and stop the scheduler with
+``STATUS[1]`` until a core reset. From release 1.4.1 a write to ``TIMEOUT``
+whose bits [15:0] are 0 is refused, as a refused region write is:
+
+- the access gets ERROR, and its read data is 0;
+- neither field of ``TIMEOUT`` changes: bits [15:0] and the retry limit in
+  bits [19:16] keep their values, whatever bits [19:16] of the write hold;
+- ``STATUS[3]`` (timeout write refused) is set, and stays set until a write
+  to ``STATUS`` with bit 3 at 1 or a core reset clears it. A write of 1 to
+  ``STATUS[3]`` leaves bits 0 and 2 alone unless they are written with 1 too.
+
+For example, with ``TIMEOUT`` = 0x00040020 and ``STATUS`` = 0, a write of
+0x00070000 gets ERROR, ``TIMEOUT`` still reads 0x00040020 and ``STATUS``
+reads 0x00000008. A write of 0x00070020 then gets OK and ``TIMEOUT`` reads
+0x00070020. A write of 0x00000008 to ``STATUS`` gets OK and clears bit 3.
+
+A write whose bits [15:0] are not 0 behaves as in release 1.4. A refusal
+changes nothing in flight: captured lines, packets, replays and held commits
+go on at full rate, and no packet is replayed because of it. Only 0 is
+refused: a timeout shorter than the replica's round trip ends the same way as
+0 did. ``TIMEOUT`` = 1 times a packet out 65 to 128 core cycles after it is
+sent, far inside a round trip of about 700 ns (790 core cycles at 1.125 GHz),
+so each packet is replayed until the retry limit stops the scheduler with
+``STATUS[1]``. Software sets a timeout longer than the round trip.
 
 Engine and session
 ------------------
@@ -685,7 +719,9 @@ than ``TIMEOUT[15:0]`` times 64 core cycles ago. The send time is recorded in
 units of 64 core cycles when the packet is written toward the MAC. Seen at
 the TX port, with no backpressure and no other traffic, the replay's header
 follows the packet's previous header by (``TIMEOUT`` - 1) times 64 to
-(``TIMEOUT`` + 2) times 64 core cycles. ``TIMEOUT[15:0]`` must not be 0.
+(``TIMEOUT`` + 2) times 64 core cycles. ``TIMEOUT[15:0]`` must not be 0:
+from release 1.4.1 such a write is refused (section Timeout write refused),
+and a timeout shorter than the round trip still uses up the retry limit.
 
 Frames with a good CRC wait for the core in a queue of four events. The core
 takes one event every two core cycles, and after a NAK(n) it takes no further
@@ -775,6 +811,9 @@ Where requests meet
      - refused, ERROR, ``STATUS[0]``
    * - a register write to BASE, LIMIT or COMMIT of an enabled region
      - refused, ERROR, ``STATUS[2]``, the register keeps its value
+   * - a write to TIMEOUT with [15:0] = 0 (1.4.1)
+     - refused, ERROR, ``STATUS[3]``, both fields keep their values, and
+       traffic goes on unchanged
    * - a snoop write and a register access that changes matching (CTRL,
        RCTRL) at about the same time
      - writes accepted before the request's first word reaches the node use
@@ -860,7 +899,8 @@ Core reset alone
 ----------------
 
 All buffered lines, held commits, register values (all regions disabled,
-``CTRL`` 0, ``TIMEOUT`` back to its reset value, ``REPLAYS`` 0), the session
+``CTRL`` 0, ``TIMEOUT`` back to its reset value, ``STATUS`` 0, ``REPLAYS``
+0), the session
 and the packet sequence are cleared. Both crossings are emptied and ack events in them are
 lost. On the TX side, a packet in progress is closed early: within 8 net
 cycles of ``rst_core_n`` falling (not counting cycles with ``tx_tready`` low)
