@@ -136,6 +136,7 @@ endif
 include flow/backend.mk
 include flow/views.mk
 include flow/power_split.mk
+include flow/eco2.mk
 
 # The project's own checks beside sign-off
 include scripts/checks.mk

@@ -1,0 +1,98 @@
+# Release 1.4.1: ECO 2 in metal only, on the routed database of release 1.4
+# Included by the Makefile after the back end, whose macros it reuses.
+
+.PHONY: eco2-sources eco2-synth eco2 eco2-gds eco2-equivalence eco2-views eco2-check-views \
+        eco2-picture eco2-clock-reports eco2-interface-reports eco2-gate-reports eco2-check-floorplan \
+        eco2-scan-sim eco2-xreset-sim eco2-check-clock-tree eco2-check-cells eco2-check-pins \
+        eco2-bench eco2-bench-1200 eco2-bench-latencies
+
+# The synthesis and equivalence check of the patched copy run in a make of
+# their own, with the flow folder and RTL files of the copy, and read none
+# of the rules below but this one.
+ifdef ECO2_INNER
+
+.PHONY: eco2-equivalence-inner
+eco2-equivalence-inner: EQUIV_DIR = $(FLOW_DIR)/equivalence-eco2
+eco2-equivalence-inner:
+	$(equivalence)
+
+else
+
+ECO2_DIR  ?= build/eco2
+ECO2_SRC  := $(ECO2_DIR)/src
+ECO2_FLOW := $(ECO2_DIR)/flow
+# The flow folder of release 1.4, fixed here, since the ECO rules set
+# FLOW_DIR to their own folder
+ECO2_BASE := $(or $(ECO2_BASE),$(FLOW_DIR))
+
+# Patched copy of the RTL, cells, model and testbench
+# The patches apply to release 1.4's files, which stay as they are.
+ECO2_PATCHES   := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO2_ORIGINALS := $(sort $(wildcard rtl/*.sv cells/*.sv tb/*.sv tb/*.rst tb/macros/*.sv tb/cells/*.sv model/*.sv))
+
+ECO2_SAVED_HASH_DIR := $(HASH_DIR)
+HASH_DIR := $(ECO2_DIR)/hash
+$(eval $(call input_hash,eco2_sources,$(ECO2_PATCHES) $(ECO2_ORIGINALS),,eco2_apply))
+HASH_DIR := $(ECO2_SAVED_HASH_DIR)
+
+define eco2_apply
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp --parents $(ECO2_ORIGINALS) $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 -d $(ECO2_SRC) --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $(ECO2_SRC)/.applied
+endef
+
+$(ECO2_SRC)/.applied: $(ECO2_DIR)/hash/eco2_sources.md5
+	$(eco2_apply)
+
+eco2-sources: $(ECO2_SRC)/.applied
+
+ECO2_RTL_FILES = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+
+# Synthesis of the patched copy, the reference for equivalence only
+$(ECO2_FLOW)/1_synth/lre.v: $(ECO2_SRC)/.applied
+	$(MAKE) --no-print-directory ECO2_INNER=1 FLOW_DIR=$(ECO2_FLOW) RTL_FILES="$(ECO2_RTL_FILES)" $@
+
+eco2-synth: $(ECO2_FLOW)/1_synth/lre.v
+
+# ECO stage
+# Its inputs are the routed database of release 1.4 and the scripts. The
+# change is written in the stage script itself.
+ECO2_STAGE_INPUTS := flow/eco2.tcl flow/settings.tcl flow/reports.tcl $(FLOW_CONSTRAINTS) $(ECO2_BASE)/12_eco.odb
+
+ECO2_SAVED_HASH_DIR := $(HASH_DIR)
+HASH_DIR := $(ECO2_DIR)/hash
+$(eval $(call input_hash,13_eco2,$(ECO2_STAGE_INPUTS),,eco2_stage))
+HASH_DIR := $(ECO2_SAVED_HASH_DIR)
+
+define eco2_stage
+	mkdir -p $(ECO2_FLOW)/logs
+	ECO2_BASE=$(ECO2_BASE) $(call layout_stage,eco2)
+endef
+
+$(ECO2_FLOW)/13_eco2.odb: private FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/13_eco2.odb: $(ECO2_DIR)/hash/13_eco2.md5
+	$(eco2_stage)
+
+$(ECO2_FLOW)/13_eco2.def $(ECO2_FLOW)/13_eco2.v $(ECO2_FLOW)/13_eco2.spares: $(ECO2_FLOW)/13_eco2.odb
+	test -f $@
+
+eco2: $(ECO2_FLOW)/13_eco2.odb
+
+# GDS, streamed as release 1.4's
+$(ECO2_FLOW)/13_eco2.gds: $(ECO2_FLOW)/13_eco2.def flow/gds.py
+	klayout -zz -rd def_file=$< -rd out_file=$@ -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd empty_cells="fakeram_*" \
+	  -r flow/gds.py > $(ECO2_FLOW)/logs/gds.log 2>&1 || { tail -20 $(ECO2_FLOW)/logs/gds.log; exit 1; }
+
+eco2-gds: $(ECO2_FLOW)/13_eco2.gds
+
+# Equivalence of the ECO netlist with the patched RTL
+eco2-equivalence: $(ECO2_FLOW)/13_eco2.v $(ECO2_FLOW)/1_synth/lre.v
+	$(MAKE) --no-print-directory ECO2_INNER=1 FLOW_DIR=$(ECO2_FLOW) RTL_FILES="$(ECO2_RTL_FILES)" \
+	  EQUIV_NETLIST=$(ECO2_FLOW)/13_eco2.v eco2-equivalence-inner
+
+endif
