@@ -95,4 +95,25 @@ eco2-equivalence: $(ECO2_FLOW)/13_eco2.v $(ECO2_FLOW)/1_synth/lre.v
 	$(MAKE) --no-print-directory ECO2_INNER=1 FLOW_DIR=$(ECO2_FLOW) RTL_FILES="$(ECO2_RTL_FILES)" \
 	  EQUIV_NETLIST=$(ECO2_FLOW)/13_eco2.v eco2-equivalence-inner
 
+# Bench, coverage and mutants of the patched copy at 1.125 GHz, and its
+# bench at 1.2 GHz
+ECO2_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+ECO2_BENCH_1200_CHECKS ?= lock,design,bench,coverage,mutants
+
+eco2-bench: $(ECO2_SRC)/.applied
+	signoff run signoff/lre_eco2.toml --only $(ECO2_BENCH_CHECKS) -j 4 --out build/signoff-eco2-bench
+
+eco2-bench-1200: $(ECO2_SRC)/.applied
+	signoff run signoff/lre_eco2_1200.toml --only $(ECO2_BENCH_1200_CHECKS) -j 4 --out build/signoff-eco2-1200-bench
+
+# The whole four-state bench of the patched copy at both grade periods,
+# which alone times the two fixed latencies
+ECO2_BENCH_FILES = $(ECO2_SRC)/rtl/lre_pkg.sv $(filter-out %/lre_pkg.sv,$(sort $(wildcard $(ECO2_SRC)/rtl/*.sv))) \
+                   $(sort $(wildcard $(ECO2_SRC)/tb/macros/*.sv)) $(sort $(wildcard $(ECO2_SRC)/tb/cells/*.sv $(ECO2_SRC)/cells/*.sv)) \
+                   $(sort $(wildcard $(ECO2_SRC)/model/*.sv)) $(sort $(wildcard $(ECO2_SRC)/tb/*.sv))
+
+eco2-bench-latencies: $(ECO2_SRC)/.applied
+	$(MAKE) --no-print-directory bench-latencies BENCH_DIR=$(ECO2_DIR)/bench-four-state BENCH_FILES="$(ECO2_BENCH_FILES)" \
+	  $(if $(ECO2_BENCH_TESTS),BENCH_TESTS="$(ECO2_BENCH_TESTS)")
+
 endif
