@@ -378,8 +378,42 @@ def chained_names(chains_path):
     return names
 
 
-def check_spares(design, reference, sizes, lef_pins, chains_path):
+def read_spare_list(path):
+    """Spares that a metal-only change reconnected: instance, master and role on each line."""
+    if not os.path.isfile(path):
+        raise Miss("cannot read %s" % path)
+    listed = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 3 or not SPARE.match(fields[0]):
+            raise Miss("%s line %d is not INSTANCE MASTER ROLE of a spare cell" % (path, number))
+        if fields[0] in listed:
+            raise Miss("%s lists %s twice" % (path, fields[0]))
+        listed[fields[0]] = (fields[1], fields[2])
+    if not listed:
+        raise Miss("%s lists no spare cell" % path)
+    return listed
+
+
+def peers(layout, layout_nets, lef_pins, name, pin, skip=()):
+    """The driver of an input pin's net, or the loads of an output pin's net."""
+    members = layout["nets"].get(layout_nets.get((name, pin)), [])
+    output = lef_pins[layout["components"][name][0]][pin] == "OUTPUT"
+    found = []
+    for inst, other in members:
+        if (inst, other) == (name, pin) or inst in skip:
+            continue
+        driver = inst == "PIN" or lef_pins.get(layout["components"].get(inst, ("",))[0], {}).get(other) == "OUTPUT"
+        if output or driver:
+            found.append((inst, other))
+    return sorted(found)
+
+
+def check_spares(design, reference, sizes, lef_pins, chains_path, listed=None):
     """Spare clusters: count, spread, ties, open outputs, no chain, and as placed before placement."""
+    listed = listed or {}
     misses = []
     components = design["components"]
     clusters = spare_clusters(design)
@@ -437,6 +471,8 @@ def check_spares(design, reference, sizes, lef_pins, chains_path):
                 strays = [p for p in others if not p[0].startswith(prefix + "_")]
                 if strays:
                     misses.append("tie cell %s drives %s %s outside its cluster" % (name, strays[0][0], strays[0][1]))
+            elif name in listed:
+                continue
             elif direction == "INPUT":
                 if net is None or not ties & set(others):
                     misses.append("spare %s pin %s is not tied to its own cluster's tie cell" % (name, pin))
@@ -454,19 +490,6 @@ def check_spares(design, reference, sizes, lef_pins, chains_path):
         misses.append("no spare cells in the power grid stage's layout")
     reference_nets = pin_nets(reference)
 
-    def peers(layout, layout_nets, name, pin):
-        """The driver of an input pin's net, or the loads of an output pin's net."""
-        members = layout["nets"].get(layout_nets.get((name, pin)), [])
-        output = lef_pins[layout["components"][name][0]][pin] == "OUTPUT"
-        found = []
-        for inst, other in members:
-            if (inst, other) == (name, pin):
-                continue
-            driver = inst == "PIN" or lef_pins.get(layout["components"].get(inst, ("",))[0], {}).get(other) == "OUTPUT"
-            if output or driver:
-                found.append((inst, other))
-        return sorted(found)
-
     for name in created:
         if name not in components:
             misses.append("spare %s was removed" % name)
@@ -479,13 +502,37 @@ def check_spares(design, reference, sizes, lef_pins, chains_path):
                 name, was[0], was[1], was[2], "(%.3f, %.3f) %s" % now if now else "no place"))
         if design["status"].get(name) != "FIXED":
             misses.append("spare %s is %s, not FIXED" % (name, design["status"].get(name)))
+        if name in listed:
+            misses.extend(check_listed_spare(design, reference, nets, reference_nets, lef_pins, name, listed[name][0]))
+            continue
+        # A listed spare leaves its cluster's tie nets, so the tie cells lose
+        # loads, and the other spares are compared without the listed ones
         for pin in lef_pins.get(components[name][0], {}):
-            if peers(reference, reference_nets, name, pin) != peers(design, nets, name, pin):
+            if peers(reference, reference_nets, lef_pins, name, pin, listed) != peers(design, nets, lef_pins, name, pin, listed):
                 misses.append("spare %s pin %s was reconnected" % (name, pin))
     added = sorted(set(spares) - set(created))
     if added:
         misses.append("%d spare cells that the power grid stage did not make, such as %s" % (len(added), added[0]))
+    for name in sorted(set(listed) - set(created)):
+        misses.append("listed spare %s is not a spare cell of the power grid stage" % name)
+    if listed:
+        figure += ", %d listed as reconnected" % len(listed)
     return figure, misses
+
+
+def check_listed_spare(design, reference, nets, reference_nets, lef_pins, name, listed_master):
+    """A spare that the change took: off its tie nets, inputs driven, output loaded."""
+    misses = []
+    master = design["components"][name][0]
+    if listed_master != master:
+        misses.append("listed spare %s is %s in the list, %s in the layout" % (name, listed_master, master))
+    pins = lef_pins[master]
+    if all(peers(design, nets, lef_pins, name, pin) == peers(reference, reference_nets, lef_pins, name, pin) for pin in pins):
+        return misses + ["listed spare %s was not reconnected" % name]
+    for pin, direction in sorted(pins.items()):
+        if not peers(design, nets, lef_pins, name, pin):
+            misses.append("listed spare %s %s" % (name, "output %s drives nothing" % pin if direction == "OUTPUT" else "pin %s is not driven" % pin))
+    return misses
 
 
 def rtl_has(rtl_dir, pattern, module=None):
@@ -544,6 +591,81 @@ def check_version_ties(design, sizes, rtl_dir):
             if distance > VERSION_REACH:
                 misses.append("version tie %s is %.1f um from %s, over %.0f" % (plain_name(name), distance, plain_name(load), VERSION_REACH))
     return "version 0x%02x from %d tie cells, farthest load %.1f um" % (version, len(ties), farthest), misses
+
+
+def check_version_wiring(design, reference, sizes, lef_pins, rtl_dir, wanted):
+    """The version as wired after a metal-only change, from the tie cells that drive each bit's inputs."""
+    if not rtl_has(rtl_dir, r"^\s*module\s+version_ties\b"):
+        return "not in this release (no version_ties in the RTL)", []
+    misses = []
+    components = design["components"]
+    ties = {}
+    for name in reference["components"]:
+        match = VERSION_TIE.match(plain_name(name))
+        if match:
+            ties[int(match.group(1))] = name
+    for bit in range(8):
+        if bit not in ties:
+            misses.append("no version tie cell u_tie_%d" % bit)
+
+    # Each bit's inputs are taken from the power grid stage's layout, because
+    # placement later splits a tie cell's loads over copies of it (bit 0 of
+    # release 1.4 reaches _47709_ A3 through such a copy)
+    reference_nets = pin_nets(reference)
+    nets = pin_nets(design)
+    version, unknown, farthest, moved = 0, False, 0.0, set()
+    for bit, name in sorted(ties.items()):
+        master = reference["components"][name][0]
+        if name not in components or components[name][0] != master:
+            misses.append("version tie %s is %s, not %s" % (plain_name(name), components.get(name, ("gone",))[0], master))
+            continue
+        level = 1 if master.startswith("TIEHI") else 0
+        pin = "H" if level else "L"
+        inputs = [p for p in reference["nets"].get(reference_nets.get((name, pin)), []) if p[0] not in (name, "PIN")]
+        if not inputs:
+            misses.append("version tie %s drives nothing in the power grid stage's layout" % plain_name(name))
+            continue
+        want = (wanted >> bit) & 1
+        levels = {}
+        for load in inputs:
+            members = design["nets"].get(nets.get(load), [])
+            drivers = [p for p in members if p[0] == "PIN" or lef_pins.get(components.get(p[0], ("",))[0], {}).get(p[1]) == "OUTPUT"]
+            tie = drivers[0][0] if len(drivers) == 1 and drivers[0][0] != "PIN" else None
+            if tie is None or not re.match(r"^TIE(HI|LO)", components[tie][0]):
+                misses.append("version bit %d input %s %s is driven by %s, not by a tie cell" % (
+                    bit, plain_name(load[0]), load[1], " ".join(plain_name(d[0]) for d in drivers) or "nothing"))
+                continue
+            tie_level = 1 if components[tie][0].startswith("TIEHI") else 0
+            levels.setdefault(tie_level, []).append(load)
+            if want != level and (tie_level != want or not VERSION_TIE.match(plain_name(tie))):
+                misses.append("version bit %d input %s %s is driven by %s, not by a version tie of level %d" % (
+                    bit, plain_name(load[0]), load[1], plain_name(tie), want))
+            elif want != level:
+                moved.add("bit %d from %s" % (bit, plain_name(tie).split(".")[-1]))
+            if components[tie][1] and components[load[0]][1]:
+                (x, y), (lx, ly) = centre_of(components[tie], sizes), centre_of(components[load[0]], sizes)
+                distance = ((x - lx) ** 2 + (y - ly) ** 2) ** 0.5
+                farthest = max(farthest, distance)
+                if distance > VERSION_REACH:
+                    misses.append("version tie %s is %.1f um from %s, over %.0f" % (plain_name(tie), distance, plain_name(load[0]), VERSION_REACH))
+        if len(levels) > 1:
+            unknown = True
+            misses.append("version bit %d is driven high at %s and low at %s" % (
+                bit, " ".join("%s %s" % (plain_name(i), p) for i, p in levels[1]), " ".join("%s %s" % (plain_name(i), p) for i, p in levels[0])))
+        elif levels:
+            version |= next(iter(levels)) << bit
+
+        # A tie whose bit moved to the other level stays in place unloaded
+        loads = [p for p in design["nets"].get(nets.get((name, pin)), []) if p[0] != name]
+        if want != level and loads:
+            misses.append("version tie %s still drives %s %s" % (plain_name(name), plain_name(loads[0][0]), loads[0][1]))
+        elif want == level and not loads:
+            misses.append("version tie %s drives nothing" % plain_name(name))
+    if not unknown and version != wanted:
+        misses.append("version ties give 0x%02x, not 0x%02x" % (version, wanted))
+    figure = "version %s as wired from %d tie cells%s, farthest load %.1f um" % (
+        "unknown" if unknown else "0x%02x" % version, len(ties), "".join(", " + text for text in sorted(moved)), farthest)
+    return figure, misses
 
 
 def check_tx_gates(design, sizes, rtl_dir):
@@ -690,7 +812,8 @@ FLOORPLAN_ITEMS = ("settings", "utilization", "outline", "macros", "clocks", "pi
 RELEASE_ITEMS = ("spares", "version", "tx gates")
 
 
-def run(flow_dir, settings_path, lef_dir, rtl_dir=None, final=None, items=FLOORPLAN_ITEMS + RELEASE_ITEMS):
+def run(flow_dir, settings_path, lef_dir, rtl_dir=None, final=None, items=FLOORPLAN_ITEMS + RELEASE_ITEMS,
+        eco_spares=None, version=None):
     results = []
     rtl_dir = rtl_dir or os.path.join(flow_dir, "1_synth", "source", "rtl")
 
@@ -706,23 +829,27 @@ def run(flow_dir, settings_path, lef_dir, rtl_dir=None, final=None, items=FLOORP
     sizes = {}
     lef_pins = {}
     designs = {}
-    stages = ["7_place"] + (["4_scan"] if set(items) & set(FLOORPLAN_ITEMS) else []) + \
-        (["3_pdn"] if "spares" in items else [])
+    listed = {}
+    reference_needed = "spares" in items or (final and (eco_spares or version is not None))
+    stages = (["7_place"] if items else []) + (["4_scan"] if set(items) & set(FLOORPLAN_ITEMS) else []) + \
+        (["3_pdn"] if reference_needed else [])
 
     def load():
         sizes.update(read_lef_sizes(lef_dir))
-        if "spares" in items:
+        if reference_needed:
             lef_pins.update(read_lef_pins(lef_dir))
         for stage in stages:
             designs[stage] = read_def(os.path.join(flow_dir, stage + ".def"), sizes)
         if final:
             designs["final"] = read_def(final, sizes)
+        if eco_spares:
+            listed.update(read_spare_list(eco_spares))
         return "", []
 
     record("inputs", load)
     if results[-1][2]:
         return results
-    placed = designs["7_place"]
+    placed = designs.get("7_place")
     chains_path = os.path.join(flow_dir, "6_stitch.chains")
     settings = {}
 
@@ -764,10 +891,15 @@ def run(flow_dir, settings_path, lef_dir, rtl_dir=None, final=None, items=FLOORP
         if name in checks:
             record(name, checks[name])
 
-    # The final layout is held to the same spare, tie and gate placement
+    # The final layout is held to the same spare, tie and gate placement. A
+    # metal-only change may reconnect the listed spares, and its version is
+    # then read from the wiring, since the tie cells keep their masters.
     if final:
-        record("spares end", lambda: check_spares(designs["final"], designs["3_pdn"], sizes, lef_pins, chains_path))
-        record("version end", lambda: check_version_ties(designs["final"], sizes, rtl_dir))
+        record("spares end", lambda: check_spares(designs["final"], designs["3_pdn"], sizes, lef_pins, chains_path, listed))
+        if version is None:
+            record("version end", lambda: check_version_ties(designs["final"], sizes, rtl_dir))
+        else:
+            record("version end", lambda: check_version_wiring(designs["final"], designs["3_pdn"], sizes, lef_pins, rtl_dir, version))
         record("tx gates end", lambda: check_tx_gates(designs["final"], sizes, rtl_dir))
     return results
 
@@ -791,20 +923,31 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(flow_home, "platforms", "asap7", "lef"))
     parser.add_argument("--rtl-dir", help="RTL that the layout was synthesized from (default: the flow's own copy)")
     parser.add_argument("--final", help="a later DEF (routed or final) held to the same spare cells, version ties and gates")
+    parser.add_argument("--eco-spares", help="list of the spares that a metal-only change reconnected in --final "
+                        "(INSTANCE MASTER ROLE a line); only these may leave their tie cells")
+    parser.add_argument("--version", type=lambda text: int(text, 0),
+                        help="version that --final must give as wired, read from the tie cells that drive each bit")
     parser.add_argument("--self-test", action="store_true",
                         help="run on the bad cases in tests/cases, each of which must fail as its expected.txt says")
     args = parser.parse_args()
+    if (args.eco_spares or args.version is not None) and not args.final:
+        parser.error("--eco-spares and --version judge the --final layout")
 
     # Each bad case must give every miss that its expected.txt lists, and
     # must be read in full, so that a failure to read it does not count as
-    # a pass. The second case holds the release items alone.
+    # a pass. The second case holds the release items alone, and the
+    # metal-only cases hold only a final layout and its list of spares.
     if args.self_test:
         failed = False
-        for case_name, items in (("floorplan_bad", FLOORPLAN_ITEMS), ("floorplan_spares_bad", RELEASE_ITEMS)):
+        cases = [("floorplan_bad", FLOORPLAN_ITEMS), ("floorplan_spares_bad", RELEASE_ITEMS)] + \
+            [(os.path.basename(path), ()) for path in sorted(glob.glob(os.path.join(root, "tests", "cases", "floorplan_eco2_*")))]
+        for case_name, items in cases:
             case = os.path.join(root, "tests", "cases", case_name)
             print("self-test: %s" % case_name)
+            eco = {} if items else {"final": os.path.join(case, "13_eco2.def"),
+                                    "eco_spares": os.path.join(case, "13_eco2.spares"), "version": 0x03}
             results = report(run(case, os.path.join(case, "settings.tcl"), args.lef_dir,
-                                 rtl_dir=os.path.join(case, "rtl"), items=items))
+                                 rtl_dir=os.path.join(case, "rtl"), items=items, **eco))
             found = ["%s: %s" % (name, miss) for name, figure, misses in results for miss in misses]
             expected = [line.strip() for line in open(os.path.join(case, "expected.txt")) if line.strip()]
             absent = [e for e in expected if not any(f.startswith(e.split(": ")[0] + ": ") and e.split(": ", 1)[1] in f for f in found)]
@@ -817,7 +960,8 @@ def main():
         print("self-test: %s" % ("FAIL" if failed else "PASS, the bad cases fail as expected"))
         return 1 if failed else 0
 
-    results = report(run(args.flow_dir, args.settings, args.lef_dir, rtl_dir=args.rtl_dir, final=args.final))
+    results = report(run(args.flow_dir, args.settings, args.lef_dir, rtl_dir=args.rtl_dir, final=args.final,
+                         eco_spares=args.eco_spares, version=args.version))
     failed = [name for name, figure, misses in results if misses]
     print("floorplan check: %s" % ("FAIL (%s)" % ", ".join(failed) if failed else "PASS"))
     return 1 if failed else 0
