@@ -95,6 +95,111 @@ eco2-equivalence: $(ECO2_FLOW)/13_eco2.v $(ECO2_FLOW)/1_synth/lre.v
 	$(MAKE) --no-print-directory ECO2_INNER=1 FLOW_DIR=$(ECO2_FLOW) RTL_FILES="$(ECO2_RTL_FILES)" \
 	  EQUIV_NETLIST=$(ECO2_FLOW)/13_eco2.v eco2-equivalence-inner
 
+# Hand-off views of release 1.4.1, written as those of 1.4 are, in a make
+# of its own on the ECO database. The LEF must stay release 1.1's, and the
+# models must equal the committed ones of 1.4.1.
+ECO2_VIEWS_DIR := build/views-eco2
+ECO2_VIEWS = $(MAKE) --no-print-directory ECO2_INNER=1 FLOW_DIR=$(ECO2_FLOW) VIEWS_STAGE=13_eco2 \
+               VIEWS_DIR=$(ECO2_VIEWS_DIR) VIEWS_COMMITTED=views/eco2
+
+eco2-views: $(ECO2_FLOW)/13_eco2.odb $(ECO2_FLOW)/13_eco2.gds
+	$(ECO2_VIEWS) views
+
+eco2-check-views: eco2-views
+	$(ECO2_VIEWS) check-views
+
+eco2-check-grade-views: eco2-views
+	$(ECO2_VIEWS) check-grade-views
+
+# Own checks and reports on the ECO layout and netlist
+ECO2_CHECKS := $(ECO2_DIR)/checks
+
+$(ECO2_FLOW)/final.png: $(ECO2_FLOW)/13_eco2.def flow/picture.tcl
+	FLOW_DIR=$(ECO2_FLOW) PICTURE_STAGE=13_eco2 PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(ECO2_FLOW)/logs/picture.log 2>&1 \
+	  || { tail -20 $(ECO2_FLOW)/logs/picture.log; exit 1; }
+
+eco2-picture: $(ECO2_FLOW)/final.png
+
+# Shapes that differ between the GDS of 1.4 and of 1.4.1, per layer: the
+# masks to be made again
+$(ECO2_FLOW)/13_eco2.layers.rpt: $(ECO2_BASE)/12_eco.gds $(ECO2_FLOW)/13_eco2.gds scripts/gds_layers.py
+	python3 scripts/gds_layers.py --self-test
+	python3 scripts/gds_layers.py --layer-properties $(KIT_DIR)/KLayout/asap7.lyp $(ECO2_BASE)/12_eco.gds $(ECO2_FLOW)/13_eco2.gds > $@.new
+	mv $@.new $@
+
+eco2-layers: $(ECO2_FLOW)/13_eco2.layers.rpt
+
+ECO2_CLOCK_REPORTS := $(foreach corner,slow fast,$(ECO2_FLOW)/13_eco2.clock_$(corner).rpt)
+
+$(ECO2_FLOW)/13_eco2.clock_%.rpt: private FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/13_eco2.clock_%.rpt: $(ECO2_FLOW)/13_eco2.odb flow/clock_report.tcl
+	STAGE=13_eco2 CORNER=$* EXTRACT=1 $(call layout_stage,clock_report)
+	test -s $@
+
+eco2-clock-reports: $(ECO2_CLOCK_REPORTS)
+
+ECO2_INTERFACE_REPORTS := $(foreach corner,slow fast,$(ECO2_FLOW)/13_eco2.interfaces_$(corner).rpt \
+                            $(ECO2_FLOW)/13_eco2.interfaces_1200_$(corner).rpt)
+
+$(ECO2_FLOW)/13_eco2.interfaces_1200_%.rpt: private FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/13_eco2.interfaces_1200_%.rpt: $(ECO2_FLOW)/13_eco2.odb flow/interface_report.tcl constraints/lre_1200_func.sdc
+	STAGE=13_eco2 CORNER=$* SDC=constraints/lre_1200_func.sdc REPORT=$@ $(call layout_stage,interface_report)
+	test -s $@
+
+$(ECO2_FLOW)/13_eco2.interfaces_%.rpt: private FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/13_eco2.interfaces_%.rpt: $(ECO2_FLOW)/13_eco2.odb flow/interface_report.tcl constraints/lre_func.sdc
+	STAGE=13_eco2 CORNER=$* SDC=constraints/lre_func.sdc REPORT=$@ $(call layout_stage,interface_report)
+	test -s $@
+
+eco2-interface-reports: $(ECO2_INTERFACE_REPORTS)
+
+ECO2_GATE_REPORTS := $(foreach sdc,$(GATE_SDCS),$(foreach corner,slow fast,$(ECO2_FLOW)/13_eco2.gates_$(sdc)_$(corner).rpt))
+
+$(ECO2_FLOW)/13_eco2.gates_%.rpt: private FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/13_eco2.gates_%.rpt: $(ECO2_FLOW)/13_eco2.odb flow/gate_report.tcl $(wildcard constraints/*.sdc)
+	STAGE=13_eco2 EXTRACT=1 CORNER=$(lastword $(subst _, ,$*)) SDC=constraints/$(patsubst %_$(lastword $(subst _, ,$*)),%,$*).sdc \
+	  REPORT=$@.new $(call layout_stage,gate_report)
+	mv $@.new $@
+
+eco2-gate-reports: $(ECO2_GATE_REPORTS)
+
+# The ECO's own paths at both grades, in func mode at SS and FF, one
+# session a grade and corner
+ECO2_PATH_REPORTS := $(foreach grade,lre lre_1200,$(foreach corner,slow fast,$(ECO2_FLOW)/13_eco2.paths_$(grade)_$(corner).rpt))
+
+$(ECO2_FLOW)/13_eco2.paths_%.rpt: private FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/13_eco2.paths_%.rpt: $(ECO2_FLOW)/13_eco2.odb $(ECO2_FLOW)/13_eco2.spares flow/eco2_paths.tcl $(wildcard constraints/*.sdc)
+	STAGE=13_eco2 CORNER=$(lastword $(subst _, ,$*)) SDC=constraints/$(patsubst %_$(lastword $(subst _, ,$*)),%,$*)_func.sdc \
+	  SPARES=$(ECO2_FLOW)/13_eco2.spares REPORT=$@.new $(call layout_stage,eco2_paths)
+	mv $@.new $@
+
+eco2-path-reports: $(ECO2_PATH_REPORTS)
+
+# The floorplan check of 1.4.1 takes the ECO stage's list of the spares
+# that it reconnected and the version 0x03
+eco2-check-floorplan: $(ECO2_FLOW)/13_eco2.def $(ECO2_FLOW)/13_eco2.spares $(ECO2_SRC)/.applied
+	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/check_floorplan.py --flow-dir $(ECO2_BASE) --final $(ECO2_FLOW)/13_eco2.def \
+	  --eco-spares $(ECO2_FLOW)/13_eco2.spares --version 0x03 --rtl-dir $(ECO2_SRC)/rtl
+
+# The STATUS[3] flop stays out of the chains, which are release 1.4's
+eco2-scan-sim: $(ECO2_FLOW)/13_eco2.v
+	SIMULATOR='$(CHECK_SIMULATOR)' SCAN_NETLIST=$(ECO2_FLOW)/13_eco2.v SCAN_CHAINS=$(ECO2_BASE)/6_stitch.chains \
+	  SCAN_OUT=$(ECO2_CHECKS)/scan tests/scan/run.sh
+
+eco2-xreset-sim: $(ECO2_SRC)/.applied
+	SIMULATOR='$(CHECK_SIMULATOR)' RTL_FILES='$(ECO2_RTL_FILES)' XRESET_OUT=$(ECO2_CHECKS)/xreset tests/xreset/run.sh
+
+eco2-check-clock-tree: $(ECO2_FLOW)/13_eco2.def
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_INPUT=$(ECO2_FLOW)/13_eco2.def CHECKS_DIR=$(ECO2_CHECKS)
+
+eco2-check-cells: $(ECO2_FLOW)/13_eco2.def
+	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(ECO2_FLOW)/13_eco2.def CHECKS_DIR=$(ECO2_CHECKS)
+
+eco2-check-pins: $(ECO2_FLOW)/13_eco2.def
+	$(MAKE) --no-print-directory check-pins PINS_LAYOUT=$(ECO2_FLOW)/13_eco2.def CHECKS_DIR=$(ECO2_CHECKS)
+
 # Bench, coverage and mutants of the patched copy at 1.125 GHz, and its
 # bench at 1.2 GHz
 ECO2_BENCH_CHECKS ?= lock,design,bench,coverage,mutants

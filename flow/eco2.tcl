@@ -372,7 +372,7 @@ move_pin [$flop_inst findITerm QN] [net_named status_3_n]
 lappend used [list $flop SDFHx1_ASAP7_75t_R status_flop status_3_n status_3_next {D} {SE lo}]
 
 # Version 0x03: bit 0 moves from u_tie_0 onto u_tie_1's tie-high net,
-# which leaves u_tie_0 in place and unloaded
+# which leaves u_tie_0 and its copy in place and unloaded
 set tie_low [[find_cell u_regions.u_version.u_tie_0] findITerm L]
 set tie_high [[find_cell u_regions.u_version.u_tie_1] findITerm H]
 set version_loads {}
@@ -383,6 +383,19 @@ foreach iterm [[$tie_low getNet] getITerms] {
 }
 if {![llength $version_loads]} {
   error "eco: u_tie_0 drives nothing in the routed database"
+}
+
+# Placement's tie repair gave a second load of bit 0, pin A3 of the read
+# multiplexer's AO32, a tie-low copy of its own, which moves as well
+foreach copy {{_47709_ A3 _47709__4968}} {
+  lassign $copy inst pin tie
+  set iterm [[find_cell $inst] findITerm $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getName] ne $tie
+      || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    error "eco: $inst/$pin is not on the tie-low copy $tie"
+  }
+  lappend version_loads $iterm
 }
 foreach iterm $version_loads {
   move_pin $iterm [$tie_high getNet]

@@ -4,6 +4,8 @@
 
 VIEWS_STAGE ?= 12_eco
 VIEWS_DIR   ?= build/views
+# Committed models that the built ones must equal
+VIEWS_COMMITTED ?= views
 
 VIEWS_SOURCE := $(FLOW_DIR)/$(VIEWS_STAGE)
 
@@ -122,15 +124,15 @@ check-views: $(VIEWS_FILES)
 	python3 scripts/check_views.py --self-test
 	python3 scripts/check_views.py --views-dir $(VIEWS_DIR)
 	cmp $(VIEWS_DIR)/lre.lef views/lre.lef
-	for model in $(VIEWS_MODELS); do cmp $(VIEWS_DIR)/$$model views/$$model || exit 1; done
+	for model in $(VIEWS_MODELS); do cmp $(VIEWS_DIR)/$$model $(VIEWS_COMMITTED)/$$model || exit 1; done
 
 # Own test that the committed models serve the 1.2 GHz grade: written with
 # that grade's constraints of their mode, they must differ only in leakage
 # and in the clocks' minimum periods, and those by less than 0.1%. The bad
 # cases first.
 check-grade-views: $(addprefix $(VIEWS_1200_DIR)/,$(VIEWS_MODELS))
-	python3 scripts/compare_grade_models.py --self-test views/lre_ss.lib
-	python3 scripts/compare_grade_models.py --self-test views/lre_shift_ss.lib
+	python3 scripts/compare_grade_models.py --self-test $(VIEWS_COMMITTED)/lre_ss.lib
+	python3 scripts/compare_grade_models.py --self-test $(VIEWS_COMMITTED)/lre_shift_ss.lib
 	for model in $(VIEWS_MODELS); do \
-	  python3 scripts/compare_grade_models.py views/$$model $(VIEWS_1200_DIR)/$$model || exit 1; \
+	  python3 scripts/compare_grade_models.py $(VIEWS_COMMITTED)/$$model $(VIEWS_1200_DIR)/$$model || exit 1; \
 	done
