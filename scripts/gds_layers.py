@@ -28,7 +28,7 @@ def layer_names(path):
 
 
 def top_shapes(path):
-    """Shapes and instances of the top cell, counted by layer and by text."""
+    """Shapes of the top cell by layer, and its instances by cell with the layers that each cell draws."""
     if not os.path.isfile(path):
         raise SystemExit("gds layers: no file %s" % path)
     layout = db.Layout()
@@ -37,18 +37,20 @@ def top_shapes(path):
     if len(tops) != 1:
         raise SystemExit("gds layers: %s has %d top cells, not one" % (path, len(tops)))
     top = tops[0]
+    keys = {index: (layout.get_info(index).layer, layout.get_info(index).datatype) for index in layout.layer_indexes()}
     shapes = {}
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        counts = collections.Counter()
-        for shape in top.shapes(index).each():
-            counts[str(shape)] += 1
+    for index, key in keys.items():
+        counts = collections.Counter(str(shape) for shape in top.shapes(index).each())
         if counts:
-            shapes[(info.layer, info.datatype)] = counts
+            shapes[key] = counts
     instances = collections.Counter()
+    drawn = {}
     for instance in top.each_inst():
-        instances["%s %s" % (layout.cell(instance.cell_index).name, instance.trans)] += 1
-    return top.name, shapes, instances
+        cell = layout.cell(instance.cell_index)
+        instances[(cell.name, str(instance.trans))] += 1
+        if cell.name not in drawn:
+            drawn[cell.name] = {key for index, key in keys.items() if not cell.bbox_per_layer(index).empty()}
+    return top.name, shapes, instances, drawn
 
 
 def difference(before, after):
@@ -57,29 +59,59 @@ def difference(before, after):
     return removed, added
 
 
+# A via cell draws one cut layer between two metal layers, and nothing else
+def is_via(layers):
+    return len(layers) == 3
+
+
 def compare(before_path, after_path, names=None):
     names = names or {}
-    name_before, before, cells_before = top_shapes(before_path)
-    name_after, after, cells_after = top_shapes(after_path)
-    lines = ["Top cell shapes per GDS layer, %s against %s" % (after_path, before_path), ""]
-    lines.append("%-8s %-14s %10s %10s %9s %9s" % ("layer", "name", "before", "after", "removed", "added"))
+    name_before, before, cells_before, drawn_before = top_shapes(before_path)
+    name_after, after, cells_after, drawn_after = top_shapes(after_path)
+    drawn = dict(drawn_before)
+    drawn.update(drawn_after)
+
+    # Placed cells that differ, by cell name, and the layers their vias touch
+    removed_cells = cells_before - cells_after
+    added_cells = cells_after - cells_before
+    via_changes = collections.defaultdict(lambda: [0, 0])
+    other_cells = collections.Counter()
+    for (cell, trans), count in removed_cells.items():
+        if is_via(drawn[cell]):
+            for key in drawn[cell]:
+                via_changes[key][0] += count
+        else:
+            other_cells[cell] += count
+    for (cell, trans), count in added_cells.items():
+        if is_via(drawn[cell]):
+            for key in drawn[cell]:
+                via_changes[key][1] += count
+        else:
+            other_cells[cell] += count
+
+    lines = ["Shapes per GDS layer, %s against %s" % (after_path, before_path), ""]
+    lines.append("Wires are the top cell's shapes (count before and after, removed, added), and")
+    lines.append("vias are placed via cells, counted on each layer that they draw (a V1 via draws M1, V1 and M2).")
+    lines.append("")
+    lines.append("%-8s %-14s %10s %10s %9s %9s %10s %10s" % (
+        "layer", "name", "wires", "after", "removed", "added", "vias out", "vias in"))
     changed = []
-    for key in sorted(set(before) | set(after)):
+    for key in sorted(set(before) | set(after) | set(via_changes)):
         old = before.get(key, collections.Counter())
         new = after.get(key, collections.Counter())
         removed, added = difference(old, new)
-        lines.append("%-8s %-14s %10d %10d %9d %9d" % (
-            "%d/%d" % key, names.get(key, "-"), sum(old.values()), sum(new.values()), removed, added))
-        if removed or added:
+        vias_out, vias_in = via_changes.get(key, [0, 0])
+        lines.append("%-8s %-14s %10d %10d %9d %9d %10d %10d" % (
+            "%d/%d" % key, names.get(key, "-"), sum(old.values()), sum(new.values()), removed, added, vias_out, vias_in))
+        if removed or added or vias_out or vias_in:
             changed.append("%d/%d" % key)
-    removed, added = difference(cells_before, cells_after)
     lines.append("")
-    lines.append("cell instances: %d before, %d after, %d removed, %d added" % (
-        sum(cells_before.values()), sum(cells_after.values()), removed, added))
+    lines.append("placed cells other than vias that differ: %d%s" % (
+        sum(other_cells.values()), "".join(" %s x%d" % item for item in other_cells.most_common(5))))
     lines.append("layers that differ: %s" % (" ".join(changed) if changed else "none"))
     if name_before != name_after:
         lines.append("top cell renamed from %s to %s" % (name_before, name_after))
-    return lines, changed, removed + added
+    return lines, changed, sum(other_cells.values())
 
 
 def self_test():
