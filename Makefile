@@ -152,6 +152,7 @@ occ-sim:
 # make bench-latencies runs all thirteen at both grade periods.
 SIGNOFF_CONFIG := signoff/lre.toml
 SIGNOFF_1200_CONFIG := signoff/lre_1200.toml
+SIGNOFF_ECO2_CONFIGS := signoff/lre_eco2.toml signoff/lre_eco2_1200.toml
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_1200_CHECKS ?= lock,design,bench
@@ -199,14 +200,18 @@ unit-tests:
 	for unit in core edge replays stale_replay; do $(MAKE) --no-print-directory -C tests/unit/$$unit || status=1; done; \
 	exit $$status
 
-# The whole flow to GDS, then sign-off of the layout at both grades and the
-# project's own checks. Every step runs, and the target fails if any of them
-# failed. SIGNOFF_FLAGS takes --record when the figures are to be renewed in
+# The whole flow to GDS of release 1.4, then ECO 2 of release 1.4.1 on it,
+# the project's own checks of both, and sign-off of both layouts at both
+# grades. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS takes --record when the figures are to be renewed in
 # runs/signoff.csv, and --release for a release.
 SIGNOFF_STEPS := gds equivalence-eco views check-views check-grade-views final-picture clock-reports interface-reports gate-reports \
                  check-floorplan check-floorplan-final \
                  occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-latencies bench-periods unit-tests \
-                 power-split power-bad-cases
+                 power-split power-bad-cases \
+                 eco2 eco2-gds eco2-equivalence eco2-views eco2-check-views eco2-check-grade-views eco2-layers eco2-picture \
+                 eco2-clock-reports eco2-interface-reports eco2-gate-reports eco2-path-reports eco2-check-floorplan \
+                 eco2-scan-sim eco2-xreset-sim eco2-check-clock-tree eco2-check-cells eco2-check-pins eco2-bench-latencies
 
 signoff:
 	@mkdir -p build/signoff-steps
@@ -214,8 +219,9 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
 	  then echo "signoff step $$step: PASS"; else echo "signoff step $$step: FAIL (build/signoff-steps/$$step.log)"; failed=1; fi; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
-	signoff run $(SIGNOFF_1200_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_1200_CONFIG) $(SIGNOFF_ECO2_CONFIGS); do \
+	  signoff run $$config $(SIGNOFF_FLAGS) || failed=1; \
+	done; \
 	test $$failed -eq 0
 
 # Bench, coverage and mutants at 1.125 GHz, and the bench at 1.2 GHz, side
