@@ -77,7 +77,7 @@ $(ECO2_FLOW)/13_eco2.odb: private FLOW_DIR := $(ECO2_FLOW)
 $(ECO2_FLOW)/13_eco2.odb: $(ECO2_DIR)/hash/13_eco2.md5
 	$(eco2_stage)
 
-$(ECO2_FLOW)/13_eco2.def $(ECO2_FLOW)/13_eco2.v $(ECO2_FLOW)/13_eco2.spares: $(ECO2_FLOW)/13_eco2.odb
+$(ECO2_FLOW)/13_eco2.def $(ECO2_FLOW)/13_eco2.v $(ECO2_FLOW)/13_eco2.spares $(ECO2_FLOW)/13_eco2.registers: $(ECO2_FLOW)/13_eco2.odb
 	test -f $@
 
 eco2: $(ECO2_FLOW)/13_eco2.odb
@@ -91,9 +91,15 @@ $(ECO2_FLOW)/13_eco2.gds: $(ECO2_FLOW)/13_eco2.def flow/gds.py
 eco2-gds: $(ECO2_FLOW)/13_eco2.gds
 
 # Equivalence of the ECO netlist with the patched RTL
-eco2-equivalence: $(ECO2_FLOW)/13_eco2.v $(ECO2_FLOW)/1_synth/lre.v
+# The checker is given a copy of the netlist in which the spare flop takes
+# the name of the RTL register that it holds. Without that pairing its
+# search had not ended after 18 minutes, against half a minute with it. A
+# wrong pairing fails the proof.
+eco2-equivalence: $(ECO2_FLOW)/13_eco2.v $(ECO2_FLOW)/13_eco2.registers $(ECO2_FLOW)/1_synth/lre.v scripts/eco_register_names.py
+	python3 scripts/eco_register_names.py --pairs $(ECO2_FLOW)/13_eco2.registers --reference $(ECO2_FLOW)/1_synth/lre.v \
+	  $(ECO2_FLOW)/13_eco2.v $(ECO2_FLOW)/13_eco2.registers.v
 	$(MAKE) --no-print-directory ECO2_INNER=1 FLOW_DIR=$(ECO2_FLOW) RTL_FILES="$(ECO2_RTL_FILES)" \
-	  EQUIV_NETLIST=$(ECO2_FLOW)/13_eco2.v eco2-equivalence-inner
+	  EQUIV_NETLIST=$(ECO2_FLOW)/13_eco2.registers.v eco2-equivalence-inner
 
 # Hand-off views of release 1.4.1, written as those of 1.4 are, in a make
 # of its own on the ECO database. The LEF must stay release 1.1's, and the

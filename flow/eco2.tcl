@@ -158,6 +158,16 @@ if {[lsort $order] ne [lsort [lmap gate $gates {lindex $gate 0}]]} {
   error "eco: the order of choice does not list every gate once"
 }
 
+# Nets of the change are named eco2_ROLE, apart from every net of release
+# 1.4, and any other name must be a net that exists
+set new_nets [list status_3_n status_3_next]
+foreach gate $gates {
+  lappend new_nets [lindex $gate 2]
+}
+foreach cut $cuts {
+  lappend new_nets [lindex $cut 3]
+}
+
 # Spare masters for each function
 # Inputs that the function leaves unused go to the cluster's tie of the
 # right level. Within a cluster the first fit wins.
@@ -260,7 +270,7 @@ foreach role $order {
   foreach input $inputs {
     if {[info exists placed_driver($input)]} {
       lappend points [centre $placed_driver($input)]
-    } elseif {[$block findNet $input] ne "NULL"} {
+    } elseif {$input ni $new_nets} {
       lappend points [centre [[[$block findNet $input] getFirstOutput] getInst]]
     }
   }
@@ -310,9 +320,16 @@ proc touch {net} {
 
 proc net_named {name} {
   set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
+  if {$name in $::new_nets} {
+    set net [$block findNet eco2_$name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block eco2_$name]
+    }
+  } else {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name in the routed database"
+    }
   }
   touch $net
   return $net
@@ -470,6 +487,13 @@ foreach entry $used {
   puts $list "$name $master $role"
 }
 close $list
+
+# Spare flops that became registers of the patched RTL, for the
+# equivalence check
+set registers [open $flow_dir/$eco_name.registers w]
+puts $registers "# Spare flops of ECO 2 and the RTL registers that they hold: spare, register"
+puts $registers "$flop u_regions.timeout_refused_q"
+close $registers
 
 set report [open $flow_dir/$eco_name.rpt w]
 puts $report "ECO 2 on the routed block of release 1.4\n"

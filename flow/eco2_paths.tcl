@@ -56,8 +56,8 @@ foreach {check delay} {setup max hold min} {
     close $report
     error "eco paths: no $check path through the spares"
   }
-  foreach path [lrange [lsort -real -command {apply {{a b} {
-      expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0 9] {
+  foreach path [lsort -command {apply {{a b} {
+      expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] {
     puts $report [format "%-12s %-44s %9.1f" $check [get_full_name [get_property $path endpoint]] \
       [expr {[get_property $path slack] * 1.0}]]
   }
