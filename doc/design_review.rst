@@ -908,3 +908,74 @@ the RTL. Findings P1 to P4 follow, with the test or run that covers each.
      - Run r30 (trials A to E)
      - Closed: 72 to 84 tree buffers a gated net, SI hold cells in the
        crossing 61 against 5,128.
+
+Review of release 1.4.1
+-----------------------
+
+The plan of release 1.4.1 (a metal-only change on release 1.4's layout) was
+reviewed against release 1.4's RTL, floorplan check, ECO 1's run record and
+the sign-off command's frozen check before the change was written. Findings
+E1 to E4 follow, with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 24 19 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status in 1.4.1
+   * - E1
+     - serious
+     - A ``[frozen]`` table that lists M1 fails on any change that
+       connects a pin: the spare's open output gains a V1 via whose M1 pad
+       counts as new on M1, and the via that ``u_tie_0`` loses counts as
+       gone.
+     - The table keeps placement, base layers, pins, pin order and outline
+       and lists no metal layer. The masks up to M1 are not claimed as
+       reused, and the run record lists the shapes that differ per GDS
+       layer.
+     - ``frozen`` of ``lre_eco2`` and ``lre_eco2_1200`` in the release
+       run; ``make eco2-layers`` in its record
+     - Closed: frozen passes with 0 cells added, removed, resized or moved
+       and 65 nets routed again; M1 to M7 and V1 to V6 differ, no placed
+       cell other than a via (run r34).
+   * - E2
+     - serious
+     - Taking the change from a diff against a resynthesized netlist hands
+       the ECO stage hundreds of gates (ECO 1's diff gave 913 new cells)
+       against 384 logic spares.
+     - The change is written by hand on 1.4's netlist, 28 gates and one
+       flop, each naming the net that it taps or cuts. The patched RTL's
+       synthesis is only the reference for equivalence.
+     - The ECO stage's list of spares; ``equiv`` and ``rtl`` of both ECO
+       configurations; ``make eco2-equivalence``
+     - Closed: 29 spares listed, the ECO netlist proven equal to the
+       patched RTL (run r34).
+   * - E3
+     - serious
+     - The floorplan check of the final layout expects version 0x02 from
+       the tie cells' masters, fails a version tie that drives nothing and
+       fails every reconnected spare, so 1.4.1 would fail on the plan's own
+       steps.
+     - The check of 1.4.1 takes the ECO stage's list of reconnected spares
+       and version 0x03, read from the wiring, with ``u_tie_0`` unloaded.
+       The check of release 1.4 is unchanged, and the 1.4.1 variant fails
+       on a spare outside the list.
+     - ``make eco2-check-floorplan`` in the release run, and the bad cases
+       ``floorplan_eco2_*`` of its self-test
+     - Closed. The variant also found that bit 0 feeds a second pin through
+       a tie copy made by placement's tie repair (``_47709_ A3``), which
+       the stage now moves too.
+   * - E4
+     - minor
+     - ``TIMEOUT`` = 1 is taken but times a packet out 65 to 128 core
+       cycles after it is sent, far inside the 700 ns round trip, so the
+       engine still stops at the retry limit.
+     - Only 0 is refused, since a wider bound would break the bench's short
+       timeout tests. The interface specification says that a timeout
+       shorter than the round trip ends the same way.
+     - Interface specification, Timeout write refused
+     - Closed in the specification.

@@ -11,15 +11,104 @@ and registers is given in the specification and the interface specification.
 These notes cover what the top needs to place, supply, clock, time and test
 the two copies.
 
-Release 1.4 is the current one. It gates the clocks of the TX crossing
-and lays the block out again in the same outline and pins, with spare cells
-for changes in the metal layers alone. It has two speed grades of one
-layout: ``clk_core`` at 888.889 ps (1.125 GHz) and at 833.333 ps (1.2 GHz).
-The grade is chosen at the top by the constraints it times the block with,
-and nothing in the block differs. Every figure below names the run that
-measured it, and the runs are recorded in the repository's run table. Where
-a section still gives release 1.1's figures (run r09 at commit ab9a934), it
-says so, and those of 1.0 are in the records of runs r06 and r07.
+Release 1.4.1 is the current one. It is release 1.4 with one fix to the
+register block (a ``TIMEOUT`` write of 0 is refused) made in the metal and
+via layers alone, so the top keeps release 1.4's placement of the block and
+every base layer. Release 1.4 gated the clocks of the TX crossing and laid
+the block out again in the same outline and pins, with spare cells for such
+changes. Both have two speed grades of one layout: ``clk_core`` at 888.889
+ps (1.125 GHz) and at 833.333 ps (1.2 GHz). The grade is chosen at the top
+by the constraints it times the block with, and nothing in the block
+differs. Every figure below names the run that measured it, and the runs
+are recorded in the repository's run table. Where a section still gives
+release 1.1's figures (run r09 at commit ab9a934), it says so, and those of
+1.0 are in the records of runs r06 and r07.
+
+Release 1.4.1
+=============
+
+Release 1.4.1 refuses a write to ``TIMEOUT`` whose bits [15:0] are 0 with
+ERROR and sets the new sticky bit ``STATUS[3]`` (interface specification,
+Timeout write refused). Its ID reads 0x4C520304, version 0x03, so software
+can tell it from 1.4 (0x4C520204). Its figures come from run r34, the
+sign-off run with ``--record``. For the top:
+
+* The LEF is release 1.1's byte for byte, and the cells, their places, fill
+  included, the pins and the outline are release 1.4's (sign-off's frozen
+  check of ``lre_eco2`` and ``lre_eco2_1200``). No cell was added,
+  removed, resized or moved, and 65 nets were routed again.
+* The top takes again the GDS, the netlist, both SPEF files and the six
+  Liberty models (``views/eco2``). The constraints are release 1.4's.
+* The masks that change are M1 to M7 and V1 to V6. Every pin that the
+  change connects gains a V1 via and its M1 pad, so M1 changes too. The
+  layers below M1 and V0 are reused. Per GDS layer, the shapes that differ
+  from release 1.4 are (``make eco2-layers``, run r34):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 20 20 20 20
+
+     * - Layer
+       - Wires removed
+       - Wires added
+       - Vias removed
+       - Vias added
+     * - M1
+       - 0
+       - 0
+       - 95
+       - 121
+     * - M2
+       - 192
+       - 233
+       - 192
+       - 328
+     * - M3
+       - 101
+       - 227
+       - 145
+       - 369
+     * - M4
+       - 43
+       - 188
+       - 62
+       - 266
+     * - M5
+       - 9
+       - 170
+       - 14
+       - 174
+     * - M6
+       - 0
+       - 81
+       - 0
+       - 150
+     * - M7
+       - 0
+       - 40
+       - 0
+       - 80
+
+  A via is counted on each layer that it draws, so a V1 via counts on M1
+  and M2. V1 to V6 lose 95, 97, 48, 14, 0 and 0 vias and gain 121, 207,
+  162, 104, 70 and 80.
+* The new flop ``STATUS[3]`` is the spare scan flop ``spare_4_3_flop``.
+  Its scan enable is tied low, so it is not in a chain and the chains are
+  release 1.4's (``build/flow/6_stitch.chains``). Like the OCC and reset
+  synchronizer flops it is a non-scan register, and pattern generation can
+  neither load nor unload it. The four gates of its D logic are seen only
+  through it, so their faults need patterns that capture over two cycles,
+  and its output is set only by a refusal or cleared by a write or the core
+  reset, so the two gates that read it are controlled the same way. The
+  other 23 gates of the change lie between scan flops and are tested as
+  any other logic. No pattern generator was run on the block.
+* The power of the sustained workload is 59.43 and 61.52 mW at 1.125 and
+  1.2 GHz (run r34), as in release 1.4. The spare cells that the change
+  uses switch only on register writes.
+* The flop is a new sink of clk_core on the leaf net
+  ``clknet_leaf_239__15346_``, where it arrives at 273.2 ps at SS with the
+  other sinks of that leaf. The tree's figures are release 1.4's within
+  0.2 ps.
 
 Release 1.4
 ===========
@@ -869,43 +958,45 @@ layout whose RTL has no ``version_ties`` module or no gate in
 Metal-only changes
 ==================
 
-Release 1.4.1 is planned as the first change made on the layout of release
-1.4 in the metal layers alone. The cells, their places and every layer up to
+Release 1.4.1 is the first change made on the layout of release 1.4 in the
+metal and via layers alone. The cells, their places and every layer below
 M1 stay as they are, so the top takes the new GDS, netlist and SPEF without
-a new floorplan. The steps are:
+a new floorplan. A later change follows the same steps:
 
-#. The fix is made in the RTL, as a patch in ``eco/`` that make applies to a
-   copy, and the patched RTL is synthesized. Release 1.4's RTL, scripts and
-   database stay frozen.
-#. The patched netlist is compared with release 1.4's. Registers keep their
-   names, so the cones of logic in front of the changed registers and ports
-   give the gates to add or remove. A small change is mapped onto spare
-   cells by hand, a larger one by a script that takes, for each new gate,
-   the nearest free spare of that function. A new register takes a
-   cluster's spare flop. Its clock pin then moves from the tie onto the
-   nearest leaf net of its clock tree, and it stays out of the scan chains.
-#. The change is made on the routed database of release 1.4. Each spare
-   input that is used comes off its tie net and goes onto its new net, the
-   outputs go onto their loads. Logic that is no longer needed stays in
-   place as new spare cells, with its inputs moved onto the tie nets of the
-   nearest cluster, so that none floats. The touched nets lose
-   their wires and are routed again incrementally. No cell moves, and no
-   cell is added, removed or resized.
-#. The version field is changed in the same step. For version 0x03, the
-   multiplexer input that ``u_tie_0`` drives moves onto a tie-high output,
-   either ``u_tie_1`` or the tie-high cell of the nearest cluster.
-#. The ECO netlist is proven equal to the patched RTL, and the ECO has its
-   own sign-off configuration with the same limits and a ``[frozen]`` table
-   that lists the cells it reconnected. The whole sign-off is run on it.
-#. The GDS of the change is compared with release 1.4's layer by layer, and
-   only M2 to M7 and the vias V1 to V6 may differ. Signal routes keep to M2
-   and above and reach the cell pins through V1, so the masks up to M1 and
-   V0 are reused. A difference on any of those layers means that the change
-   is not metal-only.
-
-The floorplan check will report the spare cells that such a change uses as
-reconnected. Before release 1.4.1, the check needs a list of the cells that
-the change may reconnect, taken from the ECO.
+#. The fix is written in the RTL as a patch in ``eco/`` that make applies
+   to a copy. The patched RTL is synthesized, but only as the reference for
+   the equivalence check. Release 1.4's RTL, constraints, layout scripts
+   and routed database stay frozen, and make rebuilds the database before
+   the ECO stage.
+#. The change is written by hand on release 1.4's netlist, as gates that
+   tap or cut named nets of that netlist. A diff against the new synthesis
+   is not used: synthesis rebuilds whole cones, and ECO 1's diff gave 913
+   new cells, more than the 384 logic spares. Before choosing spares, the
+   new paths are budgeted from release 1.4's timing at both grades.
+#. The ECO stage makes the change on the routed database. Each gate takes
+   the nearest free spare that can do its function, and its unused inputs
+   stay on the cluster's tie of the right level. A new register takes a
+   cluster's spare flop, whose clock pin moves from the tie onto the nearest
+   leaf net of its clock tree and whose scan enable moves onto the tie-low,
+   so it stays out of the chains. A version bit moves onto a tie cell of the
+   other level, on every pin that it feeds: placement's tie repair may have
+   given a pin a tie copy of its own, as it did for bit 0 (``_47709_ A3`` on
+   ``_47709__4968``). The touched nets lose their wires and are routed again
+   on M2 to M7. No repair, resizing, buffering or tree step runs. The stage
+   writes the list of the spares it reconnected.
+#. A timing miss is mended with the handles that keep the cells: another
+   choice of spares, a spare buffer or inverter pair on a long net, or
+   another cluster for a flop, each justified from the path report.
+#. The ECO netlist is proven equal to the patched RTL. The ECO has its own
+   sign-off configurations with the locked limits and a ``[frozen]`` table
+   against release 1.4's routed block that keeps placement, base layers,
+   pins, pin order and outline and lists no metal layer, since every pin
+   that the change connects gains a V1 via and its M1 pad. Its goals bound
+   the cells added, removed, resized and moved at 0 and the nets routed
+   again. The floorplan check takes the stage's list of spares and the new
+   version.
+#. The GDS of the change is compared with release 1.4's layer by layer
+   (``make eco2-layers``), which names the masks to be made again.
 
 Throughput and the replica
 ==========================

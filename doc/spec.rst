@@ -1069,3 +1069,169 @@ many when an ACK makes the replay's first packet stale in the cycle after its
 set-up (design review, V2), so that nothing is resent. Release 1.3 counts a
 replay only when a packet is resent. Release 1.2 stays buildable at its own
 commit (README).
+
+Release 1.4.1
+=============
+
+Release 1.4.1 refuses a write of 0 to ``TIMEOUT[15:0]`` with ERROR and sets
+the sticky bit ``STATUS[3]``, and reads ID 0x4C520304 (interface
+specification, Timeout write refused). It is made in the metal and via
+layers alone, on release 1.4's routed database, with the spare cells that
+1.4 carries. Release 1.4's RTL, constraints and layout scripts stay as they
+are: make rebuilds 1.4's routed block and then runs the ECO stage
+(``flow/eco2.tcl``) on it. The RTL, model and testbench changes are patches
+in ``eco/`` that make applies to a copy, and the patched RTL is synthesized
+only as the reference for the equivalence check.
+
+The change on the netlist
+-------------------------
+
+We write the change by hand on 1.4's netlist rather than take it from a
+diff against a new synthesis, because synthesis rebuilds whole cones: ECO 1
+gave 913 new cells that way, more than the 384 logic spares. Each new
+connection names the net of 1.4's routed netlist that it taps or cuts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Net or pin in release 1.4
+     - Role in the change
+   * - QN of ``u_regions.wdata_q[15:0]``
+     - write data of the access, inverted, tapped by the zero check
+   * - ``_24354_``
+     - global write (decode cycle of a write below 0x10), tapped
+   * - ``_22437_``, ``_22441_``
+     - address is TIMEOUT, address is not STATUS, tapped
+   * - ``_39908_``
+     - write to STATUS, low active, tapped for the clear of bit 3
+   * - ``net3827``
+     - core reset, low active, tapped for the clear of bit 3
+   * - pin A2 of ``_49486_``
+     - cut: the AO21 that loads TIMEOUT's twenty flops (global write and
+       address, or the core reset) takes the address only with data that
+       are not zero
+   * - pin D of ``u_regions.reg_status[1]``
+     - cut: the access result takes ERROR on a refusal
+   * - pin B1 of ``_47555_``
+     - cut: bit 3 of the word of the registers below 0x10, which the read
+       multiplexer's last AO222 selects in the decode cycle, takes
+       ``STATUS[3]`` at address 0x02
+   * - pins A2 and A3 of ``_47709_``
+     - version bit 0, moved from ``u_tie_0`` and from its tie-low copy
+       ``_47709__4968`` onto ``u_tie_1``'s tie-high net
+
+The new logic is 28 gates and one flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Function
+     - Gates
+     - Logic
+   * - zero check
+     - 15
+     - NAND2, NOR2, NAND2 and NOR2 levels over the sixteen inverted data
+       bits, paired by place, giving ``wdata_zero``
+   * - TIMEOUT load
+     - 2
+     - an inverter of the TIMEOUT address and a NOR2 with ``wdata_zero``
+   * - refusal
+     - 3
+     - NAND2 of address and ``wdata_zero``, inverter, NAND2 with the global
+       write, giving ``timeout_refused_n``
+   * - access result
+     - 2
+     - the old result inverted, and a NAND2 with ``timeout_refused_n``
+   * - ``STATUS[3]``
+     - 4
+     - clear (NOR2 of the STATUS write and bit 3 of the data), keep or set
+       (OAI21 of QN, clear and ``timeout_refused_n``), the core reset
+       (NAND2) and an inverter into D
+   * - read data bit 3
+     - 2
+     - the old bit inverted, and an OAI21 with the STATUS address and QN
+
+Each gate takes the nearest free spare that can do its function. A NAND2 or
+NOR2 may also be an AOI or OAI cell with its other inputs on the cluster's
+tie of the right level, and an inverter a NAND2 or NOR2 with one input tied.
+The gates at the cut pins choose first, since their paths were already the
+latest of the register block, and the zero check last, from its output back
+to the data bits. The new register is the spare scan flop nearest the STATUS
+decode, the read multiplexer and the access result. Its clock pin moves from
+the tie onto the nearest leaf net of clk_core that clocks the register
+block, its scan enable onto the cluster's tie-low, and its scan input stays
+tied high, so it holds its D in every mode and stays out of the scan chains.
+The ASAP7 flop has QN alone, so the flop holds the bit itself and the gates
+around it read QN. The register block resets synchronously, so the clear,
+the set, the hold and the core reset are all in its D logic. A refusal and a
+W1C write of ``STATUS[3]`` never meet in one cycle, since they are writes to
+different addresses.
+
+Every touched net loses its wires and is routed again on M2 to M7, the clock
+leaf on M4 to M7. The stage runs no repair, resizing, buffering or tree
+step, and fails if any cell was added, removed, resized or moved, fill
+included. It writes the list of the spares it reconnected
+(``13_eco2.spares``), which the floorplan check of 1.4.1 takes.
+
+Timing of the change
+--------------------
+
+The new paths are single-cycle paths on clk_core, with no exception. Before
+choosing spares we budgeted them from release 1.4's timing at SS with the
+sign-off constraints of the 1.2 GHz grade, at about 50 ps for a spare gate
+in the cluster of its driver or load and 30 ps more for each hop to another
+cluster, which lie about 30 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 14 26
+
+   * - Path, 1.2 GHz at SS
+     - Slack at the cut in 1.4
+     - Stages added
+     - Budget
+     - Routed, 1.2 and 1.125 GHz (run r33)
+   * - write data to TIMEOUT's flops
+     - +199.1 ps
+     - 5, two hops
+     - +97 ps
+     - +49.6 and +105.2 ps, with the next one
+   * - TIMEOUT address to TIMEOUT's flops
+     - +199.1 ps
+     - 2
+     - +99 ps
+     - (same endpoints)
+   * - access result to ``reg_status[1]``
+     - +165.2 ps
+     - 2
+     - +65 ps
+     - +75.4 and +131.0 ps
+   * - read word to ``reg_rdata[3]``
+     - +107.5 ps at the flop
+     - 2 before the AO222
+     - +60 ps
+     - +105.5 and +161.0 ps
+   * - write data to ``STATUS[3]``
+     - new
+     - 10, two hops
+     - +93 ps
+     - +87.3 and +142.9 ps
+
+The path into TIMEOUT's flops came out 47 ps under its budget: the zero
+check's first level drives a 5 fF wire to the next cluster from an x1 NAND2
+(87.6 ps), where the budget allowed 80 ps for such a hop. The routed slack
+is still twice the block's worst setup at 1.2 GHz (+23.8 ps on the west
+input ``cm_ready``). A first choice of spares in the order of the gate list
+had put the TIMEOUT select's NOR2 in a cluster 24 um from its load and taken
+the TIMEOUT address through release 1.4's inverter of it, which drives 13
+loads with a 211 ps slew, and missed by 55.5 ps at SS with the flow's
+constraints. Choosing the gates at the cut pins first, feeding the select
+from an inverter of its own, and moving the cut for the read data in front
+of the multiplexer's last AO222 gave the figures above (run r33).
+
+Hold at FF is met on every new path by at least +67.5 ps (``reg_rdata[3]``),
+the flop's own loop through three gates included (+87.2 ps), and the flop's
+clock arrives at 273.2 ps at SS with the other sinks of its leaf, within
+1 ps of them (run r33).
