@@ -225,9 +225,9 @@ signoff:
 	test $$failed -eq 0
 
 # Bench, coverage and mutants at 1.125 GHz, and the bench at 1.2 GHz, side
-# by side
+# by side, of release 1.4 and of the patched copy of release 1.4.1
 benches:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target bench bench-1200
+	$(MAKE) --no-print-directory -j 4 --output-sync=target bench bench-1200 eco2-bench eco2-bench-1200
 
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
@@ -235,7 +235,8 @@ benches:
 CI_STEPS := benches bench-latencies synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 # The early runs hold the lock checks, so the bench runs leave them out
-CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants BENCH_1200_CHECKS=design,bench
+CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants BENCH_1200_CHECKS=design,bench \
+               ECO2_BENCH_CHECKS=design,bench,coverage,mutants ECO2_BENCH_1200_CHECKS=design,bench
 
 ci:
 	@mkdir -p build/ci
@@ -257,4 +258,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(FLOW_DIR) build/signoff-bench build/signoff-1200-bench build/signoff-early build/signoff-1200-early build/ci
+	rm -rf $(FLOW_DIR) build/signoff-bench build/signoff-1200-bench build/signoff-early build/signoff-1200-early build/ci build/eco2 build/views-eco2 build/signoff-eco2-bench build/signoff-eco2-1200-bench
