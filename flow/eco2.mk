@@ -125,7 +125,13 @@ $(ECO2_FLOW)/final.png: $(ECO2_FLOW)/13_eco2.def flow/picture.tcl
 	  openroad -exit -no_splash flow/picture.tcl > $(ECO2_FLOW)/logs/picture.log 2>&1 \
 	  || { tail -20 $(ECO2_FLOW)/logs/picture.log; exit 1; }
 
-eco2-picture: $(ECO2_FLOW)/final.png
+# The change's spares and wires over the register block, for the run record
+$(ECO2_FLOW)/eco2_cells.png: $(ECO2_FLOW)/13_eco2.def $(ECO2_FLOW)/13_eco2.spares flow/eco2_picture.tcl
+	FLOW_DIR=$(ECO2_FLOW) PICTURE_STAGE=13_eco2 PICTURE=$@ SPARES=$(ECO2_FLOW)/13_eco2.spares QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/eco2_picture.tcl > $(ECO2_FLOW)/logs/eco2_picture.log 2>&1 \
+	  || { tail -20 $(ECO2_FLOW)/logs/eco2_picture.log; exit 1; }
+
+eco2-picture: $(ECO2_FLOW)/final.png $(ECO2_FLOW)/eco2_cells.png
 
 # Shapes that differ between the GDS of 1.4 and of 1.4.1, per layer: the
 # masks to be made again
