@@ -211,7 +211,7 @@ SIGNOFF_STEPS := gds equivalence-eco views check-views check-grade-views final-p
                  power-split power-bad-cases \
                  eco2 eco2-gds eco2-equivalence eco2-views eco2-check-views eco2-check-grade-views eco2-layers eco2-picture \
                  eco2-clock-reports eco2-interface-reports eco2-gate-reports eco2-path-reports eco2-check-floorplan \
-                 eco2-scan-sim eco2-xreset-sim eco2-check-clock-tree eco2-check-cells eco2-check-pins eco2-bench-latencies
+                 eco2-scan-sim eco2-xreset-sim eco2-check-clock-tree eco2-check-cells eco2-check-pins eco2-bench-latencies eco2-mutants
 
 signoff:
 	@mkdir -p build/signoff-steps
@@ -232,7 +232,7 @@ benches:
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
 # after it, which are counted as failed without being run.
-CI_STEPS := benches bench-latencies synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
+CI_STEPS := benches bench-latencies eco2-bench-latencies eco2-mutants synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 # The early runs hold the lock checks, so the bench runs leave them out
 CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants BENCH_1200_CHECKS=design,bench \

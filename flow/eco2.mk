@@ -4,7 +4,7 @@
 .PHONY: eco2-sources eco2-synth eco2 eco2-gds eco2-equivalence eco2-views eco2-check-views \
         eco2-picture eco2-clock-reports eco2-interface-reports eco2-gate-reports eco2-check-floorplan \
         eco2-scan-sim eco2-xreset-sim eco2-check-clock-tree eco2-check-cells eco2-check-pins \
-        eco2-bench eco2-bench-1200 eco2-bench-latencies
+        eco2-bench eco2-bench-1200 eco2-bench-latencies eco2-mutants
 
 # The synthesis and equivalence check of the patched copy run in a make of
 # their own, with the flow folder and RTL files of the copy, and read none
@@ -211,6 +211,13 @@ eco2-check-cells: $(ECO2_FLOW)/13_eco2.def
 
 eco2-check-pins: $(ECO2_FLOW)/13_eco2.def
 	$(MAKE) --no-print-directory check-pins PINS_LAYOUT=$(ECO2_FLOW)/13_eco2.def CHECKS_DIR=$(ECO2_CHECKS)
+
+# Hand mutants of the change, which the patched bench must catch, since
+# none of sign-off's drawn mutants falls in it. An unchanged copy must
+# survive first.
+eco2-mutants: $(ECO2_SRC)/.applied tests/eco2_mutants/run.py
+	python3 tests/eco2_mutants/run.py --self-test --source $(ECO2_SRC) --work $(ECO2_DIR)/mutants
+	python3 tests/eco2_mutants/run.py --source $(ECO2_SRC) --work $(ECO2_DIR)/mutants
 
 # Bench, coverage and mutants of the patched copy at 1.125 GHz, and its
 # bench at 1.2 GHz
