@@ -940,7 +940,7 @@ E1 to E4 follow, with the test or run that covers each.
      - ``frozen`` of ``lre_eco2`` and ``lre_eco2_1200`` in the release
        run; ``make eco2-layers`` in its record
      - Closed: frozen passes with 0 cells added, removed, resized or moved
-       and 65 nets routed again; M1 to M7 and V1 to V6 differ, no placed
+       and 68 nets routed again; M1 to M7 and V1 to V6 differ, no placed
        cell other than a via (run r34).
    * - E2
      - serious

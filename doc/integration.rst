@@ -36,7 +36,7 @@ sign-off run with ``--record``. For the top:
 * The LEF is release 1.1's byte for byte, and the cells, their places, fill
   included, the pins and the outline are release 1.4's (sign-off's frozen
   check of ``lre_eco2`` and ``lre_eco2_1200``). No cell was added,
-  removed, resized or moved, and 65 nets were routed again.
+  removed, resized or moved, and 68 nets were routed again (run r34).
 * The top takes again the GDS, the netlist, both SPEF files and the six
   Liberty models (``views/eco2``). The constraints are release 1.4's.
 * The masks that change are M1 to M7 and V1 to V6. Every pin that the
@@ -102,9 +102,9 @@ sign-off run with ``--record``. For the top:
   reset, so the two gates that read it are controlled the same way. The
   other 23 gates of the change lie between scan flops and are tested as
   any other logic. No pattern generator was run on the block.
-* The power of the sustained workload is 59.43 and 61.52 mW at 1.125 and
-  1.2 GHz (run r34), as in release 1.4. The spare cells that the change
-  uses switch only on register writes.
+* The power of the sustained workload is 59.42 and 61.54 mW at 1.125 and
+  1.2 GHz (run r34), against 59.43 and 61.52 mW in release 1.4. The spare
+  cells that the change uses switch only on register writes.
 * The flop is a new sink of clk_core on the leaf net
   ``clknet_leaf_239__15346_``, where it arrives at 273.2 ps at SS with the
   other sinks of that leaf. The tree's figures are release 1.4's within
@@ -1105,6 +1105,15 @@ Not checked
   simulation shifts every chain through the open gates, and the gates'
   enable timing is checked in capture mode, but no pattern generator was
   run on the block.
+* In release 1.4.1, a ``TIMEOUT`` write decoded in the very first core
+  cycle after a core reset ends. The bridge answers BUSY until the cfg side
+  sees the core out of reset, so the bench sweeps the write across the
+  boundary between BUSY and a served access at twelve phases of the cfg
+  clock. The earliest served write came 26 core cycles after the internal
+  reset ended at 888.889 ps and 28 at 833.333 ps.
+* The refusal's own logic by sign-off's drawn mutants, none of which fell
+  in it. Seven hand mutants of the change (``make eco2-mutants``) stand in,
+  and the patched bench catches all seven.
 * The replica's acknowledgement latency, which the block cannot see. The
   throughput figure rests on the 700 ns assumed above and was measured in the
   testbench only.

@@ -7,7 +7,8 @@ a record here (``rNN-*.rst``) with its reports, diagnosis and fix.
 ``signoff.csv`` holds the figures that the last sign-off run with
 ``--record`` wrote for each configuration, against which later runs are
 compared: run r31 for ``lre`` and ``lre_1200`` (release 1.4, found again
-by the release run r32).
+by the release run r32), and run r34 for ``lre_eco2`` and ``lre_eco2_1200``
+(release 1.4.1).
 
 .. list-table:: Columns of ``runs.csv``
    :header-rows: 1
