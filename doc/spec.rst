@@ -1182,7 +1182,8 @@ The new paths are single-cycle paths on clk_core, with no exception. Before
 choosing spares we budgeted them from release 1.4's timing at SS with the
 sign-off constraints of the 1.2 GHz grade, at about 50 ps for a spare gate
 in the cluster of its driver or load and 30 ps more for each hop to another
-cluster, which lie about 30 um apart.
+cluster, which lie about 30 um apart. At 1.125 GHz every budget is
+55.6 ps larger, the difference of the two periods.
 
 .. list-table::
    :header-rows: 1
