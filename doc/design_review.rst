@@ -941,7 +941,7 @@ E1 to E4 follow, with the test or run that covers each.
        run; ``make eco2-layers`` in its record
      - Closed: frozen passes with 0 cells added, removed, resized or moved
        and 68 nets routed again; M1 to M7 and V1 to V6 differ, no placed
-       cell other than a via (run r34).
+       cell other than a via (run r34; run r35 at the release).
    * - E2
      - serious
      - Taking the change from a diff against a resynthesized netlist hands
@@ -953,7 +953,7 @@ E1 to E4 follow, with the test or run that covers each.
      - The ECO stage's list of spares; ``equiv`` and ``rtl`` of both ECO
        configurations; ``make eco2-equivalence``
      - Closed: 29 spares listed, the ECO netlist proven equal to the
-       patched RTL (run r34).
+       patched RTL (run r34; run r35 at the release).
    * - E3
      - serious
      - The floorplan check of the final layout expects version 0x02 from

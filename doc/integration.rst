@@ -31,7 +31,8 @@ Release 1.4.1 refuses a write to ``TIMEOUT`` whose bits [15:0] are 0 with
 ERROR and sets the new sticky bit ``STATUS[3]`` (interface specification,
 Timeout write refused). Its ID reads 0x4C520304, version 0x03, so software
 can tell it from 1.4 (0x4C520204). Its figures come from run r34, the
-sign-off run with ``--record``. For the top:
+sign-off run with ``--record``, and the release run r35 (commit e37000e)
+found them again. For the top:
 
 * The LEF is release 1.1's byte for byte, and the cells, their places, fill
   included, the pins and the outline are release 1.4's (sign-off's frozen

@@ -34,3 +34,4 @@ r31,0931c80,signoff (lre and lre_1200 whole),4,38949,50362,,79.4,,0.0,2.9,0,0,33
 r32,782c188,signoff --release (lre and lre_1200 whole),4,38949,50362,54.0,79.4,,0.0,2.9,0,0,33078.375,9014.6,"make signoff THREADS=8 --release from a clean clone, 61.5 min; 22 of 22 own steps pass; GDS, DEF, netlist, SPEF, LEF and six Liberty models equal r31's byte for byte; record 19/19 and 21/21; SIGNOFF PASS lre and lre_1200, 30 passed each, mutants 26 of 30 and 20 of 20 by the locked bench; power 59.43 and 61.52 mW; release 1.4; record r32-release-1.4.rst"
 r33,3f25a86,13_eco2 (trials),4,38949,50362,,49.6,,,,,0,33078.375,,"ECO 2 stage of 1.4.1 on r32's routed database, four trials: -55.5 ps on the new paths at 1.2 GHz with the flow constraints (order of choice, TIMEOUT address through a loaded inverter), +49.8 ps after reordering and moving the read data cut, version bit 0 on its second pin, equivalence by register name; record r33-eco2-trials.rst"
 r34,4842795,signoff --record (lre_eco2 and lre_eco2_1200 whole),4,38949,50362,54.0,79.4,,0.0,2.9,0,0,33078.375,9014.6,"1.4.1 steps of make signoff THREADS=8 with --record, 44.4 min; 19 of 19 own steps; SIGNOFF PASS lre_eco2 and lre_eco2_1200, 30 passed each; 0 cells added, removed, resized or moved, 68 nets rerouted; power 59.42 and 61.54 mW; new paths +105.2 and +49.6 ps; record r34-record-1.4.1.rst"
+r35,e37000e,signoff --release (lre lre_1200 lre_eco2 lre_eco2_1200 whole),4,38949,50362,54.0,79.4,,0.0,2.9,0,0,33078.375,9014.6,"make signoff THREADS=8 --release from a clean clone on a new machine, 97.5 min; 42 of 42 own steps pass (22 of 1.4, 20 of 1.4.1); the twelve Liberty models and the LEF equal the committed ones; record 19/19 and 21/21 in each grade; SIGNOFF PASS lre and lre_1200 (30 passed each), lre_eco2 and lre_eco2_1200 (31 passed each); 0 cells added, removed, resized or moved, 68 nets rerouted; power 59.42 and 61.54 mW; release 1.4.1; record r35-release-1.4.1.rst"
