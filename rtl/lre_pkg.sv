@@ -89,7 +89,7 @@ package lre_pkg;
   localparam logic [2:0] REG_RSTAT = 3'd7;
 
   localparam logic [15:0] ID_CODE = 16'h4C52;
-  localparam logic [7:0] ID_VERSION = 8'h02;
+  localparam logic [7:0] ID_VERSION = 8'h03;
 
   // Access status
   localparam logic [1:0] ACCESS_OK = 2'd0;

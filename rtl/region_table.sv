@@ -63,6 +63,7 @@ module region_table
   logic                 refuse_q;
   logic                 refused_q;
   logic                 locked_q;
+  logic                 timeout_refused_q;
   logic [REPLAY_COUNT_W-1:0] nak_replays_q;
   logic [REPLAY_COUNT_W-1:0] timeout_replays_q;
 
@@ -130,6 +131,7 @@ module region_table
   logic [1:0]  access_status;
   logic        field_write;
   logic        field_refused;
+  logic        timeout_refused;
   logic        enable_request;
   logic        disable_request;
 
@@ -138,6 +140,7 @@ module region_table
     access_status = ACCESS_OK;
     field_write = 1'b0;
     field_refused = 1'b0;
+    timeout_refused = 1'b0;
     enable_request = 1'b0;
     disable_request = 1'b0;
 
@@ -167,10 +170,16 @@ module region_table
           read_word = {session, 15'd0, engine_enable};
         end
         REG_STATUS[3:0]: begin
-          read_word = {29'd0, locked_q, retry_failed, refused_q};
+          read_word = {28'd0, timeout_refused_q, locked_q, retry_failed, refused_q};
         end
         REG_TIMEOUT[3:0]: begin
           read_word = {12'd0, retry_limit, timeout};
+          // A timeout of 0 would time every packet out as it is sent: the
+          // write is refused and sets STATUS[3]
+          if (write_q && wdata_q[15:0] == '0) begin
+            access_status = ACCESS_ERROR;
+            timeout_refused = 1'b1;
+          end
         end
         REG_LEVEL[3:0]: begin
           read_word = {11'd0, commit_used, 7'd0, buffer_used};
@@ -385,12 +394,13 @@ module region_table
       retry_limit <= RETRY_LIMIT_RESET;
       refused_q <= 1'b0;
       locked_q <= 1'b0;
+      timeout_refused_q <= 1'b0;
     end else begin
       if (global_write && addr_q[3:0] == REG_CTRL[3:0]) begin
         engine_enable <= wdata_q[0];
         session <= wdata_q[31:16];
       end
-      if (global_write && addr_q[3:0] == REG_TIMEOUT[3:0]) begin
+      if (global_write && addr_q[3:0] == REG_TIMEOUT[3:0] && !timeout_refused) begin
         timeout <= wdata_q[15:0];
         retry_limit <= wdata_q[19:16];
       end
@@ -403,6 +413,11 @@ module region_table
         locked_q <= 1'b1;
       end else if (global_write && addr_q[3:0] == REG_STATUS[3:0] && wdata_q[2]) begin
         locked_q <= 1'b0;
+      end
+      if (global_write && timeout_refused) begin
+        timeout_refused_q <= 1'b1;
+      end else if (global_write && addr_q[3:0] == REG_STATUS[3:0] && wdata_q[3]) begin
+        timeout_refused_q <= 1'b0;
       end
     end
   end

@@ -2,13 +2,13 @@
 //
 // The field is drawn in cells rather than left to synthesis, so that a
 // metal-only change can set a new version: a bit is moved to a tie cell of
-// the other polarity, and the wrapper holds both kinds. Release 1.4 reads
-// 0x02.
+// the other polarity, and the wrapper holds both kinds. The field reads
+// 0x03.
 module version_ties (
   output logic [7:0] version
 );
 
-  TIELOx1_ASAP7_75t_L u_tie_0 (.L (version[0]));
+  TIEHIx1_ASAP7_75t_L u_tie_0 (.H (version[0]));
   TIEHIx1_ASAP7_75t_L u_tie_1 (.H (version[1]));
   TIELOx1_ASAP7_75t_L u_tie_2 (.L (version[2]));
   TIELOx1_ASAP7_75t_L u_tie_3 (.L (version[3]));

@@ -1546,7 +1546,10 @@ module lre_tb;
     producer_noise = 30;
     producer_admit = BUFFER_LINES;
     ready_rule_on = 1;
-    run_traffic(2560);
+    fork
+      run_traffic(2560);
+      refuse_timeouts_in_traffic();
+    join
     drain(20_000);
     check_quiet_registers();
     if (model.packets_replayed != 0)
@@ -1563,6 +1566,7 @@ module lre_tb;
                    first_packet, last_packet, packet_time[first_packet], packet_time[last_packet],
                    bursts_counted, bursts_issued - 4));
     report_idle(packet_cycle[first_packet], packet_cycle[last_packet], first_packet, last_packet);
+    refusals_in_window(packet_time[first_packet], packet_time[last_packet]);
     $display("FIGURE tx_lines_per_10_cycles%s %0.3f", suffix, tx_rate);
     $display("FIGURE capture_lines_per_cycle%s %0.3f", suffix, capture_rate);
     if (suffix == "") begin
@@ -1574,6 +1578,40 @@ module lre_tb;
         error($sformatf("capture rate %0.3f lines per core cycle in 16-line bursts, below 1.0", capture_rate));
     end
   endtask
+
+  // Refused TIMEOUT writes while the stream is busy. Each must get ERROR
+  // and leave TIMEOUT as it was, and the run still has to meet its figures
+  // with no replay.
+  realtime refusal_time [$];
+
+  task automatic refuse_timeouts_in_traffic();
+    logic [31:0] data;
+    while (model.packets_new < 48 && producer_lines_left > 0)
+      @(posedge clk_net);
+    while (producer_lines_left > 0) begin
+      data = {12'($urandom), 4'($urandom), 16'd0};
+      reg_write_expect({8'd0, ADDR_TIMEOUT}, data, RESULT_ERROR);
+      refusal_time.push_back($realtime);
+      reg_check({8'd0, ADDR_TIMEOUT});
+      reg_check({8'd0, ADDR_STATUS});
+      if (refusal_time.size() % 3 == 0) begin
+        reg_write({8'd0, ADDR_STATUS}, 32'h0000_0008);
+        reg_check({8'd0, ADDR_STATUS});
+      end
+      wait_ns(200);
+    end
+  endtask
+
+  function automatic void refusals_in_window(realtime from_time, realtime to_time);
+    int count;
+    count = 0;
+    foreach (refusal_time[i])
+      if (refusal_time[i] >= from_time && refusal_time[i] <= to_time)
+        count++;
+    info($sformatf("refused TIMEOUT writes: %0d, %0d of them inside the TX window", refusal_time.size(), count));
+    if (count < 4)
+      error($sformatf("only %0d refused TIMEOUT writes inside the TX window, expected at least 4", count));
+  endfunction
 
   // ------------------------------------------------------------------
   // oneline: a single line after idle, and commit lines in their own range
@@ -3372,6 +3410,208 @@ module lre_tb;
     run_traffic(200);
     drain(10_000);
     check_quiet_registers();
+
+    timeout_refusals();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Refused TIMEOUT writes, at the end of bridge
+
+  // Compares the register with the model, and the model with the value
+  // that the interface specification gives
+  task automatic expect_register(input logic [15:0] addr, input logic [31:0] expected);
+    logic [31:0] value;
+    void'(model.reg_read(addr, value));
+    if (value !== expected)
+      error($sformatf("model: register 0x%h holds 0x%h, expected 0x%h", addr, value, expected));
+    reg_check(addr);
+  endtask
+
+  // STATUS bits 0, 2 and 3 from a refused enable, a refused region write
+  // and a refused TIMEOUT write. Region 0 is enabled, region 2 is not.
+  task automatic refuse_into_status(input logic [3:0] bits);
+    if (bits[0]) begin
+      set_region(2, 42'h000_0200_0000, 42'h000_0200_0000, {42'h000_0300_0000, 3'd0});
+      reg_write_expect(region_addr(2, FIELD_RCTRL), 32'd1, RESULT_ERROR);
+    end
+    if (bits[2])
+      reg_write_expect(region_addr(0, FIELD_LIMIT_LO), 32'h0000_5000, RESULT_ERROR);
+    if (bits[3])
+      reg_write_expect({8'd0, ADDR_TIMEOUT}, 32'h0005_0000, RESULT_ERROR);
+  endtask
+
+  int after_reset_busy [2];
+  int after_reset_served [2];
+  int core_edges_after_reset = 0;
+  int timeout_decode_edges [$];
+
+  // A TIMEOUT write whose first word comes at cfg edge 2 to 4 after the
+  // release of a core reset, with STATUS[3] set before the reset. The
+  // release moves by whole core cycles, so the internal reset ends at
+  // every point of a cfg period. BUSY performs nothing, and a served write
+  // is refused or taken as at any other time.
+  task automatic timeout_write_after_core_reset(input int word0_edge, input int delay, input bit zero);
+    logic [31:0] data;
+    logic [1:0] expected_result;
+    int released;
+
+    refuse_into_status(4'b1000);
+    assert_core_reset();
+    wait_ns(20);
+    wait_core(delay);
+    release_core_reset();
+    released = cfg_cycle;
+    repeat (word0_edge - 2) begin
+      @(posedge clk_cfg);
+      #1;
+    end
+    data = zero ? {12'($urandom), 4'h9, 16'd0} : {12'($urandom), 4'h9, 16'($urandom_range(1, 16'hFFFF))};
+    expected_result = zero ? RESULT_ERROR : RESULT_OK;
+    post_access(ACCESS_RAW_WRITE, {8'd0, ADDR_TIMEOUT}, data);
+    if (u_ring.word0_cycle[u_ring.word0_cycle.size() - 1] - released != word0_edge)
+      error($sformatf("bench: write after a core reset went in at cfg edge %0d, not %0d",
+                      u_ring.word0_cycle[u_ring.word0_cycle.size() - 1] - released, word0_edge));
+    if (access_result === RESULT_BUSY) begin
+      after_reset_busy[zero]++;
+    end else if (access_result === expected_result) begin
+      after_reset_served[zero]++;
+      void'(model.reg_write({8'd0, ADDR_TIMEOUT}, data));
+    end else begin
+      error($sformatf("write 0x%h to TIMEOUT at cfg edge %0d after a core reset: result %0d, expected %0d or BUSY",
+                      data, u_ring.word0_cycle[u_ring.word0_cycle.size() - 1] - released,
+                      access_result, expected_result));
+    end
+    reg_check({8'd0, ADDR_TIMEOUT});
+    reg_check({8'd0, ADDR_STATUS});
+    while (core_since_release < 70)
+      @(posedge clk_core);
+  endtask
+
+  task automatic timeout_refusals();
+    logic [31:0] value;
+
+    post_access(ACCESS_RAW_READ, {8'd0, ADDR_ID}, 32'd0);
+    if (access_result !== RESULT_OK || access_value !== 32'h4C52_0304)
+      error($sformatf("ID reads 0x%h with result %0d, expected 0x4c520304", access_value, access_result));
+    expect_register({8'd0, ADDR_ID}, 32'h4C52_0304);
+
+    // the example of the interface specification
+    reg_write_expect({8'd0, ADDR_TIMEOUT}, 32'h0004_0020, RESULT_OK);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'hFFFF_FFFF, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0000);
+    reg_write_expect({8'd0, ADDR_TIMEOUT}, 32'h0007_0000, RESULT_ERROR);
+    expect_register({8'd0, ADDR_TIMEOUT}, 32'h0004_0020);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0008);
+    reg_write_expect({8'd0, ADDR_TIMEOUT}, 32'h0007_0020, RESULT_OK);
+    expect_register({8'd0, ADDR_TIMEOUT}, 32'h0007_0020);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'h0000_0008, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0000);
+
+    // the retry limit stays, whatever bits 19:16 of the refused write hold
+    reg_write_expect({8'd0, ADDR_TIMEOUT}, 32'h000B_1234, RESULT_OK);
+    for (int limit = 0; limit < 16; limit++) begin
+      reg_write_expect({8'd0, ADDR_TIMEOUT}, {12'($urandom), 4'(limit), 16'd0}, RESULT_ERROR);
+      expect_register({8'd0, ADDR_TIMEOUT}, 32'h000B_1234);
+    end
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0008);
+
+    // a single bit anywhere in 15:0 is a timeout that is taken
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      value = {12'($urandom), 4'(15 - bit_index), 16'(1 << bit_index)};
+      reg_write_expect({8'd0, ADDR_TIMEOUT}, value, RESULT_OK);
+      expect_register({8'd0, ADDR_TIMEOUT}, value & 32'h000F_FFFF);
+    end
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0008);
+
+    // zero written to other registers and reads of TIMEOUT refuse nothing
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'h0000_0008, RESULT_OK);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'h0000_0000, RESULT_OK);
+    reg_write_expect({8'd0, ADDR_REPLAYS}, 32'h0000_0000, RESULT_OK);
+    reg_write_expect({8'd0, ADDR_LEVEL}, 32'h0000_0000, RESULT_ERROR);
+    reg_write_expect(region_addr(2, FIELD_LIMIT_HI), 32'h0000_0000, RESULT_OK);
+    reg_write_expect(region_addr(model.n_regions, FIELD_LIMIT_HI), 32'h0000_0000, RESULT_ERROR);
+    reg_write_expect(16'h0103, 32'h0000_0000, RESULT_ERROR);
+    reg_write_expect(16'h0013, 32'h0000_0000, RESULT_ERROR);
+    for (int i = 0; i < 4; i++)
+      reg_check({8'd0, ADDR_TIMEOUT});
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0004);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'h0000_0004, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0000);
+
+    // W1C of bit 3 alone and with bits 0 and 2
+    refuse_into_status(4'b1101);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_000D);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'h0000_0008, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0005);
+    refuse_into_status(4'b1000);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_000D);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'h0000_0005, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0008);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'hFFFF_FFF7, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0008);
+    refuse_into_status(4'b0101);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_000D);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'h0000_000D, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0000);
+    refuse_into_status(4'b1101);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'h0000_0009, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0004);
+    reg_write_expect({8'd0, ADDR_STATUS}, 32'hFFFF_FFFF, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0000);
+
+    // a core reset clears bit 3 and puts TIMEOUT back
+    refuse_into_status(4'b1000);
+    reg_write_expect({8'd0, ADDR_TIMEOUT}, 32'h0003_0100, RESULT_OK);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0008);
+    assert_core_reset();
+    wait_ns(20);
+    release_core_reset();
+    while (core_since_release < 70)
+      @(posedge clk_core);
+    wait_cfg(4);
+    expect_register({8'd0, ADDR_STATUS}, 32'h0000_0000);
+    expect_register({8'd0, ADDR_TIMEOUT}, 32'h0004_0020);
+
+    // a TIMEOUT write in the first cycles after a core reset
+    timeout_decode_edges.delete();
+    for (int delay = 0; delay < 12; delay++)
+      for (int word0_edge = 2; word0_edge <= 4; word0_edge++) begin
+        timeout_write_after_core_reset(word0_edge, delay, 1);
+        if (delay % 4 == 0)
+          timeout_write_after_core_reset(word0_edge, delay, 0);
+      end
+`ifndef VERILATOR
+    timeout_decode_edges.sort();
+    if (timeout_decode_edges.size() > 0)
+      info($sformatf("earliest TIMEOUT access after a core reset: core edge %0d after the internal reset",
+                     timeout_decode_edges[0]));
+`endif
+    info($sformatf("TIMEOUT writes after a core reset: %0d and %0d BUSY, %0d and %0d served (with and without zero)",
+                   after_reset_busy[1], after_reset_busy[0], after_reset_served[1], after_reset_served[0]));
+    if (after_reset_busy[0] == 0 || after_reset_busy[1] == 0 || after_reset_served[0] == 0 || after_reset_served[1] == 0)
+      error("the TIMEOUT writes after a core reset never met both BUSY and a served write");
+
+    // a refused write pending when a short core reset comes: the reset
+    // clears whatever it set
+    for (int delay = 3; delay <= 9; delay++) begin
+      fork
+        post_access(ACCESS_RAW_WRITE, {8'd0, ADDR_TIMEOUT}, 32'h0006_0000);
+        begin
+          wait_cfg(delay);
+          assert_core_reset();
+          wait_ns(core_ns(2.25));
+          release_core_reset();
+        end
+      join
+      if (access_result !== RESULT_ERROR && access_result !== RESULT_BUSY)
+        error($sformatf("refused TIMEOUT write pending at a core reset %0d cfg cycles in: result %0d",
+                        delay, access_result));
+      while (core_since_release < 68)
+        @(posedge clk_core);
+      wait_cfg(4);
+      expect_register({8'd0, ADDR_STATUS}, 32'h0000_0000);
+      expect_register({8'd0, ADDR_TIMEOUT}, 32'h0004_0020);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -4035,7 +4275,8 @@ module lre_tb;
 
     case (test_name)
       "commitwrap": limit_ns = 400_000;
-      "resets", "bridge", "ring": limit_ns = 150_000;
+      "resets", "ring": limit_ns = 150_000;
+      "bridge": limit_ns = 250_000;
       "replays": limit_ns = 300_000;
       "regions": limit_ns = 1_000_000;
       default: limit_ns = 80_000;
@@ -4186,6 +4427,20 @@ module lre_tb;
       order_table_check();
       commit_gate_check();
     end
+  end
+`endif
+
+  // Core edge of each TIMEOUT access in the first 100 edges after a core
+  // reset, counted from the internal reset's end, for the bridge run's
+  // report
+`ifndef VERILATOR
+  always @(posedge dut.u_regions.clk) begin
+    if (dut.u_commit.rst_n !== 1'b1)
+      core_edges_after_reset = 0;
+    else if (core_edges_after_reset < 1000)
+      core_edges_after_reset++;
+    if (dut.u_regions.reg_req === 1'b1 && dut.u_regions.reg_addr === ADDR_TIMEOUT && core_edges_after_reset < 100)
+      timeout_decode_edges.push_back(core_edges_after_reset);
   end
 `endif
 
