@@ -445,7 +445,8 @@ the replays would use up the retry limit and stop the scheduler with
 ``STATUS[1]`` until a core reset. From release 1.4.1 a write to ``TIMEOUT``
 whose bits [15:0] are 0 is refused, as a refused region write is:
 
-- the access gets ERROR, and its read data is 0;
+- the access gets ERROR, and its response carries the written data, as
+  every write response does;
 - neither field of ``TIMEOUT`` changes: bits [15:0] and the retry limit in
   bits [19:16] keep their values, whatever bits [19:16] of the write hold;
 - ``STATUS[3]`` (timeout write refused) is set, and stays set until a write
@@ -559,9 +560,10 @@ destination is the request's source, source is ``ring_node_id``, op is 2 for
 a read and 3 for a write, the tag and word 1 are copied from the request, and
 words 2 and 3 carry the read data for a read (section Access results) and
 the written data for a write, whatever the status. The status field of a
-request and words 2 and 3 of a read request are ignored. The response starts
-within 32 cfg cycles after the last word of the request, plus any delay from
-frames being forwarded.
+request and words 2 and 3 of a read request are ignored. Forwarded frames go
+first. The response starts within 32 cfg cycles after the last word of the
+request, plus 8 cycles for each frame forwarded meanwhile, so frames that
+keep arriving at the minimum gap delay it for as long as they come.
 
 All other frames are forwarded unchanged: frames for other nodes, and
 responses for any node. A request for this node that arrives while an
@@ -715,7 +717,8 @@ timeout    packets from ``base`` on are replayed in order and packet
 ========== ================================================================
 
 A timeout happens when the oldest unacknowledged packet was last sent more
-than ``TIMEOUT[15:0]`` times 64 core cycles ago. The send time is recorded in
+than ``TIMEOUT[15:0]`` times 64 core cycles ago. A timeout that falls due
+while a replay runs is taken when that replay ends. The send time is recorded in
 units of 64 core cycles when the packet is written toward the MAC. Seen at
 the TX port, with no backpressure and no other traffic, the replay's header
 follows the packet's previous header by (``TIMEOUT`` - 1) times 64 to
@@ -738,7 +741,8 @@ limit through the NAKs that the following packets draw from the replica. A
 NAK(m) with m later than n in the window is accepted as usual during that
 replay.
 
-A packet is sent at most one time plus the retry limit. With the reset limit
+Only a NAK or timeout that names a packet raises its retry count, so a
+packet resent behind another can be sent more often. With the reset limit
 of 4, the fifth accepted NAK or timeout of the same packet stops the scheduler
 instead of replaying. Once stopped, the block sends nothing more and sets
 ``STATUS[1]``. ACKs are still accepted and retire lines, so held commits can
@@ -906,12 +910,17 @@ lost. On the TX side, a packet in progress is closed early: within 8 net
 cycles of ``rst_core_n`` falling (not counting cycles with ``tx_tready`` low)
 the packer sends a trailer beat whose CRC is the bitwise inverse of the CRC
 over the bytes sent before it, so the replica drops the frame. A packet whose
-trailer is already on the bus completes unchanged. After that nothing is sent
+trailer is already on the bus completes unchanged. A packet may still start,
+and a trailer go onto the bus, in the first 4 net cycles after ``rst_core_n``
+falls. Such a packet is closed early in the same way, and such a trailer
+completes unchanged. After that nothing is sent
 until software enables the engine again and new lines are captured.
 
 Ring requests that arrive while the core is in reset are answered with BUSY
 and are not performed. A request pending when the reset begins is answered
-with OK or BUSY, and whatever it wrote is cleared by the reset. The core is
+with the result it already had (OK or ERROR) or with BUSY. An OK read
+carries the value read before the reset, and whatever the request wrote is
+cleared by the reset. The core is
 in reset for at least 66 core cycles (58.7 ns at 1.125 GHz, 55.0 ns at
 1.2 GHz), and that is long enough for the cfg side to see it, so no
 register access is performed twice, whatever the length of the reset pulse
