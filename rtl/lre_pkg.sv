@@ -58,12 +58,12 @@ package lre_pkg;
   localparam int ACK_EVENT_W = 33;
 
   // In-flight table entry, one per packet at index pkt_seq mod 256; line k's
-  // region is regions[4k+3:4k]
+  // region is regions[4k+3:4k]. The send time has one bit more than the
+  // timeout, so that an age of 2^16 units is not taken for 0.
   typedef struct packed {
-    logic                               spare;
     logic [PACKET_LINES*REGION_W-1:0]   regions;
     logic [RETRY_W-1:0]                 retry;
-    logic [TIME_W-1:0]                  sent;
+    logic [TIME_W:0]                    sent;
     logic [2:0]                         count;
     logic [SLOT_W-1:0]                  first;
     logic [SEQ_W-1:0]                   pkt_seq;

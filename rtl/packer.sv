@@ -3,6 +3,10 @@
 // in the crossing, so tx_tvalid stays high from header to trailer. Every beat
 // passes a prepare register and then a two-slot output buffer, which lets the
 // prepare side run from registered state while tx_tready only moves a pointer.
+// A core reset closes the packet in progress in the cycle the net side sees
+// it, whatever the MAC is doing: the beats behind the one on the bus are cut
+// down to an inverted trailer, or dropped where they belong to a packet that
+// has not started.
 module packer (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,10 +42,13 @@ module packer (
   logic [1:0]   lines_left_q;
   logic         abort_q;
   logic         prep_valid_q;
+  logic         prep_header_q;
   logic         prep_trailer_q;
   logic [255:0] prep_data_q;
   logic [255:0] slot_data_q [2];
+  logic         slot_header_q [2];
   logic         slot_trailer_q [2];
+  logic         on_wire_q;
   logic         write_slot_q;
   logic         read_slot_q;
   logic [1:0]   slot_count_q;
@@ -54,6 +61,18 @@ module packer (
   logic         push;
   logic         pop;
   logic         core_up;
+  logic         kill;
+  logic         close;
+  logic         bus_valid;
+  logic         bus_trailer;
+  logic         queued_valid;
+  logic         queued_trailer;
+  logic         started;
+  logic         drop_queued;
+  logic         invert_queued;
+  logic         drop_prep;
+  logic         cut_prep;
+  logic         push_trailer;
   logic [2:0]   head_count;
   logic         start;
   logic [255:0] header_beat;
@@ -68,10 +87,37 @@ module packer (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // The prepare register moves on whenever a slot is free
-  assign push = prep_valid_q && slot_count_q != 2'd2;
+  assign push = prep_valid_q && slot_count_q != 2'd2 && !drop_prep;
   assign advance = !prep_valid_q || slot_count_q != 2'd2;
   assign pop = slot_count_q != 2'd0 && tx_tready;
   assign core_up = core_rst_in_net;
+
+  // Core reset
+  // abort_q holds the reset from the first cycle the net side sees it until
+  // the packet in progress is closed and the core is up again, because the
+  // core's reset can end long before a stalled MAC takes another beat.
+  assign kill = abort_q || !core_up;
+  assign close = !core_up && !abort_q;
+
+  assign bus_valid = slot_count_q != 2'd0;
+  assign bus_trailer = bus_valid && slot_trailer_q[read_slot_q];
+  assign queued_valid = slot_count_q == 2'd2;
+  assign queued_trailer = queued_valid && slot_trailer_q[!read_slot_q];
+  assign started = on_wire_q || (bus_valid && slot_header_q[read_slot_q]);
+
+  // The beat on the bus stays. Behind a trailer on the bus, a queued beat
+  // can only be the next packet's header. Behind any other beat, a queued
+  // trailer still carries the good CRC, since it was formed before the reset.
+  assign drop_queued = close && bus_trailer && queued_valid;
+  assign invert_queued = close && !bus_trailer && queued_trailer;
+
+  // A prepared beat of a packet that has not started, or that ends with a
+  // trailer already in a slot, is dropped. A prepared line beat of the
+  // packet on the wire becomes its trailer, pushed at once where a slot is
+  // free, so tx_tvalid stays high up to it.
+  assign drop_prep = close && prep_valid_q && (bus_trailer || queued_trailer || !started || prep_header_q);
+  assign cut_prep = close && prep_valid_q && !drop_prep;
+  assign push_trailer = prep_trailer_q || cut_prep;
 
   // Header beat
   assign head[0] = rd_hdr0;
@@ -96,7 +142,7 @@ module packer (
 
   // Start rule. The rd_count term comes first so that a head entry never
   // written since power-up cannot make start unknown in simulation.
-  assign start = rd_count != 4'd0 && core_up && rd_hdr0[37] && head_count != 3'd0 && {1'b0, head_count} <= rd_count;
+  assign start = rd_count != 4'd0 && !kill && rd_hdr0[37] && head_count != 3'd0 && {1'b0, head_count} <= rd_count;
 
   // Beat sequence
   always_ff @(posedge clk) begin
@@ -104,12 +150,27 @@ module packer (
       step_q <= Header;
       lines_left_q <= '0;
       prep_valid_q <= 1'b0;
+      prep_header_q <= 1'b0;
       prep_trailer_q <= 1'b0;
       prep_data_q <= '0;
+    end else if (close) begin
+      // Closing decision
+      if (drop_prep || push) begin
+        prep_valid_q <= 1'b0;
+        step_q <= Header;
+      end else if (cut_prep) begin
+        prep_trailer_q <= 1'b1;
+        step_q <= Header;
+      end else if (started && !bus_trailer && !queued_trailer) begin
+        step_q <= Trailer;
+      end else begin
+        step_q <= Header;
+      end
     end else if (advance) begin
       case (step_q)
         Header: begin
           prep_valid_q <= start;
+          prep_header_q <= 1'b1;
           prep_trailer_q <= 1'b0;
           prep_data_q <= header_beat;
           if (start) begin
@@ -119,9 +180,10 @@ module packer (
         end
         LineLow: begin
           prep_valid_q <= 1'b1;
-          prep_trailer_q <= !core_up;
+          prep_header_q <= 1'b0;
+          prep_trailer_q <= kill;
           prep_data_q <= rd_line[255:0];
-          if (!core_up) begin
+          if (kill) begin
             step_q <= Header;
           end else begin
             step_q <= LineHigh;
@@ -129,9 +191,10 @@ module packer (
         end
         LineHigh: begin
           prep_valid_q <= 1'b1;
-          prep_trailer_q <= !core_up;
+          prep_header_q <= 1'b0;
+          prep_trailer_q <= kill;
           prep_data_q <= rd_line[511:256];
-          if (!core_up) begin
+          if (kill) begin
             step_q <= Header;
           end else if (lines_left_q == 2'd0) begin
             step_q <= Trailer;
@@ -142,6 +205,7 @@ module packer (
         end
         default: begin
           prep_valid_q <= 1'b1;
+          prep_header_q <= 1'b0;
           prep_trailer_q <= 1'b1;
           step_q <= Header;
         end
@@ -149,17 +213,17 @@ module packer (
     end
   end
 
-  assign rd_pop = advance && step_q == LineHigh && core_up;
+  assign rd_pop = advance && step_q == LineHigh && !kill;
 
   // A core reset during a frame cuts it short, and its trailer then carries
   // the bitwise inverse of the correct CRC, so the receiver drops it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_q <= 1'b0;
-    end else if (advance && step_q == Header && start) begin
-      abort_q <= 1'b0;
     end else if (!core_up) begin
       abort_q <= 1'b1;
+    end else if (step_q == Header && !prep_valid_q) begin
+      abort_q <= 1'b0;
     end
   end
 
@@ -180,7 +244,7 @@ module packer (
   );
 
   assign crc_through = crc_shifted ^ part_q;
-  assign trailer_crc = (abort_q || !core_up) ? crc_through : ~crc_through;
+  assign trailer_crc = kill ? crc_through : ~crc_through;
 
   // CRC state in push order
   always_ff @(posedge clk) begin
@@ -191,18 +255,23 @@ module packer (
       crc_q <= CrcInit;
     end else if (push) begin
       last_valid_q <= 1'b1;
-      last_trailer_q <= prep_trailer_q;
+      last_trailer_q <= push_trailer;
       part_q <= beat_part;
       if (last_valid_q) begin
         crc_q <= last_trailer_q ? CrcInit : crc_through;
       end
+    end else if (drop_queued) begin
+      last_trailer_q <= 1'b1;
     end
   end
 
   // Output slots
   always_ff @(posedge clk) begin
     if (push) begin
-      slot_data_q[write_slot_q] <= prep_trailer_q ? {224'h0, trailer_crc} : prep_data_q;
+      slot_data_q[write_slot_q] <= push_trailer ? {224'h0, trailer_crc} : prep_data_q;
+    end
+    if (invert_queued) begin
+      slot_data_q[!read_slot_q][31:0] <= ~slot_data_q[!read_slot_q][31:0];
     end
   end
 
@@ -211,17 +280,30 @@ module packer (
       write_slot_q <= 1'b0;
       read_slot_q <= 1'b0;
       slot_count_q <= '0;
+      slot_header_q[0] <= 1'b0;
+      slot_header_q[1] <= 1'b0;
       slot_trailer_q[0] <= 1'b0;
       slot_trailer_q[1] <= 1'b0;
+      on_wire_q <= 1'b0;
     end else begin
       if (push) begin
         write_slot_q <= !write_slot_q;
-        slot_trailer_q[write_slot_q] <= prep_trailer_q;
+        slot_header_q[write_slot_q] <= prep_header_q;
+        slot_trailer_q[write_slot_q] <= push_trailer;
+      end else if (drop_queued) begin
+        write_slot_q <= !write_slot_q;
       end
       if (pop) begin
         read_slot_q <= !read_slot_q;
       end
-      slot_count_q <= slot_count_q + {1'b0, push} - {1'b0, pop};
+      slot_count_q <= slot_count_q + {1'b0, push} - {1'b0, pop} - {1'b0, drop_queued};
+
+      // Packet on the wire, from its header's transfer to its trailer's
+      if (pop && slot_header_q[read_slot_q]) begin
+        on_wire_q <= 1'b1;
+      end else if (pop && slot_trailer_q[read_slot_q]) begin
+        on_wire_q <= 1'b0;
+      end
     end
   end
 

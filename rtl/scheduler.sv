@@ -4,7 +4,9 @@
 // has room, each one pushed into the crossing as it returns, and the
 // packet's in-flight entry is written when the last line returns. A replay
 // (NAK, timeout or the net side leaving reset) resends packets from an
-// in-flight entry onward with their recorded composition.
+// in-flight entry onward with their recorded composition. A sweep reads one
+// in-flight entry per time unit and marks it aged once its packet was sent
+// 2^16 units ago, so a timeout check that comes late still sees the age.
 module scheduler
   import lre_pkg::*;
 (
@@ -73,7 +75,8 @@ module scheduler
   typedef enum logic [1:0] {
     OWNER_NONE,
     OWNER_SCHEDULER,
-    OWNER_RETIRE
+    OWNER_RETIRE,
+    OWNER_SWEEP
   } owner_t;
 
   typedef struct packed {
@@ -110,9 +113,22 @@ module scheduler
   logic [2:0]           tag_valid_q;
   tag_t                 tag_q [3];
 
+  // Aged marks and their sweep
+  logic [SLOTS-1:0]  aged_q;
+  logic [SLOT_W-1:0] sweep_slot_q;
+  logic [SLOT_W-1:0] sweep_read_slot_q;
+  logic              sweep_due_q;
+  logic              sweep_late_q;
+  logic              sweep_busy_q;
+  logic              sweep_live_q;
+  logic              sweep_back;
+  logic              sweep_overtaken;
+  logic [TIME_W:0]   sweep_age;
+  logic [SLOT_W-1:0] written_slot;
+
   // Time base, one tick per 64 cycles
   logic [5:0]        prescale_q;
-  logic [TIME_W-1:0] now_q;
+  logic [TIME_W:0]   now_q;
   logic              check_due_q;
 
   always_ff @(posedge clk) begin
@@ -192,7 +208,6 @@ module scheduler
   end
 
   assign written_entry = '{
-    spare: 1'b0,
     regions: regions,
     retry: ret.retry,
     sent: now_q,
@@ -244,6 +259,7 @@ module scheduler
   logic [RETRY_W:0] retry_next;
   logic       retry_over;
   logic       bump;
+  logic [TIME_W:0] age;
   logic       timed_out;
   logic       timeout_step;
   logic       replay_setup;
@@ -269,7 +285,8 @@ module scheduler
   assign bump = bump_q && entry_seq_q == target_q;
   assign retry_next = {1'b0, entry.retry} + {4'd0, bump};
   assign retry_over = bump && retry_next > {1'b0, retry_limit};
-  assign timed_out = (now_q - entry.sent) > timeout;
+  assign age = now_q - entry.sent;
+  assign timed_out = aged_q[entry_index] || age > {1'b0, timeout};
   assign request_in = replay_valid | net_returned;
   assign timeout_step = entry_back && entry_timeout_q && !entry_stale && timed_out && !restart_q && !request_in;
   assign replay_setup = entry_back && !entry_timeout_q && !entry_stale && !restart_q && !request_in;
@@ -525,13 +542,21 @@ module scheduler
 
   // In-flight table port
   // The entry write of a returning packet cannot wait, so it goes first,
-  // then the scheduler's own entry reads, then the retire unit.
+  // then the scheduler's own entry reads, then the retire unit, then the
+  // sweep. A sweep read that has waited a whole time unit goes before the
+  // retire unit, so every entry is read at least once in 512 units.
   owner_t owner;
   owner_t owner_q [2];
   owner_t data_owner_q;
+  logic   sweep_grant;
 
-  assign retire_read_grant = retire_read_valid & ~entry_write & (state_q != REQUEST);
-  assign owner = entry_read ? OWNER_SCHEDULER : (retire_read_grant ? OWNER_RETIRE : OWNER_NONE);
+  assign retire_read_grant = retire_read_valid & ~entry_write & (state_q != REQUEST)
+                             & ~(sweep_late_q & sweep_due_q & ~sweep_busy_q);
+  assign sweep_grant = sweep_due_q & ~sweep_busy_q & ~entry_write & (state_q != REQUEST) & ~retire_read_grant;
+  assign owner = entry_read ? OWNER_SCHEDULER
+               : retire_read_grant ? OWNER_RETIRE
+               : sweep_grant ? OWNER_SWEEP
+               : OWNER_NONE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -541,7 +566,7 @@ module scheduler
       owner_q[1] <= OWNER_NONE;
       data_owner_q <= OWNER_NONE;
     end else begin
-      inflight_ce <= entry_write | entry_read | retire_read_grant;
+      inflight_ce <= entry_write | entry_read | retire_read_grant | sweep_grant;
       inflight_we <= entry_write;
       owner_q[0] <= owner;
       owner_q[1] <= owner_q[0];
@@ -554,6 +579,8 @@ module scheduler
       inflight_addr <= ret.seq[SLOT_W-1:0];
     end else if (entry_read) begin
       inflight_addr <= entry_index;
+    end else if (sweep_grant) begin
+      inflight_addr <= sweep_slot_q;
     end else begin
       inflight_addr <= retire_read_index;
     end
@@ -563,6 +590,63 @@ module scheduler
 
   assign entry_back = state_q == ENTRY && data_owner_q == OWNER_SCHEDULER;
   assign retire_data_valid = data_owner_q == OWNER_RETIRE;
+
+  // Aged entries
+  // The send time wraps after 2^17 units. Each entry is read by the sweep
+  // well within 2^16 units, and marked aged once it is 2^16 units old, which
+  // is past every timeout. Rewriting the entry clears its mark, and a sweep
+  // read that an entry write overtakes is dropped.
+
+  assign written_slot = ret.seq[SLOT_W-1:0];
+  assign sweep_back = data_owner_q == OWNER_SWEEP;
+  assign sweep_overtaken = entry_write && written_slot == sweep_read_slot_q;
+  assign sweep_age = now_q - inflight_data.sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_slot_q <= '0;
+      sweep_due_q <= 1'b0;
+      sweep_late_q <= 1'b0;
+      sweep_busy_q <= 1'b0;
+      sweep_live_q <= 1'b0;
+    end else begin
+      if (sweep_grant) begin
+        sweep_due_q <= 1'b0;
+        sweep_late_q <= 1'b0;
+      end else if (prescale_q == 6'd63) begin
+        sweep_due_q <= 1'b1;
+        sweep_late_q <= sweep_due_q;
+      end
+
+      if (sweep_grant) begin
+        sweep_slot_q <= sweep_slot_q + 1'b1;
+        sweep_busy_q <= 1'b1;
+        sweep_live_q <= 1'b1;
+      end else begin
+        if (sweep_back) begin
+          sweep_busy_q <= 1'b0;
+        end
+        if (sweep_overtaken) begin
+          sweep_live_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_grant) begin
+      sweep_read_slot_q <= sweep_slot_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_back && sweep_live_q && !sweep_overtaken && sweep_age[TIME_W]) begin
+      aged_q[sweep_read_slot_q] <= 1'b1;
+    end
+    if (entry_write) begin
+      aged_q[written_slot] <= 1'b0;
+    end
+  end
 
   // Port release
   // Once capture has held the port for 16 cycles in a row, a burst is longer
