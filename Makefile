@@ -136,7 +136,6 @@ endif
 include flow/backend.mk
 include flow/views.mk
 include flow/power_split.mk
-include flow/eco2.mk
 
 # The project's own checks beside sign-off
 include scripts/checks.mk
@@ -152,7 +151,6 @@ occ-sim:
 # make bench-latencies runs all thirteen at both grade periods.
 SIGNOFF_CONFIG := signoff/lre.toml
 SIGNOFF_1200_CONFIG := signoff/lre_1200.toml
-SIGNOFF_ECO2_CONFIGS := signoff/lre_eco2.toml signoff/lre_eco2_1200.toml
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_1200_CHECKS ?= lock,design,bench
@@ -200,18 +198,14 @@ unit-tests:
 	for unit in core edge replays stale_replay; do $(MAKE) --no-print-directory -C tests/unit/$$unit || status=1; done; \
 	exit $$status
 
-# The whole flow to GDS of release 1.4, then ECO 2 of release 1.4.1 on it,
-# the project's own checks of both, and sign-off of both layouts at both
-# grades. Every step runs, and the target fails if any of them failed.
+# The whole flow to GDS, the project's own checks, and sign-off of the layout
+# at both grades. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS takes --record when the figures are to be renewed in
 # runs/signoff.csv, and --release for a release.
 SIGNOFF_STEPS := gds equivalence-eco views check-views check-grade-views final-picture clock-reports interface-reports gate-reports \
                  check-floorplan check-floorplan-final \
                  occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-latencies bench-periods unit-tests \
-                 power-split power-bad-cases \
-                 eco2 eco2-gds eco2-equivalence eco2-views eco2-check-views eco2-check-grade-views eco2-layers eco2-picture \
-                 eco2-clock-reports eco2-interface-reports eco2-gate-reports eco2-path-reports eco2-check-floorplan \
-                 eco2-scan-sim eco2-xreset-sim eco2-check-clock-tree eco2-check-cells eco2-check-pins eco2-bench-latencies eco2-mutants
+                 power-split power-bad-cases
 
 signoff:
 	@mkdir -p build/signoff-steps
@@ -219,24 +213,23 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
 	  then echo "signoff step $$step: PASS"; else echo "signoff step $$step: FAIL (build/signoff-steps/$$step.log)"; failed=1; fi; \
 	done; \
-	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_1200_CONFIG) $(SIGNOFF_ECO2_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_1200_CONFIG); do \
 	  signoff run $$config $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
 	test $$failed -eq 0
 
 # Bench, coverage and mutants at 1.125 GHz, and the bench at 1.2 GHz, side
-# by side, of release 1.4 and of the patched copy of release 1.4.1
+# by side
 benches:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target bench bench-1200 eco2-bench eco2-bench-1200
+	$(MAKE) --no-print-directory -j 2 --output-sync=target bench bench-1200
 
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
 # after it, which are counted as failed without being run.
-CI_STEPS := benches bench-latencies eco2-bench-latencies eco2-mutants synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
+CI_STEPS := benches bench-latencies synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 # The early runs hold the lock checks, so the bench runs leave them out
-CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants BENCH_1200_CHECKS=design,bench \
-               ECO2_BENCH_CHECKS=design,bench,coverage,mutants ECO2_BENCH_1200_CHECKS=design,bench
+CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants BENCH_1200_CHECKS=design,bench
 
 ci:
 	@mkdir -p build/ci
@@ -258,4 +251,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(FLOW_DIR) build/signoff-bench build/signoff-1200-bench build/signoff-early build/signoff-1200-early build/ci build/eco2 build/views-eco2 build/signoff-eco2-bench build/signoff-eco2-1200-bench
+	rm -rf $(FLOW_DIR) build/signoff-bench build/signoff-1200-bench build/signoff-early build/signoff-1200-early build/ci

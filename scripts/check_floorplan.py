@@ -51,7 +51,7 @@ NOT_PLACED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram)")
 # over the whole crossing (about 120 um across), so their centre lies within
 # about 5 um of the crossing's, and the bound allows twice that beyond the
 # nearest row.
-VERSION = 0x02
+VERSION = 0x03
 VERSION_TIE = re.compile(r"^u_regions\.u_version\.u_tie_(\d)$")
 VERSION_REACH = 5.0
 TX_GATE = re.compile(r"^u_tx_cross\.g_entry\[(\d+)\]\.u_gate\.u_icg$")
