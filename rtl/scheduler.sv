@@ -121,6 +121,8 @@ module scheduler
   logic              sweep_late_q;
   logic              sweep_busy_q;
   logic              sweep_live_q;
+  logic              sweep_mark_q;
+  logic [SLOT_W-1:0] sweep_mark_slot_q;
   logic              sweep_back;
   logic              sweep_overtaken;
   logic [TIME_W:0]   sweep_age;
@@ -594,8 +596,9 @@ module scheduler
   // Aged entries
   // The send time wraps after 2^17 units. Each entry is read by the sweep
   // well within 2^16 units, and marked aged once it is 2^16 units old, which
-  // is past every timeout. Rewriting the entry clears its mark, and a sweep
-  // read that an entry write overtakes is dropped.
+  // is past every timeout. The mark is registered before it is set, to keep
+  // the age compare off the 256 enables. Rewriting the entry clears its
+  // mark, and a sweep read that an entry write overtakes is dropped.
 
   assign written_slot = ret.seq[SLOT_W-1:0];
   assign sweep_back = data_owner_q == OWNER_SWEEP;
@@ -609,7 +612,10 @@ module scheduler
       sweep_late_q <= 1'b0;
       sweep_busy_q <= 1'b0;
       sweep_live_q <= 1'b0;
+      sweep_mark_q <= 1'b0;
     end else begin
+      sweep_mark_q <= sweep_back && sweep_live_q && !sweep_overtaken && sweep_age[TIME_W];
+
       if (sweep_grant) begin
         sweep_due_q <= 1'b0;
         sweep_late_q <= 1'b0;
@@ -637,11 +643,12 @@ module scheduler
     if (sweep_grant) begin
       sweep_read_slot_q <= sweep_slot_q;
     end
+    sweep_mark_slot_q <= sweep_read_slot_q;
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_back && sweep_live_q && !sweep_overtaken && sweep_age[TIME_W]) begin
-      aged_q[sweep_read_slot_q] <= 1'b1;
+    if (sweep_mark_q) begin
+      aged_q[sweep_mark_slot_q] <= 1'b1;
     end
     if (entry_write) begin
       aged_q[written_slot] <= 1'b0;
