@@ -369,19 +369,36 @@ Field                Bits   Use
 packet sequence      16     check field for simulation only
 first slot           8      where a replay starts reading
 line count           3      1 to 4
-send time            16     timestamp in units of 64 core cycles
+send time            17     timestamp in units of 64 core cycles
 retry count          4      compared with the retry limit
 line regions         16     4 bits for each of the four lines
 ==================== ====== ==============================================
 
-That is 63 bits of the 64-bit word. No logic reads the packet sequence.
+That fills the 64-bit word. No logic reads the packet sequence.
 The window already makes the index unique, so the field serves the
 assertions of the scheduler and the retire unit, which compare it with the
 packet that they expect at that index whenever an entry is read back. A
 fault in the field therefore shows in a simulation with assertions and at
 no port. At most 256 packets can be in flight, because each holds at least
-one of 256 lines, so two packets in flight do not share an index. The scheduler owns the table's port and grants the
-retire unit's reads.
+one of 256 lines, so two packets in flight do not share an index. The scheduler owns the table's
+port. A returning packet's entry write goes first, then the scheduler's own
+entry reads, the retire unit's reads and the timeout sweep's reads.
+
+The time base counts units of 64 core cycles in 17 bits, one more than
+``TIMEOUT``, so that an age of 2^16 units is not read as 0. A timeout is
+checked on the oldest packet's entry once per unit, but only while the
+scheduler is idle with no replay pending, so a check can come late by any
+time: a stalled MAC holds new packets and replays alike. The 17-bit age
+would wrap after 2^17 units, so a sweep reads one entry per unit in a spare
+port cycle and sets that entry's aged flag (256 flops) once its age reaches
+2^16 units, which is past every ``TIMEOUT``. A packet has timed out when its
+flag is set or its age exceeds ``TIMEOUT``. A sweep read that has waited a
+whole unit goes before the retire unit, so every entry is read within 512
+units and its age is exact until the flag is set. Writing an entry clears
+its flag, and a sweep read that an entry write overtakes is dropped. For
+example, with ``TIMEOUT`` at 0xFFFF and the MAC stalled for 10 ms, the oldest
+packet is flagged 3.7 ms after it was sent, and it is replayed as soon as the
+scheduler is idle again.
 
 The header and each ACK or NAK carry a 16-bit session number that software
 writes together with the engine enable. ACKs are cumulative, NAK(n) asks for
@@ -451,6 +468,28 @@ The packer reads the descriptors and packet fields of the first four
 available entries from the crossing, sends the header beat, two beats per
 line and a trailer beat with the CRC-32 in its low four bytes. The CRC is
 computed 32 bytes per net cycle over the header and line beats.
+
+Each beat passes a prepare register and two output slots, and the slot
+being read is on the bus. A core reset reaches the packer through
+``sync_2ff``, 2 to 4 net cycles after ``rst_core_n`` falls, and may have
+ended again (66 core cycles, about 46 net cycles) before a stalled MAC takes
+another beat. So the packer acts on it in the first cycle in which it sees
+it, whether or not the slots can move, and keeps a sticky abort flag until
+the packet is closed and the core is up again:
+
+* the beat on the bus stays as it is
+* a trailer in the other slot is inverted, and a prepared header behind it
+  is dropped
+* behind a trailer on the bus, a queued header and a prepared beat are
+  dropped
+* a prepared line beat of the packet on the wire becomes its trailer, and
+  where no beat is prepared the sequencer's next step is the trailer
+* a prepared header of a packet that has not reached the bus is dropped
+
+A trailer formed while the flag stands carries the inverted CRC. Nothing
+starts while it stands, and the crossing has been emptied by then. With
+``tx_tready`` high throughout, the trailer is taken 5 to 7 net cycles after
+``rst_core_n`` falls.
 
 The ack receiver takes two-beat frames on the 64-bit RX stream, checks their
 CRC-32 and pushes events (kind, session, packet number) into the ack
@@ -1070,169 +1109,39 @@ set-up (design review, V2), so that nothing is resent. Release 1.3 counts a
 replay only when a packet is resent. Release 1.2 stays buildable at its own
 commit (README).
 
-Release 1.4.1
+Release 1.4.1 (ID 0x4C520304) refused a ``TIMEOUT`` write of 0 and added
+``STATUS[3]``, in the metal and via layers alone on the routed database of
+1.4: 28 spare gates and one spare flop, wired by hand in ``flow/eco2.tcl``,
+with the RTL, model and bench changes as patches in ``eco/``. Release 1.4.2
+has that change in its RTL, model and bench. The ECO's scripts, patches,
+configurations (``lre_eco2``, ``lre_eco2_1200``) and views stay in the tree
+and run at 1.4.1's own commit (README). The specification at that commit
+describes the change on the netlist and its timing.
+
+Release 1.4.2
 =============
 
-Release 1.4.1 refuses a write of 0 to ``TIMEOUT[15:0]`` with ERROR and sets
-the sticky bit ``STATUS[3]``, and reads ID 0x4C520304 (interface
-specification, Timeout write refused). It is made in the metal and via
-layers alone, on release 1.4's routed database, with the spare cells that
-1.4 carries. Release 1.4's RTL, constraints and layout scripts stay as they
-are: make rebuilds 1.4's routed block and then runs the ECO stage
-(``flow/eco2.tcl``) on it. The RTL, model and testbench changes are patches
-in ``eco/`` that make applies to a copy, and the patched RTL is synthesized
-only as the reference for the equivalence check.
+Release 1.4.2 repairs two faults of release 1.4.1 against the interface
+specification and lays the block out again in the outline and pins of
+release 1.1, with the spare cells of 1.4. The register map and the ID
+(0x4C520304) are 1.4.1's.
 
-The change on the netlist
--------------------------
+* A ``TIMEOUT`` of 0xFFFF never timed a packet out, and a large one could be
+  missed by a check that came late, because the age was a 16-bit
+  difference. The 17-bit age and the aged flags are described in section
+  Scheduler, in-flight table and retire.
+* A core reset while the MAC held ``tx_tready`` low for longer than the
+  core's internal reset did not close the packet in progress, since the
+  packer acted on the reset only when its pipeline moved. The closing is
+  described in section Packer and ack receiver.
 
-We write the change by hand on 1.4's netlist rather than take it from a
-diff against a new synthesis, because synthesis rebuilds whole cones: ECO 1
-gave 913 new cells that way, more than the 384 logic spares. Each new
-connection names the net of 1.4's routed netlist that it taps or cuts.
+Neither repair fits in the metal layers. The aged flags alone are 256
+flops, against one spare flop in each of the 32 clusters, and synthesis
+gives 40,005 cells, 1,056 more than for release 1.4.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Net or pin in release 1.4
-     - Role in the change
-   * - QN of ``u_regions.wdata_q[15:0]``
-     - write data of the access, inverted, tapped by the zero check
-   * - ``_24354_``
-     - global write (decode cycle of a write below 0x10), tapped
-   * - ``_22437_``, ``_22441_``
-     - address is TIMEOUT, address is not STATUS, tapped
-   * - ``_39908_``
-     - write to STATUS, low active, tapped for the clear of bit 3
-   * - ``net3827``
-     - core reset, low active, tapped for the clear of bit 3
-   * - pin A2 of ``_49486_``
-     - cut: the AO21 that loads TIMEOUT's twenty flops (global write and
-       address, or the core reset) takes the address only with data that
-       are not zero
-   * - pin D of ``u_regions.reg_status[1]``
-     - cut: the access result takes ERROR on a refusal
-   * - pin B1 of ``_47555_``
-     - cut: bit 3 of the word of the registers below 0x10, which the read
-       multiplexer's last AO222 selects in the decode cycle, takes
-       ``STATUS[3]`` at address 0x02
-   * - pins A2 and A3 of ``_47709_``
-     - version bit 0, moved from ``u_tie_0`` and from its tie-low copy
-       ``_47709__4968`` onto ``u_tie_1``'s tie-high net
-
-The new logic is 28 gates and one flop:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 10 62
-
-   * - Function
-     - Gates
-     - Logic
-   * - zero check
-     - 15
-     - NAND2, NOR2, NAND2 and NOR2 levels over the sixteen inverted data
-       bits, paired by place, giving ``wdata_zero``
-   * - TIMEOUT load
-     - 2
-     - an inverter of the TIMEOUT address and a NOR2 with ``wdata_zero``
-   * - refusal
-     - 3
-     - NAND2 of address and ``wdata_zero``, inverter, NAND2 with the global
-       write, giving ``timeout_refused_n``
-   * - access result
-     - 2
-     - the old result inverted, and a NAND2 with ``timeout_refused_n``
-   * - ``STATUS[3]``
-     - 4
-     - clear (NOR2 of the STATUS write and bit 3 of the data), keep or set
-       (OAI21 of QN, clear and ``timeout_refused_n``), the core reset
-       (NAND2) and an inverter into D
-   * - read data bit 3
-     - 2
-     - the old bit inverted, and an OAI21 with the STATUS address and QN
-
-Each gate takes the nearest free spare that can do its function. A NAND2 or
-NOR2 may also be an AOI or OAI cell with its other inputs on the cluster's
-tie of the right level, and an inverter a NAND2 or NOR2 with one input tied.
-The gates at the cut pins choose first, since their paths were already the
-latest of the register block, and the zero check last, from its output back
-to the data bits. The new register is the spare scan flop nearest the STATUS
-decode, the read multiplexer and the access result. Its clock pin moves from
-the tie onto the nearest leaf net of clk_core that clocks the register
-block, its scan enable onto the cluster's tie-low, and its scan input stays
-tied high, so it holds its D in every mode and stays out of the scan chains.
-The ASAP7 flop has QN alone, so the flop holds the bit itself and the gates
-around it read QN. The register block resets synchronously, so the clear,
-the set, the hold and the core reset are all in its D logic. A refusal and a
-W1C write of ``STATUS[3]`` never meet in one cycle, since they are writes to
-different addresses.
-
-Every touched net loses its wires and is routed again on M2 to M7, the clock
-leaf on M4 to M7. The stage runs no repair, resizing, buffering or tree
-step, and fails if any cell was added, removed, resized or moved, fill
-included. It writes the list of the spares it reconnected
-(``13_eco2.spares``), which the floorplan check of 1.4.1 takes.
-
-Timing of the change
---------------------
-
-The new paths are single-cycle paths on clk_core, with no exception. Before
-choosing spares we budgeted them from release 1.4's timing at SS with the
-sign-off constraints of the 1.2 GHz grade, at about 50 ps for a spare gate
-in the cluster of its driver or load and 30 ps more for each hop to another
-cluster, which lie about 30 um apart. At 1.125 GHz every budget is
-55.6 ps larger, the difference of the two periods.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 12 14 26
-
-   * - Path, 1.2 GHz at SS
-     - Slack at the cut in 1.4
-     - Stages added
-     - Budget
-     - Routed, 1.2 and 1.125 GHz (run r33)
-   * - write data to TIMEOUT's flops
-     - +199.1 ps
-     - 5, two hops
-     - +97 ps
-     - +49.6 and +105.2 ps, with the next one
-   * - TIMEOUT address to TIMEOUT's flops
-     - +199.1 ps
-     - 2
-     - +99 ps
-     - (same endpoints)
-   * - access result to ``reg_status[1]``
-     - +165.2 ps
-     - 2
-     - +65 ps
-     - +75.4 and +131.0 ps
-   * - read word to ``reg_rdata[3]``
-     - +107.5 ps at the flop
-     - 2 before the AO222
-     - +60 ps
-     - +105.5 and +161.0 ps
-   * - write data to ``STATUS[3]``
-     - new
-     - 10, two hops
-     - +93 ps
-     - +87.3 and +142.9 ps
-
-The path into TIMEOUT's flops came out 47 ps under its budget: the zero
-check's first level drives a 5 fF wire to the next cluster from an x1 NAND2
-(87.6 ps), where the budget allowed 80 ps for such a hop. The routed slack
-is still twice the block's worst setup at 1.2 GHz (+23.8 ps on the west
-input ``cm_ready``). A first choice of spares in the order of the gate list
-had put the TIMEOUT select's NOR2 in a cluster 24 um from its load and taken
-the TIMEOUT address through release 1.4's inverter of it, which drives 13
-loads with a 211 ps slew, and missed by 55.5 ps at SS with the flow's
-constraints. Choosing the gates at the cut pins first, feeding the select
-from an inverter of its own, and moving the cut for the read data in front
-of the multiplexer's last AO222 gave the figures above (run r33).
-
-Hold at FF is met on every new path by at least +67.5 ps (``reg_rdata[3]``),
-the flop's own loop through three gates included (+87.2 ps), and the flop's
-clock arrives at 273.2 ps at SS with the other sinks of its leaf, within
-1 ps of them (run r33).
+At placement, with the flow's constraints of the 1.2 GHz grade at SS, the
+latest ``clk_core`` path first ran from the time base through the sweep's
+age compare and the slot decode into the flags' enables (+30.9 ps). The
+sweep's decision now passes a register before it sets a flag, and the
+latest path at placement is then the retire unit's packet base increment
+(+30.5 ps), which the repairs do not touch.
