@@ -803,9 +803,22 @@ module lre_tb;
   bit       tx_frame_flush = 0;
   bit       tx_flush_armed = 0;
   int       tx_flush_until = 0;
-  int       tx_close_count = 0;
+  int       ready_since_reset = 0;
   int       frames_flushed = 0;
   int       frames_inverted = 0;
+  bit       flush_overdue = 0;
+  int       flush_beats = 0;
+  int       flush_close_edge = 0;
+  int       tx_beats_taken = 0;
+  int       tx_hold_after = 0;
+
+  // Net edge at which the beat now on tx_tdata appeared, and whether the
+  // core reset still bars a new packet. The specification times the close
+  // of a packet cut by a core reset from the edges where beats go onto the
+  // bus, not from the transfers, because the MAC may hold a beat for long.
+  int       bus_placed = 0;
+  bit       tx_quiet = 0;
+  int       tx_quiet_lines = 0;
 
   int       packet_start_cycle = 0;
   realtime  packet_start_time = 0;
@@ -830,6 +843,7 @@ module lre_tb;
     case (tx_ready_mode)
       0: tx_tready = 1;
       1: tx_tready = tx_tready ? $urandom_range(0, 99) >= tx_low_percent : $urandom_range(0, 99) < 50;
+      3: tx_tready = tx_beats_taken < tx_hold_after;
       default: tx_tready = 0;
     endcase
   end
@@ -861,12 +875,22 @@ module lre_tb;
     if (trailer[255:32] !== '0)
       error("trailer beat carries data above the CRC");
 
-    // packet met by a core reset
+    // Packet met by a core reset. Its trailer carries the good CRC if it
+    // was on the bus when rst_core_n fell, the inverse if it went onto the
+    // bus more than 4 net cycles later, and either in between.
     if (tx_frame_flush) begin
       frames_flushed++;
+      flush_beats = beats;
+      flush_close_edge = ready_since_reset;
       if (trailer[31:0] === ~crc)
         frames_inverted++;
-      else if (trailer[31:0] !== crc || tx_close_count > 3)
+      if (bus_placed > tx_flush_until && trailer[31:0] !== ~crc)
+        error($sformatf("packet cut by a core reset ends %0d net cycles after it with CRC 0x%h, inverse of the CRC is 0x%h",
+                        bus_placed - (tx_flush_until - 4), trailer[31:0], ~crc));
+      else if (bus_placed <= tx_flush_until - 4 && trailer[31:0] !== crc)
+        error($sformatf("trailer on the bus at a core reset changed its CRC to 0x%h, the CRC is 0x%h",
+                        trailer[31:0], crc));
+      else if (trailer[31:0] !== crc && trailer[31:0] !== ~crc)
         error($sformatf("packet cut by a core reset ends with CRC 0x%h, inverse of the CRC is 0x%h",
                         trailer[31:0], ~crc));
       tx_frame_flush = 0;
@@ -952,7 +976,8 @@ module lre_tb;
     if (!tx_in_frame) begin
       packet_start_cycle = net_cycle;
       packet_start_time = $realtime;
-      tx_frame_flush = tx_flush_armed && net_cycle <= tx_flush_until;
+      tx_frame_flush = tx_flush_armed && bus_placed <= tx_flush_until;
+      flush_overdue = 0;
     end
     frame_data.push_back(data);
     frame_keep.push_back(keep);
@@ -991,6 +1016,7 @@ module lre_tb;
       frame_keep.delete();
       tx_in_frame = 0;
       tx_stalled = 0;
+      tx_valid_held = 0;
       tx_frame_flush = 0;
     end else if (checks_on) begin
       if (tx_stalled && (tx_tvalid !== 1'b1 || tx_tdata !== tx_data_held || tx_tkeep !== tx_keep_held
@@ -1003,12 +1029,20 @@ module lre_tb;
       if (tx_tvalid !== 1'b0 && tx_tvalid !== 1'b1 && net_since_release > 4)
         error("tx_tvalid is unknown");
 
-      if (tx_in_frame && tx_frame_flush && tx_tready === 1'b1)
-        tx_close_count++;
-      if (tx_in_frame && tx_frame_flush && tx_close_count > 9) begin
-        error("packet not closed within 8 net cycles of a core reset");
-        tx_frame_flush = 0;
+      // Beats placed after the first 4 net cycles of a core reset may only
+      // finish a packet already started, until new lines are captured
+      if (tx_quiet && model.lines_captured != tx_quiet_lines)
+        tx_quiet = 0;
+      if (tx_tvalid === 1'b1 && (!tx_valid_held || tx_ready_held) && !capture_window) begin
+        bus_placed = net_cycle - 1;
+        if (!tx_in_frame && tx_quiet && bus_placed > tx_flush_until) begin
+          error($sformatf("packet starts %0d net cycles after a core reset, before new lines were captured",
+                          bus_placed - (tx_flush_until - 4)));
+          tx_quiet = 0;
+        end
       end
+      if (tx_tready === 1'b1)
+        ready_since_reset++;
 
       // In a capture window the outputs move only on the pulses that the OCC
       // lets through, so a change marks the beat before it as taken.
@@ -1019,7 +1053,13 @@ module lre_tb;
           take_beat(tx_data_held, tx_keep_held, tx_last_held);
         end
       end else if (tx_tvalid === 1'b1 && tx_tready === 1'b1) begin
+        tx_beats_taken++;
         take_beat(tx_tdata, tx_tkeep, tx_tlast);
+      end
+      if (tx_in_frame && tx_frame_flush && !flush_overdue && ready_since_reset >= 8) begin
+        error($sformatf("packet cut by a core reset still open after %0d net cycles with tx_tready high",
+                        ready_since_reset));
+        flush_overdue = 1;
       end
       if (!capture_window && !tx_in_frame && tx_tvalid !== 1'b1) begin
         idle_cycle.push_back(net_cycle);
@@ -1047,8 +1087,11 @@ module lre_tb;
     ready_rule_holdoff = 300;
     producer_on = 0;
     tx_flush_armed = 1;
-    tx_flush_until = net_cycle + 6;
-    tx_close_count = 0;
+    tx_flush_until = net_cycle + 4;
+    ready_since_reset = 0;
+    tx_quiet = 1;
+    tx_quiet_lines = model.lines_captured;
+    flush_overdue = 0;
     if (tx_in_frame)
       tx_frame_flush = 1;
     #0.01;
@@ -3117,6 +3160,7 @@ module lre_tb;
     replica_deaf = 0;
     check_quiet_registers();
     test_capture_pulses();
+    resets_under_held_beats();
   endtask
 
   task automatic wait_tx_quiet(input int cycles);
@@ -3307,6 +3351,152 @@ module lre_tb;
       model.snoop(addr, data, range_region, commit_region);
     reg_check(region_addr(0, FIELD_RSTAT));
     drain(10_000);
+    check_quiet_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core resets while the MAC holds a beat
+
+  // The MAC lets `held` beats of the first packet through and then holds
+  // tx_tready low, so the held beat is the header for 0, a line beat up to
+  // twice the line count, and the trailer after that. Eight lines make two
+  // packets of four, and one line a packet whose trailer queues behind its
+  // last line beat. rst_core_n is low for exactly `low_cycles` core cycles,
+  // and tx_tready stays low for `stall` net cycles after it rises. With
+  // `refill` the stall lasts instead until the engine is enabled again and
+  // four new lines wait in the block, which must then follow the closed
+  // packet as whole packets.
+  task automatic reset_at_held_beat(input int round, input int lines, input int held, input int low_cycles,
+                                    input int stall, input bit refill);
+    int flushed;
+    int inverted;
+    int packets;
+    string crc_kind;
+    string stall_kind;
+    realtime give_up;
+    realtime released;
+
+    if (model.region_on[0]) begin
+      assert_core_reset();
+      wait_ns(20);
+      release_core_reset();
+    end
+    while (core_since_release < 70)
+      @(posedge clk_core);
+    wait_cfg(4);
+    standard_regions(1);
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h000F_0400);
+    enable_engine(16'h5100 + 16'(round));
+    tx_beats_taken = 0;
+    tx_hold_after = held;
+    tx_ready_mode = 3;
+    push_lines(0, lines, bursts_issued);
+    bursts_issued++;
+    wait_items();
+
+    give_up = $realtime + 1000.0;
+    while (!(tx_tvalid === 1'b1 && tx_tready === 1'b0) && $realtime < give_up)
+      @(posedge clk_net);
+    if (tx_tvalid !== 1'b1 || tx_beats_taken != held) begin
+      error($sformatf("held beat round %0d: %0d beats taken and tx_tvalid %b, expected beat %0d held",
+                      round, tx_beats_taken, tx_tvalid, held));
+      tx_ready_mode = 0;
+      return;
+    end
+
+    // lines queue behind the held beat
+    wait_ns(100);
+    flushed = frames_flushed;
+    inverted = frames_inverted;
+    assert_core_reset();
+    wait_ns(core_ns(real'(low_cycles)) - 0.01);
+    rst_core_n = 1;
+    released = $realtime;
+    if (refill) begin
+      while (core_since_release < 70)
+        @(posedge clk_core);
+      wait_cfg(4);
+      standard_regions(1);
+      enable_engine(16'h5180 + 16'(round));
+      packets = model.packets_new;
+      push_lines(0, 4, bursts_issued);
+      bursts_issued++;
+      wait_items();
+      wait_ns(300);
+      stall = $rtoi(($realtime - released) / NET_PERIOD);
+    end else begin
+      repeat (stall) @(posedge clk_net);
+    end
+    tx_ready_mode = 0;
+
+    // The close and the silence after it are checked by the TX monitor
+    repeat (200) @(posedge clk_net);
+    if (tx_in_frame || tx_tvalid !== 1'b0)
+      error($sformatf("held beat round %0d: TX port still busy 200 net cycles after tx_tready rose", round));
+    if (refill && model.unsent != 0)
+      error($sformatf("held beat round %0d: %0d lines captured during the stall not sent after it",
+                      round, model.unsent));
+    stall_kind = refill ? $sformatf(", engine enabled and 4 lines captured meanwhile, %0d new packets after it",
+                                    model.packets_new - packets) : "";
+    if (frames_flushed != flushed + 1) begin
+      error($sformatf("held beat round %0d: %0d packets closed by the core reset, expected 1",
+                      round, frames_flushed - flushed));
+    end else begin
+      crc_kind = frames_inverted != inverted ? "inverted" : "good";
+      info($sformatf("core reset of %0d core cycles at beat %0d of %0d lines, tx_tready low %0d net cycles after it%s: closed after %0d beats at ready edge %0d, CRC %s",
+                     low_cycles, held, lines, stall, stall_kind, flush_beats, flush_close_edge, crc_kind));
+    end
+    if (refill)
+      drain(3000);
+  endtask
+
+  task automatic resets_under_held_beats();
+    int stalls [10] = '{0, 2, 5, 12, 30, 46, 90, 200, 400, 600};
+    int round;
+
+    assert_core_reset();
+    wait_ns(20);
+    release_core_reset();
+    round = 0;
+
+    // the shortest core reset, with the MAC stalled past the core's own reset
+    for (int held = 0; held < 10; held++) begin
+      reset_at_held_beat(round, 8, held, 1, 47 + 61 * held, 0);
+      round++;
+    end
+
+    // longer resets and stalls from none to 600 net cycles
+    for (int held = 0; held < 10; held++) begin
+      reset_at_held_beat(round, 8, held, 1 + held % 5, stalls[(3 * held) % 10], 0);
+      round++;
+    end
+
+    // one-line packets: the trailer queued behind the last line beat
+    for (int held = 0; held < 4; held++) begin
+      reset_at_held_beat(round, 1, held, 1, 600, 0);
+      round++;
+    end
+    reset_at_held_beat(round, 1, 2, 1, 47, 0);
+    reset_at_held_beat(round + 1, 1, 2, 5, 0, 0);
+    reset_at_held_beat(round + 2, 1, 1, 3, 20, 0);
+    round += 3;
+
+    // traffic resumes as before
+    while (core_since_release < 70)
+      @(posedge clk_core);
+    wait_cfg(4);
+    standard_regions(2);
+    enable_engine(16'h2224);
+    producer_regions = '{0, 1};
+    run_traffic(200);
+    drain(10_000);
+    check_quiet_registers();
+
+    // new lines wait behind the held packet of the old session
+    reset_at_held_beat(round, 8, 0, 1, 0, 1);
+    reset_at_held_beat(round + 1, 8, 5, 1, 0, 1);
+    reset_at_held_beat(round + 2, 1, 2, 1, 0, 1);
+    reset_at_held_beat(round + 3, 8, 9, 1, 0, 1);
     check_quiet_registers();
   endtask
 
@@ -4255,6 +4445,111 @@ module lre_tb;
     check_quiet_registers();
   endtask
 
+  // ------------------------------------------------------------------
+  // longtimeout: TIMEOUT at its largest values, and a timeout that falls
+  // due while the MAC holds the stream
+
+  // One line and no answer: the packet's replay must follow its header
+  // inside the timeout window and count as one timeout replay
+  task automatic timeout_window(input logic [15:0] units);
+    logic [15:0] seq;
+    int target;
+
+    reg_write({8'd0, ADDR_TIMEOUT}, {12'h00F, units});
+    timeout_units = int'(units);
+    reg_write({8'd0, ADDR_REPLAYS}, 32'd0);
+    replay_gap_min = 1 << 30;
+    replay_gap_max = 0;
+    target = model.packets_new + 1;
+    push_lines(0, 1, bursts_issued);
+    bursts_issued++;
+    wait_packets(target, 1000, "packet for a long timeout");
+    seq = 16'(model.next_packet - 1);
+    wait_replay(seq, 0, timeout_wait_ns() + 1000.0, $sformatf("TIMEOUT 0x%h", units));
+    if (model.replays(seq) > 0) begin
+      info($sformatf("TIMEOUT 0x%h: packet %0d replayed %0d core cycles after its header, window %0d to %0d",
+                     units, seq, replay_gap_min, (timeout_units - 1) * 64, (timeout_units + 2) * 64));
+      wait_ns(1000);
+      if (model.replays(seq) != 1)
+        error($sformatf("packet %0d replayed %0d times after one timeout at TIMEOUT 0x%h",
+                        seq, model.replays(seq), units));
+      expect_replays(32'h0001_0000, $sformatf("one timeout at TIMEOUT 0x%h", units));
+    end
+    inject(0, model.session(), seq, FORM_GOOD);
+    drain(3000);
+  endtask
+
+  // The MAC holds tx_tready low from just after a packet until that
+  // packet's age has passed twice the range of a 16-bit time base. Lines
+  // captured meanwhile fill the TX crossing, so the scheduler is held as
+  // well. The timeout is overdue when the stream moves again, and the
+  // replay must follow the queued packets at once.
+  task automatic timeout_behind_stall();
+    logic [15:0] seq;
+    int target;
+    realtime header_time;
+    realtime resumed;
+    real gap;
+    realtime give_up;
+
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h000F_FFFF);
+    timeout_units = 16'hFFFF;
+    reg_write({8'd0, ADDR_REPLAYS}, 32'd0);
+    target = model.packets_new + 1;
+    push_lines(0, 4, bursts_issued);
+    bursts_issued++;
+    wait_packets(target, 1000, "packet ahead of a long MAC stall");
+    seq = 16'(model.next_packet - 1);
+    header_time = last_header_time[int'(seq)];
+    tx_ready_mode = 2;
+    push_lines(0, 32, bursts_issued);
+    bursts_issued++;
+    wait_items();
+
+    wait_ns(header_time + core_ns(real'((2 * 65536 + 4096) * 64)) - $realtime);
+    if (model.replays(seq) != 0 || model.packets_new != target)
+      error($sformatf("packets left while tx_tready was low: %0d new, %0d replays of packet %0d",
+                      model.packets_new - target, model.replays(seq), seq));
+    // The short-packet rule holds only for a MAC that was always ready
+    resumed = $realtime;
+    short_check_resume = net_cycle + 400;
+    tx_ready_mode = 0;
+    wait_replay(seq, 0, core_ns(4096.0) + 200.0, "timeout overdue when the MAC stall ends");
+    if (model.replays(seq) > 0) begin
+      gap = (last_header_time[int'(seq)] - resumed) / core_period;
+      info($sformatf("stall of %0.0f core cycles: replay of packet %0d %0.0f core cycles after tx_tready rose, behind %0d new packets",
+                     (resumed - header_time) / core_period, seq, gap, model.packets_new - target));
+      if (gap > 2048.0)
+        error($sformatf("replay of packet %0d came %0.0f core cycles after tx_tready rose, limit 2048", seq, gap));
+    end
+
+    give_up = $realtime + 5000.0;
+    while ((model.unsent > 0 || tx_in_frame) && $realtime < give_up)
+      @(posedge clk_net);
+    wait_ns(1000);
+    if (model.replays(seq) > 1)
+      error($sformatf("packet %0d replayed %0d times after one timeout behind a long MAC stall",
+                      seq, model.replays(seq)));
+    if (model.replays(seq) == 1)
+      expect_replays(32'h0001_0000, "one timeout after a long MAC stall");
+    acknowledge_all();
+  endtask
+
+  task automatic test_longtimeout();
+    enable_engine(16'h1234);
+    set_region(0, 42'h31_0000, 42'h31_0100, {42'h32_0000, 3'd0});
+    enable_region(0);
+    log_next[0] = model.base[0];
+    replica_deaf = 1;
+    timeout_check_on = 1;
+    timeout_window(16'hFFFF);
+    timeout_window(16'hFFFE);
+    timeout_check_on = 0;
+    timeout_behind_stall();
+    replica_deaf = 0;
+    check_quiet_registers();
+  endtask
+
   initial begin : main
     real limit_ns;
     $timeformat(-9, 3, " ns", 0);
@@ -4275,10 +4570,12 @@ module lre_tb;
 
     case (test_name)
       "commitwrap": limit_ns = 400_000;
-      "resets", "ring": limit_ns = 150_000;
+      "ring": limit_ns = 150_000;
+      "resets": limit_ns = 250_000;
       "bridge": limit_ns = 250_000;
       "replays": limit_ns = 300_000;
       "regions": limit_ns = 1_000_000;
+      "longtimeout": limit_ns = 18_000_000;
       default: limit_ns = 80_000;
     endcase
     fork
@@ -4296,7 +4593,7 @@ module lre_tb;
     bench_ready = 1;
     case (test_name)
       "workload", "ack1000", "backpressure", "loss", "regions", "ring", "resets", "bridge",
-      "commitwrap", "oneline", "control", "random", "replays": ;
+      "commitwrap", "oneline", "control", "random", "replays", "longtimeout": ;
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_run();
@@ -4456,5 +4753,15 @@ module lre_tb;
       replays_count_edge.push_back(replays_edge);
   end
 `endif
+
+  // Runs kept out of the sign-off list follow the blocks above, so that
+  // the listed runs draw their random numbers as before
+  initial begin : longtimeout
+    wait (bench_ready);
+    if (test_name == "longtimeout") begin
+      test_longtimeout();
+      finish_run();
+    end
+  end
 
 endmodule
