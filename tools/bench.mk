@@ -45,3 +45,32 @@ bench-periods:
 	  then echo "$$test at $$period ns: pass"; \
 	  else echo "$$test at $$period ns: FAIL ($$log)"; grep -m 3 'BENCH ERROR\|BENCH FAIL\|rror' $$log; status=1; fi; \
 	done; exit $$status
+
+# Runs too long for the sign-off list, which runs each test in Verilator.
+# longtimeout waits out TIMEOUT 0xFFFF and 0xFFFE and a MAC stall of 8.65 M
+# core cycles, about 15 ms of simulated time (2 minutes in Verilator, 14 s
+# here). LONG_RTL selects the RTL, so the same bench can run on another
+# release's rtl/ folder.
+LONG_TESTS ?= longtimeout
+LONG_RTL ?= rtl
+LONG_DIR ?= build/bench-long
+LONG_FILES = $(LONG_RTL)/lre_pkg.sv $(filter-out %/lre_pkg.sv,$(sort $(wildcard $(LONG_RTL)/*.sv))) \
+             $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv cells/*.sv)) \
+             $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
+
+.PHONY: bench-long
+bench-long:
+	rm -rf $(LONG_DIR)
+	mkdir -p $(LONG_DIR)
+	for period in $(BENCH_PERIODS); do for test in $(LONG_TESTS); do \
+	  ( poppy sim --threads 1 --seed $(BENCH_SEED) --top lre_tb $(LONG_FILES) \
+	      +test=$$test +seed=$(BENCH_SEED) +period_ns=$$period > $(LONG_DIR)/$$test@$$period.log 2>&1; \
+	    echo $$? > $(LONG_DIR)/$$test@$$period.rc ) & \
+	done; done; wait
+	status=0; for period in $(BENCH_PERIODS); do for test in $(LONG_TESTS); do \
+	  log=$(LONG_DIR)/$$test@$$period.log; \
+	  if [ "$$(cat $(LONG_DIR)/$$test@$$period.rc)" = 0 ] && grep -q '^BENCH PASS' $$log \
+	     && ! grep -q 'BENCH FAIL\|BENCH ERROR\|^ERROR' $$log; \
+	  then echo "$$test at $$period ns: pass"; \
+	  else echo "$$test at $$period ns: FAIL ($$log)"; grep -m 3 'BENCH ERROR\|BENCH FAIL\|rror' $$log; status=1; fi; \
+	done; done; exit $$status
