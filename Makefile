@@ -192,6 +192,12 @@ bench-latencies:
 	$(MAKE) --no-print-directory bench-four-state
 	python3 scripts/bench_latencies.py --dir $(BENCH_DIR) --tests "$(BENCH_TESTS)" --periods "$(BENCH_PERIODS)"
 
+# Hand mutants of the timeout and core-reset repairs and of the TIMEOUT
+# refusal, which the bench must catch, after an unchanged copy passes
+.PHONY: repair-mutants
+repair-mutants:
+	python3 tests/repair_mutants/run.py --work build/repair-mutants
+
 # Unit tests of single units and of races that the bench does not reach
 unit-tests:
 	status=0; \
@@ -204,7 +210,8 @@ unit-tests:
 # runs/signoff.csv, and --release for a release.
 SIGNOFF_STEPS := gds equivalence-eco views check-views check-grade-views final-picture clock-reports interface-reports gate-reports \
                  check-floorplan check-floorplan-final \
-                 occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-latencies bench-periods unit-tests \
+                 occ-sim scan-sim xreset-sim check-clock-tree check-cells check-pins bench-latencies bench-periods bench-long \
+                 repair-mutants unit-tests \
                  power-split power-bad-cases
 
 signoff:
@@ -226,7 +233,7 @@ benches:
 # Continuous integration
 # Every step runs and is counted. A flow stage that fails blocks the steps
 # after it, which are counted as failed without being run.
-CI_STEPS := benches bench-latencies synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
+CI_STEPS := benches bench-latencies bench-long repair-mutants synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 CI_FLOW  := synth floorplan pdn scan gpl stitch place equivalence earlies check-floorplan
 # The early runs hold the lock checks, so the bench runs leave them out
 CI_SETTINGS := BENCH_CHECKS=design,bench,coverage,mutants BENCH_1200_CHECKS=design,bench
@@ -251,4 +258,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(FLOW_DIR) build/signoff-bench build/signoff-1200-bench build/signoff-early build/signoff-1200-early build/ci
+	rm -rf $(FLOW_DIR) build/signoff-bench build/signoff-1200-bench build/signoff-early build/signoff-1200-early build/ci \
+	  build/bench-long build/repair-mutants

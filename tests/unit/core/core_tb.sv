@@ -531,7 +531,7 @@ module core_tb;
 
   // Tests
   task automatic test_registers();
-    reg_expect(0, REG_ID, 0, ACCESS_OK, 32'h4C520208);
+    reg_expect(0, REG_ID, 0, ACCESS_OK, 32'h4C520308);
     reg_expect(0, REG_TIMEOUT, 0, ACCESS_OK, 32'h00040020);
     reg_expect(1, REG_ID, 1, ACCESS_ERROR, 0);
     reg_expect(0, 8'h05, 0, ACCESS_OK, 0);
