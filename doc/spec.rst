@@ -487,9 +487,10 @@ the packet is closed and the core is up again:
 * a prepared header of a packet that has not reached the bus is dropped
 
 A trailer formed while the flag stands carries the inverted CRC. Nothing
-starts while it stands, and the crossing has been emptied by then. With
-``tx_tready`` high throughout, the trailer is taken 5 to 7 net cycles after
-``rst_core_n`` falls.
+starts while it stands, and the crossing has been emptied by then. With the
+MAC holding a beat as ``rst_core_n`` falls, the inverted trailer is taken by
+the third net cycle with ``tx_tready`` high after the fall, and a trailer
+that was already on the bus by the first (the bench's resets run, 31 cases).
 
 The ack receiver takes two-beat frames on the 64-bit RX stream, checks their
 CRC-32 and pushes events (kind, session, packet number) into the ack
