@@ -46,9 +46,7 @@ module packer (
   logic         prep_trailer_q;
   logic [255:0] prep_data_q;
   logic [255:0] slot_data_q [2];
-  logic         slot_header_q [2];
   logic         slot_trailer_q [2];
-  logic         on_wire_q;
   logic         write_slot_q;
   logic         read_slot_q;
   logic [1:0]   slot_count_q;
@@ -67,7 +65,6 @@ module packer (
   logic         bus_trailer;
   logic         queued_valid;
   logic         queued_trailer;
-  logic         started;
   logic         drop_queued;
   logic         invert_queued;
   logic         drop_prep;
@@ -103,7 +100,6 @@ module packer (
   assign bus_trailer = bus_valid && slot_trailer_q[read_slot_q];
   assign queued_valid = slot_count_q == 2'd2;
   assign queued_trailer = queued_valid && slot_trailer_q[!read_slot_q];
-  assign started = on_wire_q || (bus_valid && slot_header_q[read_slot_q]);
 
   // The beat on the bus stays. Behind a trailer on the bus, a queued beat
   // can only be the next packet's header. Behind any other beat, a queued
@@ -111,11 +107,12 @@ module packer (
   assign drop_queued = close && bus_trailer && queued_valid;
   assign invert_queued = close && !bus_trailer && queued_trailer;
 
-  // A prepared beat of a packet that has not started, or that ends with a
-  // trailer already in a slot, is dropped. A prepared line beat of the
-  // packet on the wire becomes its trailer, pushed at once where a slot is
-  // free, so tx_tvalid stays high up to it.
-  assign drop_prep = close && prep_valid_q && (bus_trailer || queued_trailer || !started || prep_header_q);
+  // A prepared header, or any beat behind a trailer already in a slot, is
+  // dropped. Any other prepared beat belongs to the packet whose beats have
+  // gone out and becomes its trailer, pushed at once where a slot is free,
+  // so tx_tvalid stays high up to it. The prepare register is empty only
+  // between packets, once a trailer has been pushed.
+  assign drop_prep = close && prep_valid_q && (bus_trailer || queued_trailer || prep_header_q);
   assign cut_prep = close && prep_valid_q && !drop_prep;
   assign push_trailer = prep_trailer_q || cut_prep;
 
@@ -155,16 +152,11 @@ module packer (
       prep_data_q <= '0;
     end else if (close) begin
       // Closing decision
+      step_q <= Header;
       if (drop_prep || push) begin
         prep_valid_q <= 1'b0;
-        step_q <= Header;
       end else if (cut_prep) begin
         prep_trailer_q <= 1'b1;
-        step_q <= Header;
-      end else if (started && !bus_trailer && !queued_trailer) begin
-        step_q <= Trailer;
-      end else begin
-        step_q <= Header;
       end
     end else if (advance) begin
       case (step_q)
@@ -181,22 +173,16 @@ module packer (
         LineLow: begin
           prep_valid_q <= 1'b1;
           prep_header_q <= 1'b0;
-          prep_trailer_q <= kill;
+          prep_trailer_q <= 1'b0;
           prep_data_q <= rd_line[255:0];
-          if (kill) begin
-            step_q <= Header;
-          end else begin
-            step_q <= LineHigh;
-          end
+          step_q <= LineHigh;
         end
         LineHigh: begin
           prep_valid_q <= 1'b1;
           prep_header_q <= 1'b0;
-          prep_trailer_q <= kill;
+          prep_trailer_q <= 1'b0;
           prep_data_q <= rd_line[511:256];
-          if (kill) begin
-            step_q <= Header;
-          end else if (lines_left_q == 2'd0) begin
+          if (lines_left_q == 2'd0) begin
             step_q <= Trailer;
           end else begin
             lines_left_q <= lines_left_q - 2'd1;
@@ -213,7 +199,9 @@ module packer (
     end
   end
 
-  assign rd_pop = advance && step_q == LineHigh && !kill;
+  // The closing cycle leaves the sequencer in Header, where it stays while
+  // the abort flag blocks the start
+  assign rd_pop = advance && !close && step_q == LineHigh;
 
   // A core reset during a frame cuts it short, and its trailer then carries
   // the bitwise inverse of the correct CRC, so the receiver drops it.
@@ -280,15 +268,11 @@ module packer (
       write_slot_q <= 1'b0;
       read_slot_q <= 1'b0;
       slot_count_q <= '0;
-      slot_header_q[0] <= 1'b0;
-      slot_header_q[1] <= 1'b0;
       slot_trailer_q[0] <= 1'b0;
       slot_trailer_q[1] <= 1'b0;
-      on_wire_q <= 1'b0;
     end else begin
       if (push) begin
         write_slot_q <= !write_slot_q;
-        slot_header_q[write_slot_q] <= prep_header_q;
         slot_trailer_q[write_slot_q] <= push_trailer;
       end else if (drop_queued) begin
         write_slot_q <= !write_slot_q;
@@ -297,13 +281,6 @@ module packer (
         read_slot_q <= !read_slot_q;
       end
       slot_count_q <= slot_count_q + {1'b0, push} - {1'b0, pop} - {1'b0, drop_queued};
-
-      // Packet on the wire, from its header's transfer to its trailer's
-      if (pop && slot_header_q[read_slot_q]) begin
-        on_wire_q <= 1'b1;
-      end else if (pop && slot_trailer_q[read_slot_q]) begin
-        on_wire_q <= 1'b0;
-      end
     end
   end
 

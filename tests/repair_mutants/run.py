@@ -54,8 +54,11 @@ MUTANTS = [
      "rd_count != 4'd0 && !kill && rd_hdr0[37]",
      "rd_count != 4'd0 && 1'b1 && rd_hdr0[37]", RESETS),
     ("prepared line beat dropped instead of cut", "rtl/packer.sv",
-     "(bus_trailer || queued_trailer || !started || prep_header_q);",
+     "(bus_trailer || queued_trailer || prep_header_q);",
      "(1'b1);", RESETS),
+    ("prepared header cut into a trailer", "rtl/packer.sv",
+     "(bus_trailer || queued_trailer || prep_header_q);",
+     "(bus_trailer || queued_trailer);", RESETS),
 
     # TIMEOUT write of 0 refused
     ("refused write taken", "rtl/region_table.sv",
