@@ -123,6 +123,7 @@ module scheduler
   logic              sweep_live_q;
   logic              sweep_mark_q;
   logic [SLOT_W-1:0] sweep_mark_slot_q;
+  logic              entry_aged_q;
   logic              sweep_back;
   logic              sweep_overtaken;
   logic [TIME_W:0]   sweep_age;
@@ -288,7 +289,7 @@ module scheduler
   assign retry_next = {1'b0, entry.retry} + {4'd0, bump};
   assign retry_over = bump && retry_next > {1'b0, retry_limit};
   assign age = now_q - entry.sent;
-  assign timed_out = aged_q[entry_index] || age > {1'b0, timeout};
+  assign timed_out = entry_aged_q || age > {1'b0, timeout};
   assign request_in = replay_valid | net_returned;
   assign timeout_step = entry_back && entry_timeout_q && !entry_stale && timed_out && !restart_q && !request_in;
   assign replay_setup = entry_back && !entry_timeout_q && !entry_stale && !restart_q && !request_in;
@@ -653,6 +654,14 @@ module scheduler
     if (entry_write) begin
       aged_q[written_slot] <= 1'b0;
     end
+  end
+
+  // The checked entry's flag is registered while its read is under way, to
+  // keep the 256-way select off the timeout step. No entry write reaches
+  // the oldest packet's slot during a check, since none runs with a replay
+  // pending.
+  always_ff @(posedge clk) begin
+    entry_aged_q <= aged_q[entry_index];
   end
 
   // Port release
