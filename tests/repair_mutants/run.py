@@ -19,10 +19,10 @@ REGISTERS = ["bridge", "workload"]
 MUTANTS = [
     # timeout of 0xFFFF and a late check
     ("age compared on 16 bits", "rtl/scheduler.sv",
-     "aged_q[entry_index] || age > {1'b0, timeout};",
-     "aged_q[entry_index] || age[TIME_W-1:0] > timeout;", LONG),
+     "entry_aged_q || age > {1'b0, timeout};",
+     "entry_aged_q || age[TIME_W-1:0] > timeout;", LONG),
     ("aged mark ignored", "rtl/scheduler.sv",
-     "aged_q[entry_index] || age > {1'b0, timeout};",
+     "entry_aged_q || age > {1'b0, timeout};",
      "age > {1'b0, timeout};", LONG),
     ("entry marked aged at half the age", "rtl/scheduler.sv",
      "!sweep_overtaken && sweep_age[TIME_W];",
