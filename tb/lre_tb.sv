@@ -820,6 +820,13 @@ module lre_tb;
   bit       tx_quiet = 0;
   int       tx_quiet_lines = 0;
 
+  // What the model held when rst_core_n fell, for the packets it closes
+  logic [15:0] closed_session = '0;
+  logic [15:0] closed_next = '0;
+  bit          closed_replay_first = 0;
+  line_rec     closed_unsent [$];
+  packet_rec   closed_packets [int];
+
   int       packet_start_cycle = 0;
   realtime  packet_start_time = 0;
   int       packet_cycle [$];
@@ -879,6 +886,7 @@ module lre_tb;
     // was on the bus when rst_core_n fell, the inverse if it went onto the
     // bus more than 4 net cycles later, and either in between.
     if (tx_frame_flush) begin
+      check_closed_frame(beats);
       frames_flushed++;
       flush_beats = beats;
       flush_close_edge = ready_since_reset;
@@ -970,6 +978,86 @@ module lre_tb;
     packet_lines.push_back(packet.replay && packet.sends == 0 ? 0 : (packet.sends == 1 ? count : 0));
     packet_time.push_back(packet_start_time);
     replica_receive(packet);
+  endfunction
+
+  // A packet met by a core reset still starts with a header of the session
+  // held before the reset, and the beats before its trailer are those of the
+  // lines the header names, in order
+  function automatic void check_closed_frame(int beats);
+    logic [255:0] header;
+    logic [15:0]  seq;
+    logic [47:0]  descriptor;
+    logic [511:0] data [4];
+    packet_rec    old;
+    bit           replay;
+    int           count;
+
+    if (beats < 2) begin
+      error($sformatf("frame cut by a core reset is %0d beat with tx_tlast and no header, tx_tdata[31:0] 0x%h",
+                      beats, frame_data[0][31:0]));
+      return;
+    end
+    header = frame_data[0];
+    seq = header[31:16];
+    count = int'(header[34:32]);
+    replay = header[39];
+    if (header[15:0] !== closed_session)
+      error($sformatf("packet %0d cut by a core reset carries session 0x%h, CTRL held 0x%h",
+                      seq, header[15:0], closed_session));
+    if (header[38:35] !== '0 || header[63:40] !== '0)
+      error($sformatf("packet %0d cut by a core reset has reserved header bits set: byte 4 0x%h, bytes 5-7 0x%h",
+                      seq, header[39:32], header[63:40]));
+    if (count < 1 || count > 4 || beats > 2 + 2 * count) begin
+      error($sformatf("packet %0d cut by a core reset has %0d beats and line count %0d", seq, beats, count));
+      return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      descriptor = header[64 + 48 * k +: 48];
+      if (k >= count && descriptor !== '0)
+        error($sformatf("packet %0d cut by a core reset: descriptor %0d of an absent line is 0x%h",
+                        seq, k, descriptor));
+      if (k < count && descriptor[47:46] !== '0)
+        error($sformatf("packet %0d cut by a core reset: descriptor %0d has bits 47:46 set", seq, k));
+    end
+
+    // the lines it names
+    if (seq == closed_next && (!replay || closed_replay_first)) begin
+      if (count > closed_unsent.size()) begin
+        error($sformatf("packet %0d cut by a core reset carries %0d lines, %0d were unsent at the reset",
+                        seq, count, closed_unsent.size()));
+        return;
+      end
+      for (int k = 0; k < count; k++) begin
+        descriptor = header[64 + 48 * k +: 48];
+        if (descriptor[41:0] !== closed_unsent[0].addr || descriptor[45:42] !== closed_unsent[0].region)
+          error($sformatf("packet %0d cut by a core reset: line %0d is 0x%h of region %0d, expected 0x%h of region %0d",
+                          seq, k, descriptor[41:0], descriptor[45:42], closed_unsent[0].addr,
+                          closed_unsent[0].region));
+        data[k] = closed_unsent.pop_front().data;
+      end
+      closed_next++;
+    end else if (replay && closed_packets.exists(int'(seq))) begin
+      old = closed_packets[int'(seq)];
+      if (old.count != count) begin
+        error($sformatf("replay of packet %0d cut by a core reset has %0d lines, first sent with %0d",
+                        seq, count, old.count));
+        return;
+      end
+      for (int k = 0; k < count; k++) begin
+        descriptor = header[64 + 48 * k +: 48];
+        if (descriptor[41:0] !== old.addr[k] || descriptor[45:42] !== old.region[k])
+          error($sformatf("replay of packet %0d cut by a core reset differs from the first send in line %0d",
+                          seq, k));
+        data[k] = old.data[k];
+      end
+    end else begin
+      error($sformatf("packet %0d (replay flag %0d) cut by a core reset is neither the next new packet (%0d) nor one sent before",
+                      seq, replay, closed_next));
+      return;
+    end
+    for (int i = 1; i < beats - 1; i++)
+      if (frame_data[i] !== data[(i - 1) / 2][256 * ((i - 1) % 2) +: 256])
+        error($sformatf("beat %0d of packet %0d cut by a core reset differs from its line", i, seq));
   endfunction
 
   function automatic void take_beat(logic [255:0] data, logic [31:0] keep, logic last);
@@ -1081,7 +1169,21 @@ module lre_tb;
   task automatic assert_core_reset();
     @(posedge clk_core);
     #(core_period * 0.37);
+    drop_core_reset();
+  endtask
+
+  // A packet still open from an earlier core reset keeps that reset's record
+  task automatic drop_core_reset();
     rst_core_n = 0;
+    if (!(tx_in_frame && tx_frame_flush)) begin
+      closed_session = model.session();
+      closed_next = model.next_packet;
+      closed_replay_first = model.replay_first_allowed;
+      closed_unsent.delete();
+      for (int i = model.lines.size() - model.unsent; i < model.lines.size(); i++)
+        closed_unsent.push_back(model.lines[i]);
+      closed_packets = model.packets;
+    end
     model.core_reset();
     restart_freed_history();
     ready_rule_holdoff = 300;
@@ -3161,6 +3263,7 @@ module lre_tb;
     check_quiet_registers();
     test_capture_pulses();
     resets_under_held_beats();
+    resets_across_header();
   endtask
 
   task automatic wait_tx_quiet(input int cycles);
@@ -3497,6 +3600,164 @@ module lre_tb;
     reset_at_held_beat(round + 1, 8, 5, 1, 0, 1);
     reset_at_held_beat(round + 2, 1, 2, 1, 0, 1);
     reset_at_held_beat(round + 3, 8, 9, 1, 0, 1);
+    check_quiet_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core resets swept across the start of a packet
+
+  // Latest net edge, and the net edge after which tx_tvalid last rose. The
+  // rise is taken from samples at net edges, because an event control on
+  // tx_tvalid woke at every beat in Verilator.
+  realtime net_rise_time = 0;
+  realtime tx_rise_time = 0;
+  bit      tx_valid_before = 0;
+
+  always @(posedge clk_net) begin
+    if (tx_tvalid === 1'b1 && !tx_valid_before)
+      tx_rise_time = net_rise_time;
+    tx_valid_before = tx_tvalid === 1'b1;
+    net_rise_time = $realtime;
+  end
+
+  // A core edge 200 to 230 ps after a net edge. Stimulus started there meets
+  // both clocks at the same phases in every trial, so the header of a packet
+  // rises at the same time after it.
+  task automatic align_core_to_net(output realtime start);
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge clk_core);
+      if ($realtime - net_rise_time >= 0.200 && $realtime - net_rise_time < 0.230) begin
+        start = $realtime;
+        return;
+      end
+    end
+    error("bench: no core edge 200 to 230 ps after a net edge in 2000 core cycles");
+    start = $realtime;
+  endtask
+
+  // Each trial enables the engine and captures one line at an aligned core
+  // edge, with tx_tready high. The first trial measures when the header
+  // rises. In the others rst_core_n falls at a point swept in fifths of a
+  // net cycle from 8 net cycles before that time to 4 after it, so every
+  // net edge at which the header is due after the fall gets five trials.
+  // The TX monitor checks each closed packet and the silence after it.
+  // Region 0 is [0, 16) with its commit word 0 in its own range, which
+  // takes the fewest register writes.
+  task automatic resets_across_header();
+    localparam int TRIALS = 60;
+    realtime start;
+    realtime fall;
+    real header_at;
+    real lead;
+    real late;
+    int core_ps;
+    int phase_ps;
+    int due;
+    int flushed;
+    int inverted;
+    int errors_before;
+    int outcome;
+    int tally [int][4];
+    string names [4] = '{"sent nothing", "closed with the inverted CRC", "ended with the good CRC",
+                         "sent a frame in error"};
+
+    replica_deaf = 1;
+    tx_ready_mode = 0;
+    core_ps = $rtoi(core_period * 1000.0 + 0.5);
+    header_at = 0;
+    assert_core_reset();
+    wait_ns(20);
+    release_core_reset();
+
+    for (int trial = -1; trial < TRIALS; trial++) begin
+      while (core_since_release < 70)
+        @(posedge clk_core);
+      wait_cfg(4);
+      reg_write(region_addr(0, FIELD_LIMIT_LO), 32'h0000_0010);
+      enable_region(0);
+      enable_engine(16'h5300 + 16'(trial + 1));
+      wait_core(4);
+      align_core_to_net(start);
+      push_item(42'h5, random_line(), bursts_issued);
+      bursts_issued++;
+
+      // measuring trial: the packet goes out whole
+      if (trial < 0) begin
+        while (tx_rise_time <= start && $realtime < start + 1000.0)
+          @(posedge clk_net);
+        if (tx_rise_time <= start) begin
+          error("reset sweep: no header 1000 ns after the line was captured");
+          return;
+        end
+        header_at = tx_rise_time - start;
+        wait_packets(model.packets_new + 1, 1000, "packet of the measuring trial");
+        info($sformatf("reset sweep: header of a line captured at an aligned core edge rises %0.3f ns after it",
+                       header_at));
+        assert_core_reset();
+        wait_ns(20);
+        release_core_reset();
+        continue;
+      end
+
+      // The fall keeps clear of core edges, where the order of events
+      // would be the simulator's choice.
+      lead = -8.0 * NET_PERIOD + (real'(trial) + 0.5) * NET_PERIOD / 5.0;
+      fall = start + header_at + lead;
+      phase_ps = $rtoi((fall - start) * 1000.0 + 0.5) % core_ps;
+      if (phase_ps < 5 || phase_ps > core_ps - 5)
+        fall += 0.010;
+      flushed = frames_flushed;
+      inverted = frames_inverted;
+      errors_before = error_count;
+      wait_ns(fall - $realtime);
+      drop_core_reset();
+      wait_ns(20);
+      release_core_reset();
+      while ($realtime < fall + 40.0 * NET_PERIOD)
+        @(posedge clk_net);
+      if (tx_in_frame || tx_tvalid !== 1'b0)
+        error($sformatf("reset sweep trial %0d: TX port still busy 40 net cycles after the core reset", trial));
+
+      // net edge after the fall at which the header was due, 0 or less if before it
+      due = $rtoi((start + header_at - fall) / NET_PERIOD);
+      if (real'(due) < (start + header_at - fall) / NET_PERIOD)
+        due++;
+      late = tx_rise_time - start - header_at;
+      if (tx_rise_time > start && (late > 0.1 || late < -0.1))
+        error($sformatf("bench: reset sweep trial %0d: header rose %0.3f ns after the aligned edge, measured %0.3f",
+                        trial, tx_rise_time - start, header_at));
+      if (due <= 0 && tx_rise_time <= start)
+        error($sformatf("bench: reset sweep trial %0d: no header before the core reset", trial));
+
+      if (error_count != errors_before)
+        outcome = 3;
+      else if (frames_flushed == flushed)
+        outcome = 0;
+      else if (frames_inverted != inverted)
+        outcome = 1;
+      else
+        outcome = 2;
+      if (frames_flushed > flushed + 1)
+        error($sformatf("reset sweep trial %0d: %0d packets closed by one core reset", trial, frames_flushed - flushed));
+      if (!tally.exists(due))
+        tally[due] = '{0, 0, 0, 0};
+      tally[due][outcome]++;
+    end
+
+    for (int due_edge = -6; due_edge <= 10; due_edge++) begin
+      string line;
+      if (!tally.exists(due_edge))
+        continue;
+      line = "";
+      for (int k = 0; k < 4; k++)
+        if (tally[due_edge][k] > 0)
+          line = {line, line == "" ? "" : ", ", $sformatf("%0d %s", tally[due_edge][k], names[k])};
+      info($sformatf("reset sweep: header due at net edge %0d after the fall: %s", due_edge, line));
+    end
+    for (int due_edge = 1; due_edge <= 4; due_edge++)
+      if (!tally.exists(due_edge) || tally[due_edge].sum() < 2)
+        error($sformatf("bench: reset sweep has fewer than 2 trials with the header due at net edge %0d", due_edge));
+    replica_deaf = 0;
     check_quiet_registers();
   endtask
 
