@@ -979,3 +979,54 @@ E1 to E4 follow, with the test or run that covers each.
        shorter than the round trip ends the same way.
      - Interface specification, Timeout write refused
      - Closed in the specification.
+
+Review of release 1.4.2
+-----------------------
+
+Two faults of release 1.4.1 against the interface specification were found
+after its release, and release 1.4.2 repairs both in a new layout. Each has
+a bench run that fails on 1.4.1's RTL and passes on 1.4.2's, and hand
+mutants of the repair that the bench catches (``make repair-mutants``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 24 19 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status in 1.4.2
+   * - F1
+     - serious
+     - ``TIMEOUT`` = 0xFFFF never times a packet out, because the age is a
+       16-bit difference of the time base and the send time. A larger
+       age wraps back to a small one, so a check that comes late (behind a
+       replay or a MAC stall) also misses a large ``TIMEOUT``.
+     - A 17-bit time base and send time, and a sweep that sets an aged
+       flag per in-flight entry once its age reaches 2^16 units
+       (specification, Scheduler, in-flight table and retire).
+     - Bench run ``longtimeout`` (``make bench-long``): 0xFFFF, 0xFFFE,
+       and a timeout due behind a MAC stall of 8.65 million core cycles
+     - Closed: the replay comes 4,194,267 core cycles after the header
+       at 0xFFFF (window 4,194,176 to 4,194,368), and 60 core cycles after
+       the stall ends.
+   * - F2
+     - serious
+     - A core reset while the MAC holds ``tx_tready`` low for longer than
+       the core's internal reset does not close the packet in progress:
+       the packer acts on the reset only when its pipeline moves, a queued
+       trailer keeps its good CRC, and a prepared header starts a packet
+       from the emptied crossing.
+     - The packer closes the packet in the first cycle in which it sees
+       the reset, in the prepare register and both output slots, and a
+       sticky flag holds it until the packet is closed (specification,
+       Packer and ack receiver).
+     - Bench run ``resets``: 31 core resets with the MAC holding a beat, of
+       1 to 5 core cycles and with stalls of 0 to 600 net cycles, four of
+       them with the engine enabled again during the stall, and 60 resets
+       swept across the start of a packet with ``tx_tready`` high
+     - Closed: each cut packet ends with the inverted CRC by the third
+       net cycle with ``tx_tready`` high, a trailer already on the bus
+       keeps its good CRC, and nothing follows before new lines.

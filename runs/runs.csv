@@ -35,3 +35,5 @@ r32,782c188,signoff --release (lre and lre_1200 whole),4,38949,50362,54.0,79.4,,
 r33,3f25a86,13_eco2 (trials),4,38949,50362,,49.6,,,,,0,33078.375,,"ECO 2 stage of 1.4.1 on r32's routed database, four trials: -55.5 ps on the new paths at 1.2 GHz with the flow constraints (order of choice, TIMEOUT address through a loaded inverter), +49.8 ps after reordering and moving the read data cut, version bit 0 on its second pin, equivalence by register name; record r33-eco2-trials.rst"
 r34,4842795,signoff --record (lre_eco2 and lre_eco2_1200 whole),4,38949,50362,54.0,79.4,,0.0,2.9,0,0,33078.375,9014.6,"1.4.1 steps of make signoff THREADS=8 with --record, 44.4 min; 19 of 19 own steps; SIGNOFF PASS lre_eco2 and lre_eco2_1200, 30 passed each; 0 cells added, removed, resized or moved, 68 nets rerouted; power 59.42 and 61.54 mW; new paths +105.2 and +49.6 ps; record r34-record-1.4.1.rst"
 r35,e37000e,signoff --release (lre lre_1200 lre_eco2 lre_eco2_1200 whole),4,38949,50362,54.0,79.4,,0.0,2.9,0,0,33078.375,9014.6,"make signoff THREADS=8 --release from a clean clone on a new machine, 97.5 min; 42 of 42 own steps pass (22 of 1.4, 20 of 1.4.1); the twelve Liberty models and the LEF equal the committed ones; record 19/19 and 21/21 in each grade; SIGNOFF PASS lre and lre_1200 (30 passed each), lre_eco2 and lre_eco2_1200 (31 passed each); 0 cells added, removed, resized or moved, 68 nets rerouted; power 59.42 and 61.54 mW; release 1.4.1; record r35-release-1.4.1.rst"
+r36,34ea744,12_eco,4,40005,51533,54.7,21.2,118.7,0.0,10.3,0,0,33078.375,,"first layout of the two repairs; at 13de2cd the sweep's age compare into the 256 aged flags was the latest placed path (+30.9 ps), registered in 34ea744 (+30.5 ps, retire base); LEF equal, six new Liberty models; lre_1200 slack, electrical and power PASS, 62.524 mW, setup +25.9 ps, hold +7.3 ps; record r36-repair-layout.rst"
+r37,544d16a,signoff --record (lre whole; lre_1200 stopped),4,40005,51533,54.7,81.4,,0.0,7.3,0,0,33078.375,9236.9,"make signoff THREADS=8 --record on r36's layout; 24 of 24 own steps; SIGNOFF PASS lre (29 passed), power 60.348 mW; coverage showed three unreachable packer branches, so stopped in lre_1200 and mended in 3e30d05; record r37-record-attempt.rst"
