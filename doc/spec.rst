@@ -392,7 +392,8 @@ time: a stalled MAC holds new packets and replays alike. The 17-bit age
 would wrap after 2^17 units, so a sweep reads one entry per unit in a spare
 port cycle and sets that entry's aged flag (256 flops) once its age reaches
 2^16 units, which is past every ``TIMEOUT``. A packet has timed out when its
-flag is set or its age exceeds ``TIMEOUT``. A sweep read that has waited a
+flag is set or its age exceeds ``TIMEOUT``, and the flag of the checked
+entry is registered while the entry is read. A sweep read that has waited a
 whole unit goes before the retire unit, so every entry is read within 512
 units and its age is exact until the flag is set. Writing an entry clears
 its flag, and a sweep read that an entry write overtakes is dropped. For
@@ -1140,9 +1141,12 @@ Neither repair fits in the metal layers. The aged flags alone are 256
 flops, against one spare flop in each of the 32 clusters, and synthesis
 gives 40,005 cells, 1,056 more than for release 1.4.
 
-At placement, with the flow's constraints of the 1.2 GHz grade at SS, the
-latest ``clk_core`` path first ran from the time base through the sweep's
-age compare and the slot decode into the flags' enables (+30.9 ps). The
-sweep's decision now passes a register before it sets a flag, and the
-latest path at placement is then the retire unit's packet base increment
-(+30.5 ps), which the repairs do not touch.
+The flags put two paths onto ``clk_core`` that the first layouts showed
+at placement, with the flow's constraints of the 1.2 GHz grade at SS (runs
+r36 and r38). The sweep's age compare and slot decode into the flags'
+enables came to +30.9 ps, so the sweep's decision passes a register before
+it sets a flag. The 256-way select of the checked entry's flag into the
+timeout step came to +19.9 ps, so that flag is registered while the entry
+is read, three cycles before it returns. Neither path is among the latest
+after routing, where the commit gate's output valid (+13.2 ps with the
+flow's constraints) and the scheduler's state come first.
