@@ -6,9 +6,10 @@ Runs
 a record here (``rNN-*.rst``) with its reports, diagnosis and fix.
 ``signoff.csv`` holds the figures that the last sign-off run with
 ``--record`` wrote for each configuration, against which later runs are
-compared: run r31 for ``lre`` and ``lre_1200`` (release 1.4, found again
-by the release run r32), and run r34 for ``lre_eco2`` and ``lre_eco2_1200``
-(release 1.4.1).
+compared: run r38 for ``lre`` and ``lre_1200`` (release 1.4.2), and run r34
+for ``lre_eco2`` and ``lre_eco2_1200`` (release 1.4.1, which runs at its own
+commit e37000e, where the file also holds run r31's figures of release
+1.4).
 
 .. list-table:: Columns of ``runs.csv``
    :header-rows: 1
