@@ -11,18 +11,52 @@ and registers is given in the specification and the interface specification.
 These notes cover what the top needs to place, supply, clock, time and test
 the two copies.
 
-Release 1.4.1 is the current one. It is release 1.4 with one fix to the
-register block (a ``TIMEOUT`` write of 0 is refused) made in the metal and
-via layers alone, so the top keeps release 1.4's placement of the block and
-every base layer. Release 1.4 gated the clocks of the TX crossing and laid
-the block out again in the same outline and pins, with spare cells for such
-changes. Both have two speed grades of one layout: ``clk_core`` at 888.889
+Release 1.4.2 is the current one. It repairs two protocol faults of
+release 1.4.1 (a ``TIMEOUT`` of 0xFFFF, and a core reset under MAC
+backpressure) in a new layout of the same outline and pins. Release 1.4.1
+had refused a ``TIMEOUT`` write of 0 by a change in the metal and via
+layers alone on release 1.4, which gated the clocks of the TX crossing and
+carried spare cells for such changes. Each has two speed grades of one
+layout: ``clk_core`` at 888.889
 ps (1.125 GHz) and at 833.333 ps (1.2 GHz). The grade is chosen at the top
 by the constraints it times the block with, and nothing in the block
 differs. Every figure below names the run that measured it, and the runs
 are recorded in the repository's run table. Where a section still gives
 release 1.1's figures (run r09 at commit ab9a934), it says so, and those of
 1.0 are in the records of runs r06 and r07.
+
+Release 1.4.2
+=============
+
+Release 1.4.2 repairs two faults of release 1.4.1 against the interface
+specification. A ``TIMEOUT`` of 0xFFFF now times a packet out, and a
+timeout that falls due behind a long MAC stall is taken once the scheduler
+is idle again (section ACK and NAK processing). A core reset now closes the
+packet in progress while the MAC holds ``tx_tready`` low (section Core
+reset alone). The register map and the ID (0x4C520304) are 1.4.1's, so
+software cannot tell the two releases apart by the block. Its figures come
+from run r38, the sign-off run with ``--record``. The sections below this
+one still give release 1.4's figures (run r31) where they say so. For the
+top:
+
+* The LEF is release 1.1's byte for byte, so the outline, pins, pin order
+  and layers are unchanged and either grade drops into the same floorplan.
+* The block is a new layout, since the repairs need 256 new flops against
+  32 spare flops. The netlist, SPEF, GDS, the six Liberty models
+  (``views/``) and the scan chains are new, and test patterns must be
+  generated again from ``lre.v`` and ``build/flow/6_stitch.chains``.
+  ``STATUS[3]`` is an ordinary register of the register block now, on a
+  scan chain like the others. The mode constraints are those of release
+  1.4.
+* The power of the sustained workload is 60.06 and 62.22 mW at 1.125
+  and 1.2 GHz (run r38), against 59.42 and 61.54 mW in release 1.4.1. The
+  aged flags take about 0.33 mW of register clock power at 1.125 GHz
+  (``make power-split``). The goals of 63.0 and 65.5 mW stand.
+* ``clk_core`` reaches 13,518 register sinks at SS, latest 294.7 ps with a
+  spread of 58.2 ps, and the west port flops at 239.0 ps at the latest,
+  against the cap of 277 ps, so the port budgets stand (section Clocks).
+* The layout carries 480 unused spare cells in 32 clusters, laid out by
+  the rule of release 1.4 (``make check-floorplan-final``).
 
 Release 1.4.1
 =============
