@@ -1009,9 +1009,10 @@ mutants of the repair that the bench catches (``make repair-mutants``).
        (specification, Scheduler, in-flight table and retire).
      - Bench run ``longtimeout`` (``make bench-long``): 0xFFFF, 0xFFFE,
        and a timeout due behind a MAC stall of 8.65 million core cycles
-     - Closed: the replay comes 4,194,267 core cycles after the header
-       at 0xFFFF (window 4,194,176 to 4,194,368), and 60 core cycles after
-       the stall ends.
+     - Closed: at 888.889 ps the replay comes 4,194,267 core cycles after
+       the header at 0xFFFF (window 4,194,176 to 4,194,368), and 60 core
+       cycles after the stall ends; 4,194,283 and 63 at 833.333 ps (runs
+       r38 and r39).
    * - F2
      - serious
      - A core reset while the MAC holds ``tx_tready`` low for longer than
@@ -1029,4 +1030,5 @@ mutants of the repair that the bench catches (``make repair-mutants``).
        swept across the start of a packet with ``tx_tready`` high
      - Closed: each cut packet ends with the inverted CRC by the third
        net cycle with ``tx_tready`` high, a trailer already on the bus
-       keeps its good CRC, and nothing follows before new lines.
+       keeps its good CRC, and nothing follows before new lines (runs
+       r38 and r39).

@@ -35,7 +35,8 @@ is idle again (section ACK and NAK processing). A core reset now closes the
 packet in progress while the MAC holds ``tx_tready`` low (section Core
 reset alone). The register map and the ID (0x4C520304) are 1.4.1's, so
 software cannot tell the two releases apart by the block. Its figures come
-from run r38, the sign-off run with ``--record``. The sections below this
+from run r38, the sign-off run with ``--record``, and the release run r39
+(commit e58eedb) found them again. The sections below this
 one still give release 1.4's figures (run r31) where they say so. For the
 top:
 
