@@ -41,5 +41,6 @@ mutants (drawn), control mutants    26 of 30,    26 of 30,
 line coverage                       99.92%       99.92%
 =================================== ============ ============
 
-Nothing was skipped. CI of e58eedb, timed alone on a clean clone, is given
-in the README.
+Nothing was skipped. CI of e58eedb, timed alone on a clean clone with an
+empty HOME right after this run, passed 14 of 14 steps in 10.4 minutes
+(exit 0).
