@@ -812,6 +812,13 @@ module lre_tb;
   int       tx_beats_taken = 0;
   int       tx_hold_after = 0;
 
+  // Net edge and ready count of the reset that the open cut packet answers
+  // to. A second core reset keeps them, because the first one's deadline
+  // still holds for the packet it closed.
+  int       frame_flush_until = 0;
+  int       frame_ready = 0;
+  bit       cut_header_held = 0;
+
   // Net edge at which the beat now on tx_tdata appeared, and whether the
   // core reset still bars a new packet. The specification times the close
   // of a packet cut by a core reset from the edges where beats go onto the
@@ -889,13 +896,13 @@ module lre_tb;
       check_closed_frame(beats);
       frames_flushed++;
       flush_beats = beats;
-      flush_close_edge = ready_since_reset;
+      flush_close_edge = frame_ready;
       if (trailer[31:0] === ~crc)
         frames_inverted++;
-      if (bus_placed > tx_flush_until && trailer[31:0] !== ~crc)
+      if (bus_placed > frame_flush_until && trailer[31:0] !== ~crc)
         error($sformatf("packet cut by a core reset ends %0d net cycles after it with CRC 0x%h, inverse of the CRC is 0x%h",
-                        bus_placed - (tx_flush_until - 4), trailer[31:0], ~crc));
-      else if (bus_placed <= tx_flush_until - 4 && trailer[31:0] !== crc)
+                        bus_placed - (frame_flush_until - 4), trailer[31:0], ~crc));
+      else if (bus_placed <= frame_flush_until - 4 && trailer[31:0] !== crc)
         error($sformatf("trailer on the bus at a core reset changed its CRC to 0x%h, the CRC is 0x%h",
                         trailer[31:0], crc));
       else if (trailer[31:0] !== crc && trailer[31:0] !== ~crc)
@@ -1065,6 +1072,11 @@ module lre_tb;
       packet_start_cycle = net_cycle;
       packet_start_time = $realtime;
       tx_frame_flush = tx_flush_armed && bus_placed <= tx_flush_until;
+      if (!cut_header_held) begin
+        frame_flush_until = tx_flush_until;
+        frame_ready = ready_since_reset;
+      end
+      cut_header_held = 0;
       flush_overdue = 0;
     end
     frame_data.push_back(data);
@@ -1106,6 +1118,7 @@ module lre_tb;
       tx_stalled = 0;
       tx_valid_held = 0;
       tx_frame_flush = 0;
+      cut_header_held = 0;
     end else if (checks_on) begin
       if (tx_stalled && (tx_tvalid !== 1'b1 || tx_tdata !== tx_data_held || tx_tkeep !== tx_keep_held
                          || tx_tlast !== tx_last_held))
@@ -1129,8 +1142,10 @@ module lre_tb;
           tx_quiet = 0;
         end
       end
-      if (tx_tready === 1'b1)
+      if (tx_tready === 1'b1) begin
         ready_since_reset++;
+        frame_ready++;
+      end
 
       // In a capture window the outputs move only on the pulses that the OCC
       // lets through, so a change marks the beat before it as taken.
@@ -1144,9 +1159,9 @@ module lre_tb;
         tx_beats_taken++;
         take_beat(tx_tdata, tx_tkeep, tx_tlast);
       end
-      if (tx_in_frame && tx_frame_flush && !flush_overdue && ready_since_reset >= 8) begin
+      if (tx_in_frame && tx_frame_flush && !flush_overdue && frame_ready >= 8) begin
         error($sformatf("packet cut by a core reset still open after %0d net cycles with tx_tready high",
-                        ready_since_reset));
+                        frame_ready));
         flush_overdue = 1;
       end
       if (!capture_window && !tx_in_frame && tx_tvalid !== 1'b1) begin
@@ -1173,9 +1188,12 @@ module lre_tb;
   endtask
 
   // A packet still open from an earlier core reset keeps that reset's record
+  // and deadline. So does its header while the MAC still holds it.
   task automatic drop_core_reset();
     rst_core_n = 0;
-    if (!(tx_in_frame && tx_frame_flush)) begin
+    if (!tx_in_frame && tx_valid_held && tx_flush_armed && bus_placed <= tx_flush_until)
+      cut_header_held = 1;
+    if (!(tx_in_frame && tx_frame_flush) && !cut_header_held) begin
       closed_session = model.session();
       closed_next = model.next_packet;
       closed_replay_first = model.replay_first_allowed;
@@ -1183,6 +1201,9 @@ module lre_tb;
       for (int i = model.lines.size() - model.unsent; i < model.lines.size(); i++)
         closed_unsent.push_back(model.lines[i]);
       closed_packets = model.packets;
+      frame_flush_until = net_cycle + 4;
+      frame_ready = 0;
+      flush_overdue = 0;
     end
     model.core_reset();
     restart_freed_history();
@@ -1193,7 +1214,6 @@ module lre_tb;
     ready_since_reset = 0;
     tx_quiet = 1;
     tx_quiet_lines = model.lines_captured;
-    flush_overdue = 0;
     if (tx_in_frame)
       tx_frame_flush = 1;
     #0.01;
@@ -3264,6 +3284,7 @@ module lre_tb;
     test_capture_pulses();
     resets_under_held_beats();
     resets_across_header();
+    resets_twice_in_stall();
   endtask
 
   task automatic wait_tx_quiet(input int cycles);
@@ -3758,6 +3779,197 @@ module lre_tb;
       if (!tally.exists(due_edge) || tally[due_edge].sum() < 2)
         error($sformatf("bench: reset sweep has fewer than 2 trials with the header due at net edge %0d", due_edge));
     replica_deaf = 0;
+    check_quiet_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Two core resets within one MAC stall
+
+  // A point in the core period away from its edges, like assert_core_reset,
+  // moved 10 ps later where it would meet a net edge
+  task automatic wait_core_reset_point();
+    real phase;
+    @(posedge clk_core);
+    #(core_period * 0.37);
+    phase = $realtime - net_rise_time;
+    if (phase < 0.005 || phase > NET_PERIOD - 0.005)
+      #0.010;
+  endtask
+
+  // The MAC holds beat `held` of a packet of `lines` lines when rst_core_n
+  // falls for 3 core cycles. It takes `between` more beats, 16 net cycles
+  // after the fall when `early` is set and 4 net cycles before the second
+  // reset otherwise. The second reset falls `delay` net cycles after the core
+  // has left the first one (its 66th edge after the release) and lasts 5 core
+  // cycles. tx_tready stays low for `stall` net cycles after that. The TX
+  // monitor checks the closed packet against the first reset, so its trailer
+  // must carry the inverted CRC by the 8th ready edge after the first fall.
+  // Then a new session must send whole packets. The outcome is 1 for the
+  // inverted CRC, 2 for the good one and 0 for anything else.
+  task automatic reset_twice_in_stall(input int round, input int lines, input int held, input int between,
+                                      input bit early, input int delay, input int stall, output int outcome);
+    int flushed;
+    int inverted;
+    int fall_cycle;
+    int after;
+    int packets;
+    logic [255:0] header;
+    realtime give_up;
+
+    outcome = 0;
+    if (!model.engine_on()) begin
+      while (core_since_release < 70)
+        @(posedge clk_core);
+      wait_cfg(4);
+      standard_regions(1);
+      reg_write({8'd0, ADDR_TIMEOUT}, 32'h000F_0400);
+      enable_engine(16'h5400 + 16'(round));
+    end
+
+    // packet held at beat `held`
+    tx_beats_taken = 0;
+    tx_hold_after = held;
+    tx_ready_mode = 3;
+    push_lines(0, lines, bursts_issued);
+    bursts_issued++;
+    wait_items();
+    give_up = $realtime + 1000.0;
+    while (!(tx_tvalid === 1'b1 && tx_tready === 1'b0) && $realtime < give_up)
+      @(posedge clk_net);
+    header = held == 0 ? tx_tdata : frame_data[0];
+    if (tx_tvalid !== 1'b1 || tx_beats_taken != held || int'(header[34:32]) != lines) begin
+      error($sformatf("bench: second reset round %0d: %0d beats taken, tx_tvalid %b, header of %0d lines, expected beat %0d of %0d lines held",
+                      round, tx_beats_taken, tx_tvalid, header[34:32], held, lines));
+      tx_ready_mode = 0;
+      drain(3000);
+      return;
+    end
+    wait_ns(100);
+
+    // first reset
+    flushed = frames_flushed;
+    inverted = frames_inverted;
+    assert_core_reset();
+    fall_cycle = net_cycle;
+    wait_ns(core_ns(3.0) - 0.01);
+    rst_core_n = 1;
+
+    // beats taken between the resets, then the second fall
+    after = -1;
+    while (after < delay) begin
+      @(posedge clk_net);
+      if (after >= 0 || core_since_release >= 66)
+        after++;
+      if (early ? net_cycle - fall_cycle == 16 : after == delay - 4)
+        tx_hold_after = held + between;
+    end
+    wait_core_reset_point();
+    if (tx_beats_taken != held + between)
+      error($sformatf("bench: second reset round %0d: the MAC took %0d beats between the resets, expected %0d",
+                      round, tx_beats_taken - held, between));
+    drop_core_reset();
+    wait_ns(core_ns(5.0) - 0.01);
+    rst_core_n = 1;
+    repeat (stall) @(posedge clk_net);
+    tx_ready_mode = 0;
+
+    // closed once, then quiet
+    repeat (200) @(posedge clk_net);
+    if (tx_in_frame || tx_tvalid !== 1'b0)
+      error($sformatf("second reset round %0d: TX port still busy 200 net cycles after tx_tready rose", round));
+    if (frames_flushed != flushed + 1)
+      error($sformatf("second reset round %0d: %0d packets closed by the two core resets, expected 1",
+                      round, frames_flushed - flushed));
+    else if (frames_inverted != inverted + 1)
+      error($sformatf("second reset round %0d: the packet held at beat %0d of %0d lines ended with the good CRC after two core resets",
+                      round, held, lines));
+    else
+      outcome = 1;
+    if (outcome == 0 && frames_flushed == flushed + 1)
+      outcome = 2;
+    info($sformatf("second reset round %0d: beat %0d of %0d lines held, %0d taken between, second fall %0d net cycles after the core left reset, stall %0d: closed after %0d beats at ready edge %0d, CRC %s",
+                   round, held, lines, between, delay, stall, flush_beats, flush_close_edge,
+                   outcome == 1 ? "inverted" : outcome == 2 ? "good" : "not closed once"));
+
+    // a new session sends whole packets
+    while (core_since_release < 70)
+      @(posedge clk_core);
+    wait_cfg(4);
+    standard_regions(1);
+    reg_write({8'd0, ADDR_TIMEOUT}, 32'h000F_0400);
+    enable_engine(16'h5480 + 16'(round));
+    packets = model.packets_new;
+    push_lines(0, 1 + round % 4, bursts_issued);
+    bursts_issued++;
+    wait_items();
+    wait_packets(packets + 1, 1000, $sformatf("second reset round %0d: packets of the new session", round));
+    drain(3000);
+  endtask
+
+  // One line with its last line beat held, the second reset swept over 64
+  // net cycles, and four lines with the last line beat held every 4 net
+  // cycles. Then the header or a line beat held, with one beat taken
+  // between the resets. Last a few stalls that end at once, a second reset
+  // long after the core has left the first, two beats between them or none
+  // after a held header, and the trailer on the bus at the second fall.
+  task automatic resets_twice_in_stall();
+    int outcome;
+    int round;
+    int tally [4][3];
+    string groups [4] = '{"one line, last line beat held", "four lines, last line beat held",
+                          "header or line beat held, one beat taken between", "other stalls"};
+
+    for (int group = 0; group < 4; group++)
+      tally[group] = '{0, 0, 0};
+    replica_deaf = 0;
+    assert_core_reset();
+    wait_ns(20);
+    release_core_reset();
+    round = 0;
+
+    for (int delay = 0; delay < 64; delay++) begin
+      reset_twice_in_stall(round, 1, 2, 0, 1, delay, 57, outcome);
+      tally[0][outcome]++;
+      round++;
+    end
+    for (int delay = 0; delay < 64; delay += 4) begin
+      reset_twice_in_stall(round, 4, 8, 0, 1, delay, 57, outcome);
+      tally[1][outcome]++;
+      round++;
+    end
+    for (int i = 0; i < 20; i++) begin
+      int lines;
+      int held;
+      lines = i % 10 < 2 ? 1 : 4;
+      held = i % 10 < 2 ? i % 10 : i % 10 - 2;
+      reset_twice_in_stall(round, lines, held, 1, i < 10, 4 + (7 * i) % 60, 57, outcome);
+      tally[2][outcome]++;
+      round++;
+    end
+    reset_twice_in_stall(round, 1, 2, 0, 1, 20, 0, outcome);
+    tally[3][outcome]++;
+    reset_twice_in_stall(round + 1, 4, 8, 0, 1, 40, 0, outcome);
+    tally[3][outcome]++;
+    reset_twice_in_stall(round + 2, 1, 2, 0, 1, 150, 57, outcome);
+    tally[3][outcome]++;
+    reset_twice_in_stall(round + 3, 4, 5, 0, 1, 150, 57, outcome);
+    tally[3][outcome]++;
+    reset_twice_in_stall(round + 4, 1, 0, 2, 0, 30, 57, outcome);
+    tally[3][outcome]++;
+    reset_twice_in_stall(round + 5, 4, 3, 2, 1, 10, 57, outcome);
+    tally[3][outcome]++;
+    reset_twice_in_stall(round + 6, 1, 2, 1, 1, 30, 57, outcome);
+    tally[3][outcome]++;
+    reset_twice_in_stall(round + 7, 4, 8, 1, 0, 30, 57, outcome);
+    tally[3][outcome]++;
+    reset_twice_in_stall(round + 8, 1, 0, 0, 1, 30, 57, outcome);
+    tally[3][outcome]++;
+    reset_twice_in_stall(round + 9, 4, 0, 0, 1, 50, 57, outcome);
+    tally[3][outcome]++;
+
+    for (int group = 0; group < 4; group++)
+      info($sformatf("second core reset in the stall, %s: %0d closed with the inverted CRC, %0d with the good CRC, %0d otherwise",
+                     groups[group], tally[group][1], tally[group][2], tally[group][0]));
     check_quiet_registers();
   endtask
 
@@ -4832,7 +5044,7 @@ module lre_tb;
     case (test_name)
       "commitwrap": limit_ns = 400_000;
       "ring": limit_ns = 150_000;
-      "resets": limit_ns = 250_000;
+      "resets": limit_ns = 600_000;
       "bridge": limit_ns = 250_000;
       "replays": limit_ns = 300_000;
       "regions": limit_ns = 1_000_000;
