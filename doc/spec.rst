@@ -476,20 +476,30 @@ being read is on the bus. A core reset reaches the packer through
 ended again (66 core cycles, about 46 net cycles) before a stalled MAC takes
 another beat. So the packer acts on it in the first cycle in which it sees
 it, whether or not the slots can move, and keeps a sticky abort flag until
-the packet is closed and the core is up again:
+the closed packet's last beat has left the output slots and the core is up
+again:
 
 * the beat on the bus stays as it is
 * a trailer in the other slot is inverted, and a prepared header behind it
   is dropped
 * behind a trailer on the bus, a queued header and a prepared beat are
   dropped
-* a prepared line beat of the packet on the wire becomes its trailer, and
-  where no beat is prepared the sequencer's next step is the trailer
+* a prepared line beat of the packet on the wire becomes its trailer, which
+  is pushed at once where a slot is free (the prepare register is empty only
+  between packets)
 * a prepared header of a packet that has not reached the bus is dropped
 
 A trailer formed while the flag stands carries the inverted CRC. Nothing
-starts while it stands, and the crossing has been emptied by then. With the
-MAC holding a beat as ``rst_core_n`` falls, the inverted trailer is taken by
+starts while it stands, and the crossing has been emptied by then. The
+packer closes only while the flag is clear, so a second core reset during
+the same MAC stall finds the closed packet's beats, with its trailer already
+inverted, and leaves them as they are. For example, with the last line beat
+of a one-line packet held, the first reset inverts the queued trailer, the
+core leaves reset about 46 net cycles later, and a second reset 60 net
+cycles after that changes nothing. The trailer then goes out inverted when
+the MAC takes it.
+
+With the MAC holding a beat as ``rst_core_n`` falls, the inverted trailer is taken by
 the third net cycle with ``tx_tready`` high after the fall, and a trailer
 that was already on the bus by the first (the bench's resets run, 31 cases).
 

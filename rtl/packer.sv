@@ -91,8 +91,10 @@ module packer (
 
   // Core reset
   // abort_q holds the reset from the first cycle the net side sees it until
-  // the packet in progress is closed and the core is up again, because the
-  // core's reset can end long before a stalled MAC takes another beat.
+  // the closed packet has left the slots and the core is up again, because
+  // the core's reset can end long before a stalled MAC takes another beat.
+  // A second reset in that time must not close the packet again, since its
+  // trailer has already been cut or inverted.
   assign kill = abort_q || !core_up;
   assign close = !core_up && !abort_q;
 
@@ -210,7 +212,7 @@ module packer (
       abort_q <= 1'b0;
     end else if (!core_up) begin
       abort_q <= 1'b1;
-    end else if (step_q == Header && !prep_valid_q) begin
+    end else if (step_q == Header && !prep_valid_q && slot_count_q == 2'd0) begin
       abort_q <= 1'b0;
     end
   end
