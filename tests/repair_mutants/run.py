@@ -60,6 +60,17 @@ MUTANTS = [
      "(bus_trailer || queued_trailer || prep_header_q);",
      "(bus_trailer || queued_trailer);", RESETS),
 
+    # second core reset in one MAC stall
+    ("abort cleared with the slots still full", "rtl/packer.sv",
+     "!prep_valid_q && slot_count_q == 2'd0) begin",
+     "!prep_valid_q) begin", RESETS),
+    ("abort cleared with both slots full", "rtl/packer.sv",
+     "!prep_valid_q && slot_count_q == 2'd0) begin",
+     "!prep_valid_q && slot_count_q != 2'd1) begin", RESETS),
+    ("abort cleared only with a beat in the slots", "rtl/packer.sv",
+     "!prep_valid_q && slot_count_q == 2'd0) begin",
+     "!prep_valid_q && slot_count_q != 2'd0) begin", RESETS + ["workload"]),
+
     # TIMEOUT write of 0 refused
     ("refused write taken", "rtl/region_table.sv",
      "REG_TIMEOUT[3:0] && !timeout_refused) begin", "REG_TIMEOUT[3:0]) begin", REGISTERS),
