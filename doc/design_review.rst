@@ -1032,3 +1032,38 @@ mutants of the repair that the bench catches (``make repair-mutants``).
        net cycle with ``tx_tready`` high, a trailer already on the bus
        keeps its good CRC, and nothing follows before new lines (runs
        r38 and r39).
+
+Review of release 1.4.3
+-----------------------
+
+One fault of release 1.4.2 against the interface specification was found
+after its release, and release 1.4.3 repairs it in a new layout. The bench
+rounds that show it fail on 1.4.2's RTL and pass on 1.4.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 24 19 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status in 1.4.3
+   * - F3
+     - serious
+     - A second core reset while the MAC still holds a beat of the packet
+       that the first reset closed inverts that packet's queued trailer
+       back to its good CRC, because the abort flag has cleared with the
+       trailer still in an output slot. A cut packet whose inverted trailer
+       was pushed after the first reset becomes a truncated frame with a
+       valid CRC in the same way.
+     - The abort flag clears only once both output slots are empty, so a
+       second reset finds no packet in progress (specification, Packer and
+       ack receiver).
+     - Bench run ``resets``: 110 rounds of two core resets in one MAC
+       stall, the last line beat, the header or a line beat held, one-line
+       and four-line packets, the second reset swept over 0 to 150 net
+       cycles after the core has left the first
+     - Closed: every round ends with the inverted CRC and nothing after it
+       (run r40).

@@ -501,7 +501,9 @@ the MAC takes it.
 
 With the MAC holding a beat as ``rst_core_n`` falls, the inverted trailer is taken by
 the third net cycle with ``tx_tready`` high after the fall, and a trailer
-that was already on the bus by the first (the bench's resets run, 31 cases).
+that was already on the bus by the first (the bench's resets run, 31
+cases). With a second reset in the same stall the inverted trailer is taken
+by the third as well (110 rounds of the same run).
 
 The ack receiver takes two-beat frames on the 64-bit RX stream, checks their
 CRC-32 and pushes events (kind, session, packet number) into the ack
@@ -1160,3 +1162,21 @@ timeout step came to +19.9 ps, so that flag is registered while the entry
 is read, three cycles before it returns. Neither path is among the latest
 after routing, where the commit gate's output valid (+13.2 ps with the
 flow's constraints) and the scheduler's state come first.
+
+Release 1.4.3
+=============
+
+Release 1.4.3 repairs one fault of release 1.4.2's packer against the
+interface specification (Core reset alone) and lays the block out again in
+the same outline and pins. The register map and the ID (0x4C520304) are
+1.4.1's.
+
+In release 1.4.2 a second core reset in one MAC stall could close a packet
+that the first reset had already closed, and turn its inverted trailer back
+to a valid CRC. The abort flag now also waits for both output slots to be
+empty (section Packer and ack receiver), so the closing acts only on beats
+that no earlier close has changed. The change is one term of the flag's
+clear condition and adds no flop. The block is laid out again from the
+RTL by the ordinary flow rather than changed in the metal layers, so the
+netlist, the scan chains and the sign-off configurations stay those of the
+RTL, and the LEF stays release 1.1's.
