@@ -3,38 +3,38 @@ lre,bench_capture_lines_per_cycle,1
 lre,bench_tx_lines_per_10_cycles,4
 lre,bench_workload_window_end_ns,11226.5
 lre,bench_workload_window_start_ns,4212.1
-lre,cell_area_um2,9210.29
+lre,cell_area_um2,9251.75
 lre,core_area_um2,29945.4
 lre,die_area_um2,33078.4
 lre,excepted_endpoints,2492
 lre,exceptions,57
-lre,hold_slack_ns,0.00308
+lre,hold_slack_ns,0.007632
 lre,max_delays_ns,25.0578
 lre,period_ns,0.888889
-lre,power_mw,60.064
-lre,setup_slack_ns,0.075396
-lre,synth_cells,39860
+lre,power_mw,60.3652
+lre,setup_slack_ns,0.074309
+lre,synth_cells,39862
 lre,timed_endpoints,92517
-lre,wire_length_um,491995
+lre,wire_length_um,493907
 lre_1200,bench_capture_lines_per_cycle,1
 lre_1200,bench_capture_lines_per_cycle_ack1000,1
 lre_1200,bench_tx_lines_per_10_cycles,4
 lre_1200,bench_tx_lines_per_10_cycles_ack1000,2.971
 lre_1200,bench_workload_window_end_ns,11192
 lre_1200,bench_workload_window_start_ns,4190.4
-lre_1200,cell_area_um2,9210.29
+lre_1200,cell_area_um2,9251.75
 lre_1200,core_area_um2,29945.4
 lre_1200,die_area_um2,33078.4
 lre_1200,excepted_endpoints,2492
 lre_1200,exceptions,57
-lre_1200,hold_slack_ns,0.00308
+lre_1200,hold_slack_ns,0.007632
 lre_1200,max_delays_ns,24.9467
 lre_1200,period_ns,0.833333
-lre_1200,power_mw,62.2188
-lre_1200,setup_slack_ns,0.01984
-lre_1200,synth_cells,39860
+lre_1200,power_mw,62.5432
+lre_1200,setup_slack_ns,0.018753
+lre_1200,synth_cells,39862
 lre_1200,timed_endpoints,92517
-lre_1200,wire_length_um,491995
+lre_1200,wire_length_um,493907
 lre_eco1,bench_capture_lines_per_cycle,1
 lre_eco1,bench_tx_lines_per_10_cycles,4
 lre_eco1,bench_workload_window_end_ns,11226.5
