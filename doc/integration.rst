@@ -11,9 +11,11 @@ and registers is given in the specification and the interface specification.
 These notes cover what the top needs to place, supply, clock, time and test
 the two copies.
 
-Release 1.4.2 is the current one. It repairs two protocol faults of
-release 1.4.1 (a ``TIMEOUT`` of 0xFFFF, and a core reset under MAC
-backpressure) in a new layout of the same outline and pins. Release 1.4.1
+Release 1.4.3 is the current one. It repairs the packer's closing of a
+packet when a second core reset falls within one MAC stall, in a new
+layout of the same outline and pins. Release 1.4.2 had repaired two
+protocol faults of release 1.4.1 (a ``TIMEOUT`` of 0xFFFF, and a core reset
+under MAC backpressure), also in a new layout. Release 1.4.1
 had refused a ``TIMEOUT`` write of 0 by a change in the metal and via
 layers alone on release 1.4, which gated the clocks of the TX crossing and
 carried spare cells for such changes. Each has two speed grades of one
@@ -24,6 +26,34 @@ differs. Every figure below names the run that measured it, and the runs
 are recorded in the repository's run table. Where a section still gives
 release 1.1's figures (run r09 at commit ab9a934), it says so, and those of
 1.0 are in the records of runs r06 and r07.
+
+Release 1.4.3
+=============
+
+Release 1.4.3 repairs one fault of release 1.4.2 against the interface
+specification, section Core reset alone. When a second core reset fell
+while the MAC still held a beat of the packet that the first one had
+closed, that packet's trailer went out with a good CRC. The packer now
+keeps its abort flag until the closed packet has left its output slots.
+The register map and the ID (0x4C520304) are 1.4.1's, so software cannot
+tell the releases apart by the block. Its figures come from run r40, the
+sign-off run with ``--record``. For the top:
+
+* The LEF is release 1.1's byte for byte, so either grade drops into the
+  same floorplan.
+* The block is a new layout of the repaired RTL. The netlist, SPEF, GDS,
+  the six Liberty models (``views/``) and the scan chains are new, and test
+  patterns must be generated again from ``lre.v`` and
+  ``build/flow/6_stitch.chains``. The mode constraints are those of
+  release 1.4.
+* The power of the sustained workload is 60.37 and 62.54 mW at 1.125 and
+  1.2 GHz (run r40), against goals of 63.0 and 65.5 mW.
+* ``clk_core`` reaches 13,526 register sinks at SS, latest 293.0 ps with a
+  spread of 52.8 ps, and the west port flops at 243.4 ps at the latest,
+  against the cap of 277 ps, so the port budgets stand (section Clocks).
+* Setup at SS is +74.3 and +18.8 ps at the two grades, and hold +7.6 ps.
+* The layout carries 480 unused spare cells in 32 clusters, laid out by
+  the rule of release 1.4 (``make check-floorplan-final``).
 
 Release 1.4.2
 =============

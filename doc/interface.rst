@@ -304,8 +304,8 @@ Registers
 =========
 
 Registers are 32 bits wide and addressed by word. Fields that are not listed
-read 0 and ignore writes. The table gives releases 1.4.1 and 1.4.2, whose
-registers are the same. Entries marked
+read 0 and ignore writes. The table gives releases 1.4.1, 1.4.2 and 1.4.3,
+whose registers are the same. Entries marked
 "(1.4.1)" changed from release 1.4, which reads ID 0x4C520204, has no
 ``STATUS[3]`` and takes a ``TIMEOUT`` write of any value.
 
