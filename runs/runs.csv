@@ -40,3 +40,4 @@ r37,544d16a,signoff --record (lre whole; lre_1200 stopped),4,40005,51533,54.7,81
 r38,9fab287,signoff --record (lre and lre_1200 whole),4,39866,51176,54.7,75.4,,0.0,3.1,0,0,33078.375,9210.3,"layout of 013fcdf (packer without unreachable branches, checked entry's aged flag registered), then make signoff THREADS=8 --record, 48.5 min; 24 of 24 own steps; SIGNOFF PASS lre and lre_1200 (29 passed each); power 60.06 and 62.22 mW, setup +75.4 and +19.8 ps, hold +3.1 ps; repair mutants 19 of 19; record r38-record-1.4.2.rst"
 r39,e58eedb,signoff --release (lre and lre_1200 whole),4,39866,51176,54.7,75.4,,0.0,3.1,0,0,33078.375,9210.3,"make signoff THREADS=8 --release from a clean clone, 47.8 min; 24 of 24 own steps; netlists, DEF, GDS, LEF and SPEF equal r38's byte for byte, six Liberty models equal the committed ones; record 19/19 and 21/21; SIGNOFF PASS lre and lre_1200, 30 passed each; power 60.06 and 62.22 mW; release 1.4.2; record r39-release-1.4.2.rst"
 r40,57048f5,signoff --record (lre and lre_1200 whole),4,39862,51674,54.8,74.3,,0.0,7.6,0,0,33078.375,9251.8,"layout of 89a802a (abort flag held until both output slots are empty), then make signoff THREADS=8 --record, 43 min; 24 of 24 own steps; SIGNOFF PASS lre and lre_1200 (29 passed each); power 60.37 and 62.54 mW, setup +74.3 and +18.8 ps, hold +7.6 ps; resets run 110 of 110 two-reset rounds inverted (103 fail on 1.4.2); repair mutants 22 of 22; record r40-record-1.4.3.rst"
+r41,a66c9d5,signoff --release (lre and lre_1200 whole),4,39862,51674,54.8,74.3,,0.0,7.6,0,0,33078.375,9251.8,"make signoff THREADS=8 --release from a clean clone, 52 min; 24 of 24 own steps; netlists, DEF, GDS, LEF and SPEF equal r40's byte for byte, six Liberty models equal the committed ones; record 19/19 and 21/21; SIGNOFF PASS lre and lre_1200, 30 passed each; power 60.37 and 62.54 mW; release 1.4.3; record r41-release-1.4.3.rst"
