@@ -37,7 +37,8 @@ closed, that packet's trailer went out with a good CRC. The packer now
 keeps its abort flag until the closed packet has left its output slots.
 The register map and the ID (0x4C520304) are 1.4.1's, so software cannot
 tell the releases apart by the block. Its figures come from run r40, the
-sign-off run with ``--record``. For the top:
+sign-off run with ``--record``, and the release run r41 (commit a66c9d5)
+found them again. For the top:
 
 * The LEF is release 1.1's byte for byte, so either grade drops into the
   same floorplan.
